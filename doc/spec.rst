@@ -1,0 +1,310 @@
+Wigtown-LSU specification
+=========================
+
+Wigtown-LSU is the typed storage-image load-store address unit of a GPU
+shader core. It takes operations from the operand collector on its west edge,
+16 lanes a beat, turns each lane's image coordinates into a 48-bit byte
+address through a cached image descriptor, and sends 128-byte line requests
+and 32-byte store sectors to the L1 on its east edge. It also carries the
+L1's 540-bit return bus from east to west through one register stage. It runs
+at 1.06 GHz in ASAP7 and holds about 106,000 placed cells and 15 SRAMs.
+
+What the ports and registers do is given in :doc:`interface`. This page gives
+the structure behind them: levels, units, pipeline, memories, clocks and the
+contract between the top and its partitions. The floorplan and its budgets are
+in :doc:`floorplan`.
+
+Levels and units
+----------------
+
+The top level ``wigtown_lsu`` (the spine) holds four instances of the
+address-slice partition ``lsu_slice``: ``u_slice_nw``, ``u_slice_ne``,
+``u_slice_sw`` and ``u_slice_se``. The partition is hardened once and placed
+four times. Its parameter ``ADDRESS_PIPES`` (address pipes a partition) has its
+default in the RTL and is never overridden at instantiation. It may be 4 or 5;
+3 pipes give 12 lanes a cycle at most and miss the rate of 16.
+
+==================  =========  ==============================================================
+unit                level      job
+==================  =========  ==============================================================
+lsu_op_in           top        two column operand registers, beat numbers, credits, op_ready
+lsu_desc_cache      top        descriptor tag and data SRAMs, valid flops, hit check, miss
+                               request, fill, replay of waiting beats
+lsu_dispatch        top        half beats and descriptor fields to the partitions
+lsu_coalescer       top        beat's 16 tags, equality matrix, leader-select loop, one line
+                               request a cycle
+lsu_crossbar        top        reads a store beat's staged texels once, gathers one sector and
+                               its byte mask a cycle
+lsu_merge_buffer    top        16-line write-combining buffer, line match, flush
+lsu_l1_req          top        request and store data channels and their order
+lsu_return_stage    top        540-bit return register, payload gated by the valid bit
+lsu_ring_station    top, ring  ring node, CONFIG and STATUS, holding register, handshake
+lsu_config          top        core copy of the configuration, handshake, initial fetch
+lsu_slice_in        partition  lane input registers, descriptor register
+lsu_addr_pipe       partition  bounds, swizzle, multiplies, address, texel packing
+lsu_stage_buf       partition  staging SRAMs and their read port
+lsu_slice_out       partition  tag queue, tag output registers
+==================  =========  ==============================================================
+
+Wrappers hold every SRAM (``lsu_sram_64x256``, ``lsu_sram_64x21``,
+``lsu_rf_64x64``), the clock gate (``lsu_clock_gate``, the kit's integrated
+clock gate with its test enable), the two-flop synchronizer (``lsu_sync``) and
+the reset synchronizer (``lsu_reset_sync``). No other module instantiates a
+memory macro, a kit cell or a crossing.
+
+Beats, columns and half beats
+-----------------------------
+
+Accepted beats go in turn to the west column (``u_slice_nw`` takes lanes 0 to
+7, ``u_slice_sw`` lanes 8 to 15) and the east column (``u_slice_ne`` and
+``u_slice_se`` likewise). The first beat after reset goes west. Each column has
+one operand register, which takes every second beat and holds it two cycles.
+Each partition therefore gets 8 lanes every second cycle, and takes them as two
+half beats of 4 lanes: its lanes 0 to 3 in the first cycle and 4 to 7 in the
+second. The descriptor comes with the first half, straight from the descriptor
+SRAM through the hit check.
+
+A partition's pipes take lanes in groups of ``ADDRESS_PIPES``: with 4 pipes,
+each half beat is one group. With 5, the first cycle takes lanes 0 to 4 and
+the second lanes 5 to 7. The descriptor fields that later pipe stages use
+travel down the pipe with their group, because the partition's descriptor
+input changes every second cycle.
+
+Pipeline and latency
+--------------------
+
+Edges are counted from the edge that accepts a beat (edge 0), for a beat whose
+descriptor hits.
+
+======  ==========  ==========================================================
+edge    where       what is captured
+======  ==========  ==========================================================
+0       spine       beat in its column's operand register; the descriptor
+                    SRAMs latch ``op_handle[5:0]`` straight from the port
+1       partition   first half beat, descriptor fields and hit
+2       partition   second half beat
+2 to 6  partition   first group through five pipe stages: bounds and
+                    swizzle, two multiply stages, address sum, pack and tag
+7       partition   second group leaves the pipes; the beat's 8 texels are
+                    written to the staging SRAMs in one cycle
+8       partition   tag output register (8 line tags)
+9       spine       coalescer input register and equality matrix
+10      spine       first line request formed by the loop; merge-buffer line
+                    match
+11      spine       L1 request output register drives the port
+======  ==========  ==========================================================
+
+The first request of an operation, load or store, leaves at edge 11, two
+cycles inside the bound of 13. The sustained rate is one beat, one line
+request and one 32-byte sector a cycle, when each beat's lanes fall in one line
+and its descriptor hits.
+
+Partition interface
+-------------------
+
+Every partition port is registered on both sides of the boundary. A partition
+drives nothing combinationally from an input.
+
+==================  ====  =====  ====================================================
+port                dir   bits   meaning
+==================  ====  =====  ====================================================
+lane_valid          in    1      a half beat is offered (the top gates it with the hit)
+lane_second         in    1      0 for lanes 0 to 3, 1 for lanes 4 to 7
+lane_mask           in    4      active lanes of the half beat
+lane_coord          in    192    4 lanes of {layer, y, x}
+lane_data           in    512    4 lanes of store data
+lane_store          in    1      store beat
+lane_last           in    1      op_last of the beat
+lane_beat           in    8      beat number
+desc_valid          in    1      descriptor fields are valid (with the first half)
+desc_hit            in    1      the lookup hit; a first half without it is dropped,
+                                 and so is its second half
+desc_base           in    48     base
+desc_mip_offset     in    32     mip_offset
+desc_width          in    16     width
+desc_height         in    16     height
+desc_layers         in    16     layers
+desc_pitch          in    24     pitch
+desc_array_stride   in    32     array_stride
+desc_format         in    3      format
+desc_swizzle        in    2      swizzle
+cfg_oob_clamp       in    1      CONFIG.oob_clamp from the core copy
+tag_valid           out   1      a beat's tags are at the head of the queue
+tag_lane            out   408    8 lanes of {line[40:0], offset[6:0], size[1:0], valid}
+tag_slot            out   6      staging slot of the beat
+tag_store           out   1      store beat
+tag_last            out   1      op_last of the beat
+tag_beat            out   8      beat number
+tag_pop             in    1      the top takes the head beat
+stage_rd_valid      in    1      read a staging slot
+stage_rd_slot       in    6      slot to read
+stage_rd_data       out   512    8 lanes of 64-bit texels, low bytes first
+stage_rd_done       out   1      stage_rd_data holds the slot that was asked for
+clk, rst_n          in    1      core clock and reset (already synchronized by the top)
+scan_en, test_mode  in    1
+scan_in, scan_out   in/o  16
+==================  ====  =====  ====================================================
+
+A tag's valid bit is 1 for a lane that is active and not dropped. Its line and
+offset are address bits 47 to 7 and 6 to 0; its size is the beat's.
+
+**Tag queue.** Each partition queues the tags of up to 8 beats in
+``lsu_slice_out``. ``tag_valid`` and the head's fields stand in the output
+registers. When the top pulses ``tag_pop`` for one cycle, the partition
+presents the next beat two edges later (one for the input register, one for
+the output register), so a partition gives a beat every second cycle at most,
+which is its column's rate. The top pops both partitions of a column together.
+
+**Staging.** A partition numbers the beats that it takes (the hit ones)
+modulo 64 and writes a store beat's 8 texels into slot ``n`` of its two
+staging SRAMs, lanes 0 to 3 in ``u_stage_lo`` and 4 to 7 in ``u_stage_hi``,
+in the cycle after the second group leaves the pipes. Both partitions of a
+column take the same beats, so their slot numbers agree. A read is served in
+the next cycle in which no write is due. ``stage_rd_done`` rises for one cycle
+with the data, which then holds until the next read.
+
+**Credits.** ``lsu_op_in`` counts, for each column, beats taken that the
+coalescer has not yet popped, and takes no beat into a column that has 8. It
+also counts store beats whose staging slot the crossbar has not yet read, and
+takes none with 48 outstanding in a column, so that a slot is never written
+before it has been read. A beat dropped on a miss is not counted.
+
+Coalescer
+---------
+
+The coalescer takes the tags of one beat from the two partitions of a column,
+west and east in turn, in beat order. At its input register it computes a 16
+by 16 equality matrix of the lanes' line addresses, with valid lanes only. Its
+loop then holds only a priority pick of the lowest pending lane, the row of the
+matrix for that lane, and the update of the pending mask, so that it issues one
+line request a cycle. A beat with no valid lane produces one request with an
+empty mask (a load) or none (a store). The loop waits while the next stage
+cannot take a request.
+
+Merge buffer and crossbar
+-------------------------
+
+A store line request goes to the merge buffer, which matches its line against
+the 16 lines that it holds, in flops. On a miss it allocates a free slot, or
+the oldest slot once that slot's line has left, and the request channel sends
+the store line request. The request and its lane mask then go to the crossbar's
+job queue.
+
+The crossbar reads the beat's staged texels once, 512 bits from each
+partition of the column, into a 1,024-bit register. For each job it gathers,
+one cycle for each sector that the job's lanes touch, a 32-byte sector and its
+byte mask, and writes it into the merge buffer.
+
+The merge buffer keeps data in four 64x64 register files (64 bits of each
+sector, 16 lines of 4 sectors) and the byte masks in a fifth. Line address,
+line valid, sector written, sector full, age and the count of assigned but
+unwritten sectors are kept in flops, which allocation clears. The first write
+to a sector writes its whole mask field and later writes set mask bits under
+the register file's write mask, so a reused slot never carries an old mask,
+and the mask is accumulated without a read. A sector is full when one write has
+covered all its 32 bytes.
+
+A line that leaves is read one sector a cycle through the register files' read
+port into the store data channel's output register.
+
+Return stage
+------------
+
+The return register has 540 flip-flops. The 539 payload bits are behind a
+clock gate enabled by ``ret_in[539]``. The valid flip-flop runs on the free
+clock with the core reset, so that it falls after a single beat and is known
+after reset.
+
+Memories
+--------
+
+==================  ==================  =========  ==================================================
+instance            macro               level      use
+==================  ==================  =========  ==================================================
+u_desc_tag          fakeram7_64x21      top        stored handle and its parity bit, a set
+u_desc_data         fakeram7_64x256     top        256-bit descriptors
+u_merge_data0..3    fakeregfile_64x64   top        merge data, 64 bits of each sector
+u_merge_mask        fakeregfile_64x64   top        32-bit byte mask of each sector
+u_stage_lo, _hi     fakeram7_64x256     partition  staged texels of lanes 0 to 3 and 4 to 7
+==================  ==================  =========  ==================================================
+
+That is 7 memories at the top and 8 in the partitions, 15 in all. The
+fakeram7 macros are single-port with a registered read: the address is taken
+at the edge and the data follows that edge, with the old word on a write. The
+fakeregfile has one write and one read port, each with its own clock pin, and
+a write mask. Reset clears no memory, so no state that decides a transfer
+(descriptor valid, line valid, sector written) is held in one. The project's
+own models of the three macros are in ``rtl/models``. The macros' Liberty views
+are typical-only, so every slow and fast figure that rests on them is an
+estimate.
+
+Clocks, resets and modes
+------------------------
+
+============  ============  ================  ============
+clock         port          functional        scan shift
+============  ============  ================  ============
+core          ``clk``       0.943 ns          10 ns
+ring          ``ring_clk``  4.0 ns, async     10 ns
+============  ============  ================  ============
+
+The modes are ``func`` (``scan_en`` and ``test_mode`` low) and ``shift``
+(both high). Every functional flip-flop is a scan flip-flop with a synchronous
+reset. Each reset pin goes through ``lsu_reset_sync``: two flip-flops in the
+domain's clock for assertion and release alike, and in test mode the pin
+itself. The synchronized core reset goes to the partitions through their
+``rst_n`` port.
+
+The clock crossings are the configuration handshake (request from core to
+ring, acknowledge from ring to core, each through ``lsu_sync``), the holding
+register read by the core only while the synchronized acknowledge is high, the
+update-wanted flag (ring to core) and the STATUS flags parity_error and
+core_in_reset (core to ring), each through ``lsu_sync``.
+
+Clock gates (``lsu_clock_gate``) stand in front of wide registers that load
+on an enable, such as the column operand registers, the tag queue, the
+partition's descriptor register and the return payload. Their test enable is
+``scan_en``, so every flip-flop is clocked in shift mode.
+
+Scan
+----
+
+The top declares ``scan_in[19:0]`` and ``scan_out[19:0]``: chains 0 to 18 for
+the core domain and chain 19 for the ring. The partition declares 16 chains.
+No chain is longer than 800 flip-flops, and each holds one clock domain. Until
+the chains are stitched the outputs are tied low.
+
+Verification plan
+-----------------
+
+The self-checking testbench ``tb/wigtown_lsu_tb.sv`` drives the top and
+models the operand collector, the L1 and the ring. Its scoreboard is a
+reference model written from this specification. It has these runs:
+
+=======================  ===================================================================
+run                      what it shows
+=======================  ===================================================================
+test=workload            sustained rate: lanes, requests and store bytes a cycle
+                         (``FIGURE lanes_per_cycle``, ``requests_per_cycle``,
+                         ``store_bytes_per_cycle``); store phase long enough to fill the
+                         merge buffer; first-request latency
+test=r2_store_load       a one-sector store then a load of the same line, also in the next
+                         cycle; order and a completion bound
+test=r3_return_beat      a single return beat followed by idle cycles
+test=r4_handles          back-to-back operations with different handles and formats in
+                         one column
+test=r5_slot_reuse       a slot reused after a full line; stale masks never leave
+test=r6_core_reset       core reset alone in mid-traffic; a lookup and an access in the
+                         first cycle after it ends
+test=r7_ring_reset       ring reset alone in mid-traffic and during a configuration update;
+                         a flit in the first cycle after it ends
+test=miss_fill           misses, fills racing lookups, fills of other handles, a second
+                         beat waiting behind a miss
+test=backpressure        back-pressure on each output channel, and an L1 that holds its
+                         request channel until store data arrives
+test=bounds              out-of-bounds lanes (drop and clamp), empty lane masks, each
+                         swizzle and format, beat numbers and empty load requests
+test=ring_access         ring reads and writes of every register, flits for other nodes,
+                         a configuration update during traffic
+test=random              a random mix of all of the above
+=======================  ===================================================================
