@@ -155,8 +155,8 @@ presents the next beat two edges later (one for the input register, one for
 the output register), so a partition gives a beat every second cycle at most,
 which is its column's rate. The top pops both partitions of a column together.
 
-**Staging.** A partition numbers the beats that it takes (the hit ones)
-modulo 64 and writes a store beat's 8 texels into slot ``n`` of its two
+**Staging.** A partition numbers the store beats that it takes (the hit
+ones) modulo 64 and writes a store beat's 8 texels into slot ``n`` of its two
 staging SRAMs, lanes 0 to 3 in ``u_stage_lo`` and 4 to 7 in ``u_stage_hi``,
 in the cycle after the second group leaves the pipes. Both partitions of a
 column take the same beats, so their slot numbers agree. A read is served in
