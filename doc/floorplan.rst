@@ -1,0 +1,650 @@
+Wigtown-LSU floorplan
+=====================
+
+Wigtown-LSU is laid out as four copies of the hardened partition ``lsu_slice``
+in two columns, one row above and one row below a horizontal spine band. The
+spine band holds the top's own logic and its seven memories, and every
+partition pin faces it or the column channel between the partitions.
+Operands enter on the west edge, requests leave on the east edge, and the
+configuration ring and scan enter on the north edge through the column
+channel.
+
+As specified, with the descriptor SRAMs at the centre and 12 um column
+channels, the die is about 200.0 um wide and 345.6 um tall. That floorplan
+keeps every layer under 70% at every vertical cut, but the wires that it sends
+over the partitions need 108% of the M7 tracks along the spine edges. The next
+revision moves the descriptor SRAMs to the east end of the spine band and
+narrows the column channels to 4 um. The band then grows from 64.26 um to
+78.84 um at the same 54% utilization, and M7 at the spine edges falls to 50%.
+See `Next revision`_.
+
+Every size and count on this page is an estimate. The sizes come from the
+kit's LEF files and the planned cell areas, and the wire counts from the port
+widths of the RTL and the placement described here. No placement or route of
+the top has been run yet. The outline is set from measured areas at RTL
+freeze, and the top's global route then checks the tallies. Figures that
+involve an SRAM's timing rest on its typical-only Liberty view. You can rework
+every figure from the kit data and the tables on this page.
+
+Coordinates are in um from the lower left corner of the die. A partition's
+own frame has its spine edge at the bottom and its inner side (the side that
+faces the column channel) on the right.
+
+Kit data
+--------
+
+The technology LEF that the platform configuration names
+(``asap7_tech_1x_201209.lef``) gives these routing layers.
+
+=====  ===========  ===========  ==============================================
+layer  direction    pitch (um)   use in this design
+=====  ===========  ===========  ==============================================
+M1     vertical     0.036        cell pins and rails
+M2     horizontal   0.036        rails and cell wiring, top wires in the band
+M3     vertical     0.036        partition pins on the spine edge
+M4     horizontal   0.048        SRAM pins, inner-side pins, west and east pins
+M5     vertical     0.048        partition pins, supply straps and supply pins
+M6     horizontal   0.064        top wires over the partitions, west and east pins
+M7     vertical     0.064        top wires over the partitions
+M8     horizontal   0.080        top supply grid
+M9     vertical     0.080        top supply grid and its feed points
+=====  ===========  ===========  ==============================================
+
+The platform's track setup puts seven M2 tracks in each 0.27 um row, one of
+them on the rail, so M2 offers six tracks a row to signals. Cell rows are
+0.27 um tall on a 0.054 um site. Every flop is counted at the size of its scan
+twin (``SDFHx1``, 1.35 by 0.27 um, 0.3645 um2).
+
+The macro LEFs give these sizes.
+
+====================  ==============  ==========  ============  ===========================
+macro                 size (um)       area (um2)  signal pins   instances
+====================  ==============  ==========  ============  ===========================
+fakeram7_64x256       33.25 x 46.80   1,556.1     521           2 in each partition, 1 top
+fakeram7_64x21        5.51 x 11.20    61.7        51            1 top
+fakeregfile_64x64     8.36 x 28.00    234.1       208           5 top
+====================  ==============  ==========  ============  ===========================
+
+All three obstruct M1 to M4 over their whole outline, have their supply pins
+on M4, and put every signal pin on M4 along the left side (at R0). They are
+placed unrotated, because a quarter turn would leave their M4 pins on a side
+that M4 cannot reach along its own direction. The 64x256 therefore always
+takes 46.8 um of height.
+
+Partition outline
+-----------------
+
+The partition holds about 3,500 um2 of cells (the planned 22,000 cells with
+four address pipes and the hold buffers on its inputs), 3,112.2 um2 of SRAM
+and about 109 um2 of tap cells, 6,721 um2 in all. At 54% its core needs
+12,447 um2. The die is the core plus a 1.08 um margin and is half again as
+tall as wide. Rounded to whole sites and rows, this gives:
+
+=====================  ====================================================
+item                   value (estimate)
+=====================  ====================================================
+core                   90.774 x 137.43 um (1,681 sites, 509 rows)
+die                    92.934 x 139.59 um (1.502 tall to wide)
+planned utilization    53.9%
+=====================  ====================================================
+
+The two staging SRAMs stand against the far edge, which lies on the die edge
+of the top. ``u_stage_lo`` sits in the corner at the outer side, turned MY,
+and ``u_stage_hi`` in the corner at the inner side, at R0, so that both face
+their pins towards the 24.3 um of logic between them. Each has a 2 um halo.
+The address pipes fill the 88 um of rows below them, and the port registers
+lie along the spine edge.
+
+The top places the partitions as follows. Mirroring keeps every spine edge
+towards the band and every inner side towards the column channel.
+
+==============  ===========  ==================================
+instance        orientation  lower left corner (as specified)
+==============  ===========  ==================================
+``u_slice_sw``  MX           (1.080, 1.080)
+``u_slice_se``  R180         (106.014, 1.080)
+``u_slice_nw``  R0           (1.080, 204.930)
+``u_slice_ne``  MY           (106.014, 204.930)
+==============  ===========  ==================================
+
+Partition pins
+--------------
+
+The partition has 1,894 pins. The widths come from the partition interface
+table in :doc:`spec`.
+
+================  ===========================================  =====  ==========================  =======
+group             ports                                        pins   place                       layers
+================  ===========================================  =====  ==========================  =======
+lanes             ``lane_valid`` to ``lane_beat``              720    spine edge, outer end       M5, M3
+staging read      ``stage_rd_valid`` to ``stage_rd_done``      520    spine edge, middle          M5, M3
+clock and reset   ``clk``, ``rst_n``                           2      middle of the spine edge    M5
+tags              ``tag_valid`` to ``tag_beat``, ``tag_pop``   426    spine edge, inner end       M5, M3
+test              ``scan_en``, ``test_mode``, ``scan_in``,     34     spine edge, inner end       M5, M3
+                  ``scan_out``
+descriptor        ``desc_*``, ``cfg_oob_clamp``                192    inner side, lower 40 um     M4
+================  ===========================================  =====  ==========================  =======
+
+Along the 90.774 um of the spine edge there are 1,729 M5 tracks clear of the
+supply straps and 1,261 places on every second M3 track, 2,990 places for
+1,702 pins (57%). The partition's pin script spreads them over every second
+M5 track, which gives 2,126 places (80%) and leaves the other M5 tracks to the
+router. The lower 40 um of the inner side has 790 M4 tracks for the 192
+descriptor pins (24%, within the limit of 250). The outer side and the far
+edge have no pins, because both lie on the die edge of the top.
+
+Top outline
+-----------
+
+The top holds these, each an estimate:
+
+=====================================================  ======
+content                                                um2
+=====================================================  ======
+cells of the plan (about 10,600 flops)                 4,800
+texel register of the second crossbar (1,024 flops)    373
+port buffers (``BUFx4`` on 4,899 signal ports)         500
+tap cells                                              203
+SRAMs (one 64x256, one 64x21, five 64x64)              2,788
+total                                                  8,664
+=====================================================  ======
+
+At 54% the top needs 16,044 um2 of area, counted as its core less the
+partition footprints. The core is two partitions and a 12 um column channel
+wide (197.868 um). The column channels above and below the band give
+2 x 12 x 139.59 = 3,350 um2, and the band gives the rest, 12,694 um2, so the
+band is at least 64.15 um tall. Rounded up to whole rows that is 64.26 um
+(238 rows). The band must also hold the 64x256 with its halo and rows above
+and below it, and 64.26 um leaves 8.73 um on each side of it.
+
+==========================  =========================================
+item                        as specified (estimate)
+==========================  =========================================
+die                         200.028 x 345.600 um
+core                        197.868 x 343.440 um (1.08 um margin)
+spine band                  64.26 um (238 rows), y 140.67 to 204.93
+column channel              12 um, x 94.014 to 106.014
+gap to the die edge         1.08 um
+top utilization             53.9%
+==========================  =========================================
+
+Top placement
+-------------
+
+Each unit of the top is placed where its wires are shortest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - unit
+     - place in the band (as specified)
+     - reason
+   * - ``lsu_op_in``, ``lsu_dispatch``
+     - west end, behind the west pins
+     - operand inputs go straight into the column operand registers, and
+       the west column's lane pins lie above and below
+   * - ``lsu_return_stage``
+     - along the north spine edge, x 37 to 92
+     - both revisions' return paths fit 491 ps, and the late change's wires
+       rise from here into the corridor
+   * - ``lsu_crossbar`` (west column)
+     - below the staging pins of the west column
+     - the 1,024 staged bits stay beside their column
+   * - ``u_desc_data``, ``u_desc_tag``, ``lsu_desc_cache``
+     - centre, across the column channel, both at R0 (pins west)
+     - the column channel carries the descriptor to all four inner sides
+   * - ``lsu_coalescer``
+     - just east of the descriptor SRAMs
+     - under the east column's tag pins
+   * - ``lsu_crossbar`` (east column)
+     - below the staging pins of the east column
+     - as for the west column
+   * - ``u_merge_data0`` to ``u_merge_data3``, ``u_merge_mask``,
+       ``lsu_merge_buffer``
+     - east of the coalescer, the five register files in a row, in pairs
+       that face each other (MY, R0)
+     - both crossbars write here, and the read port feeds the store data
+       register
+   * - ``lsu_l1_req``
+     - east end, behind the east pins
+     - requests leave straight from registers
+   * - ``lsu_ring_station``, ``lsu_config``
+     - foot of the north column channel
+     - the ring and test pins come down the channel
+
+Top pins
+--------
+
+==========  ==========================================  =====  =========================================
+edge        interfaces                                  pins   place and layers
+==========  ==========================================  =====  =========================================
+west        operand in, ``ret_out``, ``clk``,           3,398  band on M4 and M6, partitions on M6
+            ``rst_n``
+east        L1 request and store data, descriptor       1,356  band on M4 and M6 (2,342 places, 58%)
+            miss and fill, ``ret_in``
+north       ring, scan, ``scan_en``, ``test_mode``      147    north end of the column channel on M3,
+                                                               M5 and M7 (770 places, 19%)
+==========  ==========================================  =====  =========================================
+
+The west edge has more pins than the band can take at one pin a track, so
+part of the operand bus enters over the partitions on M6. The upper third of
+the west edge (above y = 230.40) carries no pins in the base revision. It is
+kept for the late change, which moves ``ret_out`` there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 10 26 18
+
+   * - span of the west edge
+     - layers
+     - places
+     - base revision
+     - late change
+   * - spine band, 64.26 um
+     - M4 and M6, one a track
+     - 2,342
+     - ``op_*`` 1,800, ``ret_out`` 540, ``clk``, ``rst_n``
+     - ``ret_out`` leaves
+   * - ``u_slice_nw`` below the upper third, 25.47 um
+     - M6
+     - 397
+     - ``op_*`` 278 (70%)
+     - unchanged
+   * - ``u_slice_sw``, 139.59 um
+     - M6
+     - 2,181
+     - ``op_*`` 778 (36%)
+     - unchanged
+   * - upper third, top 55 um
+     - M6
+     - 859
+     - none
+     - ``ret_out`` 540 (63%)
+
+Routing blockages hold a corridor over ``u_slice_nw`` in the base revision.
+It has M6 in the top 55 um of the partition from the west edge to x = 92, and
+M7 from x = 37 to 92 between the spine edge and that M6 band. Each offers 816
+usable tracks, so the late change's 540 wires fill 66% of them.
+
+Wires across vertical cuts
+--------------------------
+
+A wire that runs east and west crosses a vertical cut on M2, M4 or M6 inside
+the spine band, or on M6 over a partition, since the partitions own M1 to M5.
+To tally a cut, you count the wires whose two ends lie on opposite sides of
+it and the tracks of each layer, as height over pitch. M2 loses the rail
+track of each row. A macro removes M2 and M4 over its height. Where an M8
+strap crosses an M5 strap pair, the stacked vias take about two M6 and two M7
+tracks, and with strap pairs every 5.4 um that is at most 4 of every 84
+tracks, so the tally takes 5% off M6 and M7. Each layer must stay under 70% of
+its tracks. The corridor and the operand wires that enter over the partitions
+are set aside first, and what the band cannot carry goes over the partitions
+on M6.
+
+The wire groups come from the port widths of the RTL.
+
+====================  =====  ==================================================
+group                 wires  path
+====================  =====  ==================================================
+east column lanes     1,440  operand registers to the lane pins of
+                             ``u_slice_ne`` and ``u_slice_se``
+return bus            540    east pins to the return register, then to the
+                             west pins
+west column tags      852    tag pins of the west column to the coalescer
+west crossbar         437    sector, byte mask and job between the west
+                             crossbar and the merge buffer, and its beat
+                             interface to the coalescer
+requests              186    coalescer to the merge buffer
+fill and miss         299    east pins to the descriptor SRAMs and back
+handle and lookup     50     operand registers to the descriptor cache
+credits               10     coalescer and crossbars to the operand registers
+====================  =====  ==================================================
+
+Three cuts carry the most.
+
+* Cut 1 lies in the west column at x = 43. It carries the east column
+  lanes, the return bus, the handle and lookup wires and the credits, 2,040
+  wires.
+* Cut 2 runs through the 64x256 at the centre (x = 100). It carries the east
+  column lanes, the return bus, the west column tags, the west crossbar, the
+  fill and miss and the credits, 3,578 wires.
+* Cut 3 runs through the register files in the east column (x = 160). It
+  carries the 1,353 east column lanes whose pins lie further east, the return
+  bus, the west crossbar, the requests and the fill and miss, 2,815 wires.
+
+=====  ====================  ======  ======  ====
+cut    layer                 tracks  wires   use
+=====  ====================  ======  ======  ====
+1      M2, band              1,428   783     55%
+1      M4, band              1,338   734     55%
+1      M6, band              953     523     55%
+1      M6, over partitions   4,143   1,872   45%
+2      M2, band              384     268     70%
+2      M4, band              363     254     70%
+2      M6, band              953     667     70%
+2      M6, over partitions   4,143   2,389   58%
+3      M2, band              804     164     20%
+3      M4, band              755     154     20%
+3      M6, band              953     195     20%
+3      M6, over partitions   4,143   2,302   56%
+=====  ====================  ======  ======  ====
+
+At cut 1 the wires over the partitions are the corridor (816) and the operand
+wires (1,056), which are set aside. At cut 2 the band is full at 70% and
+2,389 wires (the east column lanes, the return bus, the fill and part of the
+west crossbar) go over the partitions. They stay there past cut 3. Every layer
+of every cut is under 70%.
+
+M7 at the spine edges
+---------------------
+
+A wire that leaves the band to run over a partition crosses a spine edge
+twice on M7, once to leave and once to come back. A west pin over a partition
+crosses once, and so does each of the late change's 540 return pins. The
+spilled wires split evenly between the two rows.
+
+=========================================  ==========  ==========  ==========
+crossings on M7                            north edge  south edge  both
+=========================================  ==========  ==========  ==========
+wires over the partitions (2 x 2,389)      2,389       2,389       4,778
+west pins over the partitions              278         778         1,056
+late change's ``ret_out`` pins             540         0           540
+total                                      3,207       3,167       6,374
+usable tracks (all tracks)                 2,936       2,936       5,872
+                                           (3,091)     (3,091)     (6,182)
+use                                        109%        108%        108.5%
+=========================================  ==========  ==========  ==========
+
+M7 at the spine edges is over its 70% limit (4,110 crossings), and over the
+tracks that exist, so the floorplan as specified would not route. This is case 6
+of the second review in :doc:`design_review`.
+
+Changes considered
+------------------
+
+Each change below is worked by the same method, at the cut where it needs the
+most wires over the partitions. A taller band and narrower channels are
+rounded to whole rows and re-derived from the top's area at 54%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 9 20 10 18
+
+   * - change
+     - band (um)
+     - top use
+     - worst cut, wires and band at 70%
+     - over the partitions
+     - M7 crossings and use
+   * - none (as specified)
+     - 64.26
+     - 53.9%
+     - centre, 3,578 and 1,189
+     - 2,389
+     - 6,374 of 5,872, 108.5%
+   * - tags sent over two cycles (RTL)
+     - 64.26
+     - 53.9%
+     - centre, 3,172 and 1,189
+     - 1,983
+     - 5,562 of 5,872, 94.7%
+   * - lane data cut to the 96 bits a lane that some format uses (RTL)
+     - 64.26
+     - 53.9%
+     - centre, 3,322 and 1,189
+     - 2,133
+     - 5,862 of 5,872, 99.8%
+   * - descriptor SRAMs at the east end of the band
+     - 64.26
+     - 53.9%
+     - east end, 2,536 and 1,189
+     - 1,347
+     - 4,290 of 5,872, 73.1%
+   * - taller band, channels kept at 12 um
+     - 83.70
+     - 43.6%
+     - centre, 3,578 and 1,976
+     - 1,602
+     - 4,092 of 5,872, 69.7%
+   * - column channels narrowed to 4 um
+     - 78.84
+     - 54.0%
+     - centre, 3,770 and 1,779
+     - 1,991
+     - 5,047 of 5,635, 89.6%
+   * - channels of 4 um and tags over two cycles
+     - 78.84
+     - 54.0%
+     - centre, 3,364 and 1,779
+     - 1,585
+     - 4,235 of 5,635, 75.2%
+   * - SRAMs at the east end and lane data of 96 bits
+     - 64.26
+     - 53.9%
+     - east end, 2,326 and 1,189
+     - 1,137
+     - 3,870 of 5,872, 65.9%
+   * - SRAMs at the east end and channels of 4 um
+     - 78.84
+     - 54.0%
+     - east end, 2,652 and 1,779
+     - 873
+     - 2,811 of 5,635, 49.9%
+
+No single change meets both the 70% limit and the 54% target. Sending the tags over two cycles removes 406
+wires from the centre, but the east column lanes, the return bus and the
+fill still cross the 64x256 there. At the east end the 64x256 meets only the
+lanes that end above it, the return bus, the fill and the L1 ports, yet its
+cut still spills 1,347 wires. A band tall enough on its own (83.70 um) drops
+the top to 43.6%, below the 54% target. Narrowing the column channels pays
+for a taller band, because the top area that the 12 um channels held moves
+into the band. The column channels then lose their use as a route to the
+inner sides, so the descriptor pins move to the spine edge.
+
+The design takes the last pair next, the descriptor SRAMs at the east end
+with column channels of 4 um. Each alone misses, and together they leave a
+wide margin. The pair changes no RTL and no interface, keeps 54%, and leaves
+M7 at half its tracks. Lane data of 96 bits (the upper halves of c2 and c3
+are never used by any format) stays in reserve as a further margin.
+
+Next revision
+-------------
+
+These are the figures of the floorplan that the layout scripts implement next,
+each an estimate.
+
+==========================  ==========================  ==========================
+item                        as specified                next revision
+==========================  ==========================  ==========================
+die                         200.028 x 345.600 um        192.028 x 360.180 um
+spine band                  64.26 um (238 rows)         78.84 um (292 rows)
+column channels             12 um                       4 um
+top utilization             53.9%                       54.0%
+descriptor SRAMs            centre, R0                  east end, R0, pins facing
+                                                        the logic
+coalescer                   east of the SRAMs           centre, under both
+                                                        columns' tag pins
+partition descriptor pins   inner side, 192 on M4       inner end of the spine
+                                                        edge
+partition spine edge        1,702 on 2,990 places       1,894 on 2,990 places
+                            (57%)                       (63%)
+west pins over partitions   1,056                       525 (225 over
+                                                        ``u_slice_nw``, 300 over
+                                                        ``u_slice_sw``)
+east pins                   1,356 on 2,342 places       1,356 on 1,898 places
+north pins in the channel   147 on 770 places           147 on 256 places
+M7 at the spine edges       108.5%                      49.9%
+==========================  ==========================  ==========================
+
+With the descriptor on the spine edge, the partition's pin script must use
+every M5 track clear of the straps, since every second track would give 89%.
+The east pins lose the M4 tracks that the 64x256 covers at the east edge and
+use M4 above and below it.
+
+Four cuts carry the most in the next revision.
+
+* Cut 1 lies in the west column at x = 43 and carries the same 2,040 wires
+  as before.
+* Cut 2 runs through the coalescer at the centre (x = 96). It carries the
+  east column lanes, the return bus, the west crossbar, the descriptor for
+  the west column, the handle and lookup wires and the credits, 2,669 wires.
+* Cut 3 runs through the register files (x = 130). It carries the east
+  column lanes, the return bus, the west crossbar, the requests, the
+  descriptor for both columns (384) and the handle and lookup wires, 3,037
+  wires.
+* Cut 4 runs through the 64x256 at the east end (x = 158). It carries the
+  1,296 east column lanes whose pins lie further east, the return bus, the
+  fill and miss and the 517 L1 ports, 2,652 wires.
+
+=====  ====================  ======  ======  ====
+cut    layer                 tracks  wires   use
+=====  ====================  ======  ======  ====
+1      M2, band              1,752   783     45%
+1      M4, band              1,642   734     45%
+1      M6, band              1,169   523     45%
+1      M6, over partitions   4,143   1,341   32%
+2      M2, band              1,752   1,025   58%
+2      M4, band              1,642   960     58%
+2      M6, band              1,169   684     58%
+2      M6, over partitions   4,143   0       0%
+3      M2, band              1,128   727     64%
+3      M4, band              1,059   683     64%
+3      M6, band              1,169   754     64%
+3      M6, over partitions   4,143   873     21%
+4      M2, band              708     495     70%
+4      M4, band              667     466     70%
+4      M6, band              1,169   818     70%
+4      M6, over partitions   4,143   873     21%
+=====  ====================  ======  ======  ====
+
+The band is filled to 70%, rounded down, before any wire goes over a
+partition. At cut 1 the wires over the partitions are the corridor (816) and
+the operand wires (525), which are set aside. The 873 wires that cut 4 sends
+over ``u_slice_ne`` and ``u_slice_se`` are east column lanes and return bits,
+which also cross cut 3.
+
+=========================================  ==========  ==========  ==========
+crossings on M7, next revision             north edge  south edge  both
+=========================================  ==========  ==========  ==========
+wires over the partitions (2 x 873)        873         873         1,746
+west pins over the partitions              225         300         525
+late change's ``ret_out`` pins             540         0           540
+total                                      1,638       1,173       2,811
+usable tracks (all tracks)                 2,817       2,817       5,635
+                                           (2,966)     (2,966)     (5,932)
+use                                        58%         42%         49.9%
+=========================================  ==========  ==========  ==========
+
+Split by column, the west half of the two edges carries the operand and
+return wires (39% of its tracks) and the east half the spilled wires (63%).
+
+Moving the descriptor SRAMs lengthens two paths. The edge-0 path from
+``op_handle[5:0]`` to the SRAM's address pins grows to about 160 um of wire,
+inside the 444 ps that the late change leaves. The descriptor reaches the
+farthest partition pins (the west column's, about 75 um away) after the
+SRAM's clock-to-output of 218 ps typical, 240 ps with the 10% derate, inside
+the 500 ps spine share. Both are estimates on the typical-only SRAM view, and
+the flat timing script checks them.
+
+Timing at the partition boundary
+--------------------------------
+
+A path between a spine register and a partition register has one period
+(943 ps) less 28 ps of setup uncertainty, 915 ps. It is shared out as
+follows.
+
+===========================================  ======
+share                                        ps
+===========================================  ======
+spine, between its register and the pin      500
+partition, between the pin and its register  335
+skew between the two port registers          50
+derate on unshared clock branches            30
+total                                        915
+===========================================  ======
+
+The derate share is 5% late on the launching branch and 5% early on the
+capturing branch, each about 300 ps of clock path that the two registers do
+not share. Boundary paths are short at FF, so the partition's share includes
+the hold buffers on its inputs. The flat timing script
+(``scripts/flat_timing.tcl``) times these paths across the hierarchy at SS and
+FF, since neither level's own sign-off sees them whole.
+
+Port budgets
+------------
+
+Inside a port path the block has the period less the outside share, less
+28 ps of setup uncertainty.
+
+========================================  ==================  ==============  ========
+ports                                     edge                outside         inside
+========================================  ==================  ==============  ========
+``op_*`` inputs, ``op_ready``             west                40%             538 ps
+``l1req_*``                               east                40%             538 ps
+``desc_*``                                east                45%             491 ps
+``ret_in``, ``ret_out``                   east in, west out   45%             491 ps
+``ring_in``, ``ring_id``, ``ring_out``    north               40% of 4 ns     2,372 ps
+``op_*`` inputs, ``l1req_*`` outputs      late change         50%             444 ps
+========================================  ==================  ==============  ========
+
+Operand inputs go straight into registers at the west end and L1 requests
+leave straight from registers at the east end, so the base layout already
+meets the late change's 444 ps. The return register sits where both the base
+and the late-change ``ret_out`` pins are within 491 ps. The scan ports take 40%
+of their clock too, of ``ring_clk`` for the ring's chain (bit 19) and of
+``clk`` for the others.
+
+Clocks
+------
+
+The core clock enters on the west edge in the middle of the band. A trunk
+runs east along the band to the clock pin of each partition, in the middle of
+its spine edge (x = 48 and x = 152 as specified), and to the spine's leaf
+clusters. The SRAM clock pins hang on the register tree, not on a tree of
+their own.
+
+The partition's tree is built first. Its timing views carry its insertion
+delay, and the top balances to that latency, so that the port registers on
+the two sides of a boundary are within 50 ps. The limits are:
+
+* insertion at most 595 ps from ``clk`` to every register, flat
+* skew at most 100 ps
+* each level's port registers within 47 ps (5% of the period) of that clock's
+  mean arrival at its registers, the gated return register included
+* port registers on the two sides of a partition boundary within 50 ps
+
+The ring clock enters at the north end of the column channel and runs down
+it to the ring station at the foot of the channel.
+
+Power grid
+----------
+
+A partition routes on M1 to M5. It has rails on M1 and M2 and M5 straps 0.12
+um wide and 0.072 um apart, a pair every 5.4 um, which are also its supply
+pins. The staging SRAMs' M4 supply pins join the M5 straps over them.
+
+The top's rows have the same rails and M5 straps. The top's grid runs on M8
+(east and west) and M9 (north and south) over the whole die. M8 connects
+to every M5 strap pair that it crosses, in the partitions and in the top's
+rows, and M9 connects to M8. M8 strap pairs must be no closer than 5.4 um, so
+that the stacked vias cost M6 and M7 at most the 5% that the tallies take.
+The chip feeds the block at points on the M9 straps at the pitch of the chip's
+grid, not along whole straps.
+
+The static IR drop limit of 3% a rail is shared out between the levels,
+since their drops add. A partition may drop 1% from its M5 pins to its cells,
+and the top 2% from the M9 feed points to the partitions' M5 pins and to its
+own cells. The analysis takes 4 mW for each 64x256, 3 mW for each 64x64 and
+1 mW for the 64x21, with the activity of the workload run.
+
+Checks
+------
+
+The floorplan check (``scripts/check_floorplan.tcl``) compares a placed
+design with this page: utilization, keep-outs, pin sides and layers, macro
+orientations and routing layers. The tallies on this page are hand counts.
+They are confirmed only by the top's global route with no overflow at the
+spine edges and the partition edges. When you change a placement or a port
+width, rework the cut it touches and the M7 tally before you change the
+scripts.

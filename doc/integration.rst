@@ -1,0 +1,245 @@
+Wigtown-LSU integration notes
+=============================
+
+Wigtown-LSU is the load-store address unit of one shader core. It sits
+between the operand collector on its west edge and the L1 on its east edge,
+and it carries the L1's return bus back to the operand collector through one
+register stage. A configuration ring on its own clock reaches it from the
+north. The block runs at 1.06 GHz in ASAP7 and is delivered as a hard macro in
+two revisions, the base revision and the late change.
+
+This page lists what the block needs from its neighbours and from the chip.
+What is seen at the ports and registers is specified in :doc:`interface`, and
+the floorplan behind the figures here is in :doc:`floorplan`.
+
+Outline and pins
+----------------
+
+The next revision of the floorplan gives a die of about 192.0 by 360.2 um
+(200.0 by 345.6 um as first specified). Both are estimates, and the outline
+is fixed from measured areas at RTL freeze. The LEF of each revision gives
+the exact pin positions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - pins
+     - count
+     - place
+   * - ``op_*``, ``clk``, ``rst_n``
+     - 2,858
+     - west edge, in the spine band on M4 and M6, the rest on M6 over the two
+       west partitions below the upper third
+   * - ``ret_out``
+     - 540
+     - west edge, in the spine band on M4 and M6 (base revision), in the top
+       55 um of the edge on M6 (late change)
+   * - ``l1req_*``, ``desc_*``, ``ret_in``
+     - 1,356
+     - east edge, in the spine band on M4 and M6
+   * - ``ring_*``, ``scan_*``, ``test_mode``
+     - 147
+     - north edge, in the column channel on M3, M5 and M7
+
+The block routes signals on M1 to M7 and its supply grid on M8 and M9, so
+you cannot route signals over it.
+
+Clocks
+------
+
+``clk`` is the core clock, 1.06 GHz (0.943 ns), and enters on the west edge
+in the spine band. The block's own tree is built to reach every register
+within 595 ps of the pin, with at most 100 ps of skew. The block's timing model carries this
+latency, and you balance the chip's tree to it.
+
+``ring_clk`` is the ring clock, 250 MHz, and enters on the north edge. It is
+asynchronous to ``clk``. The block handles every crossing between the two
+with its own synchronizers and handshake, so the chip need not relate their
+phases.
+
+In scan shift both clocks run at 100 MHz. Both clocks must run while their
+reset is asserted, because every functional flop of the block resets
+synchronously.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are
+active low and asynchronous at the pins, and you may assert either alone, or
+both in any order. Inside the block each passes two flops in its own domain's
+clock, for assertion and release alike, and the resulting reset is timed as an
+ordinary synchronous path. A domain is in reset from the second edge of its
+clock after the pin falls until the second edge after it rises. Hold each
+reset low across at least three edges of its running clock so that the first
+flop samples it cleanly. The wire from each reset pin to its first flop is
+bounded to one period of its clock. In test mode the pins drive the resets
+directly, so the tester controls them.
+
+A core reset alone loses every beat in flight, empties the descriptor cache
+and the write-combining buffer with its data, forgets an outstanding miss,
+restarts the beat number at 0 and holds ``ret_out[539]`` at 0. While the core
+is in reset the block offers nothing on any port and ``op_ready`` is low. After
+it, ``op_ready`` stays low until the core has fetched the configuration over
+the ring, which needs ``ring_clk`` running and the ring domain out of reset.
+Reset the operand collector's beat tracking and the L1's load tracking with
+``rst_n``, or drain them first, because loads in flight are lost and beat
+numbers start again at 0.
+
+A ring reset alone returns the ring registers to their reset values and holds
+``ring_out`` at zero until it ends. The core keeps the configuration that it
+holds and traffic goes on.
+
+Ring and ``ring_id``
+--------------------
+
+``ring_in`` comes from the previous station and ``ring_out`` goes to the next.
+The station holds every flit for one ``ring_clk`` cycle, answers request flits
+whose node equals ``ring_id``, and passes every other flit unchanged.
+``ring_id`` is a 7-bit strap. Tie it at the chip to a node number that no
+other station on the ring uses. It is timed as a ring input, so tie cells or a
+static register both meet it. After reset, CONFIG reads 0x5 (operand port
+enabled, parity check on, out-of-bounds lanes dropped).
+
+Return bus
+----------
+
+``ret_in`` (540 bits) comes from the L1 on the east edge and ``ret_out`` goes
+to the operand collector on the west edge one ``clk`` cycle later. Bit 539 is
+the valid bit. The payload changes only at an edge where ``ret_in[539]`` is 1
+and holds otherwise, and it is undefined before the first valid beat after
+power-up. ``ret_out[539]`` is 0 while the core is in reset. Each side has 45%
+of the period outside the block.
+
+The block does not look at the payload, so its format is agreed between the
+L1 and the operand collector. Every load request carries ``l1req_beat`` and
+``l1req_beat_last``, and the L1 must return both with the data so that the
+operand collector can match each reply to its beat and close the beat. A beat
+with no lane in bounds sends one empty load request for this purpose.
+
+Port budgets
+------------
+
+Each budget is the share of the period that the chip may use outside the
+block, counted from the mean clock arrival at the block's port registers. The
+block keeps the rest, less 28 ps of setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 20 14 14
+
+   * - ports
+     - clock
+     - outside
+     - inside
+   * - ``op_*`` inputs, ``op_ready``
+     - ``clk``
+     - 40%
+     - 538 ps
+   * - ``l1req_*``
+     - ``clk``
+     - 40%
+     - 538 ps
+   * - ``desc_miss_*``, ``desc_fill_*``
+     - ``clk``
+     - 45%
+     - 491 ps
+   * - ``ret_in``, ``ret_out``
+     - ``clk``
+     - 45%
+     - 491 ps
+   * - ``ring_in``, ``ring_id``, ``ring_out``
+     - ``ring_clk``
+     - 40%
+     - 2,372 ps
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - shift clock (10 ns)
+     - 40%
+     - 5,972 ps
+   * - ``op_*`` inputs, ``l1req_*`` outputs (late change)
+     - ``clk``
+     - 50%
+     - 444 ps
+
+The timing assumes a ``BUFx4_ASAP7_75t_R`` driving every input and 4 fF on
+every output. Hold is checked with no delay outside the block. Chain 19 of the
+scan ports belongs to the ring domain and takes its budget from ``ring_clk``.
+
+Scan and test
+-------------
+
+The block has 20 scan chains on ``scan_in[19:0]`` and ``scan_out[19:0]``.
+Chains 0 to 18 hold the core domain and chain 19 the ring domain, and no chain
+is longer than 800 flops. Shift mode has ``scan_en`` and ``test_mode`` high
+and both clocks at 100 MHz. Functional mode has both low. Until the chains are
+stitched the scan outputs are tied low.
+
+Power
+-----
+
+The block takes VDD and VSS on its M9 straps, at feed points at the pitch of
+the chip's grid rather than along whole straps. Give that pitch before the
+top's grid is drawn, since the block's M9 straps follow it. From the feed
+points to any cell the block keeps its static IR drop within 3% of the supply,
+2% in the top and 1% in each partition. The drop up to the feed points is the
+chip's. The analysis takes 4 mW for each 64x256, 3 mW for each 64x64 and 1 mW
+for the 64x21, with the activity of the workload run.
+
+Hand-off views
+--------------
+
+The Makefile will build these views for each revision from its routed
+database.
+
+==========  ================================================================
+view        contents
+==========  ================================================================
+GDS         full layout with the four partitions merged. The kit has no
+            layout for its SRAM macros, so they appear as empty cells.
+LEF         abstract with the outline, every pin with its layer, obstructions
+            for the routing layers and the supply pins on M9
+Liberty     timing model of the ports at the sign-off corners (SS for setup,
+            FF for hold), in functional mode
+netlist     Verilog of the top with its four ``lsu_slice`` instances, and of
+            the partition
+SPEF        extracted parasitics of the top and of the partition
+SDC         constraints of the block by mode (``func`` and ``shift``)
+==========  ================================================================
+
+The SRAMs' Liberty views are typical only and carry a 10% derate at every
+corner, so every figure of the timing model that runs through an SRAM is an
+estimate.
+
+Late change
+-----------
+
+The operand collector and the L1 fix their floorplans only after the block's
+netlist freeze. The base revision serves the chip's first full-chip timing
+run, and the late change follows. Both are delivered.
+
+The late change makes three changes:
+
+* the input delays of ``op_*`` rise to 50% of the period, leaving 444 ps
+  inside
+* the output delays of ``l1req_*`` rise to 50% of the period, leaving 444 ps
+  inside
+* the 540 ``ret_out`` pins move from the spine band on the west edge to the
+  top 55 um of the west edge, over ``u_slice_nw``, on M6
+
+In the base revision the upper third of the west edge carries no pins, and
+routing blockages keep a corridor on M6 and M7 over ``u_slice_nw`` clear, so
+the late change routes its wires without moving any other. Connect
+``ret_out`` at the spine band for the base revision and at the upper third
+after the late change.
+
+The late change keeps these frozen:
+
+* the RTL, to which the late change's netlist is proved equivalent
+* the clock tree, with no clock cell added, moved or resized, and every flop
+  on the leaf it had
+* the partitions and their pins, and every top pin other than ``ret_out``
+* all but 5% of the top's instances and 3% of each partition's (the 540
+  port buffers of the return bus, about 3% of the top, are the cells that
+  move)
+
+It is signed off again with the same limits and the 50% budgets.
