@@ -154,6 +154,12 @@ registers. When the top pulses ``tag_pop`` for one cycle, the partition
 presents the next beat two edges later (one for the input register, one for
 the output register), so a partition gives a beat every second cycle at most,
 which is its column's rate. The top pops both partitions of a column together.
+``tag_pop`` is the one partition input that the spine drives from logic
+rather than a register. It is formed from the partitions' registered
+``tag_valid`` and ``tag_store`` and the coalescer's flops, and must arrive
+within the spine's share of the boundary path. A registered pop could only
+follow a head that had already been seen, and each column would then give a
+beat every third cycle.
 
 **Staging.** A partition numbers the store beats that it takes (the hit
 ones) modulo 64 and writes a store beat's 8 texels into slot ``n`` of its two
@@ -190,8 +196,15 @@ the oldest slot once that slot's line has left, and the request channel sends
 the store line request. The request and its lane mask then go to the crossbar's
 job queue.
 
-The crossbar reads the beat's staged texels once, 512 bits from each
-partition of the column, into a 1,024-bit register. For each job it gathers,
+Each column has its own crossbar (``u_crossbar_w``, ``u_crossbar_e``),
+placed beside that column so that only a gathered sector crosses the die.
+A crossbar reads a store beat's staged texels once, 512 bits from each
+partition of the column, into a 1,024-bit register. It issues the read as
+soon as the beat stands at the head of the north partition's tag queue,
+one cycle before the pop, so that the read falls between the partition's
+staging writes in a stream of stores. The merge buffer keeps one job queue
+in beat order and only the head job's crossbar gathers, so the two
+crossbars write sectors in beat order. For each job it gathers,
 one cycle for each sector that the job's lanes touch, a 32-byte sector and its
 byte mask, and writes it into the merge buffer.
 
@@ -205,7 +218,13 @@ and the mask is accumulated without a read. A sector is full when one write has
 covered all its 32 bytes.
 
 A line that leaves is read one sector a cycle through the register files' read
-port into the store data channel's output register.
+port into the store data channel's output register. A store to a line that is
+already leaving allocates a new slot and sends a new store line request, and a
+load to that line waits for both copies to leave.
+
+For a store beat that hits, the staged texels reach the crossbar at edge 13,
+the sector is gathered at edge 14 and written into the register files at edge
+15.
 
 Return stage
 ------------
