@@ -1,0 +1,4 @@
+# Stage export for other tools
+
+read_db $::env(LAYOUT_ODB)
+write_def $::env(LAYOUT_DEF)

@@ -1,0 +1,219 @@
+# Layout flow
+
+LAYOUT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+LAYOUT_FLOW := $(LAYOUT_ROOT)/flow
+LAYOUT_BUILD := $(LAYOUT_ROOT)/build
+
+include $(LAYOUT_ROOT)/tools/layout.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+
+# Threads: every run takes exactly this many
+LAYOUT_THREADS := 4
+export OMP_NUM_THREADS := $(LAYOUT_THREADS)
+
+# Cells kept out of repair
+# The platform resets DONT_USE_CELLS, so it goes on the flow's command line.
+# DFFHQx4 has no scan twin.
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# Netlists and constraints
+LSU_SLICE_NETLIST ?= $(LAYOUT_BUILD)/synth/lsu_slice/lsu_slice.v
+LSU_SLICE_SDC ?= $(LAYOUT_ROOT)/constraints/lsu_slice_func.sdc
+WIGTOWN_LSU_NETLIST ?= $(LAYOUT_BUILD)/synth/wigtown_lsu/wigtown_lsu.v
+WIGTOWN_LSU_SDC ?= $(LAYOUT_ROOT)/constraints/wigtown_lsu_func.sdc
+
+SLICE_BUILD := $(LAYOUT_BUILD)/lsu_slice
+SLICE_RESULTS := $(SLICE_BUILD)/work/results/asap7/lsu_slice/base
+TOP_BUILD := $(LAYOUT_BUILD)/wigtown_lsu
+TOP_RESULTS := $(TOP_BUILD)/work/results/asap7/wigtown_lsu/base
+
+# Run the stock flow for a level: $(call layout_flow,LEVEL,TARGETS AND SETTINGS)
+define layout_flow
+$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(LAYOUT_FLOW)/$(1)/config.mk \
+	WORK_HOME=$(LAYOUT_BUILD)/$(1)/work \
+	NUM_CORES=$(LAYOUT_THREADS) \
+	DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
+	LSU_SLICE_NETLIST=$(LSU_SLICE_NETLIST) LSU_SLICE_SDC=$(LSU_SLICE_SDC) \
+	WIGTOWN_LSU_NETLIST=$(WIGTOWN_LSU_NETLIST) WIGTOWN_LSU_SDC=$(WIGTOWN_LSU_SDC) \
+	SLICE_BUILD=$(SLICE_BUILD) TOP_BUILD=$(TOP_BUILD) \
+	$(2)
+endef
+
+# Write a file of checksums, touched only when they change, so that a stage
+# is redone when the content of its inputs changes and not on a new date
+define content_stamp
+@mkdir -p $(dir $@)
+@{ md5sum $(1); echo '$(2)'; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs changed: $@"; fi
+endef
+
+.PHONY: layout-force
+layout-force:
+
+# Save a stage's database for the router and a DEF for other tools:
+# $(call save_stage,LEVEL,RESULTS VARIABLE,RESULT STEM,NAME)
+# A file is replaced only when its content differs, so that what depends on
+# it is not redone for an unchanged result
+define save_stage
+cmp -s $($(2))/$(3).odb $(LAYOUT_BUILD)/$(1)/$(4).odb || cp $($(2))/$(3).odb $(LAYOUT_BUILD)/$(1)/$(4).odb
+cmp -s $($(2))/$(3).sdc $(LAYOUT_BUILD)/$(1)/$(4).sdc || cp $($(2))/$(3).sdc $(LAYOUT_BUILD)/$(1)/$(4).sdc
+$(call layout_flow,$(1),run RUN_SCRIPT=$(LAYOUT_FLOW)/common/export_def.tcl \
+	LAYOUT_ODB=$(LAYOUT_BUILD)/$(1)/$(4).odb LAYOUT_DEF=$(LAYOUT_BUILD)/$(1)/$(4).def.new \
+	RUN_LOG_NAME_STEM=export_$(4))
+cmp -s $(LAYOUT_BUILD)/$(1)/$(4).def.new $(LAYOUT_BUILD)/$(1)/$(4).def \
+	|| mv $(LAYOUT_BUILD)/$(1)/$(4).def.new $(LAYOUT_BUILD)/$(1)/$(4).def
+rm -f $(LAYOUT_BUILD)/$(1)/$(4).def.new
+touch $(LAYOUT_BUILD)/$(1)/$(4).done
+endef
+
+# Settings and hooks that shape each level's layout
+COMMON_HOOKS := $(addprefix $(LAYOUT_FLOW)/common/,outline.tcl pins.tcl scan.tcl scan_swap.tcl) \
+	$(LAYOUT_ROOT)/tools/layout.mk
+SLICE_HOOKS := $(addprefix $(LAYOUT_FLOW)/lsu_slice/,config.mk outline.tcl pins.tcl macros.tcl pdn.tcl) \
+	$(COMMON_HOOKS)
+TOP_HOOKS := $(addprefix $(LAYOUT_FLOW)/wigtown_lsu/,config.mk geometry.tcl outline.tcl pins.tcl \
+	macros.tcl keepouts.tcl pdn.tcl power_sources.tcl layer_rc.tcl) $(COMMON_HOOKS)
+LAYOUT_SETTINGS := threads=$(LAYOUT_THREADS) dont_use=$(LAYOUT_DONT_USE)
+
+.PHONY: floorplan-slice place-slice abstract-slice picture-slice layout-ci-slice
+.PHONY: floorplan-top place-top picture-top check-floorplan-slice check-floorplan-top check-floorplan-bad-input
+
+# Partition floorplan: outline, pins, scan swap, SRAMs, taps, power grid
+floorplan-slice: $(SLICE_BUILD)/floorplan.done
+
+$(SLICE_BUILD)/floorplan.inputs: layout-force
+	$(call content_stamp,$(LSU_SLICE_NETLIST) $(LSU_SLICE_SDC) $(SLICE_HOOKS),$(LAYOUT_SETTINGS))
+
+$(SLICE_BUILD)/floorplan.done: $(SLICE_BUILD)/floorplan.inputs
+	rm -rf $(SLICE_BUILD)/work
+	mkdir -p $(SLICE_RESULTS)
+	cp $(LSU_SLICE_NETLIST) $(SLICE_RESULTS)/1_2_yosys.v
+	cp $(LSU_SLICE_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc
+	$(call layout_flow,lsu_slice,do-1_synth do-floorplan)
+	$(call save_stage,lsu_slice,SLICE_RESULTS,2_floorplan,floorplan)
+
+# Partition global placement, then its timing at the slow corner
+place-slice: $(SLICE_BUILD)/place.done $(SLICE_BUILD)/place_timing.rpt
+
+$(SLICE_BUILD)/place.inputs: layout-force $(SLICE_BUILD)/floorplan.done
+	$(call content_stamp,$(SLICE_BUILD)/floorplan.odb $(SLICE_BUILD)/floorplan.sdc $(SLICE_HOOKS),$(LAYOUT_SETTINGS))
+
+$(SLICE_BUILD)/place.done: $(SLICE_BUILD)/place.inputs
+	mkdir -p $(SLICE_RESULTS)
+	cp $(SLICE_BUILD)/floorplan.odb $(SLICE_RESULTS)/2_floorplan.odb
+	cp $(SLICE_BUILD)/floorplan.sdc $(SLICE_RESULTS)/2_floorplan.sdc
+	$(call layout_flow,lsu_slice,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	cp $(SLICE_RESULTS)/2_floorplan.sdc $(SLICE_RESULTS)/3_3_place_gp.sdc
+	$(call save_stage,lsu_slice,SLICE_RESULTS,3_3_place_gp,place)
+
+# The report fails on a constraint that matches nothing, an unconstrained
+# endpoint or an unconnected supply pin
+$(SLICE_BUILD)/place_timing.rpt: $(SLICE_BUILD)/place.odb $(LAYOUT_FLOW)/common/place_report.tcl $(LSU_SLICE_SDC)
+	rm -f $@
+	$(call layout_flow,lsu_slice,run RUN_SCRIPT=$(LAYOUT_FLOW)/common/place_report.tcl \
+		LAYOUT_ODB=$< LAYOUT_SDC=$(LSU_SLICE_SDC) LAYOUT_REPORT=$@.new \
+		RUN_LOG_NAME_STEM=place_report)
+	mv $@.new $@
+
+# Partition abstract: LEF from the placed database, and one timing view a
+# corner, each written in a session of its own
+abstract-slice: $(SLICE_BUILD)/lsu_slice.lef $(SLICE_BUILD)/lsu_slice_slow.lib $(SLICE_BUILD)/lsu_slice_fast.lib
+
+$(SLICE_BUILD)/lsu_slice.lef: $(SLICE_BUILD)/place.odb $(LAYOUT_FLOW)/lsu_slice/abstract.tcl
+	$(call layout_flow,lsu_slice,run RUN_SCRIPT=$(LAYOUT_FLOW)/lsu_slice/abstract.tcl \
+		LAYOUT_ODB=$< LAYOUT_LEF=$@ RUN_LOG_NAME_STEM=abstract_lef)
+
+$(SLICE_BUILD)/abstract.sdc: $(SLICE_BUILD)/place.sdc
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+
+$(SLICE_BUILD)/lsu_slice_%.lib: $(SLICE_BUILD)/place.odb $(SLICE_BUILD)/abstract.sdc $(LAYOUT_FLOW)/common/timing_view.tcl
+	$(call layout_flow,lsu_slice,run RUN_SCRIPT=$(LAYOUT_FLOW)/common/timing_view.tcl \
+		LAYOUT_ODB=$< LAYOUT_SDC=$(SLICE_BUILD)/abstract.sdc LAYOUT_CORNER=$* \
+		LAYOUT_LIB=$@ RUN_LOG_NAME_STEM=timing_view_$*)
+
+# Floorplan and scan check of the placed partition
+check-floorplan-slice: $(SLICE_BUILD)/place.odb
+	$(call layout_flow,lsu_slice,run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/check_floorplan.tcl \
+		LAYOUT_ODB=$< LAYOUT_LEVEL=partition RUN_LOG_NAME_STEM=check_floorplan)
+
+# Show that the check fails on a partition with pins on its outer side and
+# an SRAM turned towards the die edge
+check-floorplan-bad-input: $(SLICE_BUILD)/place.def
+	$(PYTHON_EXE) $(LAYOUT_ROOT)/tests/cases/check_floorplan_bad_def.py $< $(SLICE_BUILD)/bad_input.def
+	if $(call layout_flow,lsu_slice,run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/check_floorplan.tcl \
+		LAYOUT_DEF=$(SLICE_BUILD)/bad_input.def LAYOUT_LEVEL=partition RUN_LOG_NAME_STEM=check_floorplan_bad); \
+	then echo "check_floorplan passed a bad input"; exit 1; \
+	else echo "check_floorplan rejected the bad input, as it should"; fi
+
+# Partition through global placement, as CI runs it
+layout-ci-slice: place-slice check-floorplan-slice check-floorplan-bad-input
+
+$(SLICE_BUILD)/place.odb $(SLICE_BUILD)/place.def $(SLICE_BUILD)/place.sdc: $(SLICE_BUILD)/place.done ;
+$(SLICE_BUILD)/floorplan.odb $(SLICE_BUILD)/floorplan.def $(SLICE_BUILD)/floorplan.sdc: $(SLICE_BUILD)/floorplan.done ;
+
+# Pictures
+PICTURE_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, \
+	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+	fakeram7_64x256.lef fakeram7_64x21.lef fakeregfile_64x64.lef)
+PICTURE_TECH := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+
+picture-slice: $(SLICE_BUILD)/place.png
+
+$(SLICE_BUILD)/place.png: $(SLICE_BUILD)/place.def $(LAYOUT_ROOT)/scripts/layout_picture
+	$(PYTHON_EXE) $(LAYOUT_ROOT)/scripts/layout_picture --tech-lef $(PICTURE_TECH) \
+		$(addprefix --lef ,$(PICTURE_LEFS)) --def $< --png $@
+
+# Top floorplan: die from the partition's abstract, pins, scan swap,
+# partitions and SRAMs, corridor and regions, taps, power grid
+SLICE_ABSTRACT := $(SLICE_BUILD)/lsu_slice.lef $(SLICE_BUILD)/lsu_slice_slow.lib $(SLICE_BUILD)/lsu_slice_fast.lib
+
+floorplan-top: $(TOP_BUILD)/floorplan.done
+
+$(TOP_BUILD)/floorplan.inputs: layout-force $(SLICE_ABSTRACT)
+	$(call content_stamp,$(WIGTOWN_LSU_NETLIST) $(WIGTOWN_LSU_SDC) $(SLICE_ABSTRACT) $(TOP_HOOKS),$(LAYOUT_SETTINGS))
+
+$(TOP_BUILD)/floorplan.done: $(TOP_BUILD)/floorplan.inputs
+	rm -rf $(TOP_BUILD)/work
+	mkdir -p $(TOP_RESULTS)
+	cp $(WIGTOWN_LSU_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	cp $(WIGTOWN_LSU_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(call layout_flow,wigtown_lsu,do-1_synth do-floorplan)
+	$(call save_stage,wigtown_lsu,TOP_RESULTS,2_floorplan,floorplan)
+
+# Top global placement, then its timing at the slow corner
+place-top: $(TOP_BUILD)/place.done $(TOP_BUILD)/place_timing.rpt
+
+$(TOP_BUILD)/place.inputs: layout-force $(TOP_BUILD)/floorplan.done
+	$(call content_stamp,$(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/floorplan.sdc $(TOP_HOOKS),$(LAYOUT_SETTINGS))
+
+$(TOP_BUILD)/place.done: $(TOP_BUILD)/place.inputs
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_BUILD)/floorplan.odb $(TOP_RESULTS)/2_floorplan.odb
+	cp $(TOP_BUILD)/floorplan.sdc $(TOP_RESULTS)/2_floorplan.sdc
+	$(call layout_flow,wigtown_lsu,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	cp $(TOP_RESULTS)/2_floorplan.sdc $(TOP_RESULTS)/3_3_place_gp.sdc
+	$(call save_stage,wigtown_lsu,TOP_RESULTS,3_3_place_gp,place)
+
+$(TOP_BUILD)/place_timing.rpt: $(TOP_BUILD)/place.odb $(LAYOUT_FLOW)/common/place_report.tcl $(WIGTOWN_LSU_SDC)
+	rm -f $@
+	$(call layout_flow,wigtown_lsu,run RUN_SCRIPT=$(LAYOUT_FLOW)/common/place_report.tcl \
+		LAYOUT_ODB=$< LAYOUT_SDC=$(WIGTOWN_LSU_SDC) LAYOUT_REPORT=$@.new \
+		RUN_LOG_NAME_STEM=place_report)
+	mv $@.new $@
+
+$(TOP_BUILD)/place.odb $(TOP_BUILD)/place.def $(TOP_BUILD)/place.sdc: $(TOP_BUILD)/place.done ;
+$(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/floorplan.def $(TOP_BUILD)/floorplan.sdc: $(TOP_BUILD)/floorplan.done ;
+
+# Floorplan and scan check of the placed top
+check-floorplan-top: $(TOP_BUILD)/place.odb
+	$(call layout_flow,wigtown_lsu,run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/check_floorplan.tcl \
+		LAYOUT_ODB=$< LAYOUT_LEVEL=top RUN_LOG_NAME_STEM=check_floorplan)
+
+picture-top: $(TOP_BUILD)/place.png
+
+$(TOP_BUILD)/place.png: $(TOP_BUILD)/place.def $(SLICE_BUILD)/lsu_slice.lef $(LAYOUT_ROOT)/scripts/layout_picture
+	$(PYTHON_EXE) $(LAYOUT_ROOT)/scripts/layout_picture --tech-lef $(PICTURE_TECH) \
+		$(addprefix --lef ,$(PICTURE_LEFS) $(SLICE_BUILD)/lsu_slice.lef) --def $< --png $@

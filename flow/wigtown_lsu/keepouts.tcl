@@ -1,0 +1,145 @@
+# Corridor and placement regions
+
+source [file join $::env(LAYOUT_DIR) common pins.tcl]
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+lassign [box_of [$block getDieArea]] die_left die_bottom die_right die_top
+lassign [box_of [$block getCoreArea]] core_left core_bottom core_right core_top
+lassign [box_of [[$block findInst u_slice_nw] getBBox]] nw_left nw_bottom nw_right nw_top
+lassign [box_of [[$block findInst u_slice_sw] getBBox]] sw_left sw_bottom sw_right sw_top
+set third [expr { $die_bottom + 2.0 * ($die_top - $die_bottom) / 3.0 }]
+
+proc dbu_of { um } {
+  return [expr { round($um * [[ord::get_db_block] getDbUnitsPerMicron]) }]
+}
+
+# Hold the late change's corridor over u_slice_nw: an M6 band from the upper
+# third of the west edge, and an M7 band down to the spine, each wide enough
+# for the return wires at the planned share of tracks
+set wires $::env(CORRIDOR_WIRES)
+set share $::env(CORRIDOR_TRACK_SHARE)
+set band [expr { $wires * [[$tech findLayer M6] getPitch] / double($dbu) / $share }]
+set m7_band [expr { $wires * [[$tech findLayer M7] getPitch] / double($dbu) / $share }]
+set m6_bottom [expr { $third + 2.0 }]
+set m6_top [expr { min($m6_bottom + $band, $nw_top) }]
+set m7_left [expr { $nw_left + 2.0 }]
+set m7_right [expr { $m7_left + $m7_band }]
+odb::dbObstruction_create $block [$tech findLayer M6] \
+  [dbu_of $die_left] [dbu_of $m6_bottom] [dbu_of $m7_right] [dbu_of $m6_top]
+odb::dbObstruction_create $block [$tech findLayer M7] \
+  [dbu_of $m7_left] [dbu_of $nw_bottom] [dbu_of $m7_right] [dbu_of $m6_top]
+puts [format "Corridor: M6 %.1f..%.1f x %.1f..%.1f, M7 %.1f..%.1f x %.1f..%.1f" \
+  $die_left $m7_right $m6_bottom $m6_top $m7_left $m7_right $nw_bottom $m6_top]
+
+# Return the cells whose names match a pattern, and their area in um2
+proc unit_cells { pattern } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set members {}
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if { [string match $pattern [$inst getName]] && ![[$inst getMaster] isBlock] } {
+      lappend members $inst
+      set master [$inst getMaster]
+      set area [expr { $area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
+    }
+  }
+  if { [llength $members] == 0 } {
+    utl::error FLW 761 "regions: no cell matches $pattern"
+  }
+  return [list $members $area]
+}
+
+# Fence a unit's cells into a column of the spine centred on x: the column
+# spans the given height bands {bottom top}, and is as wide as its cells
+# need at the region density. Return its left and right edges.
+proc fence_unit { name pattern centre_x bands } {
+  set block [ord::get_db_block]
+  lassign [unit_cells $pattern] members area
+  set band_height 0.0
+  foreach band $bands {
+    set band_height [expr { $band_height + [lindex $band 1] - [lindex $band 0] }]
+  }
+  set width [expr { ceil($area / $::env(REGION_DENSITY) / $band_height / 0.054) * 0.054 }]
+  set left [expr { round(($centre_x - $width / 2.0) / 0.054) * 0.054 }]
+  set right [expr { $left + $width }]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  foreach band $bands {
+    odb::dbBox_create $region [dbu_of $left] [dbu_of [lindex $band 0]] [dbu_of $right] [dbu_of [lindex $band 1]]
+  }
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "Region: %s, %d cells, %.1f um2, x %.1f..%.1f, %d bands" $name [llength $members] \
+    $area $left $right [llength $bands]]
+  return [list $left $right]
+}
+
+# Return the mean x of a port's pins on the given partitions
+proc pin_centre { instances pattern } {
+  set sum 0.0
+  set count 0
+  foreach name $instances {
+    foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+      if { [string match $pattern [[$iterm getMTerm] getName]] } {
+        lassign [box_of [$iterm getBBox]] left bottom right top
+        set sum [expr { $sum + ($left + $right) / 2.0 }]
+        incr count
+      }
+    }
+  }
+  return [expr { $sum / $count }]
+}
+
+# Return the spine's height bands at a column, less the rows that a macro
+# (with a 2 um halo) fills there
+proc spine_bands { left right bottom top } {
+  set bands [list [list $bottom $top]]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![[$inst getMaster] isBlock] || [[$inst getMaster] getName] == "lsu_slice" } {
+      continue
+    }
+    lassign [box_of [$inst getBBox]] macro_left macro_bottom macro_right macro_top
+    if { $macro_right + 2 < $left || $macro_left - 2 > $right } {
+      continue
+    }
+    set cut {}
+    foreach band $bands {
+      lassign $band band_bottom band_top
+      if { $macro_bottom - 2 > $band_bottom + 2.16 } {
+        lappend cut [list $band_bottom [expr { min($band_top, $macro_bottom - 2) }]]
+      }
+      if { $macro_top + 2 < $band_top - 2.16 } {
+        lappend cut [list [expr { max($band_bottom, $macro_top + 2) }] $band_top]
+      }
+    }
+    set bands $cut
+  }
+  return $bands
+}
+
+# Row-aligned spine band, clear of the partitions' halos
+set spine_bottom [expr { ceil(($sw_top + 2.0 - $core_bottom) / 0.27) * 0.27 + $core_bottom }]
+set spine_top [expr { floor(($nw_bottom - 2.0 - $core_bottom) / 0.27) * 0.27 + $core_bottom }]
+
+# Crossbars beside their columns, over the partitions' staged-data pins
+set west_centre [pin_centre {u_slice_nw u_slice_sw} stage_rd_data*]
+set east_centre [pin_centre {u_slice_ne u_slice_se} stage_rd_data*]
+lassign [fence_unit crossbar_west "u_crossbar_w.*" $west_centre \
+  [spine_bands [expr { $west_centre - 15 }] [expr { $west_centre + 15 }] $spine_bottom $spine_top]] \
+  west_left west_right
+fence_unit crossbar_east "u_crossbar_e.*" $east_centre \
+  [spine_bands [expr { $east_centre - 15 }] [expr { $east_centre + 15 }] $spine_bottom $spine_top]
+
+# Return register in the west half, beside the west crossbar on the edge's side
+lassign [unit_cells "u_return_stage.*"] members area
+set height [expr { min($spine_top - $spine_bottom, 21.6) }]
+set width [expr { $area / $::env(REGION_DENSITY) / $height }]
+set spine_middle [expr { ($spine_bottom + $spine_top) / 2.0 }]
+set bottom [expr { round(($spine_middle - $height / 2.0 - $core_bottom) / 0.27) * 0.27 + $core_bottom }]
+fence_unit return_register "u_return_stage.*" [expr { $west_left - 2.0 - $width / 2.0 }] \
+  [list [list $bottom [expr { $bottom + $height }]]]
