@@ -1,0 +1,177 @@
+# Wigtown-LSU
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -ec
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+
+BUILD ?= build
+THREADS ?= 8
+export FLOW_HOME ?= /opt/orfs/flow
+
+# The equivalence checker refuses paths through links, and build/ may be one
+BUILD_REAL = $(shell mkdir -p $(BUILD) && readlink -f $(BUILD))
+
+# Layout flow, which takes the functional constraints of each level
+LSU_SLICE_SDC := $(abspath constraints/lsu_slice_func.sdc)
+WIGTOWN_LSU_SDC := $(abspath constraints/wigtown_lsu_func.sdc)
+
+include tools/tools.mk
+-include flow/flow.mk
+SLICE_BUILD ?= $(abspath $(BUILD))/lsu_slice
+
+# Sources of each level, as its design description lists them
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $1)
+SLICE_RTL := $(call design_files,designs/lsu_slice.json)
+TOP_RTL := $(call design_files,designs/wigtown_lsu.json)
+MODELS := $(wildcard rtl/models/*.v)
+
+SLICE_MACROS := fakeram7_64x256
+TOP_MACROS := fakeram7_64x256 fakeram7_64x21 fakeregfile_64x64
+
+# Stage stamps
+# A stamp holds the digest of a stage's inputs and is rewritten only when that
+# digest changes, so a stage is redone for new content and never for new dates.
+# $1 words that also count, such as parameters and tool versions
+define digest
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' $1 "$(tool_versions)"; } > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+endef
+
+FORCE:
+
+.PHONY: synth synth-slice synth-top synth-slice-pipes5 bench model lint early early-slice early-top \
+	equiv-slice ci ci-design ci-design-slice ci-design-top ci-place ci-equiv ci-early-slice ci-early-top ci-floorplan clean
+
+# Synthesis
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_INPUTS := tools/synth.tcl tools/tools.mk
+
+synth: synth-slice synth-top
+
+synth-slice: $(SYNTH_DIR)/lsu_slice/lsu_slice.v
+synth-top: $(SYNTH_DIR)/wigtown_lsu/wigtown_lsu.v
+
+$(SYNTH_DIR)/lsu_slice/inputs.sha: designs/lsu_slice.json $(SLICE_RTL) constraints/lsu_slice_func.sdc $(SYNTH_INPUTS) FORCE
+	$(call digest)
+
+$(SYNTH_DIR)/lsu_slice/lsu_slice.v: $(SYNTH_DIR)/lsu_slice/inputs.sha
+	$(call synthesize,lsu_slice,$(@D),constraints/lsu_slice_func.sdc,$(SLICE_MACROS),,,$(SLICE_RTL))
+
+$(SYNTH_DIR)/wigtown_lsu/inputs.sha: designs/wigtown_lsu.json $(TOP_RTL) constraints/wigtown_lsu_func.sdc $(SYNTH_INPUTS) FORCE
+	$(call digest)
+
+# The partition is hardened on its own, so the top takes it as a black box
+$(SYNTH_DIR)/wigtown_lsu/wigtown_lsu.v: $(SYNTH_DIR)/wigtown_lsu/inputs.sha
+	$(call synthesize,wigtown_lsu,$(@D),constraints/wigtown_lsu_func.sdc,$(TOP_MACROS),lsu_slice,,$(TOP_RTL))
+
+# Trial of the partition with five address pipes; the RTL keeps its default
+synth-slice-pipes5: $(SYNTH_DIR)/lsu_slice_pipes5/lsu_slice.v
+
+$(SYNTH_DIR)/lsu_slice_pipes5/inputs.sha: designs/lsu_slice.json $(SLICE_RTL) constraints/lsu_slice_func.sdc $(SYNTH_INPUTS) FORCE
+	$(call digest,ADDRESS_PIPES=5)
+
+$(SYNTH_DIR)/lsu_slice_pipes5/lsu_slice.v: $(SYNTH_DIR)/lsu_slice_pipes5/inputs.sha
+	$(call synthesize,lsu_slice,$(@D),constraints/lsu_slice_func.sdc,$(SLICE_MACROS),,ADDRESS_PIPES=5,$(SLICE_RTL))
+
+# Equivalence of a partition netlist with its RTL
+# By default the synthesized netlist; CI names the last netlist of the layout flow.
+SLICE_PROVED_NETLIST ?= $(SYNTH_DIR)/lsu_slice/lsu_slice.v
+SLICE_SRAM_LIBS = $(foreach macro,$(SLICE_MACROS),$(ASAP7_NLDM)/$(macro).lib)
+
+equiv-slice: $(SLICE_PROVED_NETLIST) $(SYNTH_DIR)/lsu_slice/lsu_slice.v
+	$(call prove,lsu_slice,$(BUILD_REAL)/equiv/lsu_slice,$(abspath $(SLICE_PROVED_NETLIST)),$(abspath $(SLICE_RTL)),$(abspath $(SYNTH_DIR)/lsu_slice/stages),clk,$(SLICE_SRAM_LIBS))
+
+# Testbench, protocol models and lint
+bench:
+	@if [ -f tb/run_bench.sh ]; then bash tb/run_bench.sh; else echo "bench: tb/run_bench.sh is missing"; exit 1; fi
+
+model:
+	$(MAKE) -C model
+
+# The kit's clock gate is declared by its ports, since lint reads no Liberty
+LINT_DIR := $(BUILD)/lint
+
+lint:
+	@mkdir -p $(LINT_DIR)
+	@printf 'module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);\nendmodule\n' > $(LINT_DIR)/cells.v
+	$(call lint,lsu_slice,$(SLICE_RTL),$(MODELS) $(LINT_DIR)/cells.v)
+	$(call lint,wigtown_lsu,$(TOP_RTL),$(MODELS) $(LINT_DIR)/cells.v)
+
+# Early sign-off of constraints (and taps, on a placed layout)
+# Each level takes its synthesized netlist unless a placed DEF is named.
+SLICE_EARLY ?= $(SYNTH_DIR)/lsu_slice/lsu_slice.v
+TOP_EARLY ?= $(SYNTH_DIR)/wigtown_lsu/wigtown_lsu.v
+
+early: early-slice early-top
+
+early-slice: $(SLICE_EARLY)
+	signoff run -j $(THREADS) signoff/lsu_slice.toml --early $< --out $(BUILD)/signoff/lsu_slice.early
+
+# The top reads the partition's abstract, which the layout flow writes from
+# the placed partition, one timing view a corner
+SLICE_VIEWS = $(SLICE_BUILD)/lsu_slice.lef $(foreach corner,slow typical fast,$(SLICE_BUILD)/lsu_slice_$(corner).lib)
+
+early-top: $(TOP_EARLY) $(SLICE_VIEWS)
+	signoff run -j $(THREADS) signoff/wigtown_lsu.toml --early $< --out $(BUILD)/signoff/wigtown_lsu.early
+
+# Netlist of the placed partition, for the equivalence check in CI
+PLACED_DIR := $(BUILD)/flow_synth/lsu_slice
+
+$(PLACED_DIR)/place.sha: $(SLICE_BUILD)/place.odb FORCE
+	$(call digest)
+
+$(PLACED_DIR)/place.v: $(PLACED_DIR)/place.sha
+	$(call database_to_verilog,$(SLICE_BUILD)/place.odb,$@)
+
+# Continuous integration
+# The partition is placed through global placement, its placed netlist is
+# proved against the RTL, its early checks take the placed DEF, and the top's
+# take the abstract written from it. Steps that need the placement are not run
+# when it fails.
+ci: check-tools
+	@passed=0; failed=0; \
+	step() { if $(MAKE) --no-print-directory $$1; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "ci: $$1 failed"; fi; }; \
+	step ci-design; \
+	if $(MAKE) --no-print-directory ci-place; then \
+		passed=$$((passed + 1)); step ci-equiv; step ci-early-slice; step ci-early-top; step ci-floorplan; \
+	else \
+		failed=$$((failed + 5)); echo "ci: ci-place failed, so the four steps after it did not run"; \
+	fi; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Both levels simulate the top's bench, so they run side by side on half the threads each
+HALF_THREADS := $(shell echo $$(( $(THREADS) / 2 )))
+
+ci-design:
+	$(MAKE) -j2 --output-sync ci-design-slice ci-design-top
+
+ci-design-slice:
+	signoff run -j $(HALF_THREADS) signoff/lsu_slice.toml --only lock,design,bench --out $(BUILD)/signoff/lsu_slice.design
+
+ci-design-top:
+	signoff run -j $(HALF_THREADS) signoff/wigtown_lsu.toml --only lock,design,bench --out $(BUILD)/signoff/wigtown_lsu.design
+
+ci-place: synth-slice
+	$(MAKE) floorplan-slice
+	$(MAKE) place-slice
+
+ci-equiv:
+	$(MAKE) $(PLACED_DIR)/place.v
+	$(MAKE) equiv-slice SLICE_PROVED_NETLIST=$(PLACED_DIR)/place.v
+
+ci-early-slice:
+	$(MAKE) early-slice SLICE_EARLY=$(SLICE_BUILD)/place.def
+
+ci-early-top:
+	$(MAKE) early-top
+
+ci-floorplan:
+	$(MAKE) check-floorplan-slice
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/flow_synth $(BUILD)/equiv $(BUILD)/signoff $(BUILD)/lint
