@@ -1,0 +1,87 @@
+# Tool commands for the Makefile
+
+# Tools
+SYNTH_TOOL ?= gatesyn
+EQUIV_TOOL ?= eqcheck
+ROUTER ?= laypnr
+export SIMULATOR ?= poppy
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+yaml_list = [$(subst $(space),$(comma)$(space),$(foreach item,$(strip $1),'$(item)'))]
+
+# Stop at once where a tool is missing
+.PHONY: check-tools
+check-tools:
+	@for tool in $(SYNTH_TOOL) $(ROUTER) $(SIMULATOR) $(EQUIV_TOOL); do \
+		command -v $$tool > /dev/null || { echo "tools: $$tool is not installed"; exit 1; }; \
+	done
+
+# Versions, part of every stage's digest
+tool_versions = $(shell $(SYNTH_TOOL) --version 2>&1; $(EQUIV_TOOL) --version 2>&1)
+
+# Slow-corner libraries for the equivalence checker: every threshold voltage
+ASAP7_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+asap7_slow_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(ASAP7_NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
+
+# Synthesize a level
+# $1 top, $2 output folder, $3 constraints, $4 macros, $5 black boxes, $6 parameters, $7 RTL files
+define synthesize
+	@mkdir -p $2
+	@printf '%s\n' $7 > $2/files.txt
+	$(SYNTH_TOOL) --run-record $2/run.json tools/synth.tcl top=$1 out=$2 files=$2/files.txt sdc=$3 \
+		threads=$(THREADS) macros="$4" blackboxes="$5" parameters="$6" > $2/synth.log 2>&1 \
+		|| { tail -30 $2/synth.log; exit 1; }
+	@grep -h "^synthesis:\|FLOW-04[0-2]" $2/synth.log
+endef
+
+# Lint a level's RTL, kit cells and macro models read as trusted
+# $1 top, $2 RTL files, $3 trusted models
+define lint
+	$(SYNTH_TOOL) lint --rules chip --rising-only --top $1 --empty-blackboxes \
+		$(foreach model,$3,--ours $(model)) $2
+endef
+
+# Prove a netlist equal to the RTL
+# $1 top, $2 work folder (no link on its path), $3 netlist, $4 RTL files, $5 synthesis stages, $6 clocks, $7 macro libraries
+# The scan chains are not in the RTL, so scan_en is held at 0 and scan_out is
+# taken off the reference and off a copy of the netlist. Scan inputs that are
+# still open before the chains are stitched are tied low in that copy.
+define prove
+	@rm -rf $2 && mkdir -p $2/reference $2/candidate
+	$(SYNTH_TOOL) ref --top $1 $(foreach lib,$(asap7_slow_libs) $7,--lib $(lib)) \
+		--remove-port scan_out -o $2/reference/reference.v $4 > $2/reference.log 2>&1 \
+		|| { tail -20 $2/reference.log; exit 1; }
+	perl -0777 -pe 's/(\bmodule\s+$1\s*\([^;]*?)\s*,\s*scan_out\b/$$1/s; s/\boutput(\s*\[[^\]]*\])?\s*scan_out\s*;/wire$$1 scan_out;/; \
+		s/(\bSDFH\w+\s+\S+\s*\()(?![^;]*\.SI\()/$$1.SI(1\x27b0), /g' \
+		$3 > $2/candidate/netlist.v
+	cp -r $5 $2/stages
+	@{ echo "input_paths:"; \
+	  echo "  - ['reference/reference.v', 'reference/reference.v.boxes']"; \
+	  echo "  - ['candidate/netlist.v', 'reference/reference.v.boxes']"; \
+	  echo "verilog_design1_top: $1"; \
+	  echo "verilog_design2_top: $1"; \
+	  echo "liberty_files: $(call yaml_list,$(asap7_slow_libs) $7)"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: $(call yaml_list,$6)"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: [stages]"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 900"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; } > $2/job.yaml
+	cd $2 && { $(EQUIV_TOOL) --config job.yaml > eqcheck.out 2>&1 && status=0 || status=$$?; }; tail -5 eqcheck.out; \
+		echo "equivalence of $1: exit $$status"; exit $$status
+endef
+
+# Write a placed database as a Verilog netlist, without taps and fill
+# $1 database, $2 netlist
+define database_to_verilog
+	@mkdir -p $(dir $2)
+	echo 'read_db $1; write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $2' > $2.tcl
+	$(ROUTER) -no_init -exit $2.tcl > $2.log 2>&1 || { tail -20 $2.log; exit 1; }
+endef
