@@ -85,3 +85,24 @@ define database_to_verilog
 	echo 'read_db $1; write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $2' > $2.tcl
 	$(ROUTER) -no_init -exit $2.tcl > $2.log 2>&1 || { tail -20 $2.log; exit 1; }
 endef
+
+# Four-state reset check of the top's RTL
+# No control output may be unknown once reset has acted. The run with
+# +skip_reset shows that the check fails when no reset is applied.
+ASAP7_SEQ_MODEL = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+RESET_CHECK_DIR = $(BUILD)/reset_check
+
+.PHONY: reset-check reset-check-bad
+reset-check:
+	@mkdir -p $(RESET_CHECK_DIR)
+	$(SIMULATOR) sim -nospecify --top reset_check_tb --seed 1 $(ASAP7_SEQ_MODEL) $(MODELS) $(TOP_RTL) \
+		tb/reset_check_tb.sv > $(RESET_CHECK_DIR)/rtl.log 2>&1 || { tail -30 $(RESET_CHECK_DIR)/rtl.log; exit 1; }
+	@grep "^reset check\|RESET CHECK" $(RESET_CHECK_DIR)/rtl.log
+	@tail -1 $(RESET_CHECK_DIR)/rtl.log | grep -q "RESET CHECK PASS" || grep -q "RESET CHECK PASS" $(RESET_CHECK_DIR)/rtl.log
+
+reset-check-bad:
+	@mkdir -p $(RESET_CHECK_DIR)
+	@if $(SIMULATOR) sim -nospecify --top reset_check_tb --seed 1 $(ASAP7_SEQ_MODEL) $(MODELS) $(TOP_RTL) \
+		tb/reset_check_tb.sv +skip_reset > $(RESET_CHECK_DIR)/bad.log 2>&1; then \
+		echo "reset check: passed without reset, so it proves nothing"; exit 1; \
+	else grep "RESET CHECK FAIL" $(RESET_CHECK_DIR)/bad.log && echo "reset check: fails without reset, as it must"; fi
