@@ -274,12 +274,16 @@ one at a time, so the sectors of two lines never interleave. A line leaves:
 3. after the last beat (``op_last``) of a store operation has been merged,
    every line that the buffer holds;
 4. before a load request to the same line is sent;
-5. while a store line request waits for ``l1req_ready``: lines whose store line
+5. while any request waits for ``l1req_ready``: lines whose store line
    requests have been accepted leave, oldest first, so that store data never
    waits for the request channel.
 
 A line never leaves, and its slot is never reused, while a lane that was
-assigned to it has not yet written its bytes.
+assigned to it has not yet written its bytes. A line that takes a lane in a
+cycle does not start to leave in that cycle. A store to a line that is leaving,
+or whose last sector has not yet been accepted, waits until that sector is
+accepted, then allocates a slot and sends a new store line request. At most
+one store line request for a line is therefore open at the L1 at any time.
 
 Order between the channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -295,6 +299,8 @@ These rules hold at the ports and are what the L1 may rely on:
 * A sector carries the bytes of every earlier store beat to its line, with the
   later value where two wrote the same byte.
 * The store data channel never waits for the request channel.
+* The L1 may hold ``l1req_ready`` low until it has the data of the store
+  line requests that it accepted.
 * Requests of two load beats to one line may be sent in any order relative to
   sectors of other lines; the order of load requests among themselves is beat
   order.
@@ -321,7 +327,14 @@ A fill is taken at every edge where ``desc_fill_valid`` is high. It writes its
 set one cycle later and marks the set valid, replacing what the set held.
 ``op_ready`` is low in the cycle of that write, so a lookup never meets a fill
 on the memory port. A lookup of a set in the cycle after its fill is written
-sees the new descriptor.
+sees the new descriptor. A replay of a waiting beat also waits out every cycle
+in which a fill is written, and ``op_ready`` stays low until each waiting beat
+has been looked up again, so a new beat never meets a replay on the port.
+
+The L1 answers each accepted miss request with exactly one fill of that
+handle, and keeps ``desc_miss_ready`` low while it still owes a fill. It may
+also send fills that nobody asked for. A fill that arrives before its miss
+request has been accepted does not serve that request.
 
 .. _config-update:
 
@@ -381,8 +394,14 @@ store to a line, then a load of it              the line leaves first; the load 
                                                 its last accepted sector
 store beat, then a load beat to the same line   as above, even when the load is the next beat
 in the next cycle
-store line request held by ``l1req_ready``      lines whose requests were accepted leave; the
+any request held by ``l1req_ready``            lines whose requests were accepted leave; the
                                                 data channel is never blocked by it
+store to a line that is still leaving           waits for its last sector to be accepted, then
+                                                allocates and sends a new store line request
+lane merged into a line in the cycle that it    cannot happen: a line that takes a lane in a
+would start to leave                            cycle does not start to leave in that cycle
+fill arriving before its miss request is        written; the miss stays outstanding until a
+accepted                                        fill comes after it
 fill of a set while a beat looks it up          the fill is written first; ``op_ready`` is low
                                                 in that cycle, so no lookup meets it
 fill for a handle other than the missed one     written; the miss stays outstanding
