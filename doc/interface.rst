@@ -333,8 +333,9 @@ has been looked up again, so a new beat never meets a replay on the port.
 
 The L1 answers each accepted miss request with exactly one fill of that
 handle, and keeps ``desc_miss_ready`` low while it still owes a fill. It may
-also send fills that nobody asked for. A fill that arrives before its miss
-request has been accepted does not serve that request.
+also send fills that nobody asked for. A fill taken before the edge at which
+its miss request is accepted does not serve that request, so the block does
+not offer its next miss request before the L1 has answered the one it took.
 
 .. _config-update:
 

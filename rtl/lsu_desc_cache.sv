@@ -113,7 +113,9 @@ module lsu_desc_cache (
     // Replay a waiting beat once its miss is served and no fill write is due.
     // A replay that meets a new miss of an older beat is blocked at its lookup and waits again.
     assign replay_issue = replay_valid & !desc_fill_valid & !miss_open & !desc_miss_valid;
-    assign fill_serves = desc_fill_valid & (desc_fill_handle == desc_miss_handle);
+    // A fill taken before the request is accepted does not serve it, because the
+    // L1 still owes the answer to that request and would otherwise meet the next miss.
+    assign fill_serves = desc_fill_valid & (desc_fill_handle == desc_miss_handle) & (!desc_miss_valid | desc_miss_ready);
 
     // Schedule the memory port for the next cycle
     always_ff @(posedge clk) begin
