@@ -1,0 +1,2399 @@
+// Wigtown-LSU top-level testbench
+
+module wigtown_lsu_tb;
+  timeunit 1ns;
+  timeprecision 100fs;
+
+  import lsu_ref_pkg::*;
+
+  localparam logic [6:0] RING_ID = 7'h35;
+  localparam int unsigned DROPPED = 32'hFFFF_FFFF;
+
+  // Design ports
+  logic           clk = 1'b0;
+  logic           rst_n;
+  logic           ring_clk = 1'b0;
+  logic           ring_rst_n;
+  logic [6:0]     ring_id;
+  logic [47:0]    ring_in;
+  wire  [47:0]    ring_out;
+  logic           scan_en;
+  logic           test_mode;
+  logic [19:0]    scan_in;
+  wire  [19:0]    scan_out;
+  logic           op_valid;
+  wire            op_ready;
+  logic           op_last;
+  logic           op_store;
+  logic [19:0]    op_handle;
+  logic [15:0]    op_lane_mask;
+  logic [767:0]   op_coord;
+  logic [2047:0]  op_data;
+  wire            l1req_valid;
+  logic           l1req_ready;
+  wire            l1req_store;
+  wire  [40:0]    l1req_line;
+  wire  [15:0]    l1req_lane_mask;
+  wire  [111:0]   l1req_offset;
+  wire  [1:0]     l1req_size;
+  wire  [7:0]     l1req_beat;
+  wire            l1req_beat_last;
+  wire            l1req_sd_valid;
+  logic           l1req_sd_ready;
+  wire  [40:0]    l1req_sd_line;
+  wire  [1:0]     l1req_sd_sector;
+  wire            l1req_sd_last;
+  wire  [255:0]   l1req_sd_data;
+  wire  [31:0]    l1req_sd_mask;
+  wire            desc_miss_valid;
+  logic           desc_miss_ready;
+  wire  [19:0]    desc_miss_handle;
+  logic           desc_fill_valid;
+  logic [19:0]    desc_fill_handle;
+  logic [255:0]   desc_fill_data;
+  logic [539:0]   ret_in;
+  wire  [539:0]   ret_out;
+
+  wigtown_lsu dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .ring_clk         (ring_clk),
+    .ring_rst_n       (ring_rst_n),
+    .ring_id          (ring_id),
+    .ring_in          (ring_in),
+    .ring_out         (ring_out),
+    .scan_en          (scan_en),
+    .test_mode        (test_mode),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out),
+    .op_valid         (op_valid),
+    .op_ready         (op_ready),
+    .op_last          (op_last),
+    .op_store         (op_store),
+    .op_handle        (op_handle),
+    .op_lane_mask     (op_lane_mask),
+    .op_coord         (op_coord),
+    .op_data          (op_data),
+    .l1req_valid      (l1req_valid),
+    .l1req_ready      (l1req_ready),
+    .l1req_store      (l1req_store),
+    .l1req_line       (l1req_line),
+    .l1req_lane_mask  (l1req_lane_mask),
+    .l1req_offset     (l1req_offset),
+    .l1req_size       (l1req_size),
+    .l1req_beat       (l1req_beat),
+    .l1req_beat_last  (l1req_beat_last),
+    .l1req_sd_valid   (l1req_sd_valid),
+    .l1req_sd_ready   (l1req_sd_ready),
+    .l1req_sd_line    (l1req_sd_line),
+    .l1req_sd_sector  (l1req_sd_sector),
+    .l1req_sd_last    (l1req_sd_last),
+    .l1req_sd_data    (l1req_sd_data),
+    .l1req_sd_mask    (l1req_sd_mask),
+    .desc_miss_valid  (desc_miss_valid),
+    .desc_miss_ready  (desc_miss_ready),
+    .desc_miss_handle (desc_miss_handle),
+    .desc_fill_valid  (desc_fill_valid),
+    .desc_fill_handle (desc_fill_handle),
+    .desc_fill_data   (desc_fill_data),
+    .ret_in           (ret_in),
+    .ret_out          (ret_out)
+  );
+
+  // Run control
+  string       test_name;
+  int unsigned seed;
+  int unsigned max_cycles;
+  int          errors = 0;
+  int unsigned cycle = 0;
+  int unsigned ring_edges = 0;
+
+  // The monitors start only once every variable below has its value
+  logic        run_done = 1'b1;
+  logic        verbose;
+
+  // Random sources, one a process so that a run repeats exactly
+  logic [63:0] rng_test;
+  logic [63:0] rng_core;
+  logic [63:0] rng_ring;
+
+  function automatic int unsigned next_random(inout logic [63:0] state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 7);
+    state = state ^ (state << 17);
+    return state[31:0] ^ state[63:32];
+  endfunction
+
+  function automatic int unsigned test_random(int unsigned limit);
+    return next_random(rng_test) % limit;
+  endfunction
+
+  function automatic bit core_chance(int unsigned percent);
+    return (next_random(rng_core) % 100) < percent;
+  endfunction
+
+  function void fail(string message);
+    errors++;
+    if (errors <= 40)
+      $display("[%0d] ERROR %s", cycle, message);
+    if (errors == 41)
+      $display("[%0d] further errors not printed", cycle);
+  endfunction
+
+  // Clocks; ring_clk has its own odd phase
+  function automatic int clock_period_ps();
+    real period_ns;
+    period_ns = 0.943;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    return int'(period_ns * 1000.0);
+  endfunction
+
+  initial begin
+    int period_ps;
+    period_ps = clock_period_ps();
+    forever begin
+      #((period_ps - period_ps / 2) * 1ps);
+      clk = 1'b1;
+      #((period_ps / 2) * 1ps);
+      clk = 1'b0;
+    end
+  end
+
+  // The half picosecond keeps every ring_clk edge off the edges of clk
+  initial begin
+    #1.3715ns;
+    forever begin
+      ring_clk = 1'b1;
+      #2.0ns;
+      ring_clk = 1'b0;
+      #2.0ns;
+    end
+  end
+
+  // Count edges after the edge, so that a test waiting on it reads one value
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  always @(posedge ring_clk)
+    ring_edges <= ring_edges + 1;
+
+  // ------------------------------------------------------------------
+  // Reference state
+  // ------------------------------------------------------------------
+
+  lsu_reference  model;
+  beat_expect    expected[$];
+  logic [255:0]  descriptor_table[logic [19:0]];
+  logic          cache_valid[64];
+  logic [19:0]   cache_handle[64];
+  logic [1023:0] l1_memory[logic [40:0]];
+  int            open_lines[logic [40:0]];
+  int unsigned   close_edge[logic [40:0]];
+  int            open_total;
+  logic [127:0]  strict_mask[logic [40:0]];
+
+  // Configuration as the ring holds it and as the core is expected to hold it
+  logic [2:0]    ring_config;
+  logic          core_clamp;
+  logic          core_enable;
+  logic          pending_valid;
+  logic [2:0]    pending_value;
+  logic          op_open;
+  logic          probe_dual;
+  int            probe_choice;
+
+  // ------------------------------------------------------------------
+  // Operand collector model
+  // ------------------------------------------------------------------
+
+  beat_t       op_queue[$];
+  int unsigned op_gap_queue[$];
+  beat_t       op_current;
+  logic        op_presenting;
+  int          op_gap_left;
+  int unsigned op_idle_percent;
+  int unsigned beats_accepted;
+  int unsigned lanes_accepted;
+  int unsigned completion_bound;
+  logic        op_ready_seen;
+  int unsigned first_latency[int unsigned];
+
+  // ------------------------------------------------------------------
+  // L1 model
+  // ------------------------------------------------------------------
+
+  int unsigned request_ready_percent;
+  int unsigned data_ready_percent;
+  int unsigned miss_ready_percent;
+  logic        hold_store_requests;
+  int unsigned hold_progress_edge;
+  int unsigned fill_latency_min;
+  int unsigned fill_latency_max;
+  logic        decoy_fills;
+
+  logic        request_pending;
+  request_t    request_previous;
+  logic        data_pending;
+  logic [331:0] data_previous;
+  logic        writeback_active;
+  logic [40:0] writeback_line;
+  logic [1:0]  writeback_sector;
+
+  logic        miss_pending;
+  logic [19:0] miss_pending_handle;
+  logic        miss_outstanding;
+  logic [19:0] miss_outstanding_handle;
+  logic        miss_waiting;
+  logic [19:0] miss_waiting_handle;
+  logic        miss_busy;
+
+  int unsigned fill_due_edge[$];
+  logic [19:0] fill_due_handle[$];
+  int unsigned fill_extra_edge[$];
+  logic [19:0] fill_extra_handle[$];
+
+  int unsigned load_requests_accepted;
+  int unsigned store_requests_accepted;
+  int unsigned sectors_accepted;
+  int unsigned misses_accepted;
+  int unsigned fills_sent;
+  int unsigned last_progress_edge;
+  int unsigned quiet_cycles;
+
+  // Event logs for the rate figures
+  logic        log_enable;
+  int unsigned log_accept_edge[$];
+  int unsigned log_accept_lanes[$];
+  int unsigned log_request_edge[$];
+  int unsigned log_data_edge[$];
+  int unsigned log_data_bytes[$];
+
+  // Return bus
+  int unsigned ret_valid_percent;
+  logic [539:0] ret_script[$];
+  logic [538:0] ret_payload;
+  logic        ret_known;
+  int unsigned ret_beats;
+
+  // Core reset control; the pin is low from time 0
+  int          core_fall;
+  int          core_rise;
+  int unsigned core_reset_request;
+  int unsigned core_reset_left;
+  logic        core_flushed;
+  logic        core_domain_reset;
+  realtime     core_domain_since;
+  logic        fill_after_reset_valid;
+  logic [19:0] fill_after_reset_handle;
+  logic        fill_during_reset_valid;
+  logic [19:0] fill_during_reset_handle;
+  int unsigned core_resets;
+
+  // Ring model
+  int          ring_fall;
+  int          ring_rise;
+  int unsigned ring_reset_request;
+  int unsigned ring_reset_left;
+  logic [47:0] flit_queue[$];
+  int unsigned flit_seq_queue[$];
+  int unsigned flit_driven_seq;
+  int unsigned flit_next_seq;
+  int unsigned flit_result[int unsigned];
+  logic        after_ring_reset_valid;
+  logic [47:0] after_ring_reset_flit;
+  int unsigned after_ring_reset_seq;
+  logic        ring_noise;
+  int          status_current_expect;
+  int unsigned flits_checked;
+  int unsigned answers_checked;
+
+  // ------------------------------------------------------------------
+  // Reset windows
+  // ------------------------------------------------------------------
+
+  // The flip-flops of a domain take their reset values at edges fall+3 to
+  // rise+2, where the pin falls after edge fall and rises after edge rise
+  // (two synchronizer flip-flops, then a synchronous reset).
+  function automatic bit core_reset_at(int unsigned edge_number);
+    return int'(edge_number) >= core_fall + 3 && (core_rise < 0 || int'(edge_number) <= core_rise + 2);
+  endfunction
+
+  function automatic bit ring_reset_at(int unsigned edge_number);
+    return int'(edge_number) >= ring_fall + 3 && (ring_rise < 0 || int'(edge_number) <= ring_rise + 2);
+  endfunction
+
+  // A fill at one of these edges is lost, being written at an edge that resets the valid bits
+  function automatic bit fill_lost_at(int unsigned edge_number);
+    return int'(edge_number) >= core_fall + 2 && (core_rise < 0 || int'(edge_number) <= core_rise + 2);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Descriptor table and beats
+  // ------------------------------------------------------------------
+
+  function automatic descriptor_t image(logic [47:0] base, logic [31:0] mip_offset, int width, int height,
+                                        int layers, int pitch, int stride, int format, int swizzle);
+    descriptor_t d;
+    d.base = base;
+    d.mip_offset = mip_offset;
+    d.width = 16'(width);
+    d.height = 16'(height);
+    d.layers = 16'(layers);
+    d.pitch = 24'(pitch);
+    d.array_stride = 32'(stride);
+    d.format = 3'(format);
+    d.swizzle = 2'(swizzle);
+    return d;
+  endfunction
+
+  function automatic void define_handle(logic [19:0] handle, descriptor_t d);
+    logic [63:0] reserved;
+    reserved[63:32] = next_random(rng_test);
+    reserved[31:0] = next_random(rng_test);
+    descriptor_table[handle] = encode_descriptor(d, reserved);
+  endfunction
+
+  // Beat builders; class methods keep one copy of each in the compiled model
+  class beat_source;
+    function beat_t blank(bit store, bit last, logic [19:0] handle, logic [15:0] mask);
+      beat_t b;
+      b = '0;
+      b.store = store;
+      b.last = last;
+      b.handle = handle;
+      b.lane_mask = mask;
+      for (int word = 0; word < 64; word++)
+        b.data[32*word +: 32] = next_random(rng_test);
+      return b;
+    endfunction
+
+    function beat_t place(beat_t b, int lane, int x, int y, int layer);
+      b.coord[48*lane +: 48] = {16'(layer), 16'(y), 16'(x)};
+      return b;
+    endfunction
+
+    // 16 lanes along x from x0 in row y
+    function beat_t row(bit store, bit last, logic [19:0] handle, int x0, int y, int step = 1);
+      beat_t b;
+      b = blank(store, last, handle, 16'hFFFF);
+      for (int lane = 0; lane < 16; lane++)
+        b.coord[48*lane +: 48] = {16'd0, 16'(y), 16'(x0 + step * lane)};
+      return b;
+    endfunction
+
+    // Load beat with every lane beyond the width, which tells clamp from drop
+    function beat_t probe(logic [19:0] handle, int y, bit last = 1'b1);
+      beat_t b;
+      b = blank(1'b0, last, handle, 16'hFFFF);
+      for (int lane = 0; lane < 16; lane++)
+        b.coord[48*lane +: 48] = {16'd0, 16'(y), 16'(5000 + lane)};
+      return b;
+    endfunction
+  endclass
+
+  beat_source beats;
+
+  // ------------------------------------------------------------------
+  // Beat acceptance: the reference's view of a lookup and its requests
+  // ------------------------------------------------------------------
+
+  function automatic void accept_beat(beat_t b, int unsigned edge_number);
+    beat_expect  x;
+    descriptor_t d;
+    logic [5:0]  set;
+    if (!op_open && pending_valid) begin
+      core_enable = pending_value[0];
+      core_clamp = pending_value[1];
+      pending_valid = 1'b0;
+    end
+    if (!descriptor_table.exists(b.handle)) begin
+      fail($sformatf("bench: handle %05h has no descriptor", b.handle));
+      return;
+    end
+    d = decode_descriptor(descriptor_table[b.handle]);
+    x = new();
+    x.order = beats_accepted;
+    x.number = model.next_number();
+    x.store = b.store;
+    x.handle = b.handle;
+    x.accept_edge = edge_number;
+    set = b.handle[5:0];
+    x.absent_at_accept = !(cache_valid[set] && cache_handle[set] == b.handle);
+    x.absent_seen = x.absent_at_accept;
+    if (b.store)
+      model.store_beat(b, d, core_clamp, x);
+    else begin
+      model.load_requests(b, d, core_clamp, x, 1'b0);
+      if (probe_dual) begin
+        model.load_requests(b, d, !core_clamp, x, 1'b1);
+        probe_dual = 1'b0;
+      end
+    end
+    expected.push_back(x);
+    if (verbose)
+      $display("[%0d] take beat %0d store=%0b last=%0b handle=%05h mask=%04h absent=%0b lines=%0d requests=%0d",
+               edge_number, x.number, b.store, b.last, b.handle, b.lane_mask, x.absent_at_accept,
+               x.lines.size(), x.requests.size());
+    op_open = !b.last;
+    beats_accepted++;
+    lanes_accepted += $countones(b.lane_mask);
+    if (log_enable) begin
+      log_accept_edge.push_back(edge_number);
+      log_accept_lanes.push_back($countones(b.lane_mask));
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Request channel checks
+  // ------------------------------------------------------------------
+
+  function automatic string describe(request_t r);
+    return $sformatf("store=%0b line=%011h mask=%04h size=%0d beat=%0d last=%0b offsets=%028h",
+                     r.store, r.line, r.lane_mask, r.size, r.beat, r.beat_last, r.offset);
+  endfunction
+
+  // Guarded reads: reading a missing key of an associative array would insert it
+  function automatic logic [1023:0] memory_line(logic [40:0] line);
+    if (l1_memory.exists(line))
+      return l1_memory[line];
+    return initial_line(line);
+  endfunction
+
+  function automatic int open_count(logic [40:0] line);
+    if (open_lines.exists(line))
+      return open_lines[line];
+    return 0;
+  endfunction
+
+  function automatic bit closed_since(logic [40:0] line, int unsigned edge_number);
+    if (close_edge.exists(line))
+      return close_edge[line] >= edge_number;
+    return 1'b0;
+  endfunction
+
+  function automatic void miss_must_have_been_made(beat_expect x);
+    if (x.absent_at_accept && !x.fill_after_accept && !x.miss_requested)
+      fail($sformatf("beat %0d (handle %05h) was not cached when taken, yet no miss request was made",
+                     x.number, x.handle));
+  endfunction
+
+  // A store beat leaves the queue; every line that it did not request must
+  // have been held by the buffer while the beat was inside
+  function automatic void retire_store(beat_expect x);
+    logic [40:0] line;
+    if (!x.first_request_seen)
+      miss_must_have_been_made(x);
+    for (int unsigned i = x.next_line; i < x.lines.size(); i++) begin
+      line = x.lines[i];
+      if (open_count(line) == 0 && !closed_since(line, x.accept_edge))
+        fail($sformatf("store beat %0d: line %011h was neither held by the buffer nor requested",
+                       x.number, line));
+    end
+  endfunction
+
+  function automatic void check_load_data(beat_expect x, request_t r, int unsigned edge_number);
+    logic [47:0]   address;
+    logic [63:0]   want;
+    logic [63:0]   have;
+    logic [1023:0] line_data;
+    if (open_count(r.line) > 0)
+      fail($sformatf("load beat %0d offered for line %011h while a store to it has not left",
+                     x.number, r.line));
+    line_data = memory_line(r.line);
+    for (int lane = 0; lane < 16; lane++) begin
+      if (r.lane_mask[lane]) begin
+        address = {r.line, r.offset[7*lane +: 7]};
+        want = (x.choice == 1) ? x.alternate_bytes[lane] : x.lane_bytes[lane];
+        have = '0;
+        for (int b = 0; b < (1 << r.size); b++)
+          have[8*b +: 8] = line_data[8*(address[6:0] + 7'(b)) +: 8];
+        if (have !== want)
+          fail($sformatf("load beat %0d lane %0d at %012h: the L1 holds %016h, expected %016h",
+                         x.number, lane, address, have, want));
+      end
+    end
+  endfunction
+
+  function automatic void match_request(request_t r, int unsigned edge_number);
+    beat_expect x;
+    request_t   want;
+    int         found;
+    forever begin
+      if (expected.size() == 0) begin
+        fail($sformatf("request with no beat to serve: %s", describe(r)));
+        return;
+      end
+      x = expected[0];
+      if (x.store) begin
+        found = -1;
+        if (r.store)
+          for (int unsigned i = x.next_line; i < x.lines.size() && found < 0; i++)
+            if (x.lines[i] == r.line)
+              found = int'(i);
+        if (found >= 0) begin
+          if (r.lane_mask != 0 || r.offset != 0 || r.size != 0 || r.beat != 0 || r.beat_last)
+            fail($sformatf("store line request with fields that must be zero: %s", describe(r)));
+          if (!x.first_request_seen) begin
+            miss_must_have_been_made(x);
+            x.first_request_seen = 1'b1;
+            first_latency[x.order] = edge_number - x.accept_edge;
+          end
+          x.next_line = found + 1;
+          return;
+        end
+        retire_store(x);
+        void'(expected.pop_front());
+        continue;
+      end
+      if (r.store) begin
+        fail($sformatf("store line request %011h before load beat %0d is complete", r.line, x.number));
+        return;
+      end
+      if (x.choice < 0) begin
+        x.choice = 0;
+        if (x.alternate.size() > 0) begin
+          if (r != x.requests[0] && r == x.alternate[0])
+            x.choice = 1;
+          probe_choice = x.choice;
+        end
+      end
+      if (x.choice == 1)
+        want = x.alternate[x.next_request];
+      else
+        want = x.requests[x.next_request];
+      if (r != want)
+        fail($sformatf("load beat %0d request %0d:\n    got      %s\n    expected %s",
+                       x.number, x.next_request, describe(r), describe(want)));
+      if (!x.first_request_seen) begin
+        miss_must_have_been_made(x);
+        x.first_request_seen = 1'b1;
+        first_latency[x.order] = edge_number - x.accept_edge;
+      end
+      check_load_data(x, r, edge_number);
+      x.next_request++;
+      if ((x.choice == 1 && x.next_request == x.alternate.size()) ||
+          (x.choice != 1 && x.next_request == x.requests.size())) begin
+        if (completion_bound > 0 && edge_number - x.accept_edge > completion_bound)
+          fail($sformatf("load beat %0d completed %0d cycles after it was taken, bound %0d",
+                         x.number, edge_number - x.accept_edge, completion_bound));
+        void'(expected.pop_front());
+      end
+      return;
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Store data channel checks
+  // ------------------------------------------------------------------
+
+  function automatic void check_sector_offer();
+    logic [40:0]  line;
+    logic [127:0] written_mask;
+    line = l1req_sd_line;
+    if (open_count(line) == 0)
+      fail($sformatf("sector %0d of line %011h offered before its store line request was accepted",
+                     l1req_sd_sector, line));
+    if (l1req_sd_mask == 0)
+      fail($sformatf("sector %0d of line %011h offered with an empty byte mask", l1req_sd_sector, line));
+    if (writeback_active) begin
+      if (line != writeback_line)
+        fail($sformatf("sector of line %011h interleaved into the write-back of line %011h", line, writeback_line));
+      else if (l1req_sd_sector <= writeback_sector)
+        fail($sformatf("line %011h: sector %0d after sector %0d", line, l1req_sd_sector, writeback_sector));
+    end
+    if (strict_mask.exists(line)) begin
+      written_mask = strict_mask[line];
+      if (l1req_sd_mask != written_mask[32*l1req_sd_sector +: 32])
+        fail($sformatf("line %011h sector %0d: byte mask %08h, only %08h was written",
+                       line, l1req_sd_sector, l1req_sd_mask, written_mask[32*l1req_sd_sector +: 32]));
+    end
+  endfunction
+
+  function automatic void apply_sector(int unsigned edge_number);
+    logic [40:0]   line;
+    logic [1023:0] data;
+    logic [47:0]   address;
+    logic [7:0]    value;
+    int            bad;
+    line = l1req_sd_line;
+    data = memory_line(line);
+    bad = 0;
+    for (int b = 0; b < 32; b++) begin
+      if (l1req_sd_mask[b]) begin
+        address = {line, l1req_sd_sector, 5'(b)};
+        value = l1req_sd_data[8*b +: 8];
+        if (!model.accept_l1_byte(address, value)) begin
+          bad++;
+          if (bad <= 2)
+            fail($sformatf("byte %012h = %02h is not a value that a store wrote there since the L1 last took it",
+                           address, value));
+        end
+        data[8*address[6:0] +: 8] = value;
+      end
+    end
+    l1_memory[line] = data;
+    if (l1req_sd_last) begin
+      writeback_active = 1'b0;
+      if (open_count(line) > 0) begin
+        open_lines[line]--;
+        open_total--;
+      end
+      close_edge[line] = edge_number;
+    end else begin
+      writeback_active = 1'b1;
+      writeback_line = line;
+      writeback_sector = l1req_sd_sector;
+    end
+    sectors_accepted++;
+    hold_progress_edge = edge_number;
+    if (log_enable) begin
+      log_data_edge.push_back(edge_number);
+      log_data_bytes.push_back($countones(l1req_sd_mask));
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Core clock: one pass a cycle, at the falling edge
+  // ------------------------------------------------------------------
+
+  // Beats in flight and buffered lines are lost, so the L1 image becomes the reference
+  function automatic void core_flush();
+    logic [40:0] line;
+    expected.delete();
+    model.core_reset();
+    if (l1_memory.first(line))
+      do
+        model.set_line(line, l1_memory[line]);
+      while (l1_memory.next(line));
+    for (int s = 0; s < 64; s++)
+      cache_valid[s] = 1'b0;
+    open_lines.delete();
+    open_total = 0;
+    writeback_active = 1'b0;
+    request_pending = 1'b0;
+    data_pending = 1'b0;
+    miss_pending = 1'b0;
+    miss_outstanding = 1'b0;
+    miss_waiting = 1'b0;
+    op_open = 1'b0;
+    pending_valid = 1'b0;
+    core_enable = ring_config[0];
+    core_clamp = ring_config[1];
+    status_current_expect = -1;
+    core_flushed = 1'b1;
+  endfunction
+
+  function automatic void check_reset_outputs(int unsigned e, bit in_reset);
+    if (in_reset) begin
+      if (op_ready !== 1'b0)
+        fail("op_ready is not low while the core domain is in reset");
+      if (l1req_valid !== 1'b0)
+        fail("l1req_valid offered while the core domain is in reset");
+      if (l1req_sd_valid !== 1'b0)
+        fail("l1req_sd_valid offered while the core domain is in reset");
+      if (desc_miss_valid !== 1'b0)
+        fail("desc_miss_valid offered while the core domain is in reset");
+    end
+    if (int'(e) == core_rise + 3 && op_ready !== 1'b0)
+      fail("op_ready high in the first cycle after the core reset ends");
+  endfunction
+
+  function automatic void check_return(int unsigned e, bit in_reset);
+    logic want_valid;
+    want_valid = in_reset ? 1'b0 : ret_in[539];
+    if (ret_in[539]) begin
+      ret_payload = ret_in[538:0];
+      ret_known = 1'b1;
+    end
+    if (ret_out[539] !== want_valid)
+      fail($sformatf("ret_out valid is %b, expected %b", ret_out[539], want_valid));
+    if (ret_known && ret_out[538:0] !== ret_payload)
+      fail("ret_out payload differs from the last valid ret_in payload");
+  endfunction
+
+  function automatic void apply_fill(int unsigned e);
+    logic [5:0] set;
+    if (!desc_fill_valid)
+      return;
+    if (fill_lost_at(e))
+      return;
+    if (op_ready !== 1'b0)
+      fail($sformatf("op_ready high in the cycle in which the fill of handle %05h is written", desc_fill_handle));
+    set = desc_fill_handle[5:0];
+    if (verbose)
+      $display("[%0d] fill %05h taken%s", e, desc_fill_handle,
+               (miss_outstanding && desc_fill_handle == miss_outstanding_handle) ? ", answers the miss" : "");
+    foreach (expected[i]) begin
+      if (expected[i].handle == desc_fill_handle && expected[i].accept_edge <= e)
+        expected[i].fill_after_accept = 1'b1;
+      if (expected[i].handle[5:0] == set && expected[i].handle != desc_fill_handle)
+        expected[i].absent_seen = 1'b1;
+    end
+    cache_valid[set] = 1'b1;
+    cache_handle[set] = desc_fill_handle;
+    if (miss_outstanding && desc_fill_handle == miss_outstanding_handle)
+      miss_outstanding = 1'b0;
+    if (miss_waiting && desc_fill_handle == miss_waiting_handle)
+      miss_waiting = 1'b0;
+  endfunction
+
+  // An accepted miss request is answered by the first fill of its handle taken
+  // at or after the edge that accepts it, and no other miss request may be
+  // shown before that answer. The waiting beats may go on earlier, as soon as
+  // a fill of the handle has been taken after the request was raised.
+  function automatic void miss_channel(int unsigned e);
+    bit legal;
+    if (miss_pending) begin
+      if (desc_miss_valid !== 1'b1)
+        fail("desc_miss_valid withdrawn before it was taken");
+      else if (desc_miss_handle !== miss_pending_handle)
+        fail("desc_miss_handle changed while waiting for desc_miss_ready");
+    end else if (desc_miss_valid === 1'b1) begin
+      if (miss_outstanding)
+        fail($sformatf("second miss request (handle %05h) while handle %05h is outstanding",
+                       desc_miss_handle, miss_outstanding_handle));
+      if (verbose)
+        $display("[%0d] miss request %05h", e, desc_miss_handle);
+      miss_waiting = 1'b1;
+      miss_waiting_handle = desc_miss_handle;
+      if (desc_fill_valid && desc_fill_handle == desc_miss_handle && !fill_lost_at(e))
+        miss_waiting = 1'b0;
+      legal = 1'b0;
+      foreach (expected[i])
+        if (expected[i].handle == desc_miss_handle && expected[i].absent_seen && !expected[i].first_request_seen) begin
+          legal = 1'b1;
+          expected[i].miss_requested = 1'b1;
+        end
+      if (!legal)
+        fail($sformatf("miss request for handle %05h, which no waiting beat lacks", desc_miss_handle));
+    end
+    desc_miss_ready = core_chance(miss_ready_percent);
+    if (desc_miss_valid === 1'b1 && desc_miss_ready) begin
+      if (verbose)
+        $display("[%0d] miss request %05h taken at the next edge", e, desc_miss_handle);
+      miss_pending = 1'b0;
+      miss_outstanding = 1'b1;
+      miss_outstanding_handle = desc_miss_handle;
+      misses_accepted++;
+      last_progress_edge = e;
+      if (decoy_fills) begin
+        fill_due_edge.push_back(e + 1 + fill_latency_min);
+        fill_due_handle.push_back(desc_miss_handle ^ 20'h01000);
+        fill_due_edge.push_back(e + 3 + fill_latency_min);
+        fill_due_handle.push_back(desc_miss_handle ^ 20'h00001);
+      end
+      fill_due_edge.push_back(e + 1 + fill_latency_min +
+                              next_random(rng_core) % (fill_latency_max - fill_latency_min + 1));
+      fill_due_handle.push_back(desc_miss_handle);
+    end else begin
+      miss_pending = (desc_miss_valid === 1'b1);
+      miss_pending_handle = desc_miss_handle;
+    end
+  endfunction
+
+  function automatic void l1_channels(int unsigned e);
+    request_t     r;
+    logic [331:0] sector;
+    bit           take_data;
+    bit           take_request;
+
+    // Store data channel
+    sector = {l1req_sd_line, l1req_sd_sector, l1req_sd_last, l1req_sd_data, l1req_sd_mask};
+    if (data_pending) begin
+      if (l1req_sd_valid !== 1'b1)
+        fail("l1req_sd_valid withdrawn before it was taken");
+      else if (sector !== data_previous)
+        fail("store data sector changed while waiting for l1req_sd_ready");
+    end else if (l1req_sd_valid === 1'b1) begin
+      if (verbose)
+        $display("[%0d] sector line=%011h sector=%0d last=%0b mask=%08h", e, l1req_sd_line, l1req_sd_sector,
+                 l1req_sd_last, l1req_sd_mask);
+      check_sector_offer();
+    end
+    l1req_sd_ready = core_chance(data_ready_percent);
+    take_data = (l1req_sd_valid === 1'b1) && l1req_sd_ready;
+    data_pending = (l1req_sd_valid === 1'b1) && !l1req_sd_ready;
+    data_previous = sector;
+
+    // Request channel
+    r.store = l1req_store;
+    r.line = l1req_line;
+    r.lane_mask = l1req_lane_mask;
+    r.offset = l1req_offset;
+    r.size = l1req_size;
+    r.beat = l1req_beat;
+    r.beat_last = l1req_beat_last;
+    if (request_pending) begin
+      if (l1req_valid !== 1'b1)
+        fail("l1req_valid withdrawn before it was taken");
+      else if (r !== request_previous)
+        fail("request changed while waiting for l1req_ready");
+    end else if (l1req_valid === 1'b1) begin
+      if (verbose)
+        $display("[%0d] request %s", e, describe(r));
+      match_request(r, e);
+    end
+    if (hold_store_requests && l1req_valid === 1'b1 && l1req_store === 1'b1 && open_total > 0) begin
+      l1req_ready = 1'b0;
+      if (e - hold_progress_edge > 200) begin
+        fail("store data waits while a store line request is held");
+        hold_store_requests = 1'b0;
+      end
+    end else begin
+      l1req_ready = core_chance(request_ready_percent);
+      hold_progress_edge = e;
+    end
+    take_request = (l1req_valid === 1'b1) && l1req_ready;
+    request_pending = (l1req_valid === 1'b1) && !l1req_ready;
+    request_previous = r;
+
+    // Transfers at the next edge
+    if (take_data) begin
+      apply_sector(e + 1);
+      last_progress_edge = e;
+    end
+    if (take_request) begin
+      if (r.store) begin
+        if (!open_lines.exists(r.line))
+          open_lines[r.line] = 0;
+        open_lines[r.line]++;
+        open_total++;
+        store_requests_accepted++;
+      end else begin
+        load_requests_accepted++;
+        if (log_enable)
+          log_request_edge.push_back(e + 1);
+      end
+      last_progress_edge = e;
+    end
+  endfunction
+
+  function automatic void drive_fill(int unsigned e);
+    int          pick;
+    logic [19:0] handle;
+    bit          send;
+    send = 1'b0;
+    if (fill_after_reset_valid && core_rise >= 0 && int'(e) == core_rise + 2) begin
+      handle = fill_after_reset_handle;
+      fill_after_reset_valid = 1'b0;
+      send = 1'b1;
+    end else if (fill_during_reset_valid && core_reset_left > 0 && core_reset_left < 8 && core_rise < 0) begin
+      handle = fill_during_reset_handle;
+      fill_during_reset_valid = 1'b0;
+      send = 1'b1;
+    end else begin
+      pick = -1;
+      foreach (fill_due_edge[i])
+        if (pick < 0 && fill_due_edge[i] <= e + 1)
+          pick = i;
+      if (pick >= 0) begin
+        handle = fill_due_handle[pick];
+        fill_due_edge.delete(pick);
+        fill_due_handle.delete(pick);
+        send = 1'b1;
+      end else if (fill_extra_edge.size() > 0 && fill_extra_edge[0] <= e + 1) begin
+        handle = fill_extra_handle.pop_front();
+        void'(fill_extra_edge.pop_front());
+        send = 1'b1;
+      end
+    end
+    if (send && !descriptor_table.exists(handle)) begin
+      fail($sformatf("bench: fill for handle %05h, which has no descriptor", handle));
+      send = 1'b0;
+    end
+    desc_fill_valid = send;
+    if (send) begin
+      desc_fill_handle = handle;
+      desc_fill_data = descriptor_table[handle];
+      fills_sent++;
+    end else begin
+      desc_fill_handle = 20'(next_random(rng_core));
+      desc_fill_data[31:0] = next_random(rng_core);
+    end
+  endfunction
+
+  function automatic void drive_operand(int unsigned e);
+    if (!op_presenting && op_queue.size() > 0) begin
+      if (op_gap_left < 0)
+        op_gap_left = int'(op_gap_queue[0]);
+      if (op_gap_left == 0 && !core_chance(op_idle_percent)) begin
+        op_current = op_queue.pop_front();
+        void'(op_gap_queue.pop_front());
+        op_presenting = 1'b1;
+        op_gap_left = -1;
+      end else if (op_gap_left > 0)
+        op_gap_left--;
+    end
+    op_valid = op_presenting;
+    op_last = op_current.last;
+    op_store = op_current.store;
+    op_handle = op_current.handle;
+    op_lane_mask = op_current.lane_mask;
+    op_coord = op_current.coord;
+    op_data = op_current.data;
+    if (op_presenting && op_ready === 1'b1) begin
+      if (miss_busy)
+        fail("beat taken while a descriptor miss is being served");
+      accept_beat(op_current, e + 1);
+      op_presenting = 1'b0;
+      last_progress_edge = e;
+    end
+    if (op_ready === 1'b1)
+      op_ready_seen = 1'b1;
+  endfunction
+
+  function automatic void drive_return(int unsigned e);
+    if (ret_script.size() > 0)
+      ret_in = ret_script.pop_front();
+    else begin
+      for (int w = 0; w < 17; w++)
+        ret_in[32*w +: 32] = next_random(rng_core);
+      ret_in[539] = core_chance(ret_valid_percent);
+    end
+    if (ret_in[539])
+      ret_beats++;
+  endfunction
+
+  function automatic void drive_core_reset(int unsigned e);
+    if (core_reset_request > 0 && rst_n) begin
+      rst_n = 1'b0;
+      core_fall = int'(e);
+      core_rise = -1;
+      core_reset_left = core_reset_request;
+      core_reset_request = 0;
+      core_resets++;
+      $display("[%0d] core reset asserted for %0d cycles", e, core_reset_left);
+    end else if (!rst_n && core_reset_left > 0) begin
+      core_reset_left--;
+      if (core_reset_left == 0) begin
+        rst_n = 1'b1;
+        core_rise = int'(e);
+        $display("[%0d] core reset released", e);
+      end
+    end
+  endfunction
+
+  function automatic void watchdog(int unsigned e);
+    bit busy;
+    if (l1req_valid === 1'b1 || l1req_sd_valid === 1'b1 || desc_miss_valid === 1'b1 || op_presenting ||
+        op_queue.size() > 0 || fill_due_edge.size() > 0 || last_progress_edge == e)
+      quiet_cycles = 0;
+    else
+      quiet_cycles++;
+    busy = op_presenting || loads_expected();
+    if (busy && e - last_progress_edge > 4000) begin
+      fail($sformatf("no transfer for 4000 cycles with %0d beats expected", expected.size()));
+      finish_now();
+    end
+    if (e > max_cycles) begin
+      fail($sformatf("watchdog: %0d cycles reached", max_cycles));
+      finish_now();
+    end
+    if (errors > 60)
+      finish_now();
+  endfunction
+
+  function automatic void core_cycle();
+    int unsigned e;
+    bit          in_reset;
+    e = cycle;
+    drive_core_reset(e);
+    if (e < 3) begin
+      drive_fill(e);
+      return;
+    end
+    in_reset = core_reset_at(e);
+    if (in_reset != core_domain_reset) begin
+      core_domain_reset = in_reset;
+      core_domain_since = $realtime;
+    end
+    if (in_reset && !core_flushed)
+      core_flush();
+    if (!in_reset)
+      core_flushed = 1'b0;
+    check_reset_outputs(e, in_reset);
+    check_return(e, in_reset);
+    apply_fill(e);
+
+    // From the second cycle of a miss request until a fill of its handle, op_ready stays low
+    miss_busy = !in_reset && miss_waiting;
+    if (!in_reset) begin
+      miss_channel(e);
+      l1_channels(e);
+    end else begin
+      l1req_ready = core_chance(50);
+      l1req_sd_ready = core_chance(50);
+      desc_miss_ready = core_chance(50);
+    end
+    drive_fill(e);
+    drive_operand(e);
+    drive_return(e);
+    watchdog(e);
+  endfunction
+
+  always @(negedge clk)
+    if (!run_done)
+      core_cycle();
+
+  // ------------------------------------------------------------------
+  // Ring clock: configuration ring driver and monitor
+  // ------------------------------------------------------------------
+
+  function automatic logic [47:0] flit(bit write, bit response, logic [6:0] node, logic [5:0] reg_address,
+                                       logic [31:0] data);
+    return {1'b1, write, response, node, reg_address, data};
+  endfunction
+
+  // Expected output for the flit taken at an edge, with a compare mask
+  function automatic void ring_expect(logic [47:0] incoming, output logic [47:0] want, output logic [47:0] care);
+    logic [5:0]  reg_address;
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [31:0] status_care;
+    care = '1;
+    if (!incoming[47]) begin
+      want = '0;
+      return;
+    end
+    if (incoming[45] || incoming[44:38] != RING_ID) begin
+      want = incoming;
+      return;
+    end
+    reg_address = incoming[37:32];
+    data = incoming[31:0];
+    status_care = 32'hFFFF_FFFA;
+    status = '0;
+    if (status_current_expect >= 0) begin
+      status[0] = status_current_expect[0];
+      status_care[0] = 1'b1;
+    end
+    if ($realtime - core_domain_since > 20.0ns) begin
+      status[2] = core_domain_reset;
+      status_care[2] = 1'b1;
+    end
+    case (reg_address)
+      6'h00: begin
+        if (incoming[46]) begin
+          ring_config = data[2:0];
+          status_current_expect = -1;
+        end
+        want = {1'b1, incoming[46], 1'b1, RING_ID, reg_address, 29'd0, ring_config};
+      end
+      6'h01: begin
+        want = {1'b1, incoming[46], 1'b1, RING_ID, reg_address, status};
+        care[31:0] = status_care;
+      end
+      default:
+        want = {1'b1, incoming[46], 1'b1, RING_ID, reg_address, 32'd0};
+    endcase
+  endfunction
+
+  function automatic void ring_cycle();
+    int unsigned e;
+    bit          in_reset;
+    logic [47:0] want;
+    logic [47:0] care;
+    int unsigned kind;
+    logic [31:0] head;
+    logic [31:0] data;
+    e = ring_edges;
+
+    // Ring reset pin
+    if (ring_reset_request > 0 && ring_rst_n) begin
+      ring_rst_n = 1'b0;
+      ring_fall = int'(e);
+      ring_rise = -1;
+      ring_reset_left = ring_reset_request;
+      ring_reset_request = 0;
+      $display("[%0d] ring reset asserted for %0d ring cycles", cycle, ring_reset_left);
+    end else if (!ring_rst_n && ring_reset_left > 0) begin
+      ring_reset_left--;
+      if (ring_reset_left == 0) begin
+        ring_rst_n = 1'b1;
+        ring_rise = int'(e);
+        $display("[%0d] ring reset released", cycle);
+      end
+    end
+
+    if (e >= 3) begin
+      in_reset = ring_reset_at(e);
+      if (in_reset) begin
+        ring_config = 3'h5;
+        status_current_expect = -1;
+        want = '0;
+        care = '1;
+      end else
+        ring_expect(ring_in, want, care);
+      if (((ring_out ^ want) & care) != 0 || $isunknown(ring_out & care))
+        fail($sformatf("ring_out %012h, expected %012h (compare mask %012h) for flit %012h%s",
+                       ring_out, want, care, ring_in, in_reset ? " in ring reset" : ""));
+      flits_checked++;
+      if (ring_in[47] && !ring_in[45] && ring_in[44:38] == RING_ID && !in_reset)
+        answers_checked++;
+      if (flit_driven_seq != 0) begin
+        flit_result[flit_driven_seq] = (in_reset || !ring_in[47]) ? DROPPED : ring_out[31:0];
+      end
+    end
+
+    // Next flit
+    flit_driven_seq = 0;
+    if (after_ring_reset_valid && ring_rise >= 0 && int'(e) == ring_rise + 2) begin
+      ring_in = after_ring_reset_flit;
+      flit_driven_seq = after_ring_reset_seq;
+      after_ring_reset_valid = 1'b0;
+    end else if (flit_queue.size() > 0) begin
+      ring_in = flit_queue.pop_front();
+      flit_driven_seq = flit_seq_queue.pop_front();
+    end else if (ring_noise) begin
+      kind = next_random(rng_ring) % 4;
+      head = next_random(rng_ring);
+      data = next_random(rng_ring);
+      case (kind)
+        0: ring_in = {1'b0, head[14:0], data};
+        1: ring_in = flit(head[0], 1'b0, RING_ID ^ 7'(1 + head[15:8] % 127), head[21:16], data);
+        2: ring_in = flit(head[0], 1'b1, RING_ID, head[21:16], data);
+        default: ring_in = '0;
+      endcase
+    end else
+      ring_in = '0;
+  endfunction
+
+  always @(negedge ring_clk)
+    if (!run_done)
+      ring_cycle();
+
+  // ------------------------------------------------------------------
+  // Test steps
+  // ------------------------------------------------------------------
+
+  task automatic wait_cycles(int unsigned count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic phase(string name);
+    $display("[%0d] phase %s", cycle, name);
+  endtask
+
+  task automatic send(beat_t b, int unsigned gap = 0);
+    op_queue.push_back(b);
+    op_gap_queue.push_back(gap);
+  endtask
+
+  task automatic wait_taken(int unsigned timeout = 5000);
+    int unsigned start;
+    start = cycle;
+    while ((op_queue.size() > 0 || op_presenting) && cycle - start < timeout)
+      @(posedge clk);
+    if (op_queue.size() > 0 || op_presenting)
+      fail("beats still waiting at the operand port");
+  endtask
+
+  function automatic bit loads_expected();
+    foreach (expected[i])
+      if (!expected[i].store)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Wait until every beat has been taken and served and both channels are idle
+  task automatic wait_quiet(int unsigned timeout = 6000);
+    int unsigned start;
+    start = cycle;
+    while ((op_queue.size() > 0 || op_presenting || loads_expected() || miss_outstanding || quiet_cycles < 24) &&
+           cycle - start < timeout)
+      @(posedge clk);
+    if (cycle - start >= timeout)
+      fail($sformatf("not quiet after %0d cycles: %0d beats queued, %0d expected", timeout, op_queue.size(),
+                     expected.size()));
+  endtask
+
+  task automatic ring_send(logic [47:0] value, output int unsigned order);
+    flit_next_seq++;
+    order = flit_next_seq;
+    flit_queue.push_back(value);
+    flit_seq_queue.push_back(order);
+  endtask
+
+  task automatic ring_wait(int unsigned order, output logic [31:0] answer);
+    int unsigned start;
+    start = cycle;
+    while (!flit_result.exists(order) && cycle - start < 4000)
+      @(posedge clk);
+    if (!flit_result.exists(order)) begin
+      fail("ring flit never returned");
+      answer = DROPPED;
+    end else
+      answer = flit_result[order];
+  endtask
+
+  task automatic ring_access(bit write, logic [5:0] reg_address, logic [31:0] data, output logic [31:0] answer);
+    int unsigned order;
+    ring_send(flit(write, 1'b0, RING_ID, reg_address, data), order);
+    ring_wait(order, answer);
+  endtask
+
+  task automatic wait_ring_cycles(int unsigned count);
+    repeat (count) @(posedge ring_clk);
+  endtask
+
+  task automatic poll_config_current(int unsigned timeout = 3000);
+    logic [31:0] status;
+    int unsigned start;
+    start = cycle;
+    status = '0;
+    while (!status[0] && cycle - start < timeout) begin
+      ring_access(1'b0, 6'h01, 32'd0, status);
+      if (status === DROPPED)
+        status = '0;
+    end
+    if (!status[0])
+      fail("STATUS.config_current never returned to 1");
+    status_current_expect = 1;
+  endtask
+
+  // Write CONFIG with no operation open and wait for the core to take it
+  task automatic write_config_idle(logic [31:0] value);
+    logic [31:0] answer;
+    wait_quiet();
+    ring_access(1'b1, 6'h00, value, answer);
+    poll_config_current();
+    core_enable = value[0];
+    core_clamp = value[1];
+    $display("[%0d] CONFIG %0h taken by the core", cycle, value[2:0]);
+  endtask
+
+  // Write CONFIG while an operation is held open; the core takes it at the next gap
+  task automatic write_config_in_operation(logic [31:0] value);
+    logic [31:0] answer;
+    logic [31:0] status;
+    ring_access(1'b1, 6'h00, value, answer);
+    wait_ring_cycles(12);
+    status_current_expect = 0;
+    ring_access(1'b0, 6'h01, 32'd0, status);
+    status_current_expect = -1;
+    pending_valid = 1'b1;
+    pending_value = value[2:0];
+  endtask
+
+  task automatic wait_op_ready(int unsigned timeout = 4000);
+    int unsigned start;
+    start = cycle;
+    op_ready_seen = 1'b0;
+    while (!op_ready_seen && cycle - start < timeout)
+      @(posedge clk);
+    if (!op_ready_seen) begin
+      fail("op_ready never rose");
+      finish_now();
+    end
+  endtask
+
+  // Fill a handle without a miss, and wait until it is written
+  task automatic prefill(logic [19:0] handle);
+    fill_extra_edge.push_back(0);
+    fill_extra_handle.push_back(handle);
+    while (fill_extra_edge.size() > 0)
+      @(posedge clk);
+    wait_cycles(3);
+  endtask
+
+  task automatic core_reset_pulse(int unsigned length);
+    core_reset_request = length;
+    @(posedge clk);
+    while (core_reset_request > 0 || core_reset_left > 0)
+      @(posedge clk);
+    wait_cycles(4);
+  endtask
+
+  task automatic ring_reset_pulse(int unsigned length);
+    ring_reset_request = length;
+    @(posedge ring_clk);
+    while (ring_reset_request > 0 || ring_reset_left > 0)
+      @(posedge ring_clk);
+    wait_ring_cycles(4);
+  endtask
+
+  // ------------------------------------------------------------------
+  // End of a run
+  // ------------------------------------------------------------------
+
+  function automatic void summary();
+    $display("[%0d] beats %0d (lanes %0d), load requests %0d, store line requests %0d, sectors %0d",
+             cycle, beats_accepted, lanes_accepted, load_requests_accepted, store_requests_accepted,
+             sectors_accepted);
+    $display("[%0d] misses %0d, fills %0d, return beats %0d, flits checked %0d (answers %0d), core resets %0d",
+             cycle, misses_accepted, fills_sent, ret_beats, flits_checked, answers_checked, core_resets);
+  endfunction
+
+  function automatic void finish_now();
+    run_done = 1'b1;
+    summary();
+    $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  // Flush the buffer with a closing store, then compare the whole L1 image
+  task automatic finish_run(logic [19:0] scratch_handle, int scratch_x);
+    beat_t       b;
+    logic [40:0] line;
+    int unsigned lines;
+    int unsigned differ;
+    phase("drain");
+    hold_store_requests = 1'b0;
+    request_ready_percent = 100;
+    data_ready_percent = 100;
+    miss_ready_percent = 100;
+    op_idle_percent = 0;
+    b = beats.blank(1'b1, 1'b1, scratch_handle, 16'h0001);
+    b = beats.place(b, 0, scratch_x, 0, 0);
+    send(b);
+    wait_quiet();
+    while (expected.size() > 0) begin
+      if (expected[0].store)
+        retire_store(expected[0]);
+      else
+        fail($sformatf("load beat %0d never completed", expected[0].number));
+      void'(expected.pop_front());
+    end
+    if (open_total != 0)
+      fail($sformatf("%0d store line requests never completed their write-back", open_total));
+    if (writeback_active)
+      fail("a write-back never sent its last sector");
+    if (miss_outstanding || miss_pending)
+      fail("a descriptor miss is still outstanding at the end");
+    lines = 0;
+    differ = 0;
+    if (model.image.first(line))
+      do begin
+        lines++;
+        if (memory_line(line) !== model.image[line]) begin
+          differ++;
+          if (differ <= 4)
+            fail($sformatf("line %011h in the L1 differs from the reference image", line));
+        end
+      end while (model.image.next(line));
+    if (l1_memory.first(line))
+      do
+        if (!model.image.exists(line)) begin
+          if (l1_memory[line] !== initial_line(line)) begin
+            differ++;
+            if (differ <= 4)
+              fail($sformatf("line %011h was written in the L1 but no store reached it", line));
+          end
+        end
+      while (l1_memory.next(line));
+    $display("[%0d] final image: %0d lines compared, %0d differ", cycle, lines, differ);
+    run_done = 1'b1;
+    summary();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Common images
+  // ------------------------------------------------------------------
+
+  localparam logic [19:0] H_RGBA8  = 20'h00101;
+  localparam logic [19:0] H_R16    = 20'h00202;
+  localparam logic [19:0] H_SCRATCH = 20'h0033F;
+  localparam logic [19:0] H_RGBA16 = 20'h00404;
+  localparam logic [19:0] H_R8     = 20'h00505;
+
+  function automatic void define_common();
+    define_handle(H_RGBA8, image(48'h0000_1000_0000, 32'h0, 4096, 64, 1, 16384, 32'h0010_0000, 2, 0));
+    define_handle(H_R16, image(48'h0000_2000_0000, 32'h0, 64, 1024, 1, 128, 32'h0002_0000, 3, 0));
+    define_handle(H_SCRATCH, image(48'h0000_7F00_0000, 32'h0, 1024, 1, 1, 1024, 0, 0, 0));
+    define_handle(H_RGBA16, image(48'h0000_3000_0000, 32'h0, 16, 256, 1, 128, 32'h8000, 5, 0));
+    define_handle(H_R8, image(48'h0000_4000_0000, 32'h100, 128, 512, 1, 128, 32'h10000, 0, 0));
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Runs
+  // ------------------------------------------------------------------
+
+  function automatic real window_rate(int unsigned edges[$], int unsigned amounts[$], int unsigned skip,
+                                      int unsigned length);
+    int unsigned start;
+    longint unsigned total;
+    if (edges.size() == 0)
+      return 0.0;
+    start = edges[0] + skip;
+    total = 0;
+    foreach (edges[i])
+      if (edges[i] >= start && edges[i] < start + length)
+        if (amounts.size() > 0)
+          total += amounts[i];
+        else
+          total++;
+    return real'(total) / real'(length);
+  endfunction
+
+  task automatic measure_latency(beat_t b, string kind, output int unsigned latency);
+    int unsigned order;
+    wait_quiet();
+    order = beats_accepted;
+    send(b);
+    wait_quiet();
+    if (!first_latency.exists(order)) begin
+      fail($sformatf("no first request seen for the %s latency beat", kind));
+      latency = 0;
+    end else
+      latency = first_latency[order];
+    $display("[%0d] first-request latency of a %s on a hit: %0d edges", cycle, kind, latency);
+    if (latency > 13)
+      fail($sformatf("%s first-request latency %0d edges exceeds the bound of 13", kind, latency));
+    else if (latency != 11)
+      fail($sformatf("%s first-request latency %0d edges; the pipeline gives 11", kind, latency));
+  endtask
+
+  task automatic run_workload();
+    int unsigned load_latency;
+    int unsigned store_latency;
+    real lanes_rate;
+    real request_rate;
+    real byte_rate;
+    int unsigned empty[$];
+
+    phase("warm-up");
+    send(beats.row(1'b0, 1'b1, H_RGBA8, 0, 0));
+    send(beats.row(1'b1, 1'b1, H_R16, 0, 1000));
+    wait_quiet();
+
+    phase("first-request latency");
+    measure_latency(beats.row(1'b0, 1'b1, H_RGBA8, 16, 0), "load", load_latency);
+    measure_latency(beats.row(1'b1, 1'b1, H_R16, 16, 1001), "store", store_latency);
+    $display("FIGURE first_request_latency %0d", load_latency);
+
+    phase("coalesced loads");
+    log_enable = 1'b1;
+    for (int i = 0; i < 480; i++)
+      send(beats.row(1'b0, (i % 32) == 31, H_RGBA8, 16 * (i % 256), 1 + i / 256));
+    wait_quiet();
+    lanes_rate = window_rate(log_accept_edge, log_accept_lanes, 16, 400);
+    request_rate = window_rate(log_request_edge, empty, 16, 400);
+    log_accept_edge.delete();
+    log_accept_lanes.delete();
+    log_request_edge.delete();
+    $display("[%0d] coalesced loads: %0.2f lanes and %0.2f requests a cycle", cycle, lanes_rate, request_rate);
+
+    phase("coalesced 2-byte stores");
+    log_data_edge.delete();
+    log_data_bytes.delete();
+    for (int i = 0; i < 512; i++)
+      send(beats.row(1'b1, (i % 64) == 63, H_R16, 16 * (i % 4), i / 4));
+    wait_quiet();
+    byte_rate = window_rate(log_data_edge, log_data_bytes, 16, 400);
+    lanes_rate = (lanes_rate + window_rate(log_accept_edge, log_accept_lanes, 16, 400)) / 2.0;
+    log_enable = 1'b0;
+    $display("[%0d] coalesced stores: %0.2f bytes a cycle on the store data channel", cycle, byte_rate);
+
+    phase("loads of the stored lines");
+    for (int line = 0; line < 128; line++)
+      send(beats.row(1'b0, (line % 16) == 15, H_R16, 0, line, 4));
+    wait_quiet();
+
+    $display("FIGURE lanes_per_cycle %0.2f", lanes_rate);
+    $display("FIGURE requests_per_cycle %0.2f", request_rate);
+    $display("FIGURE store_bytes_per_cycle %0.2f", byte_rate);
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // Store then load of the same line, apart and back to back
+  task automatic run_store_load();
+    beat_t b;
+    completion_bound = 120;
+    prefill(H_R16);
+    prefill(H_RGBA8);
+    for (int round = 0; round < 2; round++) begin
+      phase(round == 0 ? "store then load, L1 ready" : "store then load, store data throttled");
+      data_ready_percent = (round == 0) ? 100 : 35;
+
+      // One sector, then a load of its line after a gap
+      send(beats.row(1'b1, 1'b1, H_R16, 16, 10 + round * 20));
+      send(beats.row(1'b0, 1'b1, H_R16, 0, 10 + round * 20, 4), 20);
+
+      // The load in the next cycle
+      send(beats.row(1'b1, 1'b1, H_R16, 32, 11 + round * 20));
+      send(beats.row(1'b0, 1'b1, H_R16, 0, 11 + round * 20, 4));
+
+      // Store and load in one operation, back to back
+      send(beats.row(1'b1, 1'b0, H_R16, 48, 12 + round * 20));
+      send(beats.row(1'b0, 1'b1, H_R16, 40, 12 + round * 20, 1));
+
+      // Two bytes, then a load in the next cycle, over eight lines
+      for (int line = 0; line < 8; line++) begin
+        b = beats.blank(1'b1, 1'b1, H_R16, 16'h0001);
+        b = beats.place(b, 0, 5 + line, 13 + line + round * 20, 0);
+        send(b);
+        send(beats.row(1'b0, 1'b1, H_R16, 0, 13 + line + round * 20, 4));
+      end
+
+      // Two lines stored, loads of the second and then the first
+      b = beats.blank(1'b1, 1'b1, H_R16, 16'hFFFF);
+      for (int lane = 0; lane < 16; lane++)
+        b = beats.place(b, lane, 2 * lane, 22 + (lane / 8) + round * 20, 0);
+      send(b);
+      send(beats.row(1'b0, 1'b1, H_R16, 0, 23 + round * 20, 4));
+      send(beats.row(1'b0, 1'b1, H_R16, 0, 22 + round * 20, 4));
+
+      // A load that spans a stored line and an untouched one
+      send(beats.row(1'b1, 1'b1, H_RGBA8, 0, 30 + round));
+      b = beats.blank(1'b0, 1'b1, H_RGBA8, 16'hFFFF);
+      for (int lane = 0; lane < 16; lane++)
+        b = beats.place(b, lane, 3 * lane, 30 + round + (lane % 2), 0);
+      send(b);
+      wait_quiet();
+      $display("[%0d] %0d beats served, every load within %0d cycles", cycle, beats_accepted, completion_bound);
+    end
+    completion_bound = 0;
+  endtask
+
+  task automatic run_return_beat();
+    logic [539:0] value;
+    phase("single return beat");
+    ret_valid_percent = 0;
+    wait_cycles(10);
+    value = '0;
+    for (int w = 0; w < 17; w++)
+      value[32*w +: 32] = next_random(rng_test);
+    value[539] = 1'b1;
+    ret_script.push_back(value);
+    wait_cycles(60);
+    phase("return beats with gaps");
+    for (int i = 0; i < 24; i++) begin
+      for (int w = 0; w < 17; w++)
+        value[32*w +: 32] = next_random(rng_test);
+      value[539] = (i % 3) != 1;
+      ret_script.push_back(value);
+    end
+    wait_cycles(60);
+    phase("return traffic beside loads");
+    ret_valid_percent = 40;
+    prefill(H_RGBA8);
+    for (int i = 0; i < 32; i++)
+      send(beats.row(1'b0, (i % 8) == 7, H_RGBA8, 16 * i, 3));
+    wait_quiet();
+    ret_valid_percent = 0;
+    wait_cycles(40);
+  endtask
+
+  // Back-to-back operations with different handles, formats and swizzles
+  task automatic run_handles();
+    logic [19:0] handles[8];
+    beat_t       b;
+    phase("eight images prefilled");
+    for (int h = 0; h < 8; h++) begin
+      handles[h] = 20'h10000 + 20'(h * 64 + h + 8);
+      define_handle(handles[h], image(48'h0000_5000_0000 + 48'(h) * 48'h0100_0000, 32'(h * 256), 64, 64, 2,
+                                      512, 32'h8000, h, h % 4));
+      prefill(handles[h]);
+    end
+    for (int round = 0; round < 3; round++) begin
+      phase(round == 0 ? "single-beat loads" : (round == 1 ? "single-beat stores" : "mixed three-beat operations"));
+      for (int i = 0; i < 48; i++) begin
+        b = beats.blank(round == 1 || (round == 2 && ((i / 3) % 2) == 0), round < 2 || (i % 3) == 2,
+                     handles[(i * 3) % 8], 16'hFFFF);
+        for (int lane = 0; lane < 16; lane++)
+          b = beats.place(b, lane, (i * 5 + lane) % 64, (i + lane / 4) % 64, (i / 8) % 2);
+        send(b);
+      end
+      wait_quiet();
+    end
+    phase("loads of everything stored");
+    for (int i = 0; i < 48; i++) begin
+      b = beats.blank(1'b0, 1'b1, handles[(i * 3) % 8], 16'hFFFF);
+      for (int lane = 0; lane < 16; lane++)
+        b = beats.place(b, lane, (i * 5 + lane) % 64, (i + lane / 4) % 64, (i / 8) % 2);
+      send(b);
+    end
+    wait_quiet();
+  endtask
+
+  // Full lines pass through every slot, then partial lines reuse them
+  task automatic run_slot_reuse();
+    beat_t       b;
+    logic [47:0] address;
+    descriptor_t d;
+    logic [127:0] mask;
+    prefill(H_RGBA16);
+    prefill(H_R8);
+    d = decode_descriptor(descriptor_table[H_R8]);
+    for (int round = 0; round < 2; round++) begin
+      phase("full lines through every slot");
+      for (int y = 0; y < 20; y++)
+        send(beats.row(1'b1, y == 19, H_RGBA16, 0, y + 40 * round));
+      wait_quiet();
+
+      phase("partial lines in reused slots");
+      strict_mask.delete();
+      for (int i = 0; i < 24; i++) begin
+        b = beats.blank(1'b1, i == 23, H_R8, (i % 3 == 0) ? 16'h0202 : 16'h0001);
+        b = beats.place(b, 0, 3 + i, i + 60 * round, 0);
+        b = beats.place(b, 1, 70 + (i % 5), i + 60 * round, 0);
+        b = beats.place(b, 9, 70 + (i % 5), i + 60 * round, 0);
+        send(b);
+        mask = '0;
+        void'(lane_address(d, 1'b0, b.coord[47:0], address));
+        if (b.lane_mask[0])
+          mask[address[6:0]] = 1'b1;
+        void'(lane_address(d, 1'b0, b.coord[48 +: 48], address));
+        if (b.lane_mask[1])
+          mask[address[6:0]] = 1'b1;
+        strict_mask[address[47:7]] = mask;
+      end
+      wait_quiet();
+      strict_mask.delete();
+
+      phase("same byte from two beats");
+      for (int i = 0; i < 6; i++) begin
+        b = beats.blank(1'b1, i == 5, H_R8, 16'h0001);
+        b = beats.place(b, 0, 100, 30 + 60 * round + (i % 2), 0);
+        send(b);
+      end
+      phase("loads of the reused lines");
+      for (int i = 0; i < 24; i++)
+        send(beats.row(1'b0, 1'b1, H_R8, 0, i + 60 * round, 8));
+      send(beats.row(1'b0, 1'b1, H_R8, 96, 30 + 60 * round));
+      send(beats.row(1'b0, 1'b1, H_R8, 96, 31 + 60 * round));
+      wait_quiet();
+    end
+  endtask
+
+  task automatic traffic_burst(int count, logic [19:0] load_handle, logic [19:0] store_handle, int row);
+    for (int i = 0; i < count; i++) begin
+      if ((i % 4) == 3)
+        send(beats.row(1'b0, (i % 8) == 7, load_handle, 16 * (i % 64), row));
+      else
+        send(beats.row(1'b1, (i % 8) == 7, store_handle, 16 * (i % 4), row + i / 4));
+    end
+  endtask
+
+  task automatic run_core_reset();
+    logic [19:0] late_handle;
+    logic [19:0] lost_handle;
+    logic [31:0] answer;
+    late_handle = 20'h00606;
+    lost_handle = 20'h00707;
+    define_handle(late_handle, image(48'h0000_6000_0000, 32'h0, 256, 16, 1, 1024, 0, 2, 0));
+    define_handle(lost_handle, image(48'h0000_6800_0000, 32'h0, 256, 16, 1, 1024, 0, 2, 1));
+    prefill(H_RGBA8);
+    prefill(H_R16);
+
+    phase("traffic before the reset");
+    request_ready_percent = 70;
+    data_ready_percent = 60;
+    traffic_burst(64, H_RGBA8, H_R16, 100);
+    wait_quiet();
+
+    phase("core reset in mid-traffic");
+    traffic_burst(200, H_RGBA8, H_R16, 200);
+    wait_cycles(40);
+    fill_after_reset_valid = 1'b1;
+    fill_after_reset_handle = late_handle;
+    fill_during_reset_valid = 1'b1;
+    fill_during_reset_handle = lost_handle;
+    core_reset_request = 48;
+    wait_cycles(24);
+    ring_access(1'b0, 6'h01, 32'd0, answer);
+    if (answer[2] !== 1'b1)
+      fail($sformatf("STATUS %08h during a core reset does not show core_in_reset", answer));
+    ring_access(1'b0, 6'h00, 32'd0, answer);
+    while (core_reset_left > 0)
+      @(posedge clk);
+    phase("after the core reset");
+    wait_quiet();
+    if (fill_after_reset_valid)
+      fail("bench: the fill for the first cycle after the reset was not sent");
+
+    phase("lookups after the reset");
+    send(beats.row(1'b0, 1'b1, late_handle, 0, 1));
+    send(beats.row(1'b0, 1'b1, lost_handle, 0, 2));
+    send(beats.row(1'b0, 1'b1, H_RGBA8, 0, 5));
+    wait_quiet();
+    ring_access(1'b0, 6'h01, 32'd0, answer);
+    if (answer[2] !== 1'b0)
+      fail($sformatf("STATUS %08h still shows core_in_reset", answer));
+    poll_config_current();
+
+    phase("traffic after the reset");
+    request_ready_percent = 100;
+    data_ready_percent = 100;
+    traffic_burst(64, H_RGBA8, H_R16, 300);
+    wait_quiet();
+
+    phase("second core reset with the L1 stalled");
+    traffic_burst(120, H_RGBA8, H_R16, 400);
+    request_ready_percent = 10;
+    data_ready_percent = 10;
+    wait_cycles(60);
+    core_reset_request = 6;
+    wait_cycles(30);
+    request_ready_percent = 100;
+    data_ready_percent = 100;
+    wait_quiet();
+  endtask
+
+  task automatic run_ring_reset();
+    logic [31:0] answer;
+    int unsigned order;
+    prefill(H_RGBA8);
+    prefill(H_R16);
+    write_config_idle(32'h7);
+
+    phase("ring reset in mid-traffic");
+    ring_noise = 1'b1;
+    traffic_burst(160, H_RGBA8, H_R16, 20);
+    for (int i = 0; i < 40; i++)
+      send(beats.probe(H_RGBA8, 40 + i), 1);
+    wait_cycles(60);
+    after_ring_reset_valid = 1'b1;
+    flit_next_seq++;
+    after_ring_reset_seq = flit_next_seq;
+    after_ring_reset_flit = flit(1'b0, 1'b0, RING_ID, 6'h00, 32'h0);
+    ring_reset_request = 6;
+    wait_ring_cycles(3);
+    for (int i = 0; i < 3; i++)
+      ring_send(flit(1'b1, 1'b0, RING_ID, 6'h00, 32'h2), order);
+    ring_wait(after_ring_reset_seq, answer);
+    if (answer !== 32'h5)
+      fail($sformatf("CONFIG read in the first cycle after the ring reset gave %08h, expected 5", answer));
+    ring_noise = 1'b0;
+    wait_quiet();
+    $display("[%0d] traffic went on with the core's own CONFIG (clamp)", cycle);
+
+    phase("ring reset during a configuration update");
+    send(beats.row(1'b0, 1'b0, H_RGBA8, 0, 50));
+    wait_taken();
+    write_config_in_operation(32'h1);
+    send(beats.row(1'b0, 1'b1, H_RGBA8, 16, 50));
+    pending_valid = 1'b0;
+    wait_taken();
+
+    // Reset the ring as soon as the operation has left, while the core fetches
+    while (expected.size() > 0)
+      @(posedge clk);
+    after_ring_reset_valid = 1'b1;
+    flit_next_seq++;
+    after_ring_reset_seq = flit_next_seq;
+    after_ring_reset_flit = flit(1'b0, 1'b0, RING_ID, 6'h01, 32'h0);
+    ring_reset_request = 3;
+    ring_wait(after_ring_reset_seq, answer);
+    if (answer === DROPPED || answer[31:3] !== 0)
+      fail($sformatf("STATUS read in the first cycle after the ring reset gave %08h", answer));
+    wait_quiet();
+    probe_dual = 1'b1;
+    probe_choice = -1;
+    send(beats.probe(H_RGBA8, 51));
+    wait_quiet();
+    if (probe_choice == 1)
+      core_clamp = !core_clamp;
+    $display("[%0d] after the ring reset the core clamps: %0b", cycle, core_clamp);
+    for (int i = 0; i < 16; i++)
+      send(beats.probe(H_RGBA8, 52 + i));
+    wait_quiet();
+
+    phase("configuration after the ring reset");
+    write_config_idle(32'h3);
+    for (int i = 0; i < 16; i++)
+      send(beats.probe(H_RGBA8, 52 + i));
+    traffic_burst(32, H_RGBA8, H_R16, 70);
+    wait_quiet();
+  endtask
+
+  task automatic run_miss_fill();
+    logic [19:0] handles[12];
+    beat_t b;
+    int    h;
+    int    x0;
+    int    y0;
+    for (int h = 0; h < 12; h++) begin
+      handles[h] = 20'h20000 + 20'(h < 8 ? h * 64 + 16 + h : (h - 8) * 64 + 16 + (h - 8));
+      handles[h][19:16] = 4'(2 + (h / 8));
+      define_handle(handles[h], image(48'h0000_8000_0000 + 48'(h) * 48'h0040_0000, 32'h0, 256, 64, 1,
+                                      1024, 0, h % 8, h % 4));
+    end
+    for (int h = 0; h < 12; h++)
+      for (int k = 0; k < 2; k++)
+        define_handle(handles[h] ^ (k == 0 ? 20'h01000 : 20'h00001),
+                      image(48'h0000_9000_0000, 32'h0, 16, 16, 1, 64, 0, 0, 0));
+
+    phase("misses on first use");
+    fill_latency_min = 20;
+    fill_latency_max = 20;
+    for (int i = 0; i < 4; i++)
+      send(beats.row(1'b0, i == 3, handles[0], 16 * i, 0));
+    wait_quiet();
+
+    phase("second beat waiting behind a miss");
+    fill_latency_min = 1;
+    fill_latency_max = 30;
+    send(beats.row(1'b0, 1'b1, handles[1], 0, 1));
+    send(beats.row(1'b1, 1'b1, handles[2], 0, 1));
+    send(beats.row(1'b0, 1'b1, handles[3], 0, 2));
+    send(beats.row(1'b0, 1'b1, handles[0], 0, 2));
+    wait_quiet();
+
+    phase("waiting beat whose set the fill replaces");
+    send(beats.row(1'b0, 1'b1, handles[8], 0, 3));
+    send(beats.row(1'b0, 1'b1, handles[0], 16, 3));
+    send(beats.row(1'b1, 1'b1, handles[9], 0, 3));
+    send(beats.row(1'b1, 1'b1, handles[1], 16, 3));
+    wait_quiet();
+
+    phase("fills of other handles while a miss is outstanding");
+    decoy_fills = 1'b1;
+    fill_latency_min = 6;
+    fill_latency_max = 12;
+    for (int h = 4; h < 8; h++)
+      send(beats.row(1'b0, 1'b1, handles[h], 0, 4));
+    wait_quiet();
+    decoy_fills = 1'b0;
+
+    phase("fill of the missing handle before its miss request is taken");
+    miss_ready_percent = 0;
+    fill_latency_min = 40;
+    fill_latency_max = 40;
+    send(beats.row(1'b0, 1'b1, handles[10], 0, 7));
+    send(beats.row(1'b0, 1'b1, handles[11], 0, 7));
+    while (!miss_pending)
+      @(posedge clk);
+    fill_extra_edge.push_back(0);
+    fill_extra_handle.push_back(handles[10]);
+    wait_cycles(6);
+    miss_ready_percent = 100;
+    wait_quiet();
+
+    phase("fills racing lookups");
+    fill_latency_min = 1;
+    fill_latency_max = 8;
+    for (int i = 0; i < 160; i++) begin
+      h = test_random(12);
+      x0 = 16 * test_random(16);
+      y0 = 5 + test_random(8);
+      b = beats.row(i % 5 == 0, (i % 4) == 3, handles[h], x0, y0);
+      send(b);
+      if (test_random(3) == 0) begin
+        while (op_queue.size() > 2)
+          @(posedge clk);
+        fill_extra_edge.push_back(cycle + test_random(4));
+        fill_extra_handle.push_back(handles[test_random(12)]);
+      end
+    end
+    wait_quiet();
+
+    phase("miss request held by the L1");
+    miss_ready_percent = 3;
+    for (int i = 0; i < 12; i++)
+      send(beats.row(1'b0, 1'b1, handles[(i * 5) % 12] ^ 20'h01000, 0, 6));
+    wait_quiet();
+    miss_ready_percent = 100;
+  endtask
+
+  task automatic run_backpressure();
+    int unsigned start_beats;
+    prefill(H_RGBA8);
+    prefill(H_R16);
+    prefill(H_R8);
+
+    phase("random ready on every channel");
+    request_ready_percent = 40;
+    data_ready_percent = 45;
+    miss_ready_percent = 50;
+    traffic_burst(160, H_RGBA8, H_R16, 10);
+    wait_quiet();
+
+    phase("request channel stopped");
+    request_ready_percent = 0;
+    start_beats = beats_accepted;
+    for (int i = 0; i < 80; i++)
+      send(beats.row(1'b0, (i % 8) == 7, H_RGBA8, 16 * (i % 64), 60));
+    wait_cycles(300);
+    $display("[%0d] %0d beats taken with the request channel stopped", cycle, beats_accepted - start_beats);
+    if (beats_accepted - start_beats > 40)
+      fail($sformatf("%0d beats taken while the request channel was stopped", beats_accepted - start_beats));
+    request_ready_percent = 100;
+    wait_quiet();
+
+    phase("store data channel stopped");
+    data_ready_percent = 0;
+    start_beats = beats_accepted;
+    for (int i = 0; i < 80; i++)
+      send(beats.row(1'b1, (i % 16) == 15, H_R8, 16 * (i % 8), 100 + i));
+    wait_cycles(300);
+    $display("[%0d] %0d beats taken with the store data channel stopped", cycle, beats_accepted - start_beats);
+    if (beats_accepted - start_beats > 60)
+      fail($sformatf("%0d beats taken while the store data channel was stopped", beats_accepted - start_beats));
+    data_ready_percent = 100;
+    wait_quiet();
+
+    phase("store line requests held until store data arrives");
+    hold_store_requests = 1'b1;
+    request_ready_percent = 100;
+    for (int i = 0; i < 96; i++)
+      send(beats.row(1'b1, (i % 32) == 31, H_R8, 16 * (i % 8), 200 + (i * 7) % 40));
+    traffic_burst(64, H_RGBA8, H_R16, 90);
+    wait_quiet();
+    hold_store_requests = 1'b0;
+
+    phase("all channels throttled");
+    request_ready_percent = 20;
+    data_ready_percent = 20;
+    miss_ready_percent = 20;
+    op_idle_percent = 30;
+    traffic_burst(96, H_RGBA8, H_R16, 120);
+    wait_quiet();
+    op_idle_percent = 0;
+  endtask
+
+  // Images with every format and swizzle, bounds cases and beat-number wrap
+  task automatic run_bounds();
+    logic [19:0] handles[16];
+    beat_t b;
+    int    width;
+    int    height;
+    int    kind;
+    int    x;
+    int    y;
+    int    layer;
+    for (int h = 0; h < 16; h++) begin
+      handles[h] = 20'h40000 + 20'(h * 64 + 20 + h);
+      width = 20 + h;
+      height = 10 + h;
+      define_handle(handles[h], image((h == 15) ? 48'hFFFF_FFFF_F000 : 48'h0000_A000_0000 + 48'(h) * 48'h0100_0000,
+                                      (h == 14) ? 32'hFFFF_FF00 : 32'(h * 128), width, height, 3,
+                                      (h == 13) ? 24'hFFFFFF : 256 + 64 * h, (h == 12) ? 32'hFFFF_FFFF : 32'h10000,
+                                      h % 8, (h / 8) + 2 * (h % 2)));
+    end
+    define_handle(20'h4F001, image(48'h0000_B000_0000, 0, 0, 16, 1, 64, 0, 2, 0));
+    define_handle(20'h4F002, image(48'h0000_B000_0000, 0, 16, 0, 1, 64, 0, 2, 0));
+    define_handle(20'h4F003, image(48'h0000_B000_0000, 0, 16, 16, 0, 64, 0, 2, 0));
+    for (int swizzle = 0; swizzle < 3; swizzle++)
+      define_handle(20'h4F004 + 20'(swizzle), image(48'hFFF0_0000_0000 + 48'(swizzle) * 48'h1234_5678, 32'hFFFF_FFFF,
+                                                    16'hFFFF, 16'hFFFF, 16'hFFFF, 24'hFFFFFF, 32'hFFFF_FFFF,
+                                                    5 + swizzle, swizzle));
+
+    for (int mode = 0; mode < 2; mode++) begin
+      if (mode == 1)
+        write_config_idle(32'h7);
+      phase(mode == 0 ? "drop: every format and swizzle" : "clamp: every format and swizzle");
+      for (int i = 0; i < 96; i++) begin
+        int h;
+        h = i % 16;
+        b = beats.blank(i % 3 == 1, (i % 4) == 3, handles[h], 16'(next_random(rng_test)) | 16'h0101);
+        for (int lane = 0; lane < 16; lane++) begin
+          kind = test_random(6);
+          x = test_random(64);
+          y = test_random(64);
+          layer = test_random(6);
+          case (kind)
+            0: b = beats.place(b, lane, 20 + h, y % 10, layer % 3);
+            1: b = beats.place(b, lane, x % 20, 10 + h + y % 3, layer % 3);
+            2: b = beats.place(b, lane, x % 20, y % 10, 3 + layer % 2);
+            3: b = beats.place(b, lane, 16'hFFFF, 16'hFFFF, 16'hFFFF);
+            default: b = beats.place(b, lane, x % (20 + h), y % (10 + h), layer % 3);
+          endcase
+        end
+        send(b);
+      end
+      wait_quiet();
+
+      phase("zero extents and empty masks");
+      for (int i = 0; i < 12; i++) begin
+        b = beats.row(i % 2 == 1, 1'b1, 20'h4F001 + 20'(i % 3), 0, 0);
+        send(b);
+        b = beats.row(i % 2 == 0, 1'b1, handles[i], 0, 0);
+        b.lane_mask = '0;
+        send(b);
+        b = beats.row(1'b0, 1'b1, handles[i], 1000, 0);
+        send(b);
+      end
+      wait_quiet();
+    end
+    write_config_idle(32'h5);
+
+    phase("full-width products and the 48-bit wrap");
+    for (int i = 0; i < 24; i++) begin
+      b = beats.blank(i % 2 == 0, 1'b1, 20'h4F004 + 20'(i % 3), 16'hFFFF);
+      for (int lane = 0; lane < 16; lane++) begin
+        x = 16'hFFFE - test_random(4096);
+        y = 16'hFFFE - test_random(4096);
+        layer = 16'hFFFE - test_random(256);
+        b = beats.place(b, lane, x, y, layer);
+      end
+      send(b);
+    end
+    for (int i = 0; i < 6; i++)
+      send(beats.row(1'b0, 1'b1, 20'h4F004 + 20'(i % 3), 16'hFFF0, 16'hFFFE));
+    wait_quiet();
+
+    phase("beat numbers past 256");
+    for (int i = 0; i < 200; i++) begin
+      b = beats.blank(i % 2 == 0, (i % 10) == 9, handles[i % 16], 16'hFFFF);
+      for (int lane = 0; lane < 16; lane++)
+        b = beats.place(b, lane, (i + lane) % 20, (i / 20) % 10, 1);
+      send(b);
+    end
+    wait_quiet();
+    $display("[%0d] %0d beats, beat number now %0d", cycle, beats_accepted, model.beat_count % 256);
+  endtask
+
+  task automatic run_ring_access();
+    logic [31:0] answer;
+    int unsigned order;
+    logic [47:0] value;
+    prefill(H_RGBA8);
+    prefill(H_R16);
+
+    phase("reg_address reads and writes");
+    ring_access(1'b0, 6'h00, 32'd0, answer);
+    if (answer !== 32'h5)
+      fail($sformatf("CONFIG reads %08h after reset, expected 5", answer));
+    poll_config_current();
+    ring_access(1'b1, 6'h01, 32'hFFFF_FFFF, answer);
+    ring_access(1'b1, 6'h01, 32'h0000_0002, answer);
+    for (int reg_address = 2; reg_address < 64; reg_address++) begin
+      ring_send(flit(1'b1, 1'b0, RING_ID, 6'(reg_address), next_random(rng_test)), order);
+      ring_send(flit(1'b0, 1'b0, RING_ID, 6'(reg_address), next_random(rng_test)), order);
+    end
+    ring_wait(order, answer);
+
+    phase("flits for other stations, responses and idle flits");
+    for (int i = 0; i < 64; i++) begin
+      case (i % 4)
+        0: value = flit(1'(i), 1'b0, RING_ID ^ 7'(1 + i), 6'(i), next_random(rng_test));
+        1: value = flit(1'b1, 1'b1, RING_ID, 6'h00, next_random(rng_test));
+        2: begin
+          value[47:32] = 16'(next_random(rng_test)) & 16'h7FFF;
+          value[31:0] = next_random(rng_test);
+        end
+        default: value = flit(1'b0, 1'b0, RING_ID, 6'(i % 3), 32'd0);
+      endcase
+      ring_send(value, order);
+    end
+    ring_wait(order, answer);
+
+    phase("CONFIG writes at idle");
+    write_config_idle(32'hFFFF_FFFB);
+    send(beats.probe(H_RGBA8, 1));
+    write_config_idle(32'h1);
+    send(beats.probe(H_RGBA8, 2));
+    wait_quiet();
+
+    phase("enable cleared");
+    write_config_idle(32'h4);
+    send(beats.row(1'b0, 1'b1, H_RGBA8, 0, 3));
+    wait_cycles(200);
+    if (!op_presenting)
+      fail("a beat was taken while CONFIG.enable was clear");
+    ring_access(1'b1, 6'h00, 32'h5, answer);
+    core_enable = 1'b1;
+    core_clamp = 1'b0;
+    wait_quiet();
+    poll_config_current();
+
+    phase("configuration update during traffic");
+    ring_noise = 1'b1;
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < 24; i++)
+        send(beats.probe(H_RGBA8, 4 + i, 1'b0));
+      wait_taken();
+      write_config_in_operation(round == 0 ? 32'h7 : 32'h5);
+      for (int i = 0; i < 23; i++)
+        send(beats.row(i % 2 == 0, 1'b0, (i % 2 == 0) ? H_R16 : H_RGBA8, 16 * (i % 4), 30 + i));
+      send(beats.probe(H_RGBA8, 60));
+      for (int i = 0; i < 24; i++)
+        send(beats.probe(H_RGBA8, 61 + i));
+      wait_quiet();
+      poll_config_current();
+    end
+    ring_noise = 1'b0;
+    write_config_idle(32'h5);
+  endtask
+
+  task automatic run_random();
+    logic [19:0] handles[10];
+    beat_t       b;
+    int          length;
+    int          pool;
+    int          core_reset_at;
+    int          ring_reset_at;
+    int          idle_update_at;
+    int          open_update_at;
+    int          x0;
+    int          y0;
+    int          layer;
+    bit          store;
+    logic [19:0] handle;
+    logic [15:0] mask;
+    int unsigned gap;
+    int          x;
+    int          y;
+    logic [47:0] base;
+    logic [31:0] mip_offset;
+    int          width;
+    int          height;
+    int          layers;
+    int          pitch;
+    int          format;
+    int          swizzle;
+    for (int h = 0; h < 10; h++) begin
+      handles[h] = 20'h60000 + 20'(h * 64 + 30 + (h % 7));
+      if (h == 9)
+        handles[h] = handles[2] ^ 20'h10000;
+      base = 48'h0000_C000_0000 + 48'(test_random(4)) * 48'h1000;
+      mip_offset = 32'(test_random(4) * 256);
+      width = 24 + test_random(40);
+      height = 8 + test_random(24);
+      layers = 1 + test_random(3);
+      pitch = 128 * (1 + test_random(4));
+      format = test_random(8);
+      swizzle = test_random(4);
+      define_handle(handles[h], image(base, mip_offset, width, height, layers, pitch, 32'h4000, format, swizzle));
+    end
+    idle_update_at = 30 + test_random(40);
+    core_reset_at = 80 + test_random(40);
+    open_update_at = 130 + test_random(40);
+    ring_reset_at = 190 + test_random(40);
+    for (int operation = 0; operation < 260; operation++) begin
+      if (operation % 20 == 0) begin
+        request_ready_percent = 30 + test_random(71);
+        data_ready_percent = 30 + test_random(71);
+        miss_ready_percent = 30 + test_random(71);
+        hold_store_requests = test_random(4) == 0;
+        op_idle_percent = test_random(3) * 10;
+        ret_valid_percent = test_random(100);
+        ring_noise = test_random(2) == 1;
+        fill_latency_min = 1 + test_random(4);
+        fill_latency_max = fill_latency_min + test_random(40);
+        phase($sformatf("random: operation %0d, ready %0d/%0d/%0d%%, hold %0b, idle %0d%%", operation,
+                        request_ready_percent, data_ready_percent, miss_ready_percent, hold_store_requests,
+                        op_idle_percent));
+      end
+
+      // One operation of 1 to 6 beats, mostly under one handle
+      length = 1 + test_random(6);
+      pool = test_random(10);
+      for (int i = 0; i < length; i++) begin
+        store = test_random(2) == 1;
+        handle = handles[pool];
+        if (test_random(4) == 0)
+          handle = handles[test_random(10)];
+        mask = 16'hFFFF;
+        if (test_random(8) == 0)
+          mask = 16'(next_random(rng_test));
+        b = beats.blank(store, i == length - 1, handle, mask);
+        x0 = test_random(48);
+        y0 = test_random(24);
+        layer = test_random(3);
+        for (int lane = 0; lane < 16; lane++)
+          if (test_random(8) == 0) begin
+            x = test_random(64);
+            y = test_random(32);
+            b = beats.place(b, lane, x, y, test_random(4));
+          end else
+            b = beats.place(b, lane, x0 + lane % 8, y0 + lane / 8, layer);
+        gap = 0;
+        if (test_random(4) == 0)
+          gap = test_random(5);
+        send(b, gap);
+      end
+      if (test_random(8) == 0) begin
+        fill_extra_edge.push_back(cycle + test_random(30));
+        fill_extra_handle.push_back(handles[test_random(10)]);
+      end
+
+      // Configuration updates and resets at their drawn places
+      if (operation == idle_update_at) begin
+        phase("random: CONFIG update between operations");
+        write_config_idle(32'h7);
+      end
+      if (operation == open_update_at) begin
+        phase("random: CONFIG update inside an operation");
+        send(beats.blank(1'b0, 1'b0, handles[pool], 16'hFFFF));
+        wait_taken();
+        write_config_in_operation(32'h5);
+        send(beats.blank(1'b1, 1'b1, handles[pool], 16'h00FF));
+      end
+      if (operation == core_reset_at) begin
+        phase("random: core reset");
+        core_reset_request = 4 + test_random(30);
+        @(posedge clk);
+        while (core_reset_left > 0)
+          @(posedge clk);
+        wait_cycles(4);
+      end
+      if (operation == ring_reset_at) begin
+        phase("random: ring reset");
+        wait_taken();
+        ring_reset_pulse(2 + test_random(6));
+      end
+      while (op_queue.size() > 16)
+        @(posedge clk);
+    end
+    wait_quiet(12000);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Main
+  // ------------------------------------------------------------------
+
+  initial begin
+    model = new();
+    beats = new();
+    seed = 1;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
+    rng_test = 64'h9E37_79B9_7F4A_7C15 ^ {32'd0, seed};
+    rng_core = 64'hD1B5_4A32_D192_ED03 ^ {seed, 32'd0};
+    rng_ring = 64'h8CB9_2BA7_2F3D_8DD7 ^ {16'd0, seed, 16'd0};
+    for (int i = 0; i < 8; i++) begin
+      void'(next_random(rng_test));
+      void'(next_random(rng_core));
+      void'(next_random(rng_ring));
+    end
+    max_cycles = (test_name == "random") ? 40000 : 30000;
+
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    ring_id = RING_ID;
+    ring_in = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    op_valid = 1'b0;
+    op_last = 1'b0;
+    op_store = 1'b0;
+    op_handle = '0;
+    op_lane_mask = '0;
+    op_coord = '0;
+    op_data = '0;
+    l1req_ready = 1'b0;
+    l1req_sd_ready = 1'b0;
+    desc_miss_ready = 1'b0;
+    desc_fill_valid = 1'b0;
+    desc_fill_handle = '0;
+    desc_fill_data = '0;
+    ret_in = '0;
+    op_current = '0;
+    op_presenting = 1'b0;
+    beats_accepted = 0;
+    lanes_accepted = 0;
+    op_ready_seen = 1'b0;
+    request_pending = 1'b0;
+    request_previous = '0;
+    data_pending = 1'b0;
+    data_previous = '0;
+    writeback_active = 1'b0;
+    writeback_line = '0;
+    writeback_sector = '0;
+    hold_progress_edge = 0;
+    miss_pending = 1'b0;
+    miss_pending_handle = '0;
+    miss_outstanding = 1'b0;
+    miss_outstanding_handle = '0;
+    miss_waiting = 1'b0;
+    miss_waiting_handle = '0;
+    miss_busy = 1'b0;
+    load_requests_accepted = 0;
+    store_requests_accepted = 0;
+    sectors_accepted = 0;
+    misses_accepted = 0;
+    fills_sent = 0;
+    last_progress_edge = 0;
+    quiet_cycles = 0;
+    ret_payload = '0;
+    ret_beats = 0;
+    fill_after_reset_valid = 1'b0;
+    fill_after_reset_handle = '0;
+    fill_during_reset_valid = 1'b0;
+    fill_during_reset_handle = '0;
+    core_resets = 0;
+    flit_driven_seq = 0;
+    flit_next_seq = 0;
+    after_ring_reset_valid = 1'b0;
+    after_ring_reset_flit = '0;
+    after_ring_reset_seq = 0;
+    flits_checked = 0;
+    answers_checked = 0;
+    op_gap_left = -1;
+    op_idle_percent = 0;
+    request_ready_percent = 100;
+    data_ready_percent = 100;
+    miss_ready_percent = 100;
+    hold_store_requests = 1'b0;
+    fill_latency_min = 4;
+    fill_latency_max = 16;
+    decoy_fills = 1'b0;
+    ret_valid_percent = 30;
+    ret_known = 1'b0;
+    core_fall = 0;
+    core_rise = -1;
+    core_reset_request = 0;
+    core_reset_left = 0;
+    core_flushed = 1'b0;
+    core_domain_reset = 1'b1;
+    core_domain_since = 0;
+    ring_fall = 0;
+    ring_rise = -1;
+    ring_reset_request = 0;
+    ring_reset_left = 0;
+    ring_config = 3'h5;
+    core_clamp = 1'b0;
+    core_enable = 1'b1;
+    pending_valid = 1'b0;
+    op_open = 1'b0;
+    probe_dual = 1'b0;
+    probe_choice = -1;
+    status_current_expect = -1;
+    ring_noise = 1'b0;
+    log_enable = 1'b0;
+    completion_bound = 0;
+    open_total = 0;
+    for (int s = 0; s < 64; s++) begin
+      cache_valid[s] = 1'b0;
+      cache_handle[s] = '0;
+    end
+
+    run_done = 1'b0;
+    $display("run %s, seed %0d, clock period %0d ps, ring clock 4000 ps", test_name, seed, clock_period_ps());
+    define_common();
+
+    // Power-up reset: a few cycles of each clock
+    repeat (24) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    core_rise = int'(cycle);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    ring_rise = int'(ring_edges);
+    wait_op_ready();
+    phase($sformatf("%s after the initial CONFIG fetch", test_name));
+
+    case (test_name)
+      "workload":      run_workload();
+      "r2_store_load": run_store_load();
+      "r3_return_beat": run_return_beat();
+      "r4_handles":    run_handles();
+      "r5_slot_reuse": run_slot_reuse();
+      "r6_core_reset": run_core_reset();
+      "r7_ring_reset": run_ring_reset();
+      "miss_fill":     run_miss_fill();
+      "backpressure":  run_backpressure();
+      "bounds":        run_bounds();
+      "ring_access":   run_ring_access();
+      "random":        run_random();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_now();
+      end
+    endcase
+    finish_run(H_SCRATCH, 8 * int'(cycle % 100));
+  end
+
+endmodule
