@@ -1,0 +1,21 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is at the slow corner (SS)
+with 5% derate and 28 ps setup uncertainty; at placement the clocks are
+ideal. Overflow is that of a global route of the placed design. Area is the
+cell area of the netlist, SRAMs included.
+
+==========================  ============  =====================  ===========  ==========  ======  ===============  =====  ==========
+run                         level         stage reached          WNS, ps      TNS, ps     hold    overflow         DRC    area, um2
+==========================  ============  =====================  ===========  ==========  ======  ===============  =====  ==========
+:doc:`trial_synthesis`      lsu_slice     synthesis              -56.6        -2,934      n/a     n/a              n/a    7,101
+:doc:`trial_synthesis`      lsu_slice     synthesis, 5 pipes     -65.1        -2,275      n/a     n/a              n/a    7,992
+:doc:`trial_synthesis`      wigtown_lsu   synthesis              -96.6        -13,951     n/a     n/a              n/a    9,910
+:doc:`first_placement`      lsu_slice     global placement       +32.4        0           n/a     none             n/a    7,101
+:doc:`first_placement`      wigtown_lsu   global placement       -84.9        -660.6      n/a     31% of the die   n/a    9,910
+==========================  ============  =====================  ===========  ==========  ======  ===============  =====  ==========
+
+Synthesis slack is the synthesis report's, with wires estimated by fan-out and
+no repair. Hold is not timed before the clock tree is built, and nothing has
+been routed, so no DRC count exists yet.
