@@ -24,16 +24,18 @@ LSU_SLICE_SDC ?= $(LAYOUT_ROOT)/constraints/lsu_slice_func.sdc
 WIGTOWN_LSU_NETLIST ?= $(LAYOUT_BUILD)/synth/wigtown_lsu/wigtown_lsu.v
 WIGTOWN_LSU_SDC ?= $(LAYOUT_ROOT)/constraints/wigtown_lsu_func.sdc
 
+# Build folders, which a trial run may name elsewhere on the command line
 SLICE_BUILD := $(LAYOUT_BUILD)/lsu_slice
 SLICE_RESULTS := $(SLICE_BUILD)/work/results/asap7/lsu_slice/base
 TOP_BUILD := $(LAYOUT_BUILD)/wigtown_lsu
 TOP_RESULTS := $(TOP_BUILD)/work/results/asap7/wigtown_lsu/base
+level_build = $(if $(filter lsu_slice,$(1)),$(SLICE_BUILD),$(TOP_BUILD))
 
 # Run the stock flow for a level: $(call layout_flow,LEVEL,TARGETS AND SETTINGS)
 define layout_flow
 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(LAYOUT_FLOW)/$(1)/config.mk \
-	WORK_HOME=$(LAYOUT_BUILD)/$(1)/work \
+	WORK_HOME=$(call level_build,$(1))/work \
 	NUM_CORES=$(LAYOUT_THREADS) \
 	DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
 	LSU_SLICE_NETLIST=$(LSU_SLICE_NETLIST) LSU_SLICE_SDC=$(LSU_SLICE_SDC) \
@@ -58,15 +60,15 @@ layout-force:
 # A file is replaced only when its content differs, so that what depends on
 # it is not redone for an unchanged result
 define save_stage
-cmp -s $($(2))/$(3).odb $(LAYOUT_BUILD)/$(1)/$(4).odb || cp $($(2))/$(3).odb $(LAYOUT_BUILD)/$(1)/$(4).odb
-cmp -s $($(2))/$(3).sdc $(LAYOUT_BUILD)/$(1)/$(4).sdc || cp $($(2))/$(3).sdc $(LAYOUT_BUILD)/$(1)/$(4).sdc
+cmp -s $($(2))/$(3).odb $(call level_build,$(1))/$(4).odb || cp $($(2))/$(3).odb $(call level_build,$(1))/$(4).odb
+cmp -s $($(2))/$(3).sdc $(call level_build,$(1))/$(4).sdc || cp $($(2))/$(3).sdc $(call level_build,$(1))/$(4).sdc
 $(call layout_flow,$(1),run RUN_SCRIPT=$(LAYOUT_FLOW)/common/export_def.tcl \
-	LAYOUT_ODB=$(LAYOUT_BUILD)/$(1)/$(4).odb LAYOUT_DEF=$(LAYOUT_BUILD)/$(1)/$(4).def.new \
+	LAYOUT_ODB=$(call level_build,$(1))/$(4).odb LAYOUT_DEF=$(call level_build,$(1))/$(4).def.new \
 	RUN_LOG_NAME_STEM=export_$(4))
-cmp -s $(LAYOUT_BUILD)/$(1)/$(4).def.new $(LAYOUT_BUILD)/$(1)/$(4).def \
-	|| mv $(LAYOUT_BUILD)/$(1)/$(4).def.new $(LAYOUT_BUILD)/$(1)/$(4).def
-rm -f $(LAYOUT_BUILD)/$(1)/$(4).def.new
-touch $(LAYOUT_BUILD)/$(1)/$(4).done
+cmp -s $(call level_build,$(1))/$(4).def.new $(call level_build,$(1))/$(4).def \
+	|| mv $(call level_build,$(1))/$(4).def.new $(call level_build,$(1))/$(4).def
+rm -f $(call level_build,$(1))/$(4).def.new
+touch $(call level_build,$(1))/$(4).done
 endef
 
 # Settings and hooks that shape each level's layout
@@ -80,6 +82,8 @@ LAYOUT_SETTINGS := threads=$(LAYOUT_THREADS) dont_use=$(LAYOUT_DONT_USE)
 
 .PHONY: floorplan-slice place-slice abstract-slice picture-slice layout-ci-slice
 .PHONY: floorplan-top place-top picture-top check-floorplan-slice check-floorplan-top check-floorplan-bad-input
+.PHONY: check-floorplan-bad-top
+.PHONY: route-check-slice route-check-top
 
 # Partition floorplan: outline, pins, scan swap, SRAMs, taps, power grid
 floorplan-slice: $(SLICE_BUILD)/floorplan.done
@@ -95,7 +99,8 @@ $(SLICE_BUILD)/floorplan.done: $(SLICE_BUILD)/floorplan.inputs
 	$(call layout_flow,lsu_slice,do-1_synth do-floorplan)
 	$(call save_stage,lsu_slice,SLICE_RESULTS,2_floorplan,floorplan)
 
-# Partition global placement, then its timing at the slow corner
+# Partition global placement and buffering of long and wide nets, then its
+# timing at the slow corner
 place-slice: $(SLICE_BUILD)/place.done $(SLICE_BUILD)/place_timing.rpt
 
 $(SLICE_BUILD)/place.inputs: layout-force $(SLICE_BUILD)/floorplan.done
@@ -105,9 +110,9 @@ $(SLICE_BUILD)/place.done: $(SLICE_BUILD)/place.inputs
 	mkdir -p $(SLICE_RESULTS)
 	cp $(SLICE_BUILD)/floorplan.odb $(SLICE_RESULTS)/2_floorplan.odb
 	cp $(SLICE_BUILD)/floorplan.sdc $(SLICE_RESULTS)/2_floorplan.sdc
-	$(call layout_flow,lsu_slice,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
-	cp $(SLICE_RESULTS)/2_floorplan.sdc $(SLICE_RESULTS)/3_3_place_gp.sdc
-	$(call save_stage,lsu_slice,SLICE_RESULTS,3_3_place_gp,place)
+	$(call layout_flow,lsu_slice,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized)
+	cp $(SLICE_RESULTS)/2_floorplan.sdc $(SLICE_RESULTS)/3_4_place_resized.sdc
+	$(call save_stage,lsu_slice,SLICE_RESULTS,3_4_place_resized,place)
 
 # The report fails on a constraint that matches nothing, an unconstrained
 # endpoint or an unconnected supply pin
@@ -120,7 +125,7 @@ $(SLICE_BUILD)/place_timing.rpt: $(SLICE_BUILD)/place.odb $(LAYOUT_FLOW)/common/
 
 # Partition abstract: LEF from the placed database, and one timing view a
 # corner, each written in a session of its own
-abstract-slice: $(SLICE_BUILD)/lsu_slice.lef $(SLICE_BUILD)/lsu_slice_slow.lib $(SLICE_BUILD)/lsu_slice_fast.lib
+abstract-slice: $(SLICE_BUILD)/lsu_slice.lef $(SLICE_BUILD)/lsu_slice_slow.lib $(SLICE_BUILD)/lsu_slice_typical.lib $(SLICE_BUILD)/lsu_slice_fast.lib
 
 $(SLICE_BUILD)/lsu_slice.lef: $(SLICE_BUILD)/place.odb $(LAYOUT_FLOW)/lsu_slice/abstract.tcl
 	$(call layout_flow,lsu_slice,run RUN_SCRIPT=$(LAYOUT_FLOW)/lsu_slice/abstract.tcl \
@@ -139,8 +144,8 @@ check-floorplan-slice: $(SLICE_BUILD)/place.odb
 	$(call layout_flow,lsu_slice,run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/check_floorplan.tcl \
 		LAYOUT_ODB=$< LAYOUT_LEVEL=partition RUN_LOG_NAME_STEM=check_floorplan)
 
-# Show that the check fails on a partition with pins on its outer side and
-# an SRAM turned towards the die edge
+# Show that the check fails on a partition with pins on its outer and inner
+# sides and an SRAM turned towards the die edge
 check-floorplan-bad-input: $(SLICE_BUILD)/place.def
 	$(PYTHON_EXE) $(LAYOUT_ROOT)/tests/cases/check_floorplan_bad_def.py $< $(SLICE_BUILD)/bad_input.def
 	if $(call layout_flow,lsu_slice,run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/check_floorplan.tcl \
@@ -183,7 +188,7 @@ $(TOP_BUILD)/floorplan.done: $(TOP_BUILD)/floorplan.inputs
 	$(call layout_flow,wigtown_lsu,do-1_synth do-floorplan)
 	$(call save_stage,wigtown_lsu,TOP_RESULTS,2_floorplan,floorplan)
 
-# Top global placement, then its timing at the slow corner
+# Top global placement and buffering, then its timing at the slow corner
 place-top: $(TOP_BUILD)/place.done $(TOP_BUILD)/place_timing.rpt
 
 $(TOP_BUILD)/place.inputs: layout-force $(TOP_BUILD)/floorplan.done
@@ -193,9 +198,9 @@ $(TOP_BUILD)/place.done: $(TOP_BUILD)/place.inputs
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_BUILD)/floorplan.odb $(TOP_RESULTS)/2_floorplan.odb
 	cp $(TOP_BUILD)/floorplan.sdc $(TOP_RESULTS)/2_floorplan.sdc
-	$(call layout_flow,wigtown_lsu,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
-	cp $(TOP_RESULTS)/2_floorplan.sdc $(TOP_RESULTS)/3_3_place_gp.sdc
-	$(call save_stage,wigtown_lsu,TOP_RESULTS,3_3_place_gp,place)
+	$(call layout_flow,wigtown_lsu,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized)
+	cp $(TOP_RESULTS)/2_floorplan.sdc $(TOP_RESULTS)/3_4_place_resized.sdc
+	$(call save_stage,wigtown_lsu,TOP_RESULTS,3_4_place_resized,place)
 
 $(TOP_BUILD)/place_timing.rpt: $(TOP_BUILD)/place.odb $(LAYOUT_FLOW)/common/place_report.tcl $(WIGTOWN_LSU_SDC)
 	rm -f $@
@@ -212,8 +217,43 @@ check-floorplan-top: $(TOP_BUILD)/place.odb
 	$(call layout_flow,wigtown_lsu,run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/check_floorplan.tcl \
 		LAYOUT_ODB=$< LAYOUT_LEVEL=top RUN_LOG_NAME_STEM=check_floorplan)
 
+# Show that the check fails on a top whose east column is off the M5 tracks,
+# with a channel over its limit and return inputs in the band
+check-floorplan-bad-top: $(TOP_BUILD)/place.def
+	$(PYTHON_EXE) $(LAYOUT_ROOT)/tests/cases/check_floorplan_bad_top_def.py $< $(TOP_BUILD)/bad_input.def
+	if $(call layout_flow,wigtown_lsu,run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/check_floorplan.tcl \
+		LAYOUT_DEF=$(TOP_BUILD)/bad_input.def LAYOUT_LEVEL=top RUN_LOG_NAME_STEM=check_floorplan_bad); \
+	then echo "check_floorplan passed a bad input"; exit 1; \
+	else echo "check_floorplan rejected the bad input, as it should"; fi
+
 picture-top: $(TOP_BUILD)/place.png
 
 $(TOP_BUILD)/place.png: $(TOP_BUILD)/place.def $(SLICE_BUILD)/lsu_slice.lef $(LAYOUT_ROOT)/scripts/layout_picture
 	$(PYTHON_EXE) $(LAYOUT_ROOT)/scripts/layout_picture --tech-lef $(PICTURE_TECH) \
 		$(addprefix --lef ,$(PICTURE_LEFS) $(SLICE_BUILD)/lsu_slice.lef) --def $< --png $@
+
+# Scratch global route of a placement: overflow by layer, the worst places,
+# and the overflow drawn over the layout
+route-check-slice: $(SLICE_BUILD)/route_check.rpt $(SLICE_BUILD)/congestion.png
+route-check-top: $(TOP_BUILD)/route_check.rpt $(TOP_BUILD)/congestion.png
+
+$(SLICE_BUILD)/route_check.rpt: $(SLICE_BUILD)/place.odb $(LAYOUT_FLOW)/common/route_check.tcl
+	$(call layout_flow,lsu_slice,run RUN_SCRIPT=$(LAYOUT_FLOW)/common/route_check.tcl \
+		LAYOUT_ODB=$< LAYOUT_REPORT=$@.new LAYOUT_CONGESTION=$(SLICE_BUILD)/congestion.rpt \
+		RUN_LOG_NAME_STEM=route_check)
+	mv $@.new $@
+
+$(TOP_BUILD)/route_check.rpt: $(TOP_BUILD)/place.odb $(LAYOUT_FLOW)/common/route_check.tcl
+	$(call layout_flow,wigtown_lsu,run RUN_SCRIPT=$(LAYOUT_FLOW)/common/route_check.tcl \
+		LAYOUT_ODB=$< LAYOUT_REPORT=$@.new LAYOUT_CONGESTION=$(TOP_BUILD)/congestion.rpt \
+		RUN_LOG_NAME_STEM=route_check)
+	mv $@.new $@
+
+$(SLICE_BUILD)/congestion.png: $(SLICE_BUILD)/place.def $(SLICE_BUILD)/route_check.rpt $(LAYOUT_ROOT)/scripts/layout_picture
+	$(PYTHON_EXE) $(LAYOUT_ROOT)/scripts/layout_picture --tech-lef $(PICTURE_TECH) \
+		$(addprefix --lef ,$(PICTURE_LEFS)) --def $< --congestion $(SLICE_BUILD)/congestion.rpt.tiles --png $@
+
+$(TOP_BUILD)/congestion.png: $(TOP_BUILD)/place.def $(TOP_BUILD)/route_check.rpt $(SLICE_BUILD)/lsu_slice.lef $(LAYOUT_ROOT)/scripts/layout_picture
+	$(PYTHON_EXE) $(LAYOUT_ROOT)/scripts/layout_picture --tech-lef $(PICTURE_TECH) \
+		$(addprefix --lef ,$(PICTURE_LEFS) $(SLICE_BUILD)/lsu_slice.lef) --def $< \
+		--congestion $(TOP_BUILD)/congestion.rpt.tiles --png $@

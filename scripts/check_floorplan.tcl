@@ -35,9 +35,8 @@ set utilization_tolerance 1.5
 set placed_ceiling 60.0
 set partition_top_layer M5
 set top_top_layer M7
-set inner_limit 250
-set inner_span 40.0
 set gap_limit 12.0
+set channel_limit 4.0
 set spine_least 50.0
 set chain_limit 800
 
@@ -185,6 +184,15 @@ proc trace_root { iterm } {
 
 set die [box_um [$block getDieArea]]
 set core [box_um [$block getCoreArea]]
+
+# A DEF gives no core, and the core that its rows span leaves out the top's
+# partitions and channels: take the die less the outline's margin instead
+if { [info exists ::env(LAYOUT_DEF)] && $::env(LAYOUT_DEF) != "" } {
+  set margin $::env(OUTLINE_MARGIN)
+  lassign $die left bottom right top
+  set core [list [expr { $left + $margin }] [expr { $bottom + $margin }] \
+    [expr { $right - $margin }] [expr { $top - $margin }]]
+}
 lassign $die die_left die_bottom die_right die_top
 lassign $core core_left core_bottom core_right core_top
 set core_area [expr { ($core_right - $core_left) * ($core_top - $core_bottom) }]
@@ -315,7 +323,6 @@ if { $level == "partition" } {
     lassign [dict get $place u_slice_sw] sw_left sw_bottom sw_right sw_top
     lassign [dict get $place u_slice_se] se_left se_bottom se_right se_top
     set gaps [list \
-      "north channel" [expr { $ne_left - $nw_right }] "south channel" [expr { $se_left - $sw_right }] \
       "nw to west edge" [expr { $nw_left - $die_left }] "nw to north edge" [expr { $die_top - $nw_top }] \
       "ne to east edge" [expr { $die_right - $ne_right }] "ne to north edge" [expr { $die_top - $ne_top }] \
       "sw to west edge" [expr { $sw_left - $die_left }] "sw to south edge" [expr { $sw_bottom - $die_bottom }] \
@@ -329,27 +336,39 @@ if { $level == "partition" } {
       }
     }
     check "partition gaps" [expr { $ordered && $worst <= $gap_limit }] \
-      [format "widest %.2f um, limit %.0f um" $worst $gap_limit]
+      [format "widest %.2f um to the die edge, limit %.0f um" $worst $gap_limit]
+
+    # Column channels carry only the north pins' wires now
+    set north_channel [expr { $ne_left - $nw_right }]
+    set south_channel [expr { $se_left - $sw_right }]
+    check "column channels" [expr { min($north_channel, $south_channel) >= 0 \
+      && max($north_channel, $south_channel) <= $channel_limit + 0.001 }] \
+      [format "north %.3f um, south %.3f um, limit %.1f um" $north_channel $south_channel $channel_limit]
     set spine_bottom [expr { max($sw_top, $se_top) }]
     set spine_top [expr { min($nw_bottom, $ne_bottom) }]
     set spine [expr { $spine_top - $spine_bottom }]
     check "spine band" [expr { $spine >= $spine_least }] [format "%.2f um, least %.0f um" $spine $spine_least]
     set middle [expr { ($nw_right + $ne_left) / 2.0 }]
 
-    # Descriptor SRAMs under the column channel, register files east of it
+    # Descriptor SRAMs at the east end of the band by the fill ports, pins
+    # facing west; register files east of the centre line
+    set east_end [expr { $die_left + 0.75 * ($die_right - $die_left) }]
     foreach {name master} {u_desc_tag fakeram7_64x21 u_desc_data fakeram7_64x256} {
       set found 0
       foreach inst $macros {
         if { [[$inst getMaster] getName] == $master && [string match "*${name}*" [$inst getName]] } {
           lassign [box_um [$inst getBBox]] left bottom right top
           set found 1
-          check "$name at centre" [expr { $bottom >= $spine_bottom && $top <= $spine_top \
-            && abs(($left + $right) / 2.0 - $middle) <= 30.0 }] \
-            [format "%s %.1f..%.1f x %.1f..%.1f, centre line %.1f" [$inst getOrient] $left $right $bottom $top $middle]
+          set side [pin_side $inst]
+          set facing [expr { $name == "u_desc_data" ? $side == "left" : 1 }]
+          check "$name at east end" [expr { $bottom >= $spine_bottom && $top <= $spine_top \
+            && ($left + $right) / 2.0 >= $east_end && $facing }] \
+            [format "%s %.1f..%.1f x %.1f..%.1f, pins %s, east quarter from %.1f" [$inst getOrient] \
+              $left $right $bottom $top $side $east_end]
         }
       }
       if { !$found } {
-        check "$name at centre" 0 "no $master named $name"
+        check "$name at east end" 0 "no $master named $name"
       }
     }
     set files 0
@@ -384,6 +403,31 @@ if { $level == "partition" } {
       check "[string trimright $pattern .*] placed" [expr { $count > 0 && $centre >= $low && $centre <= $high }] \
         [format "%d cells centred at x %.1f, %s spans %.1f..%.1f" $count $centre $where $low $high]
     }
+
+    # Partition pins on M5 must meet the top's M5 tracks in every copy
+    set tracks [$block findTrackGrid [$tech findLayer M5]]
+    set grid_x [$tracks getGridX]
+    set origin [lindex $grid_x 0]
+    set step [expr { [lindex $grid_x 1] - $origin }]
+    set off_track 0
+    set on_m5 0
+    foreach inst $partitions {
+      foreach iterm [$inst getITerms] {
+        foreach geometry [$iterm getGeometries] {
+          lassign $geometry layer rect
+          if { [$layer getName] != "M5" || [[$iterm getMTerm] getSigType] != "SIGNAL" } {
+            continue
+          }
+          incr on_m5
+          set x [expr { ([$rect xMin] + [$rect xMax]) / 2 }]
+          if { ($x - $origin) % $step != 0 } {
+            incr off_track
+          }
+        }
+      }
+    }
+    check "partition M5 pins on track" [expr { $on_m5 > 0 && $off_track == 0 }] \
+      "$on_m5 pin shapes in four copies, $off_track off the top's M5 tracks"
 
     # Corridor for the late change's return pins over u_slice_nw
     set corridor [dict create M6 0 M7 0]
@@ -461,18 +505,7 @@ if { $level == "partition" } {
   set spine [dict get $edges bottom]
   check "outer side empty" [expr { [llength $outer] == 0 }] "[llength $outer] pins on the north side"
   check "die-edge side empty" [expr { [llength $outside] == 0 }] "[llength $outside] pins on the west side"
-  set high 0
-  set wrong_layer 0
-  foreach pin $inner {
-    if { [lindex $pin 2] - $die_bottom > $inner_span } {
-      incr high
-    }
-    if { [lindex $pin 1] != "M4" } {
-      incr wrong_layer
-    }
-  }
-  check "inner side" [expr { [llength $inner] <= $inner_limit && $high == 0 && $wrong_layer == 0 }] \
-    "[llength $inner] pins (limit $inner_limit), $high above $inner_span um, $wrong_layer off M4"
+  check "inner side empty" [expr { [llength $inner] == 0 }] "[llength $inner] pins on the east side"
   set wrong_layer 0
   foreach pin $spine {
     if { [lsearch -exact {M3 M5} [lindex $pin 1]] < 0 } {
@@ -481,7 +514,6 @@ if { $level == "partition" } {
   }
   check "spine edge layers" [expr { $wrong_layer == 0 }] "[llength $spine] pins, $wrong_layer off M3 and M5"
   check_pin_pitch spine $spine {M5 1 M3 2}
-  check_pin_pitch inner $inner {M4 1}
 
   # Keep M5 pins off the supply straps' tracks
   set on_straps 0
@@ -513,6 +545,20 @@ if { $level == "partition" } {
   check "west pins" [expr { [llength $strange] == 0 }] "[llength $west] pins, others: [lrange $strange 0 4]"
   set strange [strangers $east {l1req_* desc_* ret_in*}]
   check "east pins" [expr { [llength $strange] == 0 }] "[llength $east] pins, others: [lrange $strange 0 4]"
+
+  # Return input over u_slice_ne, so that the bus runs over the north row
+  set returns 0
+  set off_row 0
+  foreach pin $east {
+    if { [string match "ret_in*" [lindex $pin 0]] } {
+      incr returns
+      if { [dict size $place] < 4 || [lindex $pin 2] <= $spine_top } {
+        incr off_row
+      }
+    }
+  }
+  check "return input over north row" [expr { $returns > 0 && $off_row == 0 }] \
+    "$returns ret_in pins, $off_row below u_slice_ne"
   set strange [strangers $north {ring_* scan_* test_mode}]
   check "north pins" [expr { [llength $strange] == 0 }] "[llength $north] pins, others: [lrange $strange 0 4]"
   check "south pins" [expr { [llength $south] == 0 }] "[llength $south] pins"

@@ -4,7 +4,8 @@ source [file join [file dirname [info script]] scan.tcl]
 
 # Return {cells macros buffers} in um2: standard cells with each flop at its
 # scan twin's size, block macros other than the hardened partitions, and the
-# port buffers that placement adds.
+# port buffers that the floorplan adds to the ports that match
+# OUTLINE_PORT_BUFFER_PORTS.
 proc netlist_area { { partitions {} } } {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -37,7 +38,7 @@ proc netlist_area { { partitions {} } } {
       if { $net == "NULL" || [$net getSigType] != "SIGNAL" } {
         continue
       }
-      if { [$bterm getName] == "clk" || [$bterm getName] == "ring_clk" } {
+      if { ![string match $::env(OUTLINE_PORT_BUFFER_PORTS) [$bterm getName]] } {
         continue
       }
       set buffers [expr { $buffers + $buffer_area }]

@@ -20,6 +20,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# Typical view for the top's sign-off, written like the other two
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
 # The outline is computed from the netlist in outline.tcl: cells (flops at
@@ -31,12 +33,6 @@ export OUTLINE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(LAYOUT_DIR)/lsu_slice/outline.tcl
 export FOOTPRINT_TCL = $(LAYOUT_DIR)/lsu_slice/pins.tcl
 export POST_FLOORPLAN_TCL = $(LAYOUT_DIR)/common/scan_swap.tcl
-
-# Pins
-# Spine edge on M5 and M3, inner side on M4 within its lower 40 um
-export PIN_INNER_SPAN = 40
-export PIN_INNER_LIMIT = 250
-export PIN_INNER_PORTS = desc_* cfg_*
 
 # Macros
 export MACRO_PLACEMENT_TCL = $(LAYOUT_DIR)/lsu_slice/macros.tcl

@@ -2,27 +2,30 @@
 
 source [file join $::env(LAYOUT_DIR) common pins.tcl]
 
-# Order ports along an edge: lanes, staged data, tags, test. Within the lane
-# ports each lane's coordinates come before its data, lane by lane.
+# Order the spine edge from its die-edge end to its inner end: staged data,
+# lanes, descriptor, tags, test. The inner end meets the column channel, at
+# the die centre in every copy whatever its mirroring, so the ports that the
+# spine serves from the centre (the coalescer's tags, the descriptor SRAM's
+# fields) lie there. Staged data lies at the far end, under its crossbar.
 proc slice_port_key { name } {
   lassign [port_bit $name] base index
-  set groups {lane_coord lane_data lane_ stage_ tag_ desc_ cfg_ scan_ test_}
-  set group 0
-  foreach prefix $groups {
+  set rank -1
+  foreach { prefix place } {stage_ 0 lane_ 1 desc_ 2 cfg_ 2 tag_ 3 scan_ 4 test_ 4} {
     if { [string match "${prefix}*" $base] } {
+      set rank $place
       break
     }
-    incr group
   }
+
+  # Keep each lane's bits together: coordinates, then data, lane by lane
   set lane 0
-  if { $base == "lane_coord" } {
-    set lane [expr { $index / 48 }]
-    set group 0
-  } elseif { $base == "lane_data" } {
-    set lane [expr { $index / 128 }]
-    set group 0
+  switch $base {
+    lane_coord { set lane [expr { 1 + $index / 48 }] }
+    lane_data { set lane [expr { 1 + $index / 128 }] }
+    tag_lane { set lane [expr { 1 + $index / 51 }] }
+    stage_rd_data { set lane [expr { 1 + $index / 64 }] }
   }
-  return [format "%02d %02d %s %06d" $group $lane $base [expr { $index + 1 }]]
+  return [format "%d %02d %s %06d" $rank $lane $base [expr { $index + 1 }]]
 }
 
 proc compare_slice_ports { a b } {
@@ -36,31 +39,23 @@ set core [$block getCoreArea]
 set middle [expr { [$die dx] / 2.0 / $dbu }]
 set core_left [expr { [$core xMin] / double($dbu) }]
 set core_right [expr { [$core xMax] / double($dbu) }]
-set core_bottom [expr { [$core yMin] / double($dbu) }]
 
-# Sort the ports into the spine edge and the inner side
-set inner {}
+# Put every port on the spine edge
 set spine {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if { $name == "clk" || $name == "rst_n" } {
     continue
   }
-  if { [port_matches $name $::env(PIN_INNER_PORTS)] } {
-    lappend inner $name
-  } elseif { [port_matches $name {lane_* stage_* tag_* scan_* test_mode}] } {
-    lappend spine $name
-  } else {
-    utl::error FLW 711 "pins: no side is set for port $name"
+  if { ![port_matches $name {lane_* stage_* tag_* desc_* cfg_* scan_* test_mode}] } {
+    utl::error FLW 711 "pins: no place is set for port $name"
   }
-}
-if { [llength $inner] > $::env(PIN_INNER_LIMIT) } {
-  utl::error FLW 712 "pins: [llength $inner] ports for the inner side, over $::env(PIN_INNER_LIMIT)"
+  lappend spine $name
 }
 
-# Spread the spine edge over every second M5 and M3 track, off the straps
+# Spread them over every M5 track off the straps and every second M3 track
 set slots [merge_slots \
-  [edge_slots M5 x $core_left $core_right 2 [strap_keepouts $core_left $core_right]] \
+  [edge_slots M5 x $core_left $core_right 1 [strap_keepouts $core_left $core_right]] \
   [edge_slots M3 x $core_left $core_right 2 {}]]
 
 # Put the clock in the middle of the spine edge and the reset beside it
@@ -72,9 +67,4 @@ foreach name {clk rst_n} {
 
 place_spread [lsort -command compare_slice_ports $spine] $slots bottom
 
-# Put the descriptor on M4 in the lower span of the inner side
-set inner_slots [edge_slots M4 y [expr { $core_bottom + 0.5 }] \
-  [expr { $::env(PIN_INNER_SPAN) - 0.5 }] 1 {}]
-place_spread [lsort -command compare_slice_ports $inner] $inner_slots right
-
-puts "Pins: [expr { [llength $spine] + 2 }] on the spine edge, [llength $inner] on the inner side"
+puts "Pins: [expr { [llength $spine] + 2 }] on the spine edge, [llength $slots] places, none on the inner side"

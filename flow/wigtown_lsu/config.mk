@@ -26,19 +26,24 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_BUILD)/l
 # Floorplan
 # The die is built from the partition's abstract, the column channel and a
 # spine band sized so that the top's own cells, taps, SRAMs and port buffers
-# take this share of the core outside the partitions.
+# take this share of the core outside the partitions. With every partition
+# pin on the spine edge the column channel only carries the north pins'
+# wires down to the spine, and a 4 um channel holds no rows.
 export OUTLINE_UTILIZATION = 54
 export OUTLINE_MARGIN = 1.08
-export OUTLINE_CHANNEL = 12
+export OUTLINE_CHANNEL = 4
 export OUTLINE_SPINE_LEAST = 50
-export OUTLINE_PORT_BUFFER = BUFx2_ASAP7_75t_R
+export OUTLINE_PORT_BUFFER = BUFx4_ASAP7_75t_R
+export OUTLINE_PORT_BUFFER_PORTS = ret_out*
 export PRE_FLOORPLAN_TCL = $(LAYOUT_DIR)/wigtown_lsu/outline.tcl
 export FOOTPRINT_TCL = $(LAYOUT_DIR)/wigtown_lsu/pins.tcl
 export POST_FLOORPLAN_TCL = $(LAYOUT_DIR)/common/scan_swap.tcl
 
 # Macros, placement regions and the late change's corridor
 # The corridor on M6 and M7 over u_slice_nw holds 540 return wires at this
-# share of the tracks.
+# share of the tracks. The return register takes a strip this long (um) on
+# the north spine edge, and the west crossbar stands this far (um) east of
+# its staged-data pins, clear of the operand ports' entry at the west edge.
 export MACRO_PLACEMENT_TCL = $(LAYOUT_DIR)/wigtown_lsu/macros.tcl
 export POST_MACRO_PLACE_TCL = $(LAYOUT_DIR)/wigtown_lsu/keepouts.tcl
 export MACRO_PLACE_HALO = 2 2
@@ -47,6 +52,8 @@ export MACRO_ROWS_HALO_Y = 2
 export CORRIDOR_WIRES = 540
 export CORRIDOR_TRACK_SHARE = 0.7
 export REGION_DENSITY = 0.5
+export RETURN_STRIP = 80
+export CROSSBAR_WEST_SHIFT = 20
 
 # Power grid
 export PDN_TCL = $(LAYOUT_DIR)/wigtown_lsu/pdn.tcl
@@ -64,7 +71,13 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement
-# Port buffers stay: the late change moves the return bus's output buffers.
-export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R
-export PLACE_DENSITY_LB_ADDON = 0.2
+# Operands go straight into registers and requests leave straight from
+# registers, so placement buffers no port. Only the return output has
+# buffers, which the floorplan puts beside the return register, since the
+# late change moves them. An input buffer would stand in the band by its
+# pin and pull the return wires off the partitions.
+export DONT_BUFFER_PORTS = 1
+# Keep the band's cells near its mean density, so that no crowd of cells
+# adds its own wiring to the through traffic
+export PLACE_DENSITY_LB_ADDON = 0.05
 export SKIP_REPORT_METRICS = 1

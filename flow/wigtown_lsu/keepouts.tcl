@@ -1,6 +1,7 @@
 # Corridor and placement regions
 
 source [file join $::env(LAYOUT_DIR) common pins.tcl]
+source [file join $::env(LAYOUT_DIR) common scan.tcl]
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -52,18 +53,97 @@ proc unit_cells { pattern } {
   return [list $members $area]
 }
 
-# Fence a unit's cells into a column of the spine centred on x: the column
-# spans the given height bands {bottom top}, and is as wide as its cells
-# need at the region density. Return its left and right edges.
-proc fence_unit { name pattern centre_x bands } {
+# Return the combinational cells that feed only a unit's own registers,
+# found back from their data inputs, and their area in um2. Synthesis
+# flattens the units, so only the registers keep the unit's name.
+proc unit_logic { members } {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inside [dict create]
+  foreach inst $members {
+    dict set inside [$inst getName] 1
+  }
+  set logic {}
+  set area 0.0
+
+  # Repeat until nothing joins, since a cell joins only once all its loads have
+  set grown 1
+  while { $grown } {
+    set grown 0
+    foreach inst [concat $members $logic] {
+      foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if { ![$iterm isInputSignal] || [lsearch -exact {CLK SE SI} $pin] >= 0 } {
+          continue
+        }
+        set net [$iterm getNet]
+        if { $net == "NULL" || [$net getSigType] != "SIGNAL" || [llength [$net getBTerms]] > 0 } {
+          continue
+        }
+        set driver "NULL"
+        foreach candidate [$net getITerms] {
+          if { [$candidate isOutputSignal] } {
+            set driver [$candidate getInst]
+          }
+        }
+        if { $driver == "NULL" || [dict exists $inside [$driver getName]] } {
+          continue
+        }
+        set master [$driver getMaster]
+        if { [$master isBlock] || [is_flop [$master getName]] || [string match "ICG*" [$master getName]] \
+          || [string match "TIE*" [$master getName]] } {
+          continue
+        }
+        set owned 1
+        foreach output [$driver getITerms] {
+          if { ![$output isOutputSignal] || [$output getNet] == "NULL" } {
+            continue
+          }
+          if { [llength [[$output getNet] getBTerms]] > 0 } {
+            set owned 0
+          }
+          foreach load [[$output getNet] getITerms] {
+            if { [$load isInputSignal] && ![dict exists $inside [[$load getInst] getName]] } {
+              set owned 0
+            }
+          }
+        }
+        if { $owned } {
+          dict set inside [$driver getName] 1
+          lappend logic $driver
+          set area [expr { $area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
+          set grown 1
+        }
+      }
+    }
+  }
+  return [list $logic $area]
+}
+
+# Fence a unit's registers, and with logic 1 the logic that feeds only them
+proc fence_unit { name pattern centre_x bands { with_logic 0 } } {
   lassign [unit_cells $pattern] members area
+  if { $with_logic } {
+    lassign [unit_logic $members] logic logic_area
+    set members [concat $members $logic]
+    set area [expr { $area + $logic_area }]
+  }
+  return [fence_cells $name $members $area $centre_x $bands]
+}
+
+# Fence cells into a column of the spine centred on x, inside the core: the
+# column spans the given height bands {bottom top}, and is as wide as the
+# cells need at the region density. Return its left and right edges.
+proc fence_cells { name members area centre_x bands } {
+  set block [ord::get_db_block]
   set band_height 0.0
   foreach band $bands {
     set band_height [expr { $band_height + [lindex $band 1] - [lindex $band 0] }]
   }
   set width [expr { ceil($area / $::env(REGION_DENSITY) / $band_height / 0.054) * 0.054 }]
   set left [expr { round(($centre_x - $width / 2.0) / 0.054) * 0.054 }]
+  lassign [box_of [$block getCoreArea]] core_left core_bottom core_right core_top
+  set left [expr { max($core_left, min($left, $core_right - $width)) }]
   set right [expr { $left + $width }]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType EXCLUSIVE
@@ -126,20 +206,48 @@ proc spine_bands { left right bottom top } {
 set spine_bottom [expr { ceil(($sw_top + 2.0 - $core_bottom) / 0.27) * 0.27 + $core_bottom }]
 set spine_top [expr { floor(($nw_bottom - 2.0 - $core_bottom) / 0.27) * 0.27 + $core_bottom }]
 
-# Crossbars beside their columns, over the partitions' staged-data pins
-set west_centre [pin_centre {u_slice_nw u_slice_sw} stage_rd_data*]
+# Crossbars beside their columns, over the partitions' staged-data pins, each
+# with its gather logic, so that only the gathered sector crosses the die
+set west_centre [expr { [pin_centre {u_slice_nw u_slice_sw} stage_rd_data*] + $::env(CROSSBAR_WEST_SHIFT) }]
 set east_centre [pin_centre {u_slice_ne u_slice_se} stage_rd_data*]
-lassign [fence_unit crossbar_west "u_crossbar_w.*" $west_centre \
-  [spine_bands [expr { $west_centre - 15 }] [expr { $west_centre + 15 }] $spine_bottom $spine_top]] \
-  west_left west_right
+fence_unit crossbar_west "u_crossbar_w.*" $west_centre \
+  [spine_bands [expr { $west_centre - 15 }] [expr { $west_centre + 15 }] $spine_bottom $spine_top] 1
 fence_unit crossbar_east "u_crossbar_e.*" $east_centre \
-  [spine_bands [expr { $east_centre - 15 }] [expr { $east_centre + 15 }] $spine_bottom $spine_top]
+  [spine_bands [expr { $east_centre - 15 }] [expr { $east_centre + 15 }] $spine_bottom $spine_top] 1
 
-# Return register in the west half, beside the west crossbar on the edge's side
+# Buffer each return output, and keep its buffer and the inverter before it
+# with the return register: the late change moves these buffers. They must
+# outlast the placer's removal of synthesis buffers.
 lassign [unit_cells "u_return_stage.*"] members area
-set height [expr { min($spine_top - $spine_bottom, 21.6) }]
-set width [expr { $area / $::env(REGION_DENSITY) / $height }]
-set spine_middle [expr { ($spine_bottom + $spine_top) / 2.0 }]
-set bottom [expr { round(($spine_middle - $height / 2.0 - $core_bottom) / 0.27) * 0.27 + $core_bottom }]
-fence_unit return_register "u_return_stage.*" [expr { $west_left - 2.0 - $width / 2.0 }] \
-  [list [list $bottom [expr { $bottom + $height }]]]
+foreach net [get_nets ret_out*] {
+  set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+  set inverter [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+  set buffer [insert_buffer -buffer_cell $::env(OUTLINE_PORT_BUFFER) -net $net \
+    -buffer_name ret_out_buffer -net_name ret_out_driven]
+  set buffer [$block findInst [get_full_name $buffer]]
+  $buffer setDoNotTouch 1
+  foreach inst [list $inverter $buffer] {
+    lappend members $inst
+    set master [$inst getMaster]
+    set area [expr { $area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
+  }
+}
+
+# Keep repair off the return inputs: a buffer on one would stand in the band
+# by the pin and pull the wire off the partitions. Driven by the port alone,
+# each runs on M6 over the north row and comes down onto its register on M7,
+# and is estimated so.
+set returns [get_nets ret_in*]
+set_net_routing -layers M6-M7 $returns
+foreach net $returns {
+  [$block findNet [get_full_name $net]] setDoNotTouch 1
+}
+
+# Return register in a strip along the north spine edge, from the corridor's
+# M7 band to past the centre. The return wires come down onto it from M6
+# over the north row, and the late change's rise from it to the corridor's
+# M6 band; spread this wide, both stay near half of the M7 tracks.
+set length [expr { $::env(RETURN_STRIP) }]
+set depth [expr { ceil($area / $::env(REGION_DENSITY) / $length / 0.27) * 0.27 }]
+fence_cells return_register $members $area [expr { $m7_right + 0.5 + $length / 2.0 }] \
+  [list [list [expr { $spine_top - $depth }] $spine_top]]

@@ -40,38 +40,58 @@ if { [llength [find_macros lsu_slice *]] != 4 } {
   utl::error FLW 752 "macros: [llength [find_macros lsu_slice *]] lsu_slice instances, 4 expected"
 }
 
-# Descriptor SRAMs at the centre of the spine, below the column channel:
-# the data SRAM centred, the tag SRAM west of it, both pins facing the
-# hit check between them
+# Return a master's width and height in um
+proc macro_size { inst } {
+  set master [$inst getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr { [$master getWidth] / double($dbu) }] [expr { [$master getHeight] / double($dbu) }]]
+}
+
+proc snap_um { value } {
+  return [expr { round($value * 1000) / 1000.0 }]
+}
+
 set spine_middle [um_of [expr { ($y_south + $height + $y_north) / 2 }]]
-set centre [expr { ($die_left + $die_right) / 2.0 }]
+lassign [box_of [$block getCoreArea]] core_left core_bottom core_right core_top
 set data [find_macros fakeram7_64x256 *u_desc_data*]
 set tag [find_macros fakeram7_64x21 *u_desc_tag*]
 if { [llength $data] != 1 || [llength $tag] != 1 } {
   utl::error FLW 753 "macros: [llength $data] u_desc_data and [llength $tag] u_desc_tag found, 1 each expected"
 }
-set master [$data getMaster]
-set data_width [expr { [$master getWidth] / double($dbu) }]
-set data_height [expr { [$master getHeight] / double($dbu) }]
-set data_x [expr { round(($centre - $data_width / 2) * 1000) / 1000.0 }]
-place_fixed $data $data_x [expr { round(($spine_middle - $data_height / 2) * 1000) / 1000.0 }] R0
-set master [$tag getMaster]
-set tag_width [expr { [$master getWidth] / double($dbu) }]
-set tag_height [expr { [$master getHeight] / double($dbu) }]
-place_fixed $tag [expr { $data_x - 8.0 - $tag_width }] \
-  [expr { round(($spine_middle - $tag_height / 2) * 1000) / 1000.0 }] MY
-
-# Register files east of the descriptor data, in a row, each with its pins
-# facing a gap of logic on its west side
 set files [find_macros fakeregfile_64x64 *u_merge_*]
 if { [llength $files] != 5 } {
   utl::error FLW 754 "macros: [llength $files] merge buffer register files, 5 expected"
 }
-set x [expr { $data_x + $data_width + 6.0 }]
-foreach inst $files {
-  set master [$inst getMaster]
-  set file_width [expr { [$master getWidth] / double($dbu) }]
-  set file_height [expr { [$master getHeight] / double($dbu) }]
-  place_fixed $inst $x [expr { round(($spine_middle - $file_height / 2) * 1000) / 1000.0 }] R0
-  set x [expr { $x + $file_width + 5.0 }]
+
+# Stand the descriptor data SRAM at the east end of the band, by the fill
+# ports, with its pins facing west to the hit check and the partitions
+lassign [macro_size $data] data_width data_height
+set data_x [snap_um [expr { $core_right - $data_width }]]
+place_fixed $data $data_x [snap_um [expr { $spine_middle - $data_height / 2 }]] R0
+
+# Stagger the five register files between the centre and the descriptor
+# SRAM, their pins west, alternately in the upper and lower half of the
+# band, so that each pin edge faces 12 um of open rows and no column of the
+# band is blocked twice. They keep off the centre, where the east column's
+# lanes and the tags cross.
+lassign [macro_size [lindex $files 0]] file_width file_height
+set order [concat [find_macros fakeregfile_64x64 *u_merge_data*] [find_macros fakeregfile_64x64 *u_merge_mask*]]
+set pitch [expr { ($file_width + 12.0) / 2.0 }]
+set x [snap_um [expr { max(($die_left + $die_right) / 2.0 + 1.5, $data_x - 10.0 - $file_width - 4 * $pitch) }]]
+set upper 1
+foreach inst $order {
+  if { $upper } {
+    set y [snap_um [expr { $spine_middle + 3.0 }]]
+  } else {
+    set y [snap_um [expr { $spine_middle - 3.0 - $file_height }]]
+  }
+  place_fixed $inst $x $y R0
+  set x [snap_um [expr { $x + $pitch }]]
+  set upper [expr { !$upper }]
 }
+
+# Put the tag SRAM in the lower half, where the last file leaves room, with
+# its pins facing the data SRAM's across 10 um of hit check
+lassign [macro_size $tag] tag_width tag_height
+set tag_x [snap_um [expr { $data_x - 10.0 - $tag_width }]]
+place_fixed $tag $tag_x [snap_um [expr { $spine_middle - 4.0 - $tag_height }]] MY

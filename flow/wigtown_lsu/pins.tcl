@@ -3,21 +3,27 @@
 source [file join $::env(LAYOUT_DIR) common pins.tcl]
 source [file join $::env(LAYOUT_DIR) wigtown_lsu geometry.tcl]
 
-# Order operand pins by lane, each lane's coordinates before its data, the
-# south column's lanes 8 to 15 at the bottom and lanes 0 to 7 above the spine
+# Order the west and east ports from the bottom up: the south column's
+# operand lanes 15 to 8, the other operand ports, lanes 7 to 0 above the
+# spine's middle, then the return output beside the return register on the
+# north spine edge. East: store data, descriptor, requests.
 proc top_port_key { name } {
   lassign [port_bit $name] base index
   if { $base == "op_coord" || $base == "op_data" } {
     set lane [expr { $index / ($base == "op_coord" ? 48 : 128) }]
-    set group [expr { $lane >= 8 ? 0 : 3 }]
+    set group [expr { $lane >= 8 ? 0 : 2 }]
     set rank [expr { $lane >= 8 ? 15 - $lane : 7 - $lane }]
     return [format "%d %02d %s %06d" $group $rank $base $index]
   }
-  set group 2
-  if { [string match "ret_out*" $base] || [string match "ret_in*" $base] } {
+  set group 1
+  if { [string match "ret_*" $base] } {
+    set group 3
+  } elseif { [string match "l1req_sd_*" $base] } {
+    set group 0
+  } elseif { [string match "desc_*" $base] } {
     set group 1
   } elseif { [string match "l1req_*" $base] } {
-    set group 3
+    set group 2
   }
   return [format "%d 00 %s %06d" $group $base [expr { $index + 1 }]]
 }
@@ -26,16 +32,11 @@ proc compare_top_ports { a b } {
   return [string compare [top_port_key $a] [top_port_key $b]]
 }
 
-# Return the places on a side edge: M4 and M6 over the spine band, M6 over
-# the partitions, every track, below the given height
+# Return the places on a side edge: M4 and M6 over the spine band, every
+# track, and M6 over the partitions within the given span above and below it
 proc side_slots { bottom top spine_bottom spine_top } {
-  set slots [edge_slots M6 y $bottom $top 1 {}]
-  foreach slot [edge_slots M4 y $spine_bottom $spine_top 1 {}] {
-    if { [lindex $slot 0] < $top } {
-      lappend slots $slot
-    }
-  }
-  return [merge_slots $slots]
+  return [merge_slots [edge_slots M6 y $bottom $top 1 {}] \
+    [edge_slots M4 y [expr { $spine_bottom + 0.5 }] [expr { $spine_top - 0.5 }] 1 {}]]
 }
 
 set block [ord::get_db_block]
@@ -51,6 +52,7 @@ set third [expr { $die_bottom + 2.0 * ($die_top - $die_bottom) / 3.0 }]
 
 # Sort the ports by edge
 set west {}
+set returns {}
 set east {}
 set north {}
 foreach bterm [$block getBTerms] {
@@ -59,7 +61,9 @@ foreach bterm [$block getBTerms] {
     continue
   } elseif { [port_matches $name {op_* ret_out*}] } {
     lappend west $name
-  } elseif { [port_matches $name {l1req_* desc_* ret_in*}] } {
+  } elseif { [port_matches $name {ret_in*}] } {
+    lappend returns $name
+  } elseif { [port_matches $name {l1req_* desc_*}] } {
     lappend east $name
   } elseif { [port_matches $name {ring_* scan_* test_mode}] } {
     lappend north $name
@@ -68,9 +72,11 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# West: operand in and return out below the upper third, which stays free
-# for the late change; clock and reset at the middle of the spine
-set slots [side_slots [expr { $core_bottom + 0.5 }] [expr { $third - 0.5 }] $spine_bottom $spine_top]
+# West: operand in and return out over the band and just above and below
+# it, so that few of their wires cross a spine edge, and none in the upper
+# third, which stays free for the late change; clock and reset at the
+# middle of the spine
+set slots [side_slots [expr { $spine_bottom - 25.0 }] [expr { $third - 0.5 }] $spine_bottom $spine_top]
 foreach name {clk rst_n} {
   set index [nearest_slot $slots $spine_middle M4]
   place_edge_pin $name {*}[lindex $slots $index] left
@@ -78,12 +84,26 @@ foreach name {clk rst_n} {
 }
 place_spread [lsort -command compare_top_ports $west] $slots left
 
-# East: L1 requests, descriptor miss and fill, return in, in the half of the
-# places nearest the spine
-set slots [side_slots [expr { $core_bottom + 0.5 }] [expr { $core_top - 0.5 }] $spine_bottom $spine_top]
-set nearest [lsort -real -index 1 [lmap slot $slots { list $slot [expr { abs([lindex $slot 0] - $spine_middle) }] }]]
-set count [expr { min([llength $slots], 2 * [llength $east]) }]
-set slots [merge_slots [lmap item [lrange $nearest 0 [expr { $count - 1 }]] { lindex $item 0 }]]
+# East: the return input on every second M6 track over u_slice_ne, above the
+# corridor's M6 band, so that the return wires run west over the north row
+# and come down onto the return register. The late change's wires rise from
+# it into the corridor below them.
+set m6_pitch [expr { [[[[ord::get_db] getTech] findLayer M6] getPitch] / double($dbu) }]
+set corridor_top [expr { $third + 2.0 + $::env(CORRIDOR_WIRES) * $m6_pitch / $::env(CORRIDOR_TRACK_SHARE) }]
+set bottom [expr { $corridor_top + 1.0 }]
+set slots [edge_slots M6 y $bottom [expr { $core_top - 0.5 }] 2 {}]
+if { [llength $slots] < [llength $returns] } {
+  set slots [edge_slots M6 y $bottom [expr { $core_top - 0.5 }] 1 {}]
+}
+set slots [lrange $slots 0 [expr { int(1.05 * [llength $returns]) }]]
+place_spread [lsort -command compare_top_ports $returns] $slots right
+
+# East: L1 and descriptor ports over the band, on M6 and on M4 clear of the
+# descriptor data SRAM, which stands against the east edge
+set sram_height [expr { [[[ord::get_db] findMaster fakeram7_64x256] getHeight] / double($dbu) }]
+set shadow [list [list [expr { $spine_middle - $sram_height / 2 - 1.0 }] [expr { $spine_middle + $sram_height / 2 + 1.0 }]]]
+set slots [merge_slots [edge_slots M6 y [expr { $spine_bottom + 0.5 }] [expr { $spine_top - 0.5 }] 1 {}] \
+  [edge_slots M4 y [expr { $spine_bottom + 0.5 }] [expr { $spine_top - 0.5 }] 1 $shadow]]
 place_spread [lsort -command compare_top_ports $east] $slots right
 
 # North: ring and test on M7 over the column channel, every second track
@@ -92,4 +112,5 @@ set span [expr { 0.128 * [llength $north] }]
 set slots [edge_slots M7 x [expr { $middle - $span / 2 - 1 }] [expr { $middle + $span / 2 + 1 }] 2 {}]
 place_spread [lsort -command compare_top_ports $north] $slots top
 
-puts "Pins: west [expr { [llength $west] + 2 }], east [llength $east], north [llength $north]"
+puts "Pins: west [expr { [llength $west] + 2 }], east [expr { [llength $east] + [llength $returns] }]\
+  ([llength $returns] over u_slice_ne), north [llength $north]"

@@ -5,20 +5,29 @@ import re
 import sys
 
 
+def move_pin(text, name, layer, box, location, orient):
+    """Put a pin on another layer and place; return the text and the count done."""
+    pattern = (r"(    - %s \+ NET .*?\n(?:.*\n)*?\s+\+ LAYER )M\d \( [-\d]+ [-\d]+ \) \( [-\d]+ [-\d]+ \)"
+               r"(\n\s+\+ (?:FIXED|PLACED) \( )\d+ \d+( \) )\w+" % re.escape(name))
+    replacement = r"\g<1>%s %s\g<2>%d %d\g<3>%s" % (layer, box, location[0], location[1], orient)
+    return re.subn(pattern, replacement, text, count=1)
+
+
 def main():
     if len(sys.argv) != 3:
         sys.exit("usage: check_floorplan_bad_def.py PLACED.def BAD.def")
     text = open(sys.argv[1]).read()
-
-    # Move three descriptor pins onto the outer (north) side
     die = re.search(r"^DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text, re.M)
-    top = int(die.group(4))
+    right, top = int(die.group(3)), int(die.group(4))
+
+    # Move one descriptor pin onto the outer (north) side and two onto the
+    # inner side, which now has none
     moved = 0
-    for bit in range(3):
-        pattern = (r"(    - desc_base\[%d\] \+ NET .*?\n(?:.*\n)*?\s+\+ LAYER )M4 \( [-\d]+ [-\d]+ \) \( [-\d]+ [-\d]+ \)"
-                   r"(\n\s+\+ (?:FIXED|PLACED) \( )\d+ \d+( \) )\w+" % bit)
-        text, count = re.subn(pattern, r"\1M5 ( -12 -100 ) ( 12 100 )\g<2>%d %d\3N" % (20000 + 480 * bit, top - 100),
-                              text, count=1)
+    text, count = move_pin(text, "desc_base[0]", "M5", "( -12 -100 ) ( 12 100 )", (20000, top - 100), "N")
+    moved += count
+    for bit in (1, 2):
+        text, count = move_pin(text, "desc_base[%d]" % bit, "M4", "( -100 -12 ) ( 100 12 )",
+                               (right - 100, 20012 + 480 * bit), "N")
         moved += count
 
     # Turn the low lanes' SRAM so that its pins face the die-edge side
@@ -27,7 +36,8 @@ def main():
     if moved != 3 or turned != 1:
         sys.exit(f"check_floorplan_bad_def.py: edited {moved} pins and {turned} SRAMs, expected 3 and 1")
     open(sys.argv[2], "w").write(text)
-    print(f"check_floorplan_bad_def.py: 3 pins moved to the north side, u_stage_lo turned to R0, wrote {sys.argv[2]}")
+    print("check_floorplan_bad_def.py: desc_base[0] moved to the north side, desc_base[1:2] to the inner side,"
+          f" u_stage_lo turned to R0, wrote {sys.argv[2]}")
 
 
 if __name__ == "__main__":
