@@ -13,7 +13,9 @@ run                         level         stage reached          WNS, ps      TN
 :doc:`trial_synthesis`      lsu_slice     synthesis, 5 pipes     -65.1        -2,275      n/a     n/a              n/a    7,992
 :doc:`trial_synthesis`      wigtown_lsu   synthesis              -96.6        -13,951     n/a     n/a              n/a    9,910
 :doc:`first_placement`      lsu_slice     global placement       +32.4        0           n/a     none             n/a    7,101
-:doc:`first_placement`      wigtown_lsu   global placement       -84.9        -660.6      n/a     31% of the die   n/a    9,910
+:doc:`first_placement`      wigtown_lsu   global placement       -84.9        -660.6      n/a     27.9% of gcells  n/a    9,910
+:doc:`second_placement`     lsu_slice     global placement       +32.5        0           n/a     17 gcells        n/a    7,101
+:doc:`second_placement`     wigtown_lsu   global placement       +19.9        0           n/a     11.6% of gcells  n/a    9,910
 ==========================  ============  =====================  ===========  ==========  ======  ===============  =====  ==========
 
 Synthesis slack is the synthesis report's, with wires estimated by fan-out and
