@@ -18,11 +18,21 @@ narrows the column channels to 4 um. The band then grows from 64.26 um to
 78.84 um at the same 54% utilization, and M7 at the spine edges falls to 50%.
 See `Next revision`_.
 
-Every size and count on this page is an estimate. The sizes come from the
-kit's LEF files and the planned cell areas, and the wire counts from the port
-widths of the RTL and the placement described here. No placement or route of
-the top has been run yet. The outline is set from measured areas at RTL
-freeze, and the top's global route then checks the tallies. Figures that
+Every size and count in the derivation below is an estimate. The sizes come
+from the kit's LEF files and the planned cell areas, and the wire counts from
+the port widths of the RTL and the placement described here. The outline is
+set from measured areas at RTL freeze, and the top's global route then checks
+the tallies.
+
+The layout scripts take that next revision, with the outline computed from
+the synthesized netlists. As placed (the second placement in the run
+records), the partition is 100.062 by 150.120 um and the die 206.388 by
+397.710 um, with a 95.3 um band and 4.0 um column channels at 54.0%
+utilization. The top's own cells are about 70% more than planned, so the band
+is taller than the 78.84 um derived here. A global route of that placement
+still overflows on 11.6% of its gcells, at the west end where the operand
+pins enter and east of the centre where the lanes, tags and descriptor wires
+cross the register files; M7 at the spine edges is 78 to 82% used. Figures that
 involve an SRAM's timing rest on its typical-only Liberty view. You can rework
 every figure from the kit data and the tables on this page.
 
