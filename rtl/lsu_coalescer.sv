@@ -21,10 +21,14 @@ module lsu_coalescer (
     output logic [15:0]   req_mask,
     output logic [111:0]  req_offset,
     output logic [1:0]    req_size,
+    output logic [3:0]    req_sectors,
     output logic [7:0]    req_beat,
     output logic          req_beat_last,
     output logic          req_op_last,
     output logic          req_column,
+    output logic          preview_load,
+    output logic          preview_from_skid,
+    output logic [40:0]   preview_line,
 
     output logic [1:0]    pop_column,
     output logic          coal_busy
@@ -33,18 +37,36 @@ module lsu_coalescer (
     localparam int LANES = 16;
     localparam int PAIRS = LANES * (LANES - 1) / 2;
     localparam int TAG_BITS = 51;
-    localparam int ENTRY_BITS = 183;
+    localparam int ENTRY_BITS = 187;
 
     function automatic int pair_index(input int low, input int high);
         return low * (2 * LANES - low - 1) / 2 + high - low - 1;
     endfunction
 
-    function automatic logic [LANES-1:0] below(input int lane);
-        logic [LANES-1:0] mask;
-        for (int bit_index = 0; bit_index < LANES; bit_index++) begin
-            mask[bit_index] = (bit_index < lane);
+    // Line of the lowest lane of a set, through a tree of lane pairs; any line when
+    // the set is empty
+    function automatic logic [40:0] lowest_line(input logic [LANES-1:0] set, input logic [40:0] lines [LANES]);
+        logic [LANES-1:0] node_set;
+        logic [40:0]      node_line [LANES];
+        node_set  = set;
+        node_line = lines;
+        for (int width = LANES / 2; width >= 1; width = width / 2) begin
+            for (int node = 0; node < width; node++) begin
+                node_line[node] = node_set[2*node] ? node_line[2*node] : node_line[2*node+1];
+                node_set[node]  = node_set[2*node] | node_set[2*node+1];
+            end
         end
-        return mask;
+        return node_line[0];
+    endfunction
+
+    // Lowest set bit, with the lanes below each lane found by a prefix tree
+    function automatic logic [LANES-1:0] lowest_of(input logic [LANES-1:0] set);
+        logic [LANES-1:0] below;
+        below = set << 1;
+        for (int span = 1; span < LANES; span = span * 2) begin
+            below = below | (below << span);
+        end
+        return set & ~below;
     endfunction
 
     // Column that owns the next beat
@@ -74,13 +96,14 @@ module lsu_coalescer (
         end
     end
 
-    // Compare the line of every pair of valid lanes
+    // Compare the line of every pair of lanes; where a match is used, both lanes
+    // must also be valid
     logic [PAIRS-1:0] in_match;
 
     always_comb begin
         for (int low = 0; low < LANES; low++) begin
             for (int high = low + 1; high < LANES; high++) begin
-                in_match[pair_index(low, high)] = in_valid[low] & in_valid[high] & (in_line[low] == in_line[high]);
+                in_match[pair_index(low, high)] = (in_line[low] == in_line[high]);
             end
         end
     end
@@ -99,6 +122,7 @@ module lsu_coalescer (
 
     // Input register
     logic             ir_clock;
+    logic [LANES-1:0] ir_lanes;
     logic [40:0]      ir_line [LANES];
     logic [6:0]       ir_offset [LANES];
     logic [PAIRS-1:0] ir_match;
@@ -116,6 +140,7 @@ module lsu_coalescer (
     );
 
     always_ff @(posedge ir_clock) begin
+        ir_lanes  <= in_valid;
         ir_line   <= in_line;
         ir_offset <= in_offset;
         ir_match  <= in_match;
@@ -126,11 +151,16 @@ module lsu_coalescer (
         ir_column <= turn;
     end
 
-    // Leader-select loop
-    logic [LANES-1:0] pending;
+    // Leader-select loop. A line's request is led by its lowest lane, so the leaders
+    // are the lanes that share no line with a lower lane, taken in ascending order.
+    // The current leader and its line are registers, loaded with the next leader's
+    // when a request is made; the leaders done so far include the current one.
+    logic [LANES-1:0] leaders;
+    logic [LANES-1:0] leaders_done;
     logic [LANES-1:0] leader;
+    logic [LANES-1:0] leaders_after;
     logic [LANES-1:0] leader_row;
-    logic [LANES-1:0] remaining;
+    logic [40:0]      leader_line;
     logic             beat_empty;
     logic             skid_valid;
     logic             request_make;
@@ -138,11 +168,18 @@ module lsu_coalescer (
 
     always_comb begin
         for (int lane = 0; lane < LANES; lane++) begin
-            leader[lane] = pending[lane] & ~|(pending & below(lane));
+            logic [LANES-1:0] lower;
+            lower = '0;
+            for (int other = 0; other < lane; other++) begin
+                lower[other] = ir_lanes[other] & ir_match[pair_index(other, lane)];
+            end
+            leaders[lane] = ir_lanes[lane] & ~|lower;
         end
     end
 
-    // Lanes below the leader are never pending, so its row needs only the lanes above it
+    assign leaders_after = leaders & ~leaders_done;
+
+    // The leader's row needs only the lanes above it, since none below shares its line
     always_comb begin
         for (int other = 0; other < LANES; other++) begin
             logic [LANES-1:0] candidate;
@@ -152,35 +189,41 @@ module lsu_coalescer (
                     candidate[lane] = leader[lane];
                 end
                 else begin
-                    candidate[lane] = leader[lane] & ir_match[pair_index(lane, other)];
+                    candidate[lane] = leader[lane] & ir_lanes[other] & ir_match[pair_index(lane, other)];
                 end
             end
             leader_row[other] = |candidate;
         end
     end
 
-    // Find whether the leader's line holds every pending lane without waiting for
-    // its row, because the pop toward the partitions depends on it.
-    logic [LANES-1:0] takes_rest;
+    // Next leader and its line: the lowest valid lane for a new beat, else the lowest
+    // leader after the current one. A beat with no valid lane sends its one request
+    // with a zero line. The leader registers are read only while the input register
+    // holds a beat, so they need no reset.
+    logic [LANES-1:0] next_leader;
+    logic [40:0]      next_line;
+    logic             leader_load;
+    logic             leader_clock;
 
-    always_comb begin
-        for (int lane = 0; lane < LANES; lane++) begin
-            logic [LANES-1:0] covered;
-            for (int other = 0; other < LANES; other++) begin
-                if (other <= lane) begin
-                    covered[other] = 1'b1;
-                end
-                else begin
-                    covered[other] = ~pending[other] | ir_match[pair_index(lane, other)];
-                end
-            end
-            takes_rest[lane] = &covered;
-        end
+    assign next_leader = pop ? lowest_of(in_valid) : lowest_of(leaders_after);
+    assign next_line   = pop ? ({41{|in_valid}} & lowest_line(in_valid, in_line)) : lowest_line(leaders_after, ir_line);
+    assign leader_load = pop | request_make;
+
+    lsu_clock_gate u_leader_gate (
+        .clk         (clk),
+        .enable      (leader_load),
+        .test_enable (scan_en),
+        .gclk        (leader_clock)
+    );
+
+    always_ff @(posedge leader_clock) begin
+        leader       <= next_leader;
+        leaders_done <= (pop ? '0 : leaders_done) | next_leader;
+        leader_line  <= next_line;
     end
 
-    assign remaining    = pending & ~leader_row;
-    assign beat_empty   = ~|pending;
-    assign request_last = beat_empty | |(leader & takes_rest);
+    assign beat_empty   = ~|ir_lanes;
+    assign request_last = ~|leaders_after;
     assign request_make = ir_valid & ~(ir_store & beat_empty) & ~skid_valid;
     assign beat_done    = ir_valid & ((ir_store & beat_empty) | (~skid_valid & request_last));
 
@@ -188,21 +231,14 @@ module lsu_coalescer (
         if (!rst_n) begin
             turn     <= 1'b0;
             ir_valid <= 1'b0;
-            pending  <= '0;
         end
         else begin
             if (pop) begin
                 turn     <= ~turn;
                 ir_valid <= 1'b1;
-                pending  <= in_valid;
             end
-            else begin
-                if (beat_done) begin
-                    ir_valid <= 1'b0;
-                end
-                if (request_make) begin
-                    pending <= remaining;
-                end
+            else if (beat_done) begin
+                ir_valid <= 1'b0;
             end
         end
     end
@@ -210,16 +246,9 @@ module lsu_coalescer (
     // Form the request of the leader's line
     logic [40:0]  request_line;
     logic [111:0] request_offset;
+    logic [3:0]   request_sectors;
 
-    always_comb begin
-        for (int bit_index = 0; bit_index < 41; bit_index++) begin
-            logic [LANES-1:0] candidate;
-            for (int lane = 0; lane < LANES; lane++) begin
-                candidate[lane] = leader[lane] & ir_line[lane][bit_index];
-            end
-            request_line[bit_index] = |candidate;
-        end
-    end
+    assign request_line = leader_line;
 
     always_comb begin
         for (int lane = 0; lane < LANES; lane++) begin
@@ -227,10 +256,18 @@ module lsu_coalescer (
         end
     end
 
+    // Sectors that the request's lanes touch
+    always_comb begin
+        request_sectors = 4'd0;
+        for (int lane = 0; lane < LANES; lane++) begin
+            request_sectors = request_sectors | ({4{leader_row[lane]}} & (4'd1 << ir_offset[lane][6:5]));
+        end
+    end
+
     logic [ENTRY_BITS-1:0] new_entry;
 
-    assign new_entry = {ir_store, request_line, leader_row, request_offset, ir_size, ir_beat,
-                        request_last, ir_last & request_last, ir_column};
+    assign new_entry = {ir_store, request_line, leader_row, request_offset, ir_size, request_sectors,
+                        ir_beat, request_last, ir_last & request_last, ir_column};
 
     // Output queue with one skid entry
     logic                  head_valid;
@@ -278,8 +315,14 @@ module lsu_coalescer (
     end
 
     assign req_valid = head_valid;
-    assign {req_store, req_line, req_mask, req_offset, req_size, req_beat,
+    assign {req_store, req_line, req_mask, req_offset, req_size, req_sectors, req_beat,
             req_beat_last, req_op_last, req_column} = head_entry;
+
+    // Show the line of the request formed in this cycle and where it goes, so that
+    // the merge buffer can match it a cycle ahead
+    assign preview_load      = head_load;
+    assign preview_from_skid = skid_valid;
+    assign preview_line      = request_line;
 
     // Report pops
     always_ff @(posedge clk) begin

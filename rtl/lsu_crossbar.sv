@@ -30,7 +30,9 @@ module lsu_crossbar #(
     input  logic [1:0]   job_sector,
     input  logic         job_sector_last,
     input  logic         job_beat_last,
-    input  logic         job_soon,
+    input  logic         job_soon_gather,
+    input  logic         job_soon_idle,
+    input  logic         staged_other,
 
     output logic         staged_ready,
     output logic [255:0] sector_data,
@@ -122,12 +124,18 @@ module lsu_crossbar #(
     logic [1:0] outstanding;
     logic [1:0] outstanding_after;
     logic       empty_after;
+    logic       head_gathers;
+    logic       job_soon;
 
     assign landed      = (arrived_north | stage_rd_done_north) & (arrived_south | stage_rd_done_south);
     assign gather      = job_valid & (job_column == COLUMN[0]) & staged_valid;
     assign freeing     = gather & job_sector_last & job_beat_last;
     assign staged_free = ~staged_valid | freeing;
     assign copy        = landed & staged_free;
+
+    // Whether the merge buffer's head job gathers in this cycle, from either crossbar
+    assign head_gathers = job_valid & ((job_column == COLUMN[0]) ? staged_valid : staged_other);
+    assign job_soon     = head_gathers ? job_soon_gather : job_soon_idle;
 
     // A read may land two edges after it is issued, so the beat ahead of it
     // must be sure to leave the partition's output by then.
@@ -179,56 +187,26 @@ module lsu_crossbar #(
         end
     end
 
-    // Find the lanes that cover each byte of the sector
+    // Find the lanes that cover each byte of the sector: the eight-byte group that
+    // holds the lane's texel, and the texel's bytes within the group
     logic [31:0] lane_cover [LANES];
-    logic [31:0] winner [LANES];
 
     always_comb begin
         for (int lane = 0; lane < LANES; lane++) begin
             logic [6:0] offset;
-            logic       in_sector;
-            offset    = job_offset[lane*7 +: 7];
-            in_sector = job_mask[lane] & (offset[6:5] == job_sector);
+            logic [3:0] group;
+            logic [7:0] texel_bytes;
+            offset = job_offset[lane*7 +: 7];
+            group  = {4{job_mask[lane] & (offset[6:5] == job_sector)}} & (4'd1 << offset[4:3]);
+            for (int place = 0; place < 8; place++) begin
+                logic [2:0] position;
+                position = 3'(place);
+                texel_bytes[place] = ((job_size == 2'd3) | (offset[2] == position[2]))
+                                   & (job_size[1] | (offset[1] == position[1]))
+                                   & ((job_size != 2'd0) | (offset[0] == position[0]));
+            end
             for (int byte_index = 0; byte_index < 32; byte_index++) begin
-                logic [4:0] position;
-                position = 5'(byte_index);
-                lane_cover[lane][byte_index] = in_sector
-                    & (offset[4:3] == position[4:3])
-                    & ((job_size == 2'd3) | (offset[2] == position[2]))
-                    & (job_size[1] | (offset[1] == position[1]))
-                    & ((job_size != 2'd0) | (offset[0] == position[0]));
-            end
-        end
-    end
-
-    // Let the highest lane win each byte
-    logic [LANES-1:0] byte_cover [32];
-    logic [LANES-1:0] byte_above [32];
-
-    always_comb begin
-        for (int byte_index = 0; byte_index < 32; byte_index++) begin
-            for (int lane = 0; lane < LANES; lane++) begin
-                byte_cover[byte_index][lane] = lane_cover[lane][byte_index];
-            end
-        end
-    end
-
-    // Build the OR of the lanes above each lane as a prefix tree
-    always_comb begin
-        for (int byte_index = 0; byte_index < 32; byte_index++) begin
-            logic [LANES-1:0] level;
-            level = byte_cover[byte_index] >> 1;
-            for (int span = 1; span < LANES; span = span * 2) begin
-                level = level | (level >> span);
-            end
-            byte_above[byte_index] = level;
-        end
-    end
-
-    always_comb begin
-        for (int lane = 0; lane < LANES; lane++) begin
-            for (int byte_index = 0; byte_index < 32; byte_index++) begin
-                winner[lane][byte_index] = lane_cover[lane][byte_index] & ~byte_above[byte_index][lane];
+                lane_cover[lane][byte_index] = group[byte_index / 8] & texel_bytes[byte_index % 8];
             end
         end
     end
@@ -242,28 +220,31 @@ module lsu_crossbar #(
                 logic [2:0] place_bits;
                 logic [2:0] pick;
                 place_bits = 3'(place);
-                pick[2]    = place_bits[2] & (job_size == 2'd3);
-                pick[1]    = place_bits[1] & job_size[1];
-                pick[0]    = place_bits[0] & (job_size != 2'd0);
+                pick       = place_bits & {job_size == 2'd3, job_size[1], job_size != 2'd0};
                 repeated[lane][place] = texel[lane][pick*8 +: 8];
             end
         end
     end
 
-    // Gather the bytes of the winners
+    // Gather each byte from its lane. The merge buffer leaves out of a job each
+    // lane that a higher lane overwrites, so at most one lane covers a byte.
     logic [255:0] gathered_data;
     logic [31:0]  gathered_mask;
 
     always_comb begin
         for (int byte_index = 0; byte_index < 32; byte_index++) begin
+            logic [LANES-1:0] covers;
+            for (int lane = 0; lane < LANES; lane++) begin
+                covers[lane] = lane_cover[lane][byte_index];
+            end
             for (int bit_index = 0; bit_index < 8; bit_index++) begin
                 logic [LANES-1:0] candidate;
                 for (int lane = 0; lane < LANES; lane++) begin
-                    candidate[lane] = winner[lane][byte_index] & repeated[lane][byte_index % 8][bit_index];
+                    candidate[lane] = covers[lane] & repeated[lane][byte_index % 8][bit_index];
                 end
                 gathered_data[byte_index*8 + bit_index] = |candidate;
             end
-            gathered_mask[byte_index] = |byte_cover[byte_index];
+            gathered_mask[byte_index] = |covers;
         end
     end
 

@@ -17,7 +17,7 @@ module lsu_l1_req (
     output logic         req_space,
     output logic         req_accept_store,
     output logic [3:0]   req_accept_slot,
-    output logic         store_request_stalled,
+    output logic         request_stalled,
 
     output logic         l1req_valid,
     input  logic         l1req_ready,
@@ -103,14 +103,14 @@ module lsu_l1_req (
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            l1req_valid           <= 1'b0;
-            skid_valid            <= 1'b0;
-            store_request_stalled <= 1'b0;
+            l1req_valid     <= 1'b0;
+            skid_valid      <= 1'b0;
+            request_stalled <= 1'b0;
         end
         else begin
-            l1req_valid           <= (l1req_valid & ~l1req_ready) | skid_valid | push;
-            skid_valid            <= (skid_valid & ~accept) | skid_load;
-            store_request_stalled <= l1req_valid & l1req_store & ~l1req_ready;
+            l1req_valid     <= (l1req_valid & ~l1req_ready) | skid_valid | push;
+            skid_valid      <= (skid_valid & ~accept) | skid_load;
+            request_stalled <= l1req_valid & ~l1req_ready;
         end
     end
 
@@ -120,40 +120,65 @@ module lsu_l1_req (
     assign req_accept_store = accept & l1req_store;
     assign req_accept_slot  = out_slot;
 
-    // Store data channel
-    logic sd_load;
-    logic sd_clock;
-    logic [3:0] sd_slot;
+    // Store data channel output register and skid entry. The merge buffer sees
+    // only the registered skid flag, so the port's ready reaches no read logic.
+    localparam int SECTOR_BITS = 336;
 
-    assign sd_take = ~l1req_sd_valid | l1req_sd_ready;
-    assign sd_load = sd_in_valid & sd_take;
+    logic                   sd_skid_valid;
+    logic                   sd_accept;
+    logic                   sd_in_take;
+    logic                   sd_out_load;
+    logic                   sd_skid_load;
+    logic                   sd_out_clock;
+    logic                   sd_skid_clock;
+    logic [SECTOR_BITS-1:0] sd_in_entry;
+    logic [SECTOR_BITS-1:0] sd_out_entry;
+    logic [SECTOR_BITS-1:0] sd_skid_entry;
+    logic [3:0]             sd_slot;
 
-    lsu_clock_gate u_sd_gate (
+    assign sd_take      = ~sd_skid_valid;
+    assign sd_accept    = l1req_sd_valid & l1req_sd_ready;
+    assign sd_in_take   = sd_in_valid & ~sd_skid_valid;
+    assign sd_out_load  = (sd_in_take & (~l1req_sd_valid | sd_accept)) | (sd_skid_valid & sd_accept);
+    assign sd_skid_load = sd_in_take & l1req_sd_valid & ~sd_accept;
+    assign sd_in_entry  = {sd_in_slot, sd_in_line, sd_in_sector, sd_in_last, sd_in_data, sd_in_mask};
+
+    lsu_clock_gate u_sd_out_gate (
         .clk         (clk),
-        .enable      (sd_load),
+        .enable      (sd_out_load),
         .test_enable (scan_en),
-        .gclk        (sd_clock)
+        .gclk        (sd_out_clock)
     );
 
-    always_ff @(posedge sd_clock) begin
-        l1req_sd_line   <= sd_in_line;
-        l1req_sd_sector <= sd_in_sector;
-        l1req_sd_last   <= sd_in_last;
-        l1req_sd_data   <= sd_in_data;
-        l1req_sd_mask   <= sd_in_mask;
-        sd_slot         <= sd_in_slot;
+    lsu_clock_gate u_sd_skid_gate (
+        .clk         (clk),
+        .enable      (sd_skid_load),
+        .test_enable (scan_en),
+        .gclk        (sd_skid_clock)
+    );
+
+    always_ff @(posedge sd_out_clock) begin
+        sd_out_entry <= sd_skid_valid ? sd_skid_entry : sd_in_entry;
+    end
+
+    always_ff @(posedge sd_skid_clock) begin
+        sd_skid_entry <= sd_in_entry;
     end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             l1req_sd_valid <= 1'b0;
+            sd_skid_valid  <= 1'b0;
         end
         else begin
-            l1req_sd_valid <= sd_load | (l1req_sd_valid & ~l1req_sd_ready);
+            l1req_sd_valid <= (l1req_sd_valid & ~l1req_sd_ready) | sd_skid_valid | sd_in_take;
+            sd_skid_valid  <= (sd_skid_valid & ~sd_accept) | sd_skid_load;
         end
     end
 
-    assign sd_accept_last = l1req_sd_valid & l1req_sd_ready & l1req_sd_last;
+    assign {sd_slot, l1req_sd_line, l1req_sd_sector, l1req_sd_last, l1req_sd_data, l1req_sd_mask} = sd_out_entry;
+
+    assign sd_accept_last = sd_accept & l1req_sd_last;
     assign sd_accept_slot = sd_slot;
 
 endmodule

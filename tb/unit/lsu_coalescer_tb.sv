@@ -1,5 +1,7 @@
 // Coalescer unit testbench
 
+`timescale 1ns/1ps
+
 module lsu_coalescer_tb;
 
     logic clk = 1'b0;
@@ -23,6 +25,7 @@ module lsu_coalescer_tb;
         logic [15:0]  mask;
         logic [111:0] offset;
         logic [1:0]   size;
+        logic [3:0]   sectors;
         logic [7:0]   beat;
         logic         beat_last;
         logic         op_last;
@@ -44,37 +47,45 @@ module lsu_coalescer_tb;
     logic [15:0]   req_mask;
     logic [111:0]  req_offset;
     logic [1:0]    req_size;
+    logic [3:0]    req_sectors;
     logic [7:0]    req_beat;
     logic          req_beat_last;
     logic          req_op_last;
     logic          req_column;
+    logic          preview_load;
+    logic          preview_from_skid;
+    logic [40:0]   preview_line;
     logic [1:0]    pop_column;
     logic          coal_busy;
 
     lsu_coalescer dut (
-        .clk              (clk),
-        .rst_n            (rst_n),
-        .scan_en          (1'b0),
-        .tag_valid        (tag_valid),
-        .tag_lane         (tag_lane),
-        .tag_store        (tag_store),
-        .tag_last         (tag_last),
-        .tag_beat         (tag_beat),
-        .tag_pop          (tag_pop),
-        .xbar_space       (xbar_space),
-        .req_valid        (req_valid),
-        .req_take         (req_take),
-        .req_store        (req_store),
-        .req_line         (req_line),
-        .req_mask         (req_mask),
-        .req_offset       (req_offset),
-        .req_size         (req_size),
-        .req_beat         (req_beat),
-        .req_beat_last    (req_beat_last),
-        .req_op_last      (req_op_last),
-        .req_column       (req_column),
-        .pop_column       (pop_column),
-        .coal_busy        (coal_busy)
+        .clk               (clk),
+        .rst_n             (rst_n),
+        .scan_en           (1'b0),
+        .tag_valid         (tag_valid),
+        .tag_lane          (tag_lane),
+        .tag_store         (tag_store),
+        .tag_last          (tag_last),
+        .tag_beat          (tag_beat),
+        .tag_pop           (tag_pop),
+        .xbar_space        (xbar_space),
+        .req_valid         (req_valid),
+        .req_take          (req_take),
+        .req_store         (req_store),
+        .req_line          (req_line),
+        .req_mask          (req_mask),
+        .req_offset        (req_offset),
+        .req_size          (req_size),
+        .req_sectors       (req_sectors),
+        .req_beat          (req_beat),
+        .req_beat_last     (req_beat_last),
+        .req_op_last       (req_op_last),
+        .req_column        (req_column),
+        .preview_load      (preview_load),
+        .preview_from_skid (preview_from_skid),
+        .preview_line      (preview_line),
+        .pop_column        (pop_column),
+        .coal_busy         (coal_busy)
     );
 
     // Test settings
@@ -124,7 +135,7 @@ module lsu_coalescer_tb;
         left = beat.valid;
         if (left == 16'd0) begin
             if (!beat.store) begin
-                request = '{store: 1'b0, line: '0, mask: '0, offset: '0, size: beat.size,
+                request = '{store: 1'b0, line: '0, mask: '0, offset: '0, size: beat.size, sectors: '0,
                             beat: beat.beat, beat_last: 1'b1, op_last: beat.last, column: column};
                 expected.push_back(request);
             end
@@ -137,11 +148,12 @@ module lsu_coalescer_tb;
                 leader++;
             end
             request = '{store: beat.store, line: beat.line[leader], mask: '0, offset: '0, size: beat.size,
-                        beat: beat.beat, beat_last: 1'b0, op_last: 1'b0, column: column};
+                        sectors: '0, beat: beat.beat, beat_last: 1'b0, op_last: 1'b0, column: column};
             for (int lane = 0; lane < 16; lane++) begin
                 if (left[lane] && beat.line[lane] == beat.line[leader]) begin
                     request.mask[lane] = 1'b1;
                     request.offset[lane*7 +: 7] = beat.offset[lane];
+                    request.sectors[beat.offset[lane][6:5]] = 1'b1;
                     left[lane] = 1'b0;
                 end
             end
@@ -238,10 +250,11 @@ module lsu_coalescer_tb;
                     if (req_store != want.store || req_line != want.line || req_mask != want.mask
                         || req_offset != want.offset || req_beat != want.beat
                         || req_beat_last != want.beat_last || req_op_last != want.op_last
-                        || req_column != want.column || (!req_store && req_size != want.size)) begin
-                        report($sformatf("request mismatch: got store %0d line %h mask %h beat %0d last %0d/%0d column %0d, expected store %0d line %h mask %h beat %0d last %0d/%0d column %0d",
-                               req_store, req_line, req_mask, req_beat, req_beat_last, req_op_last, req_column,
-                               want.store, want.line, want.mask, want.beat, want.beat_last, want.op_last, want.column));
+                        || req_column != want.column || (!req_store && req_size != want.size)
+                        || req_sectors != want.sectors) begin
+                        report($sformatf("request mismatch: got store %0d line %h mask %h sectors %b beat %0d last %0d/%0d column %0d, expected store %0d line %h mask %h sectors %b beat %0d last %0d/%0d column %0d",
+                               req_store, req_line, req_mask, req_sectors, req_beat, req_beat_last, req_op_last, req_column,
+                               want.store, want.line, want.mask, want.sectors, want.beat, want.beat_last, want.op_last, want.column));
                     end
                 end
             end
@@ -253,6 +266,34 @@ module lsu_coalescer_tb;
     end
 
     assign req_take = req_valid & take_draw;
+
+    // The lines shown ahead, followed through the skid entry as the merge buffer
+    // follows them, must be those that the output register takes
+    logic        preview_seen;
+    logic [40:0] preview_expected;
+    logic [40:0] preview_skid_line;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            preview_seen <= 1'b0;
+        end
+        else begin
+            preview_seen <= preview_load;
+            if (preview_load) begin
+                preview_expected <= preview_from_skid ? preview_skid_line : preview_line;
+            end
+            if (!preview_from_skid) begin
+                preview_skid_line <= preview_line;
+            end
+            if (preview_seen && (!req_valid || req_line != preview_expected)) begin
+                report($sformatf("line %h shown ahead, but the output register took line %h (valid %0d)",
+                                 preview_expected, req_line, req_valid));
+            end
+            if (req_valid && !req_take && preview_load) begin
+                report("output register reloaded while its request waits");
+            end
+        end
+    end
 
     // Measure the request rate
     always_ff @(posedge clk) begin

@@ -1,5 +1,7 @@
 // Store and request path testbench: coalescer, crossbars, merge buffer, request channels
 
+`timescale 1ns/1ps
+
 module lsu_store_path_tb;
 
     logic clk = 1'b0;
@@ -51,10 +53,14 @@ module lsu_store_path_tb;
     logic [15:0]  req_mask;
     logic [111:0] req_offset;
     logic [1:0]   req_size;
+    logic [3:0]   req_sectors;
     logic [7:0]   req_beat;
     logic         req_beat_last;
     logic         req_op_last;
     logic         req_column;
+    logic         preview_load;
+    logic         preview_from_skid;
+    logic [40:0]  preview_line;
     logic [1:0]   pop_column;
     logic         coal_busy;
 
@@ -65,16 +71,17 @@ module lsu_store_path_tb;
     logic [3:0]   l1_push_slot;
     logic         req_accept_store;
     logic [3:0]   req_accept_slot;
-    logic         store_request_stalled;
+    logic         request_stalled;
     logic         job_valid;
     logic         job_column;
     logic [15:0]  job_mask;
     logic [111:0] job_offset;
     logic [1:0]   job_size;
-    logic [1:0]   job_sector;
+    logic [3:0]   job_sector;
     logic         job_sector_last;
     logic         job_beat_last;
-    logic [1:0]   job_soon;
+    logic [1:0]   job_soon_gather;
+    logic [1:0]   job_soon_idle;
     logic [1:0]   staged_ready;
     logic [255:0] sector_data [2];
     logic [31:0]  sector_mask [2];
@@ -111,29 +118,33 @@ module lsu_store_path_tb;
     logic [31:0]  l1req_sd_mask;
 
     lsu_coalescer u_coalescer (
-        .clk              (clk),
-        .rst_n            (rst_n),
-        .scan_en          (1'b0),
-        .tag_valid        (tag_valid),
-        .tag_lane         (tag_lane),
-        .tag_store        (tag_store),
-        .tag_last         (tag_last),
-        .tag_beat         (tag_beat),
-        .tag_pop          (tag_pop),
-        .xbar_space       (xbar_space),
-        .req_valid        (req_valid),
-        .req_take         (req_take),
-        .req_store        (req_store),
-        .req_line         (req_line),
-        .req_mask         (req_mask),
-        .req_offset       (req_offset),
-        .req_size         (req_size),
-        .req_beat         (req_beat),
-        .req_beat_last    (req_beat_last),
-        .req_op_last      (req_op_last),
-        .req_column       (req_column),
-        .pop_column       (pop_column),
-        .coal_busy        (coal_busy)
+        .clk               (clk),
+        .rst_n             (rst_n),
+        .scan_en           (1'b0),
+        .tag_valid         (tag_valid),
+        .tag_lane          (tag_lane),
+        .tag_store         (tag_store),
+        .tag_last          (tag_last),
+        .tag_beat          (tag_beat),
+        .tag_pop           (tag_pop),
+        .xbar_space        (xbar_space),
+        .req_valid         (req_valid),
+        .req_take          (req_take),
+        .req_store         (req_store),
+        .req_line          (req_line),
+        .req_mask          (req_mask),
+        .req_offset        (req_offset),
+        .req_size          (req_size),
+        .req_sectors       (req_sectors),
+        .req_beat          (req_beat),
+        .req_beat_last     (req_beat_last),
+        .req_op_last       (req_op_last),
+        .req_column        (req_column),
+        .preview_load      (preview_load),
+        .preview_from_skid (preview_from_skid),
+        .preview_line      (preview_line),
+        .pop_column        (pop_column),
+        .coal_busy         (coal_busy)
     );
 
     lsu_crossbar #(.COLUMN(0)) u_crossbar_w (
@@ -158,10 +169,12 @@ module lsu_store_path_tb;
         .job_mask            (job_mask),
         .job_offset          (job_offset),
         .job_size            (job_size),
-        .job_sector          (job_sector),
+        .job_sector          (job_sector[1:0]),
         .job_sector_last     (job_sector_last),
         .job_beat_last       (job_beat_last),
-        .job_soon            (job_soon[0]),
+        .job_soon_gather     (job_soon_gather[0]),
+        .job_soon_idle       (job_soon_idle[0]),
+        .staged_other        (staged_ready[1]),
         .staged_ready        (staged_ready[0]),
         .sector_data         (sector_data[0]),
         .sector_mask         (sector_mask[0]),
@@ -190,10 +203,12 @@ module lsu_store_path_tb;
         .job_mask            (job_mask),
         .job_offset          (job_offset),
         .job_size            (job_size),
-        .job_sector          (job_sector),
+        .job_sector          (job_sector[3:2]),
         .job_sector_last     (job_sector_last),
         .job_beat_last       (job_beat_last),
-        .job_soon            (job_soon[1]),
+        .job_soon_gather     (job_soon_gather[1]),
+        .job_soon_idle       (job_soon_idle[1]),
+        .staged_other        (staged_ready[0]),
         .staged_ready        (staged_ready[1]),
         .sector_data         (sector_data[1]),
         .sector_mask         (sector_mask[1]),
@@ -203,95 +218,100 @@ module lsu_store_path_tb;
     assign staged_column = staged_column_w | staged_column_e;
 
     lsu_merge_buffer u_merge_buffer (
-        .clk                   (clk),
-        .rst_n                 (rst_n),
-        .scan_en               (1'b0),
-        .req_valid             (req_valid),
-        .req_store             (req_store),
-        .req_line              (req_line),
-        .req_mask              (req_mask),
-        .req_offset            (req_offset),
-        .req_size              (req_size),
-        .req_beat_last         (req_beat_last),
-        .req_op_last           (req_op_last),
-        .req_column            (req_column),
-        .req_take              (req_take),
-        .req_space             (req_space),
-        .l1_push               (l1_push),
-        .l1_push_store         (l1_push_store),
-        .l1_push_slot          (l1_push_slot),
-        .req_accept_store      (req_accept_store),
-        .req_accept_slot       (req_accept_slot),
-        .store_request_stalled (store_request_stalled),
-        .job_valid             (job_valid),
-        .job_column            (job_column),
-        .job_mask              (job_mask),
-        .job_offset            (job_offset),
-        .job_size              (job_size),
-        .job_sector            (job_sector),
-        .job_sector_last       (job_sector_last),
-        .job_beat_last         (job_beat_last),
-        .job_soon              (job_soon),
-        .staged_ready          (staged_ready),
-        .sector_data_west      (sector_data[0]),
-        .sector_mask_west      (sector_mask[0]),
-        .sector_data_east      (sector_data[1]),
-        .sector_mask_east      (sector_mask[1]),
-        .sd_take               (sd_take),
-        .sd_valid              (sd_valid),
-        .sd_line               (sd_line),
-        .sd_sector             (sd_sector),
-        .sd_last               (sd_last),
-        .sd_slot               (sd_slot),
-        .sd_data               (sd_data),
-        .sd_mask               (sd_mask),
-        .sd_accept_last        (sd_accept_last),
-        .sd_accept_slot        (sd_accept_slot)
+        .clk               (clk),
+        .rst_n             (rst_n),
+        .scan_en           (1'b0),
+        .req_valid         (req_valid),
+        .req_store         (req_store),
+        .req_line          (req_line),
+        .req_mask          (req_mask),
+        .req_offset        (req_offset),
+        .req_size          (req_size),
+        .req_sectors       (req_sectors),
+        .req_beat_last     (req_beat_last),
+        .req_op_last       (req_op_last),
+        .req_column        (req_column),
+        .req_take          (req_take),
+        .preview_load      (preview_load),
+        .preview_from_skid (preview_from_skid),
+        .preview_line      (preview_line),
+        .req_space         (req_space),
+        .l1_push           (l1_push),
+        .l1_push_store     (l1_push_store),
+        .l1_push_slot      (l1_push_slot),
+        .req_accept_store  (req_accept_store),
+        .req_accept_slot   (req_accept_slot),
+        .request_stalled   (request_stalled),
+        .job_valid         (job_valid),
+        .job_column        (job_column),
+        .job_mask          (job_mask),
+        .job_offset        (job_offset),
+        .job_size          (job_size),
+        .job_sector        (job_sector),
+        .job_sector_last   (job_sector_last),
+        .job_beat_last     (job_beat_last),
+        .job_soon_gather   (job_soon_gather),
+        .job_soon_idle     (job_soon_idle),
+        .staged_ready      (staged_ready),
+        .sector_data_west  (sector_data[0]),
+        .sector_mask_west  (sector_mask[0]),
+        .sector_data_east  (sector_data[1]),
+        .sector_mask_east  (sector_mask[1]),
+        .sd_take           (sd_take),
+        .sd_valid          (sd_valid),
+        .sd_line           (sd_line),
+        .sd_sector         (sd_sector),
+        .sd_last           (sd_last),
+        .sd_slot           (sd_slot),
+        .sd_data           (sd_data),
+        .sd_mask           (sd_mask),
+        .sd_accept_last    (sd_accept_last),
+        .sd_accept_slot    (sd_accept_slot)
     );
 
     lsu_l1_req u_l1_req (
-        .clk                   (clk),
-        .rst_n                 (rst_n),
-        .scan_en               (1'b0),
-        .push                  (l1_push),
-        .push_store            (l1_push_store),
-        .push_slot             (l1_push_slot),
-        .push_line             (req_line),
-        .push_mask             (req_mask),
-        .push_offset           (req_offset),
-        .push_size             (req_size),
-        .push_beat             (req_beat),
-        .push_beat_last        (req_beat_last),
-        .req_space             (req_space),
-        .req_accept_store      (req_accept_store),
-        .req_accept_slot       (req_accept_slot),
-        .store_request_stalled (store_request_stalled),
-        .l1req_valid           (l1req_valid),
-        .l1req_ready           (l1req_ready),
-        .l1req_store           (l1req_store),
-        .l1req_line            (l1req_line),
-        .l1req_lane_mask       (l1req_lane_mask),
-        .l1req_offset          (l1req_offset),
-        .l1req_size            (l1req_size),
-        .l1req_beat            (l1req_beat),
-        .l1req_beat_last       (l1req_beat_last),
-        .sd_in_valid           (sd_valid),
-        .sd_in_line            (sd_line),
-        .sd_in_sector          (sd_sector),
-        .sd_in_last            (sd_last),
-        .sd_in_slot            (sd_slot),
-        .sd_in_data            (sd_data),
-        .sd_in_mask            (sd_mask),
-        .sd_take               (sd_take),
-        .sd_accept_last        (sd_accept_last),
-        .sd_accept_slot        (sd_accept_slot),
-        .l1req_sd_valid        (l1req_sd_valid),
-        .l1req_sd_ready        (l1req_sd_ready),
-        .l1req_sd_line         (l1req_sd_line),
-        .l1req_sd_sector       (l1req_sd_sector),
-        .l1req_sd_last         (l1req_sd_last),
-        .l1req_sd_data         (l1req_sd_data),
-        .l1req_sd_mask         (l1req_sd_mask)
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .scan_en          (1'b0),
+        .push             (l1_push),
+        .push_store       (l1_push_store),
+        .push_slot        (l1_push_slot),
+        .push_line        (req_line),
+        .push_mask        (req_mask),
+        .push_offset      (req_offset),
+        .push_size        (req_size),
+        .push_beat        (req_beat),
+        .push_beat_last   (req_beat_last),
+        .req_space        (req_space),
+        .req_accept_store (req_accept_store),
+        .req_accept_slot  (req_accept_slot),
+        .request_stalled  (request_stalled),
+        .l1req_valid      (l1req_valid),
+        .l1req_ready      (l1req_ready),
+        .l1req_store      (l1req_store),
+        .l1req_line       (l1req_line),
+        .l1req_lane_mask  (l1req_lane_mask),
+        .l1req_offset     (l1req_offset),
+        .l1req_size       (l1req_size),
+        .l1req_beat       (l1req_beat),
+        .l1req_beat_last  (l1req_beat_last),
+        .sd_in_valid      (sd_valid),
+        .sd_in_line       (sd_line),
+        .sd_in_sector     (sd_sector),
+        .sd_in_last       (sd_last),
+        .sd_in_slot       (sd_slot),
+        .sd_in_data       (sd_data),
+        .sd_in_mask       (sd_mask),
+        .sd_take          (sd_take),
+        .sd_accept_last   (sd_accept_last),
+        .sd_accept_slot   (sd_accept_slot),
+        .l1req_sd_valid   (l1req_sd_valid),
+        .l1req_sd_ready   (l1req_sd_ready),
+        .l1req_sd_line    (l1req_sd_line),
+        .l1req_sd_sector  (l1req_sd_sector),
+        .l1req_sd_last    (l1req_sd_last),
+        .l1req_sd_data    (l1req_sd_data),
+        .l1req_sd_mask    (l1req_sd_mask)
     );
 
     // Test state
@@ -303,8 +323,10 @@ module lsu_store_path_tb;
     load_t       loads [$];
     logic [7:0]  expected_memory [logic [47:0]];
     logic [7:0]  l1_memory [logic [47:0]];
-    int          beats_in_column [2];
-    int          unread_stores [2];
+    int          sent_beats [2] = '{0, 0};
+    int          sent_stores [2] = '{0, 0};
+    int          popped_beats [2] = '{0, 0};
+    int          read_stores [2] = '{0, 0};
     int          popped = 0;
     int          accepted_requests = 0;
     int          accepted_sectors = 0;
@@ -523,109 +545,141 @@ module lsu_store_path_tb;
         draw_sd_ready <= ($urandom_range(0, 99) < sd_ready_percent);
     end
 
-    // An L1 that holds a store line request until the data of every accepted store arrives
-    logic hold_for_data = 1'b0;
-    int   open_lines = 0;
+    // An L1 that, once it has taken a store line request, takes no request until
+    // that line's last sector arrives, as the interface allows. Directed cases also
+    // hold the request of one line for a few cycles, or the last sector of one
+    // line. The stimulus changes these controls at a falling edge, so that every
+    // process that samples them at a rising edge sees the same value.
+    logic        hold_for_data = 1'b0;
+    int          open_lines = 0;
+    logic [40:0] hold_request_line = '0;
+    int          hold_request_cycles = 0;
+    logic [40:0] held_line = '0;
+    int          held_cycles = 0;
+    logic [40:0] hold_sector_line = '0;
+    logic        hold_sector = 1'b0;
+    logic        request_held_here;
+    logic        sector_held_here;
+    logic        sector_waited = 1'b0;
 
-    assign l1req_ready    = draw_ready & ~(hold_for_data & l1req_store & (open_lines != 0));
-    assign l1req_sd_ready = draw_sd_ready;
+    assign request_held_here = l1req_valid & (l1req_line == hold_request_line) & (held_line == hold_request_line)
+                             & (held_cycles < hold_request_cycles);
+    assign sector_held_here  = hold_sector & l1req_sd_valid & l1req_sd_last & (l1req_sd_line == hold_sector_line);
+    assign l1req_ready       = draw_ready & ~(hold_for_data & (open_lines != 0)) & ~request_held_here;
+    assign l1req_sd_ready    = draw_sd_ready & ~sector_held_here;
 
+    // One process checks both channels against the state before the edge, then
+    // takes the sectors and the requests of this edge. The count of open lines
+    // drives l1req_ready, so it changes only after the edge.
     always_ff @(posedge clk) begin
-        if (rst_n && l1req_valid && l1req_ready) begin
-            accepted_requests++;
-            if (l1req_store) begin
-                store_requests++;
-                open_lines++;
-                if (open_requests.exists(l1req_line)) begin
-                    open_requests[l1req_line] = open_requests[l1req_line] + 1;
-                end
-                else begin
-                    open_requests[l1req_line] = 1;
-                end
-                if (l1req_lane_mask != 16'd0 || l1req_offset != '0 || l1req_beat_last) begin
-                    report("store line request with load fields");
-                end
+        int opened;
+        int closed;
+        opened = 0;
+        closed = 0;
+        if (rst_n) begin
+            // Count the held cycles of each line anew
+            if (held_line != hold_request_line) begin
+                held_line   <= hold_request_line;
+                held_cycles <= 0;
             end
-            else begin
-                load_t want;
-                if (loads.size() == 0) begin
-                    report("load request with none expected");
+            else if (request_held_here) begin
+                held_cycles <= held_cycles + 1;
+            end
+
+            // A sector may be offered only for a line whose store line request was taken
+            sector_waited <= l1req_sd_valid & ~l1req_sd_ready;
+            if (l1req_sd_valid && !sector_waited && !open_requests.exists(l1req_sd_line)) begin
+                report($sformatf("sector of line %h offered before its store line request was accepted", l1req_sd_line));
+            end
+
+            if (l1req_valid && l1req_ready) begin
+                accepted_requests++;
+                if (l1req_store) begin
+                    store_requests++;
+                    if (open_requests.exists(l1req_line)) begin
+                        report($sformatf("store line request for line %h while its write-back is still open", l1req_line));
+                    end
+                    if (l1req_lane_mask != 16'd0 || l1req_offset != '0 || l1req_beat_last) begin
+                        report("store line request with load fields");
+                    end
                 end
                 else begin
-                    want = loads.pop_front();
-                    if (l1req_line != want.line || l1req_lane_mask != want.mask || l1req_offset != want.offset
-                        || l1req_beat != want.beat || l1req_beat_last != want.beat_last || l1req_size != want.size) begin
-                        report($sformatf("load mismatch: line %h mask %h beat %0d last %0d, expected line %h mask %h beat %0d last %0d",
-                                         l1req_line, l1req_lane_mask, l1req_beat, l1req_beat_last,
-                                         want.line, want.mask, want.beat, want.beat_last));
+                    load_t want;
+                    if (loads.size() == 0) begin
+                        report("load request with none expected");
                     end
-                    if (want.mask != 16'd0 && open_requests.exists(want.line)) begin
-                        report($sformatf("load of line %h sent while a store to it is still open", want.line));
-                    end
-                    // Every byte that earlier stores wrote must already be in the L1
-                    for (int lane = 0; lane < 16; lane++) begin
-                        for (int index = 0; index < 8; index++) begin
-                            if (want.known[lane][index]) begin
-                                logic [47:0] address;
-                                address = address_of(want.line, want.offset[lane*7 +: 7]) + 48'(index);
-                                if (!l1_memory.exists(address) || l1_memory[address] != want.bytes[lane][index*8 +: 8]) begin
-                                    report($sformatf("load beat %0d lane %0d byte %h not yet written by its earlier store",
-                                                     want.beat, lane, address));
+                    else begin
+                        want = loads.pop_front();
+                        if (l1req_line != want.line || l1req_lane_mask != want.mask || l1req_offset != want.offset
+                            || l1req_beat != want.beat || l1req_beat_last != want.beat_last || l1req_size != want.size) begin
+                            report($sformatf("load mismatch: line %h mask %h beat %0d last %0d, expected line %h mask %h beat %0d last %0d",
+                                             l1req_line, l1req_lane_mask, l1req_beat, l1req_beat_last,
+                                             want.line, want.mask, want.beat, want.beat_last));
+                        end
+                        if (want.mask != 16'd0 && open_requests.exists(want.line)) begin
+                            report($sformatf("load of line %h sent while a store to it is still open", want.line));
+                        end
+                        // Every byte that earlier stores wrote must already be in the L1
+                        for (int lane = 0; lane < 16; lane++) begin
+                            for (int index = 0; index < 8; index++) begin
+                                if (want.known[lane][index]) begin
+                                    logic [47:0] address;
+                                    address = address_of(want.line, want.offset[lane*7 +: 7]) + 48'(index);
+                                    if (!l1_memory.exists(address) || l1_memory[address] != want.bytes[lane][index*8 +: 8]) begin
+                                        report($sformatf("load beat %0d lane %0d byte %h not yet written by its earlier store",
+                                                         want.beat, lane, address));
+                                    end
                                 end
                             end
                         end
                     end
                 end
             end
-        end
-    end
 
-    always_ff @(posedge clk) begin
-        if (rst_n && l1req_sd_valid && l1req_sd_ready) begin
-            accepted_sectors++;
-            if (!open_requests.exists(l1req_sd_line)) begin
-                report($sformatf("sector of line %h before its store line request was accepted", l1req_sd_line));
-            end
-            if (sector_open && (l1req_sd_line != sector_line || l1req_sd_sector <= sector_index)) begin
-                report("sectors out of order or lines interleaved");
-            end
-            for (int index = 0; index < 32; index++) begin
-                if (l1req_sd_mask[index]) begin
-                    l1_memory[address_of(l1req_sd_line, {l1req_sd_sector, 5'(index)})] = l1req_sd_data[index*8 +: 8];
+            if (l1req_sd_valid && l1req_sd_ready) begin
+                accepted_sectors++;
+                if (sector_open && (l1req_sd_line != sector_line || l1req_sd_sector <= sector_index)) begin
+                    report("sectors out of order or lines interleaved");
                 end
-            end
-            sector_open  = ~l1req_sd_last;
-            sector_line  = l1req_sd_line;
-            sector_index = l1req_sd_sector;
-            if (l1req_sd_last) begin
-                open_lines--;
-                open_requests[l1req_sd_line] = open_requests[l1req_sd_line] - 1;
-                if (open_requests[l1req_sd_line] == 0) begin
+                if (l1req_sd_mask == 32'd0) begin
+                    report($sformatf("sector %0d of line %h with an empty byte mask", l1req_sd_sector, l1req_sd_line));
+                end
+                for (int index = 0; index < 32; index++) begin
+                    if (l1req_sd_mask[index]) begin
+                        l1_memory[address_of(l1req_sd_line, {l1req_sd_sector, 5'(index)})] = l1req_sd_data[index*8 +: 8];
+                    end
+                end
+                sector_open  = ~l1req_sd_last;
+                sector_line  = l1req_sd_line;
+                sector_index = l1req_sd_sector;
+                if (l1req_sd_last && open_requests.exists(l1req_sd_line)) begin
+                    closed = 1;
                     open_requests.delete(l1req_sd_line);
                 end
+                if (window_open) begin
+                    window_bytes = window_bytes + $countones(l1req_sd_mask);
+                end
             end
-            if (window_open) begin
-                window_bytes = window_bytes + $countones(l1req_sd_mask);
+
+            if (l1req_valid && l1req_ready && l1req_store) begin
+                opened = 1;
+                open_requests[l1req_line] = 1;
             end
+            open_lines <= open_lines + opened - closed;
         end
     end
 
-    // Count beats a column holds and store beats not yet read, as the operand port does
+    // Count beats a column holds and store beats not yet read, as the operand port does.
+    // Each count has one writer: the stimulus counts what it sends, this process what leaves.
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            beats_in_column[0] = 0;
-            beats_in_column[1] = 0;
-            unread_stores[0] = 0;
-            unread_stores[1] = 0;
-        end
-        else begin
+        if (rst_n) begin
             for (int column = 0; column < 2; column++) begin
                 if (pop_column[column]) begin
-                    beats_in_column[column]--;
+                    popped_beats[column]++;
                     popped++;
                 end
                 if (staged_column[column]) begin
-                    unread_stores[column]--;
+                    read_stores[column]++;
                 end
             end
         end
@@ -637,6 +691,22 @@ module lsu_store_path_tb;
             window_pops = window_pops + $countones(pop_column);
             if (l1req_valid && l1req_ready) begin
                 window_requests++;
+            end
+        end
+    end
+
+    // Edges from the tag register to the L1 request register, for the first beat after an idle time
+    logic latency_armed = 1'b0;
+    int   tag_edge = -1;
+    int   request_edge = -1;
+
+    always_ff @(posedge clk) begin
+        if (latency_armed) begin
+            if (tag_edge < 0 && (tag_valid[0] || tag_valid[2])) begin
+                tag_edge = cycle;
+            end
+            if (request_edge < 0 && l1req_valid) begin
+                request_edge = cycle;
             end
         end
     end
@@ -662,14 +732,15 @@ module lsu_store_path_tb;
     task automatic send(input beat_t beat);
         int column;
         column = next_number % 2;
-        while (beats_in_column[column] >= 8 || (beat.store && unread_stores[column] >= 48)) begin
+        while (sent_beats[column] - popped_beats[column] >= 8
+               || (beat.store && sent_stores[column] - read_stores[column] >= 48)) begin
             @(posedge clk);
         end
         beat.beat = 8'(next_number);
         next_number++;
-        beats_in_column[column]++;
+        sent_beats[column]++;
         if (beat.store) begin
-            unread_stores[column]++;
+            sent_stores[column]++;
         end
         apply_beat(beat);
         column_queue[column].push_back(beat);
@@ -678,6 +749,18 @@ module lsu_store_path_tb;
             store_arrival[column] = cycle;
         end
         @(posedge clk);
+    endtask
+
+    task automatic finish_test();
+        $display("%0d beats, %0d requests (%0d store line requests), %0d sectors",
+                 popped, accepted_requests, store_requests, accepted_sectors);
+        if (errors == 0) begin
+            $display("PASS lsu_store_path");
+        end
+        else begin
+            $display("FAIL lsu_store_path: %0d errors", errors);
+        end
+        $finish;
     endtask
 
     task automatic drain();
@@ -690,7 +773,12 @@ module lsu_store_path_tb;
             waited++;
         end
         if (waited >= 20000) begin
-            report($sformatf("drain timed out: %0d loads expected, lines %h", loads.size(), u_merge_buffer.line_valid));
+            report($sformatf("drain timed out: %0d loads expected, lines %h, request %0d held, store data %0d held",
+                             loads.size(), u_merge_buffer.line_valid, l1req_valid, l1req_sd_valid));
+            $display("  lines leaving %h accepted %h flush %h, %0d lines open at the L1, request stalled %0d",
+                     u_merge_buffer.line_leaving, u_merge_buffer.line_accepted, u_merge_buffer.line_flush,
+                     open_lines, request_stalled);
+            finish_test();
         end
     endtask
 
@@ -702,6 +790,29 @@ module lsu_store_path_tb;
         beat.valid    = 16'h0001;
         send(beat);
     endtask
+
+    // A beat with no active lane, to which a phase adds its own lanes
+    function automatic beat_t empty_beat(input logic store, input logic last, input logic [1:0] size);
+        beat_t beat;
+        beat = random_beat(1, 0, 0, 0);
+        beat.store = store;
+        beat.last  = last;
+        beat.size  = size;
+        return beat;
+    endfunction
+
+    function automatic beat_t add_lane(input beat_t beat, input int lane, input logic [40:0] line,
+                                       input logic [1:0] sector, input logic [4:0] place);
+        beat.valid[lane]  = 1'b1;
+        beat.line[lane]   = line;
+        beat.offset[lane] = {sector, place & ~((5'd1 << beat.size) - 5'd1)};
+        return beat;
+    endfunction
+
+    // A line that no other phase uses
+    function automatic logic [40:0] fresh_line();
+        return {$urandom, $urandom} & {41{1'b1}};
+    endfunction
 
     task automatic compare_memory();
         foreach (expected_memory[address]) begin
@@ -717,139 +828,300 @@ module lsu_store_path_tb;
         end
     endtask
 
+    // Run every phase, or the one that +phase=N names
+    int only_phase = 0;
+
+    function automatic logic selected(input int number);
+        return (only_phase == 0) || (only_phase == number);
+    endfunction
+
     initial begin
+        void'($value$plusargs("phase=%d", only_phase));
         for (int index = 0; index < 8; index++) begin
             line_pool[index] = {$urandom, $urandom} & {41{1'b1}};
         end
         repeat (4) @(posedge clk);
         rst_n = 1'b1;
 
-        $display("phase 1: coalesced 2-byte stores, full lines");
-        begin
-            logic [40:0] base;
-            base = 41'h1_0000_0000;
+        if (selected(1)) begin
+            $display("phase 1: coalesced 2-byte stores, full lines");
+            begin
+                logic [40:0] base;
+                base = 41'h1_0000_0000;
+                fork
+                    begin
+                        for (int index = 0; index < 600; index++) begin
+                            beat_t beat;
+                            beat = random_beat(1, 100, 100, 0);
+                            beat.size = 2'd1;
+                            for (int lane = 0; lane < 16; lane++) begin
+                                beat.line[lane]   = base + 41'(index / 4);
+                                beat.offset[lane] = {2'(index % 4), 5'(lane * 2)};
+                            end
+                            send(beat);
+                        end
+                    end
+                    begin
+                        repeat (100) @(posedge clk);
+                        window_open = 1'b1;
+                        repeat (400) @(posedge clk);
+                        window_open = 1'b0;
+                    end
+                join
+                $display("  %0d store bytes, %0d beats in %0d cycles", window_bytes, window_pops, window_cycles);
+                if (window_bytes < 32 * (window_cycles - 8) || window_pops < window_cycles - 4) begin
+                    report("store rate below 32 bytes and one beat a cycle");
+                end
+            end
+            drain();
+        end
+
+        if (selected(2)) begin
+            $display("phase 2: coalesced loads");
+            window_cycles = 0;
+            window_requests = 0;
             fork
                 begin
-                    for (int index = 0; index < 600; index++) begin
+                    for (int index = 0; index < 500; index++) begin
                         beat_t beat;
-                        beat = random_beat(1, 100, 100, 0);
-                        beat.size = 2'd1;
-                        for (int lane = 0; lane < 16; lane++) begin
-                            beat.line[lane]   = base + 41'(index / 4);
-                            beat.offset[lane] = {2'(index % 4), 5'(lane * 2)};
+                        beat = random_beat(1, 100, 0, 0);
+                        beat.line[0] = line_pool[index % 8] + 41'h100;
+                        for (int lane = 1; lane < 16; lane++) begin
+                            beat.line[lane] = beat.line[0];
                         end
                         send(beat);
                     end
                 end
                 begin
-                    repeat (100) @(posedge clk);
+                    repeat (60) @(posedge clk);
                     window_open = 1'b1;
-                    repeat (400) @(posedge clk);
+                    repeat (300) @(posedge clk);
                     window_open = 1'b0;
                 end
             join
-            $display("  %0d store bytes, %0d beats in %0d cycles", window_bytes, window_pops, window_cycles);
-            if (window_bytes < 32 * (window_cycles - 8) || window_pops < window_cycles - 4) begin
-                report("store rate below 32 bytes and one beat a cycle");
+            $display("  %0d requests in %0d cycles", window_requests, window_cycles);
+            if (window_requests < window_cycles - 4) begin
+                report("request rate below one a cycle");
             end
+            drain();
         end
-        drain();
 
-        $display("phase 2: coalesced loads");
-        window_cycles = 0;
-        window_requests = 0;
-        fork
-            begin
-                for (int index = 0; index < 500; index++) begin
+        if (selected(3)) begin
+            $display("phase 3: a one-sector store, then a load of the same line in the next beat");
+            for (int round = 0; round < 20; round++) begin
+                beat_t store_beat;
+                beat_t load_beat;
+                store_beat = random_beat(1, 0, 100, 0);
+                store_beat.valid = 16'h0001 << $urandom_range(0, 15);
+                load_beat = random_beat(1, 100, 0, 0);
+                load_beat.line[0] = store_beat.line[0];
+                send(store_beat);
+                send(load_beat);
+                repeat ($urandom_range(0, 30)) @(posedge clk);
+            end
+            drain();
+        end
+
+        if (selected(4)) begin
+            $display("phase 4: store_to_leaving_line: a store to a line whose last sector waits");
+            for (int round = 0; round < 8; round++) begin
+                beat_t       first;
+                beat_t       second;
+                logic [40:0] line;
+                line   = fresh_line();
+                first  = empty_beat(1'b1, 1'b1, 2'd2);
+                first  = add_lane(first, 0, line, 2'd0, 5'(round * 4));
+                first  = add_lane(first, 1, line, 2'd1, 5'(round * 4));
+                second = empty_beat(1'b1, 1'b0, 2'd2);
+                second = add_lane(second, round, line, 2'(round), 5'(round * 8));
+                @(negedge clk);
+                hold_sector_line = line;
+                hold_sector = 1'b1;
+                send(first);
+                for (int waited = 0; waited < 1000 && !sector_held_here; waited++) begin
+                    @(posedge clk);
+                end
+                if (!sector_held_here) begin
+                    report("the last sector of the first store never came");
+                end
+                send(second);
+                repeat (30) @(posedge clk);
+                @(negedge clk);
+                hold_sector = 1'b0;
+                close_operation();
+                drain();
+            end
+            compare_memory();
+        end
+
+        if (selected(5)) begin
+            $display("phase 5: merge_as_line_leaves: a lane merged while a store line request waits");
+            for (int round = 0; round < 8; round++) begin
+                beat_t       first;
+                beat_t       second;
+                logic [40:0] line_a;
+                logic [40:0] line_b;
+                logic [40:0] line_c;
+                line_a = fresh_line();
+                line_b = fresh_line();
+                line_c = fresh_line();
+                first  = empty_beat(1'b1, 1'b0, 2'd3);
+                first  = add_lane(first, 0, line_a, 2'd0, 5'd0);
+                send(first);
+                repeat (20) @(posedge clk);
+                // Hold the next store line request, so that cause 5 applies when the
+                // lane of the line already in the buffer reaches the line match
+                second = empty_beat(1'b1, 1'b0, 2'd3);
+                second = add_lane(second, 0, line_c, 2'd0, 5'd0);
+                second = add_lane(second, 1, line_b, 2'd0, 5'd0);
+                second = add_lane(second, 2, line_a, 2'(1 + round % 3), 5'(round * 8));
+                @(negedge clk);
+                hold_request_line   = line_c;
+                hold_request_cycles = 3;
+                send(second);
+                repeat (20) @(posedge clk);
+                close_operation();
+                drain();
+            end
+            compare_memory();
+        end
+
+        if (selected(6)) begin
+            $display("phase 6: load_behind_held_store_line: the L1 holds every request after a store line request");
+            @(negedge clk);
+            hold_for_data = 1'b1;
+            for (int round = 0; round < 8; round++) begin
+                beat_t       store_beat;
+                beat_t       load_beat;
+                beat_t       empty_load;
+                store_beat = empty_beat(1'b1, 1'b0, 2'd2);
+                store_beat = add_lane(store_beat, round, fresh_line(), 2'(round), 5'd4);
+                load_beat  = empty_beat(1'b0, 1'b0, 2'd2);
+                load_beat  = add_lane(load_beat, 15 - round, fresh_line(), 2'd3, 5'd8);
+                empty_load = empty_beat(1'b0, 1'b0, 2'd2);
+                send(store_beat);
+                send(load_beat);
+                send(empty_load);
+                drain();
+            end
+            @(negedge clk);
+            hold_for_data = 1'b0;
+            close_operation();
+            drain();
+            compare_memory();
+        end
+
+        if (selected(7)) begin
+            $display("phase 7: flush_before_sector_write: one-lane stores that close their operation");
+            for (int round = 0; round < 16; round++) begin
+                beat_t beat;
+                beat = empty_beat(1'b1, 1'b1, 2'($urandom_range(0, 3)));
+                beat = add_lane(beat, round, fresh_line(), 2'($urandom_range(0, 3)), 5'($urandom));
+                send(beat);
+                drain();
+            end
+            compare_memory();
+        end
+
+        if (selected(8)) begin
+            $display("phase 8: line_full_before_request_taken: a line filled while its request is held");
+            for (int round = 0; round < 4; round++) begin
+                logic [40:0] line;
+                line = fresh_line();
+                @(negedge clk);
+                hold_request_line   = line;
+                hold_request_cycles = 40;
+                for (int sector = 0; sector < 4; sector++) begin
                     beat_t beat;
-                    beat = random_beat(1, 100, 0, 0);
-                    beat.line[0] = line_pool[index % 8] + 41'h100;
-                    for (int lane = 1; lane < 16; lane++) begin
-                        beat.line[lane] = beat.line[0];
+                    beat = empty_beat(1'b1, 1'b0, 2'd1);
+                    for (int lane = 0; lane < 16; lane++) begin
+                        beat = add_lane(beat, lane, line, 2'(sector), 5'(lane * 2));
                     end
                     send(beat);
                 end
+                drain();
             end
-            begin
-                repeat (60) @(posedge clk);
-                window_open = 1'b1;
-                repeat (300) @(posedge clk);
-                window_open = 1'b0;
+            compare_memory();
+        end
+
+        if (selected(9)) begin
+            $display("phase 9: first-request latency, from the tag register to the L1 request register");
+            for (int round = 0; round < 2; round++) begin
+                beat_t beat;
+                beat = random_beat(1, 100, round * 100, round * 100);
+                tag_edge      = -1;
+                request_edge  = -1;
+                latency_armed = 1'b1;
+                send(beat);
+                drain();
+                latency_armed = 1'b0;
+                $display("  %s beat: tag at edge %0d, request at edge %0d", round == 0 ? "load" : "store",
+                         tag_edge, request_edge);
+                if (request_edge - tag_edge != 3) begin
+                    report($sformatf("first request %0d edges after the tag register, expected 3 (edge 8 to edge 11)",
+                                     request_edge - tag_edge));
+                end
             end
-        join
-        $display("  %0d requests in %0d cycles", window_requests, window_cycles);
-        if (window_requests < window_cycles - 4) begin
-            report("request rate below one a cycle");
+            close_operation();
+            drain();
         end
-        drain();
 
-        $display("phase 3: a one-sector store, then a load of the same line in the next beat");
-        for (int round = 0; round < 20; round++) begin
-            beat_t store_beat;
-            beat_t load_beat;
-            store_beat = random_beat(1, 0, 100, 0);
-            store_beat.valid = 16'h0001 << $urandom_range(0, 15);
-            load_beat = random_beat(1, 100, 0, 0);
-            load_beat.line[0] = store_beat.line[0];
-            send(store_beat);
-            send(load_beat);
-            repeat ($urandom_range(0, 30)) @(posedge clk);
-        end
-        drain();
-
-        $display("phase 4: random mix with back-pressure");
-        ready_percent = 60;
-        sd_ready_percent = 50;
-        for (int index = 0; index < 3000; index++) begin
-            send(random_beat($urandom_range(1, 8), $urandom_range(0, 100), 60, 3));
-            if ($urandom_range(0, 99) < 5) begin
-                repeat ($urandom_range(0, 20)) @(posedge clk);
+        if (selected(10)) begin
+            $display("phase 10: random mix with back-pressure");
+            ready_percent = 60;
+            sd_ready_percent = 50;
+            for (int index = 0; index < 3000; index++) begin
+                send(random_beat($urandom_range(1, 8), $urandom_range(0, 100), 60, 3));
+                if ($urandom_range(0, 99) < 5) begin
+                    repeat ($urandom_range(0, 20)) @(posedge clk);
+                end
             end
+            close_operation();
+            drain();
         end
-        close_operation();
-        drain();
 
-        $display("phase 5: request channel held, many lines");
-        ready_percent = 10;
-        sd_ready_percent = 90;
-        for (int index = 0; index < 1000; index++) begin
-            send(random_beat(8, 30, 80, 1));
-        end
-        close_operation();
-        drain();
-        $display("phase 6: the L1 holds its request channel until store data arrives");
-        ready_percent = 80;
-        sd_ready_percent = 80;
-        hold_for_data = 1'b1;
-        for (int index = 0; index < 1000; index++) begin
-            send(random_beat(8, 40, 70, 0));
-        end
-        close_operation();
-        drain();
-        hold_for_data = 1'b0;
-        ready_percent = 100;
-        sd_ready_percent = 100;
-
-        $display("phase 7: stores 64 beats apart in one column, loads between them");
-        for (int round = 0; round < 3; round++) begin
-            send(random_beat(4, 100, 100, 0));
-            for (int index = 0; index < 127; index++) begin
-                send(random_beat(4, 100, 0, 0));
+        if (selected(11)) begin
+            $display("phase 11: request channel held, many lines");
+            ready_percent = 10;
+            sd_ready_percent = 90;
+            for (int index = 0; index < 1000; index++) begin
+                send(random_beat(8, 30, 80, 1));
             end
+            close_operation();
+            drain();
         end
-        close_operation();
-        drain();
+
+        if (selected(12)) begin
+            $display("phase 12: the L1 holds every request until the store data of its accepted lines arrives");
+            ready_percent = 80;
+            sd_ready_percent = 80;
+            @(negedge clk);
+            hold_for_data = 1'b1;
+            for (int index = 0; index < 1000; index++) begin
+                send(random_beat(8, 40, 70, 0));
+            end
+            close_operation();
+            drain();
+            @(negedge clk);
+            hold_for_data = 1'b0;
+            ready_percent = 100;
+            sd_ready_percent = 100;
+        end
+
+        if (selected(13)) begin
+            $display("phase 13: stores 64 beats apart in one column, loads between them");
+            for (int round = 0; round < 3; round++) begin
+                send(random_beat(4, 100, 100, 0));
+                for (int index = 0; index < 127; index++) begin
+                    send(random_beat(4, 100, 0, 0));
+                end
+            end
+            close_operation();
+            drain();
+        end
 
         compare_memory();
-        $display("%0d beats, %0d requests (%0d store line requests), %0d sectors",
-                 popped, accepted_requests, store_requests, accepted_sectors);
-        if (errors == 0) begin
-            $display("PASS lsu_store_path");
-        end
-        else begin
-            $display("FAIL lsu_store_path: %0d errors", errors);
-        end
-        $finish;
+        finish_test();
     end
 
     initial begin
