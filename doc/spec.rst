@@ -218,9 +218,14 @@ and the mask is accumulated without a read. A sector is full when one write has
 covered all its 32 bytes.
 
 A line that leaves is read one sector a cycle through the register files' read
-port into the store data channel's output register. A store to a line that is
-already leaving allocates a new slot and sends a new store line request, and a
-load to that line waits for both copies to leave.
+port into the store data channel's output register, which has a skid entry so
+that ``l1req_sd_ready`` does not reach the leave selection. A store to a line
+that is still leaving waits at the line match until the line's last sector has
+been accepted, then allocates a slot and sends a new store line request.
+
+Where two lanes of a beat write the same byte, the merge buffer drops the lower
+lane's byte from the job before it reaches the crossbar, so the crossbar needs
+no byte priority of its own.
 
 For a store beat that hits, the staged texels reach the crossbar at edge 13,
 the sector is gathered at edge 14 and written into the register files at edge
