@@ -16,6 +16,7 @@ run                         level         stage reached          WNS, ps      TN
 :doc:`first_placement`      wigtown_lsu   global placement       -84.9        -660.6      n/a     27.9% of gcells  n/a    9,910
 :doc:`second_placement`     lsu_slice     global placement       +32.5        0           n/a     17 gcells        n/a    7,101
 :doc:`second_placement`     wigtown_lsu   global placement       +19.9        0           n/a     11.6% of gcells  n/a    9,910
+:doc:`third_placement`      wigtown_lsu   global placement       +70.6        0           n/a     7.5% of gcells   n/a    10,288
 ==========================  ============  =====================  ===========  ==========  ======  ===============  =====  ==========
 
 Synthesis slack is the synthesis report's, with wires estimated by fan-out and
