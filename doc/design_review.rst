@@ -134,8 +134,9 @@ in :doc:`spec`.
        eight accepted store line requests the ninth waited, no line was due
        to leave, and the block deadlocked with the L1.
      - serious
-     - While a store line request waits for ``l1req_ready``, lines whose
-       requests were accepted leave, oldest first.
+     - While any request waits for ``l1req_ready``, lines whose requests
+       were accepted leave, oldest first. The protocol models showed that a
+       waiting load request needs the same rule.
      - ``test=backpressure`` with an L1 that holds its request channel
        until data arrives
    * - second review 4
@@ -162,10 +163,11 @@ in :doc:`spec`.
        the vertical-cut tally does not count. They need more M7 tracks than
        the edges have.
      - serious
-     - Partly fixed. One crossbar for each column, placed beside it, so a
-       sector and its mask cross the die instead of 1,024 staged bits. The
-       M7 tally still gives 108.5% of the tracks. The next floorplan puts the
-       descriptor SRAMs at the east end and narrows the column channels to
-       4 um, which gives 49.9%. Open until the floorplan scripts take it.
+     - Partly fixed, still open. One crossbar for each column, placed
+       beside it, so a sector and its mask cross the die instead of 1,024
+       staged bits. The floorplan puts the descriptor SRAMs at the east end,
+       every partition pin on the spine edge and the column channels at
+       4 um. As placed, M7 across the north spine edge is 91% used and a
+       global route still overflows on 7.5% of the top's gcells.
      - the M7 tally in ``doc/floorplan.rst``,
        ``scripts/check_floorplan.tcl``, the top's global route
