@@ -14,12 +14,13 @@ wigtown_lsu    26 of 30 (86.7%)      18 of 20 (90%)
 lsu_slice      28 of 30 (93.3%)      17 of 20 (85%)
 =============  ====================  ========================
 
-Both pass the bars (85% and 70%). Each survivor is listed with what the bench
-lacks. None has a better test yet, and the design was not changed for any of
-them.
+Both pass the bars (85% and 70%). Each survivor is listed with the likely
+reason that no run fails. The reasons come from reading the RTL and were not
+confirmed by a directed run. None has a better test yet, and the design was
+not changed for any of them.
 
 =====================================================  ==========================================================
-survivor                                               why no run fails
+survivor                                               likely reason
 =====================================================  ==========================================================
 top: ``u_merge_buffer.queue_head_soon`` stuck at 0     it only delays a crossbar's read-ahead; no run measures
                                                        the store rate with jobs of several sectors
