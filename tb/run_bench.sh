@@ -4,7 +4,8 @@
 set -u
 cd "$(dirname "$0")/.."
 
-out=build/tb/verilator
+# Output directory, build/tb/... unless BENCH_OUT names another
+out=${BENCH_OUT:-build/tb/verilator}
 mkdir -p "$out/logs"
 
 # Run list; each run gets the clock period last

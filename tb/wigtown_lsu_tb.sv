@@ -217,6 +217,11 @@ module wigtown_lsu_tb;
   int unsigned completion_bound;
   logic        op_ready_seen;
   int unsigned first_latency[int unsigned];
+  beat_t       release_queue[$];
+  int unsigned release_delay;
+  int          release_edge;
+  logic        stream_check;
+  int unsigned stream_stalls;
 
   // ------------------------------------------------------------------
   // L1 model
@@ -226,7 +231,13 @@ module wigtown_lsu_tb;
   int unsigned data_ready_percent;
   int unsigned miss_ready_percent;
   logic        hold_store_requests;
+  logic        hold_all_requests;
   int unsigned hold_progress_edge;
+  int unsigned deadlocks;
+  logic [40:0] stall_request_line;
+  int unsigned stall_request_cycles;
+  logic [40:0] stall_sector_line;
+  int unsigned stall_sector_cycles;
   int unsigned fill_latency_min;
   int unsigned fill_latency_max;
   logic        decoy_fills;
@@ -251,6 +262,8 @@ module wigtown_lsu_tb;
   logic [19:0] fill_due_handle[$];
   int unsigned fill_extra_edge[$];
   logic [19:0] fill_extra_handle[$];
+  logic        follow_fill_valid;
+  logic [19:0] follow_fill_handle;
 
   int unsigned load_requests_accepted;
   int unsigned store_requests_accepted;
@@ -381,6 +394,20 @@ module wigtown_lsu_tb;
       return b;
     endfunction
 
+    // Chosen lanes at chosen texels, in row ys[i] or the last row given; the
+    // other lanes are inactive
+    function beat_t spots(bit store, bit last, logic [19:0] handle, int lanes[$], int xs[$], int ys[$]);
+      beat_t b;
+      int    y;
+      b = blank(store, last, handle, 16'h0000);
+      foreach (lanes[i]) begin
+        y = (i < ys.size()) ? ys[i] : ys[ys.size() - 1];
+        b.lane_mask[lanes[i]] = 1'b1;
+        b.coord[48*lanes[i] +: 48] = {16'd0, 16'(y), 16'(xs[i])};
+      end
+      return b;
+    endfunction
+
     // Load beat with every lane beyond the width, which tells clamp from drop
     function beat_t probe(logic [19:0] handle, int y, bit last = 1'b1);
       beat_t b;
@@ -392,6 +419,19 @@ module wigtown_lsu_tb;
   endclass
 
   beat_source beats;
+
+  // Address and line of texel (x, y) of an image, in bounds
+  function automatic logic [47:0] address_at(logic [19:0] handle, int x, int y);
+    logic [47:0] address;
+    void'(lane_address(decode_descriptor(descriptor_table[handle]), 1'b0, {16'd0, 16'(y), 16'(x)}, address));
+    return address;
+  endfunction
+
+  function automatic logic [40:0] line_at(logic [19:0] handle, int x, int y);
+    logic [47:0] address;
+    address = address_at(handle, x, y);
+    return address[47:7];
+  endfunction
 
   // ------------------------------------------------------------------
   // Beat acceptance: the reference's view of a lookup and its requests
@@ -731,16 +771,23 @@ module wigtown_lsu_tb;
     end
     cache_valid[set] = 1'b1;
     cache_handle[set] = desc_fill_handle;
-    if (miss_outstanding && desc_fill_handle == miss_outstanding_handle)
+
+    // Only a fill taken at or after the edge that accepts the miss request
+    // serves it; the beats waiting for that handle then find it, unless
+    // another fill replaces the set before they are looked up again
+    if (miss_outstanding && desc_fill_handle == miss_outstanding_handle) begin
       miss_outstanding = 1'b0;
-    if (miss_waiting && desc_fill_handle == miss_waiting_handle)
       miss_waiting = 1'b0;
+      foreach (expected[i])
+        if (expected[i].handle == desc_fill_handle && expected[i].accept_edge < e)
+          expected[i].absent_seen = 1'b0;
+    end
   endfunction
 
   // An accepted miss request is answered by the first fill of its handle taken
   // at or after the edge that accepts it, and no other miss request may be
-  // shown before that answer. The waiting beats may go on earlier, as soon as
-  // a fill of the handle has been taken after the request was raised.
+  // shown before that answer. A fill taken earlier is written but serves
+  // nothing, so the waiting beats go on only after the answer.
   function automatic void miss_channel(int unsigned e);
     bit legal;
     if (miss_pending) begin
@@ -756,8 +803,6 @@ module wigtown_lsu_tb;
         $display("[%0d] miss request %05h", e, desc_miss_handle);
       miss_waiting = 1'b1;
       miss_waiting_handle = desc_miss_handle;
-      if (desc_fill_valid && desc_fill_handle == desc_miss_handle && !fill_lost_at(e))
-        miss_waiting = 1'b0;
       legal = 1'b0;
       foreach (expected[i])
         if (expected[i].handle == desc_miss_handle && expected[i].absent_seen && !expected[i].first_request_seen) begin
@@ -767,7 +812,8 @@ module wigtown_lsu_tb;
       if (!legal)
         fail($sformatf("miss request for handle %05h, which no waiting beat lacks", desc_miss_handle));
     end
-    desc_miss_ready = core_chance(miss_ready_percent);
+    // The L1 takes no miss request while it owes a fill
+    desc_miss_ready = core_chance(miss_ready_percent) && !miss_outstanding;
     if (desc_miss_valid === 1'b1 && desc_miss_ready) begin
       if (verbose)
         $display("[%0d] miss request %05h taken at the next edge", e, desc_miss_handle);
@@ -811,6 +857,13 @@ module wigtown_lsu_tb;
       check_sector_offer();
     end
     l1req_sd_ready = core_chance(data_ready_percent);
+
+    // A test may hold the last sector of one line
+    if (l1req_sd_valid === 1'b1 && l1req_sd_last === 1'b1 && l1req_sd_line == stall_sector_line &&
+        stall_sector_cycles > 0) begin
+      l1req_sd_ready = 1'b0;
+      stall_sector_cycles--;
+    end
     take_data = (l1req_sd_valid === 1'b1) && l1req_sd_ready;
     data_pending = (l1req_sd_valid === 1'b1) && !l1req_sd_ready;
     data_previous = sector;
@@ -831,9 +884,30 @@ module wigtown_lsu_tb;
     end else if (l1req_valid === 1'b1) begin
       if (verbose)
         $display("[%0d] request %s", e, describe(r));
+      if (r.store && open_count(r.line) > 0)
+        fail($sformatf("store line request for line %011h while its earlier write-back is open at the L1",
+                       r.line));
       match_request(r, e);
     end
-    if (hold_store_requests && l1req_valid === 1'b1 && l1req_store === 1'b1 && open_total > 0) begin
+
+    // A test may hold one store line request for some cycles; the holding L1
+    // takes no request while a line that it accepted has not sent its last sector
+    if (l1req_valid === 1'b1 && l1req_store === 1'b1 && l1req_line == stall_request_line &&
+        stall_request_cycles > 0) begin
+      l1req_ready = 1'b0;
+      stall_request_cycles--;
+      hold_progress_edge = e;
+    end else if (hold_all_requests && open_total > 0) begin
+      l1req_ready = 1'b0;
+      if (l1req_valid !== 1'b1)
+        hold_progress_edge = e;
+      else if (e - hold_progress_edge > 200) begin
+        fail($sformatf("deadlock: a %0s request waits, and none of %0d accepted lines has sent a sector in 200 cycles",
+                       l1req_store ? "store line" : "load", open_total));
+        deadlocks++;
+        hold_all_requests = 1'b0;
+      end
+    end else if (hold_store_requests && l1req_valid === 1'b1 && l1req_store === 1'b1 && open_total > 0) begin
       l1req_ready = 1'b0;
       if (e - hold_progress_edge > 200) begin
         fail("store data waits while a store line request is held");
@@ -906,6 +980,18 @@ module wigtown_lsu_tb;
       desc_fill_handle = handle;
       desc_fill_data = descriptor_table[handle];
       fills_sent++;
+
+      // A test may follow the serving fill with another at the next edge,
+      // or start offering beats from it on
+      if (miss_outstanding && handle == miss_outstanding_handle) begin
+        if (follow_fill_valid) begin
+          fill_extra_edge.push_front(0);
+          fill_extra_handle.push_front(follow_fill_handle);
+          follow_fill_valid = 1'b0;
+        end
+        if (release_queue.size() > 0 && release_edge < 0)
+          release_edge = int'(e + release_delay);
+      end
     end else begin
       desc_fill_handle = 20'(next_random(rng_core));
       desc_fill_data[31:0] = next_random(rng_core);
@@ -913,6 +999,13 @@ module wigtown_lsu_tb;
   endfunction
 
   function automatic void drive_operand(int unsigned e);
+    if (release_edge >= 0 && int'(e) >= release_edge) begin
+      while (release_queue.size() > 0) begin
+        op_queue.push_back(release_queue.pop_front());
+        op_gap_queue.push_back(0);
+      end
+      release_edge = -1;
+    end
     if (!op_presenting && op_queue.size() > 0) begin
       if (op_gap_left < 0)
         op_gap_left = int'(op_gap_queue[0]);
@@ -937,6 +1030,10 @@ module wigtown_lsu_tb;
       accept_beat(op_current, e + 1);
       op_presenting = 1'b0;
       last_progress_edge = e;
+    end else if (op_presenting && stream_check && op_ready !== 1'b1) begin
+      stream_stalls++;
+      if (stream_stalls <= 4)
+        fail("op_ready low in a stream of one-line store beats that hit, with the L1 ready");
     end
     if (op_ready === 1'b1)
       op_ready_seen = 1'b1;
@@ -1339,6 +1436,9 @@ module wigtown_lsu_tb;
     int unsigned differ;
     phase("drain");
     hold_store_requests = 1'b0;
+    hold_all_requests = 1'b0;
+    stall_request_cycles = 0;
+    stall_sector_cycles = 0;
     request_ready_percent = 100;
     data_ready_percent = 100;
     miss_ready_percent = 100;
@@ -1402,6 +1502,7 @@ module wigtown_lsu_tb;
   localparam logic [19:0] H_SCRATCH = 20'h0033F;
   localparam logic [19:0] H_RGBA16 = 20'h00404;
   localparam logic [19:0] H_R8     = 20'h00505;
+  localparam logic [19:0] H_R8_PAIRS = 20'h00808;
 
   function automatic void define_common();
     define_handle(H_RGBA8, image(48'h0000_1000_0000, 32'h0, 4096, 64, 1, 16384, 32'h0010_0000, 2, 0));
@@ -1409,6 +1510,7 @@ module wigtown_lsu_tb;
     define_handle(H_SCRATCH, image(48'h0000_7F00_0000, 32'h0, 1024, 1, 1, 1024, 0, 0, 0));
     define_handle(H_RGBA16, image(48'h0000_3000_0000, 32'h0, 16, 256, 1, 128, 32'h8000, 5, 0));
     define_handle(H_R8, image(48'h0000_4000_0000, 32'h100, 128, 512, 1, 128, 32'h10000, 0, 0));
+    define_handle(H_R8_PAIRS, image(48'h0000_4800_0000, 32'h0, 128, 256, 1, 128, 32'h8000, 0, 0));
   endfunction
 
   // ------------------------------------------------------------------
@@ -1456,6 +1558,7 @@ module wigtown_lsu_tb;
     real lanes_rate;
     real request_rate;
     real byte_rate;
+    real sector_rate;
     int unsigned empty[$];
 
     phase("warm-up");
@@ -1495,6 +1598,35 @@ module wigtown_lsu_tb;
     for (int line = 0; line < 128; line++)
       send(beats.row(1'b0, (line % 16) == 15, H_R16, 0, line, 4));
     wait_quiet();
+
+    // One beat a cycle is the sustained rate of one-line beats that hit; the
+    // gaps move the stream against the block's internal counts
+    phase("store stream with one-cycle gaps, taken at one beat a cycle");
+    stream_check = 1'b1;
+    stream_stalls = 0;
+    for (int i = 0; i < 2048; i++)
+      send(beats.row(1'b1, (i % 64) == 63, H_R16, 16 * (i % 4), 128 + i / 4), (i % 16 == 15) ? 1 : 0);
+    wait_quiet();
+    stream_check = 1'b0;
+    $display("[%0d] store stream: %0d cycles with a beat offered and op_ready low", cycle, stream_stalls);
+
+    // One sector a cycle is the sustained rate of the store data channel for
+    // one-line beats that hit, also when each beat fills two sectors
+    phase("one-line store beats of two sectors, one sector a cycle");
+    log_enable = 1'b1;
+    log_data_edge.delete();
+    log_data_bytes.delete();
+    for (int i = 0; i < 512; i++)
+      send(beats.row(1'b1, (i % 64) == 63, H_RGBA8, 16 * (i % 256), 8 + i / 256));
+    wait_quiet();
+    log_enable = 1'b0;
+    sector_rate = window_rate(log_data_edge, empty, 16, 400);
+    log_accept_edge.delete();
+    log_accept_lanes.delete();
+    log_request_edge.delete();
+    $display("[%0d] two-sector stores: %0.2f sectors a cycle on the store data channel", cycle, sector_rate);
+    if (sector_rate < 0.98)
+      fail($sformatf("two-sector store beats leave at %0.2f sectors a cycle, not one", sector_rate));
 
     $display("FIGURE lanes_per_cycle %0.2f", lanes_rate);
     $display("FIGURE requests_per_cycle %0.2f", request_rate);
@@ -1614,13 +1746,43 @@ module wigtown_lsu_tb;
   endtask
 
   // Full lines pass through every slot, then partial lines reuse them
+  // Three bits of a pair number spread over the offset bits other than one
+  function automatic int spread(int pair, int skip);
+    int value;
+    int position;
+    value = 0;
+    position = 0;
+    for (int i = 0; i < 3; i++) begin
+      if (position == skip)
+        position++;
+      value |= ((pair >> i) & 1) << position;
+      position++;
+    end
+    return value;
+  endfunction
+
   task automatic run_slot_reuse();
+    beat_t       stored[$];
+    int          first;
+    int          second;
+    int          base;
+    logic [40:0] full;
+    logic [40:0] partial;
     beat_t       b;
     logic [47:0] address;
     descriptor_t d;
     logic [127:0] mask;
+    int          x;
+    int          y;
+    int          row;
+    int          line;
+    int          slot;
+    int          slots;
+    int          sectors[$];
+    int          shapes[13] = '{'h11, 'h111, 'h14, 'h31, 'h1111, 'h22, 'h4, 'h24, 'h32, 'h33, 'h42, 'h44, 'h224};
     prefill(H_RGBA16);
     prefill(H_R8);
+    prefill(H_R8_PAIRS);
     d = decode_descriptor(descriptor_table[H_R8]);
     for (int round = 0; round < 2; round++) begin
       phase("full lines through every slot");
@@ -1661,6 +1823,127 @@ module wigtown_lsu_tb;
       send(beats.row(1'b0, 1'b1, H_R8, 96, 31 + 60 * round));
       wait_quiet();
     end
+
+    // A slot that a full line has left takes a one-texel line, which has no
+    // cause to leave while its operation is open; slots below it stay held
+    phase("one-texel line in the slot that a full line has left");
+    for (int held = 0; held < 16; held++) begin
+      for (int i = 0; i < held; i++)
+        send(beats.spots(1'b1, 1'b0, H_RGBA16, '{i % 16}, '{i % 16}, '{100 + i}));
+      full = line_at(H_RGBA16, 0, 120 + held);
+      send(beats.row(1'b1, 1'b0, H_RGBA16, 0, 120 + held));
+      wait_taken();
+      wait_cycles(40);
+      if (open_count(full) != 0 || !close_edge.exists(full))
+        fail($sformatf("full line %011h did not leave within 40 cycles, with no other cause", full));
+      partial = line_at(H_RGBA16, 0, 140 + held);
+      send(beats.spots(1'b1, 1'b0, H_RGBA16, '{held}, '{held}, '{140 + held}));
+      wait_taken();
+      wait_cycles(40);
+      if (close_edge.exists(partial))
+        fail($sformatf("line %011h, one texel, left with its operation open and no other cause", partial));
+      send(beats.spots(1'b1, 1'b1, H_RGBA16, '{0}, '{15}, '{140 + held}));
+      wait_quiet();
+    end
+
+    // Pairs of lanes whose one-byte texels differ in one offset bit, or not at
+    // all, for every pair of lanes (15 rounds of eight pairs); both bytes
+    // arrive, or the higher lane's where they are equal
+    phase("lane pairs whose byte offsets differ in one bit");
+    y = 0;
+    for (int bit_index = 0; bit_index <= 7; bit_index++) begin
+      for (int value = 0; value < ((bit_index < 7) ? 2 : 1); value++) begin
+        for (int round = 0; round < 15; round++) begin
+          b = beats.blank(1'b1, round == 14, H_R8_PAIRS, 16'hFFFF);
+          for (int pair = 0; pair < 8; pair++) begin
+            // Round-robin pairing: lane 15 stays, the others turn
+            if (pair == 0) begin
+              first = round;
+              second = 15;
+            end else begin
+              first = (round + pair) % 15;
+              second = (round + 15 - pair) % 15;
+            end
+            base = spread(pair, bit_index);
+            if (bit_index < 7) begin
+              b = beats.place(b, first, base | (value << bit_index), y, 0);
+              b = beats.place(b, second, base | ((1 - value) << bit_index), y, 0);
+            end else begin
+              b = beats.place(b, first, base, y, 0);
+              b = beats.place(b, second, base, y, 0);
+            end
+          end
+          send(b);
+          stored.push_back(b);
+          y++;
+        end
+      end
+    end
+    wait_quiet();
+    foreach (stored[i]) begin
+      b = stored[i];
+      b.store = 1'b0;
+      send(b);
+    end
+    wait_quiet();
+
+    // Each lane at each byte of a sector, in both columns, with the other
+    // byte of its pair unwritten: that byte keeps its mask bit clear
+    phase("one-byte texels beside unwritten bytes");
+    strict_mask.delete();
+    for (int pattern = 0; pattern < 32; pattern++) begin
+      for (int copy = 0; copy < 2; copy++) begin
+        y = 300 + 2 * pattern + copy;
+        b = beats.blank(1'b1, pattern == 31 && copy == 1, H_R8, 16'hFFFF);
+        mask = '0;
+        for (int lane = 0; lane < 16; lane++) begin
+          x = 32 * (pattern % 4) + 2 * ((lane + pattern) % 16) + pattern / 16;
+          b = beats.place(b, lane, x, y, 0);
+          address = address_at(H_R8, x, y);
+          mask[address[6:0]] = 1'b1;
+        end
+        strict_mask[address[47:7]] = mask;
+        send(b);
+      end
+    end
+    wait_quiet();
+    strict_mask.delete();
+    for (int pattern = 0; pattern < 32; pattern++)
+      for (int copy = 0; copy < 2; copy++)
+        send(beats.row(1'b0, 1'b1, H_R8, 32 * (pattern % 4) + 1 - pattern / 16, 300 + 2 * pattern + copy, 2));
+    wait_quiet();
+
+    // Bursts of two to nine beats whose lines take one to four sectors each,
+    // so that jobs of several beats stand in the merge buffer's queue, and
+    // the last ones are gathered after the partitions fall idle. A shape
+    // gives each line's sector count as a hex digit, the first line highest.
+    phase("store beats of several lines and sectors, in bursts");
+    row = 0;
+    foreach (shapes[shape]) begin
+      sectors.delete();
+      for (int code = shapes[shape]; code != 0; code = code >> 4)
+        sectors.push_front(code & 15);
+      slots = 0;
+      foreach (sectors[i])
+        slots += sectors[i];
+      for (int burst = 2; burst < 10; burst++) begin
+        for (int i = 0; i < burst; i++) begin
+          b = beats.blank(1'b1, i == burst - 1, H_R16, 16'hFFFF);
+          for (int lane = 0; lane < 16; lane++) begin
+            slot = lane % slots;
+            line = 0;
+            while (slot >= sectors[line]) begin
+              slot -= sectors[line];
+              line++;
+            end
+            b = beats.place(b, lane, 16 * slot + lane / slots, 600 + (row + line) % 420, 0);
+          end
+          send(b);
+          row += sectors.size();
+        end
+        wait_quiet();
+      end
+    end
   endtask
 
   task automatic traffic_burst(int count, logic [19:0] load_handle, logic [19:0] store_handle, int row);
@@ -1673,6 +1956,7 @@ module wigtown_lsu_tb;
   endtask
 
   task automatic run_core_reset();
+    logic [40:0] partial;
     logic [19:0] late_handle;
     logic [19:0] lost_handle;
     logic [31:0] answer;
@@ -1734,6 +2018,28 @@ module wigtown_lsu_tb;
     wait_cycles(30);
     request_ready_percent = 100;
     data_ready_percent = 100;
+    wait_quiet();
+
+    // The reset also forgets which sectors were full: a partial line stored
+    // after it has no cause to leave while its operation is open
+    phase("core reset while every slot holds a full line");
+    prefill(H_RGBA16);
+    data_ready_percent = 0;
+    for (int i = 0; i < 16; i++)
+      send(beats.row(1'b1, 1'b0, H_RGBA16, 0, 200 + i));
+    wait_taken();
+    wait_cycles(40);
+    core_reset_pulse(6);
+    data_ready_percent = 100;
+    prefill(H_RGBA16);
+    for (int i = 0; i < 4; i++) begin
+      partial = line_at(H_RGBA16, 0, 220 + i);
+      send(beats.spots(1'b1, 1'b0, H_RGBA16, '{i}, '{i}, '{220 + i}));
+      wait_cycles(40);
+      if (close_edge.exists(partial))
+        fail($sformatf("line %011h, one texel, left with its operation open and no other cause", partial));
+    end
+    send(beats.spots(1'b1, 1'b1, H_RGBA16, '{0}, '{8}, '{220}));
     wait_quiet();
   endtask
 
@@ -1802,6 +2108,128 @@ module wigtown_lsu_tb;
       send(beats.probe(H_RGBA8, 52 + i));
     traffic_burst(32, H_RGBA8, H_R16, 70);
     wait_quiet();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Cases from the protocol models: descriptor miss, fill and replay
+  // ------------------------------------------------------------------
+
+  // A handle of set 40 + group that no earlier round used
+  function automatic logic [19:0] fresh_handle(int group, int round);
+    logic [19:0] handle;
+    handle = 20'h70000 | 20'(round << 6) | 20'(40 + group);
+    if (!descriptor_table.exists(handle))
+      define_handle(handle, image(48'h0000_E000_0000 + 48'(group) * 48'h0100_0000 + 48'(round) * 48'h0001_0000,
+                                  32'(round * 64), 128, 32, 1, 512, 0, (group + round) % 8, round % 4));
+    return handle;
+  endfunction
+
+  task automatic wait_miss_offered(int unsigned timeout = 400);
+    int unsigned start;
+    start = cycle;
+    while (!miss_pending && cycle - start < timeout)
+      @(posedge clk);
+    if (!miss_pending)
+      fail("bench: no miss request was offered");
+  endtask
+
+  task automatic wait_fills_sent(int unsigned timeout = 400);
+    int unsigned start;
+    start = cycle;
+    while (fill_extra_edge.size() > 0 && cycle - start < timeout)
+      @(posedge clk);
+  endtask
+
+  // A fill of the missed handle taken while desc_miss_ready is low, then a
+  // fill of another handle of the same set. Neither serves the miss: the
+  // request stays offered and op_ready stays low until the L1 has taken it
+  // and answered it.
+  task automatic case_fill_before_miss_taken(logic [19:0] cached);
+    logic [19:0] handle;
+    logic [19:0] other;
+    phase("fill_before_miss_taken: fills while desc_miss_ready is low");
+    fill_latency_min = 3;
+    fill_latency_max = 12;
+    for (int round = 0; round < 6; round++) begin
+      handle = fresh_handle(0, 2 * round);
+      other = fresh_handle(0, 2 * round + 1);
+      miss_ready_percent = 0;
+      send(beats.row(round % 2 == 1, 1'b1, handle, 0, round));
+      send(beats.row(1'b0, 1'b1, cached, 0, round), 4);
+      wait_miss_offered();
+
+      // Early fill of the handle, then another handle of its set
+      wait_cycles(round % 3);
+      fill_extra_edge.push_back(0);
+      fill_extra_handle.push_back(handle);
+      if (round < 4) begin
+        fill_extra_edge.push_back(cycle + 2 + round);
+        fill_extra_handle.push_back(other);
+      end
+      wait_fills_sent();
+      wait_cycles(6 + round);
+      if (!miss_pending)
+        fail($sformatf("the miss request for handle %05h was not held until desc_miss_ready", handle));
+      miss_ready_percent = 100;
+      wait_quiet();
+    end
+    $display("[%0d] fill_before_miss_taken: 6 rounds done", cycle);
+  endtask
+
+  // The serving fill and another fill on the next edge: the replay of the
+  // waiting beats waits out the second write
+  task automatic case_fill_after_serving_fill(logic [19:0] cached);
+    logic [19:0] handle;
+    phase("fill_after_serving_fill: fills on two edges in a row, the first serving the miss");
+    fill_latency_min = 2;
+    fill_latency_max = 9;
+    for (int round = 0; round < 9; round++) begin
+      handle = fresh_handle(1, round);
+
+      // Second fill: another set, the same handle, or another handle of its set
+      follow_fill_valid = 1'b1;
+      case (round % 3)
+        0: follow_fill_handle = cached;
+        1: follow_fill_handle = handle;
+        default: follow_fill_handle = fresh_handle(1, round + 16);
+      endcase
+
+      // One or two beats wait behind the miss
+      send(beats.row(round % 4 == 3, 1'b1, handle, 0, 8 + round));
+      if (round >= 3)
+        send(beats.row(1'b0, 1'b1, round >= 6 ? handle : cached, 16, 8 + round));
+      wait_quiet();
+      if (follow_fill_valid)
+        fail("bench: the serving fill was never sent");
+      follow_fill_valid = 1'b0;
+    end
+    $display("[%0d] fill_after_serving_fill: 9 rounds done", cycle);
+  endtask
+
+  // Two beats wait behind a miss and a third is offered from the serving fill
+  // on: op_ready stays low until both have been looked up again
+  task automatic case_beat_during_replay(logic [19:0] cached, logic [19:0] cached_other);
+    logic [19:0] handle;
+    phase("beat_during_replay: a beat offered from the serving fill on, two beats waiting");
+    fill_latency_min = 2;
+    fill_latency_max = 9;
+    for (int round = 0; round < 10; round++) begin
+      handle = fresh_handle(2, round);
+
+      // Two beats offered from the serving fill on, or up to four cycles later
+      release_delay = round % 5;
+      release_queue.push_back(beats.row(round % 3 == 2, 1'b1, round >= 5 ? handle : cached_other, 32, 20 + round));
+      release_queue.push_back(beats.row(1'b0, 1'b1, cached, 48, 20 + round));
+
+      // The missing beat and the one taken in the next cycle
+      send(beats.row(1'b0, 1'b1, handle, 0, 20 + round));
+      send(beats.row(round % 2 == 1, 1'b1, round % 4 < 2 ? cached : handle, 16, 20 + round));
+      wait_quiet();
+      if (release_queue.size() > 0)
+        fail("bench: the beats held for the serving fill were never offered");
+      release_queue.delete();
+    end
+    $display("[%0d] beat_during_replay: 10 rounds done", cycle);
   endtask
 
   task automatic run_miss_fill();
@@ -1891,6 +2319,194 @@ module wigtown_lsu_tb;
       send(beats.row(1'b0, 1'b1, handles[(i * 5) % 12] ^ 20'h01000, 0, 6));
     wait_quiet();
     miss_ready_percent = 100;
+
+    prefill(H_RGBA8);
+    prefill(H_R16);
+    case_fill_before_miss_taken(H_RGBA8);
+    case_fill_after_serving_fill(H_RGBA8);
+    case_beat_during_replay(H_RGBA8, H_R16);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Cases from the protocol models: request and store data channels
+  // ------------------------------------------------------------------
+
+  // Wait until a stalled request or sector has been let go
+  task automatic wait_stall_over(int unsigned timeout = 2000);
+    int unsigned start;
+    start = cycle;
+    while ((stall_request_cycles > 0 || stall_sector_cycles > 0) && cycle - start < timeout)
+      @(posedge clk);
+    if (stall_request_cycles > 0 || stall_sector_cycles > 0) begin
+      fail("bench: the stalled request or sector never appeared");
+      stall_request_cycles = 0;
+      stall_sector_cycles = 0;
+    end
+  endtask
+
+  // A store to a line whose last sector is held waits for that sector; the
+  // L1 never sees a second store line request for a line whose write-back is
+  // open (checked in l1_channels)
+  task automatic case_store_to_leaving_line();
+    int y;
+    phase("store_to_leaving_line: a store to a line while its last sector is held");
+    for (int round = 0; round < 12; round++) begin
+      y = 300 + round;
+      stall_sector_line = line_at(H_R8, 0, y);
+      stall_sector_cycles = 24;
+      send(beats.spots(1'b1, 1'b1, H_R8, '{0, 5}, '{3, 70}, '{y}));
+      send(beats.spots(1'b1, 1'b1, H_R8, '{(3 * round) % 8, 8 + round % 8}, '{4, 100 + round}, '{y}), 2 * round);
+      wait_quiet();
+      wait_stall_over();
+      send(beats.spots(1'b0, 1'b1, H_R8, '{0, 1, 2, 3}, '{3, 4, 70, 100 + round}, '{y}));
+      wait_quiet();
+    end
+    $display("[%0d] store_to_leaving_line: 12 rounds done", cycle);
+  endtask
+
+  // A line that takes a lane in a cycle does not start to leave in that cycle.
+  // Beat 1 writes line A, then lines D1 to D3, which the L1 accepts. Beat 2
+  // allocates line B, whose store line request the L1 holds for one to three
+  // cycles so that cause 5 lets A leave, and writes D1 to Dk and then A again,
+  // so that A's line match falls k cycles after B's.
+  task automatic case_merge_as_line_leaves();
+    int y;
+    int k;
+    int lanes[$];
+    int xs[$];
+    int ys[$];
+    phase("merge_as_line_leaves: l1req_ready low on a store line request while the next beat writes the previous line");
+    for (int round = 0; round < 12; round++) begin
+      y = 400 + 5 * round;
+      k = round % 4;
+      stall_request_line = line_at(H_R8, 0, y + 4);
+      stall_request_cycles = 1 + round / 4;
+      send(beats.spots(1'b1, 1'b0, H_R8, '{0, 1, 2, 3}, '{5, 6, 7, 8}, '{y, y + 1, y + 2, y + 3}));
+      lanes = '{0};
+      xs = '{9};
+      ys = '{y + 4};
+      for (int d = 1; d <= k; d++) begin
+        lanes.push_back(d);
+        xs.push_back(9 + d);
+        ys.push_back(y + d);
+      end
+      lanes.push_back(k + 1);
+      xs.push_back(15);
+      ys.push_back(y);
+      send(beats.spots(1'b1, 1'b0, H_R8, lanes, xs, ys), 12);
+      send(beats.spots(1'b1, 1'b1, H_R8, '{2}, '{20}, '{y + 4}), 40);
+      wait_quiet();
+      wait_stall_over();
+      send(beats.spots(1'b0, 1'b1, H_R8, '{0, 1}, '{5, 15}, '{y}));
+      for (int d = 1; d <= 4; d++)
+        send(beats.spots(1'b0, 1'b1, H_R8, '{0, 1, 2}, '{5 + d, 9 + d, 20}, '{y + d}));
+      wait_quiet();
+    end
+    $display("[%0d] merge_as_line_leaves: 12 rounds done", cycle);
+  endtask
+
+  // The holding L1 takes no request after a store line request until that
+  // line's last sector has arrived. A load request waiting behind it must let
+  // the accepted line leave (cause 5), or the block deadlocks.
+  task automatic case_load_behind_held_store_line();
+    int ya;
+    int yb;
+    beat_t empty;
+    phase("load_behind_held_store_line: the L1 holds its request channel after a store line request");
+    hold_all_requests = 1'b1;
+    for (int round = 0; round < 4; round++) begin
+      ya = 350 + 2 * round;
+      yb = ya + 1;
+      empty = beats.blank(1'b0, round % 2 == 1, H_R8, 16'h0000);
+      send(beats.spots(1'b1, 1'b0, H_R8, '{round}, '{13 + 32 * round}, '{ya}));
+      if (round % 2 == 0) begin
+        send(beats.spots(1'b0, 1'b0, H_R8, '{0, 1}, '{1, 2}, '{yb}));
+        empty.last = 1'b1;
+        send(empty);
+      end else begin
+        send(empty);
+        send(beats.spots(1'b0, 1'b1, H_R8, '{0, 1}, '{1, 2}, '{yb}));
+      end
+      wait_quiet();
+      if (!hold_all_requests) begin
+        $display("[%0d] load_behind_held_store_line: deadlocked in round %0d", cycle, round);
+        hold_all_requests = 1'b1;
+      end
+    end
+    hold_all_requests = 1'b0;
+    $display("[%0d] load_behind_held_store_line: 4 rounds done, %0d deadlocks", cycle, deadlocks);
+  endtask
+
+  // A line never leaves while a lane assigned to it has not written its bytes:
+  // a one-lane store with op_last whose store line request is taken at once
+  task automatic case_flush_before_sector_write();
+    logic [47:0]  address;
+    logic [127:0] mask;
+    int lane;
+    int x;
+    int y;
+    phase("flush_before_sector_write: one-lane stores with op_last, request taken at once");
+    strict_mask.delete();
+    for (int round = 0; round < 12; round++) begin
+      lane = (5 * round) % 16;
+      x = (37 * round + 3) % 128;
+      y = 370 + round;
+      if (round % 2 == 1)
+        send(beats.spots(1'b0, 1'b1, H_R8, '{0}, '{x}, '{y}));
+      address = address_at(H_R8, x, y);
+      mask = '0;
+      mask[address[6:0]] = 1'b1;
+      strict_mask[address[47:7]] = mask;
+      send(beats.spots(1'b1, 1'b1, H_R8, '{lane}, '{x}, '{y}));
+      send(beats.spots(1'b0, 1'b1, H_R8, '{lane}, '{x}, '{y}));
+      wait_quiet();
+    end
+    strict_mask.delete();
+    $display("[%0d] flush_before_sector_write: 12 rounds done", cycle);
+  endtask
+
+  // A line filled while its store line request is held sends no sector
+  // before that request is accepted; an older accepted line leaves meanwhile
+  task automatic case_line_full_before_request_taken();
+    logic [40:0] full;
+    logic [40:0] older;
+    int yc;
+    int ya;
+    phase("line_full_before_request_taken: a full line behind its held store line request");
+    for (int round = 0; round < 4; round++) begin
+      yc = 100 + 2 * round;
+      ya = yc + 1;
+
+      // A full line whose request is taken at once leaves by cause 1, its operation still open
+      full = line_at(H_RGBA16, 0, 120 + round);
+      send(beats.row(1'b1, 1'b0, H_RGBA16, 0, 120 + round));
+      wait_cycles(40);
+      if (open_count(full) != 0 || !close_edge.exists(full))
+        fail($sformatf("full line %011h did not leave within 40 cycles, with no other cause", full));
+
+      // An older accepted line, then a full line whose request the L1 holds
+      older = line_at(H_RGBA16, 0, yc);
+      send(beats.spots(1'b1, 1'b0, H_RGBA16, '{0, 1, 2, 3}, '{0, 1, 2, 3}, '{yc}));
+      wait_cycles(40);
+      stall_request_line = line_at(H_RGBA16, 0, ya);
+      stall_request_cycles = 40 + 10 * round;
+      send(beats.row(1'b1, 1'b0, H_RGBA16, 0, ya));
+      wait_stall_over();
+      if (open_count(older) != 0 || !close_edge.exists(older))
+        fail($sformatf("line %011h, accepted, did not leave while the store line request of line %011h was held",
+                       older, stall_request_line));
+
+      // The full line leaves by cause 1 once accepted, with its operation still open
+      wait_cycles(40);
+      if (open_count(stall_request_line) != 0 || !close_edge.exists(stall_request_line))
+        fail($sformatf("full line %011h did not leave within 40 cycles of its store line request", stall_request_line));
+      send(beats.spots(1'b1, 1'b1, H_RGBA16, '{0}, '{5}, '{yc}));
+      wait_quiet();
+      send(beats.row(1'b0, 1'b1, H_RGBA16, 0, ya));
+      send(beats.row(1'b0, 1'b1, H_RGBA16, 0, yc));
+      wait_quiet();
+    end
+    $display("[%0d] line_full_before_request_taken: 4 rounds done", cycle);
   endtask
 
   task automatic run_backpressure();
@@ -1947,6 +2563,16 @@ module wigtown_lsu_tb;
     traffic_burst(96, H_RGBA8, H_R16, 120);
     wait_quiet();
     op_idle_percent = 0;
+    request_ready_percent = 100;
+    data_ready_percent = 100;
+    miss_ready_percent = 100;
+
+    prefill(H_RGBA16);
+    case_store_to_leaving_line();
+    case_merge_as_line_leaves();
+    case_load_behind_held_store_line();
+    case_flush_before_sector_write();
+    case_line_full_before_request_taken();
   endtask
 
   // Images with every format and swizzle, bounds cases and beat-number wrap
@@ -2042,6 +2668,7 @@ module wigtown_lsu_tb;
   endtask
 
   task automatic run_ring_access();
+    logic [19:0] late;
     logic [31:0] answer;
     int unsigned order;
     logic [47:0] value;
@@ -2112,6 +2739,30 @@ module wigtown_lsu_tb;
     end
     ring_noise = 1'b0;
     write_config_idle(32'h5);
+
+    // The last beat of an operation waits for its descriptor in either column
+    // while an update is wanted: the core takes the update only after it, so
+    // the beat is clamped or dropped as its operation's other beats were
+    phase("configuration update wanted while the last beat waits for its descriptor");
+    for (int round = 0; round < 4; round++) begin
+      late = 20'h1F032 + 20'(round << 12);
+      define_handle(late, decode_descriptor(descriptor_table[H_RGBA8]));
+      send(beats.probe(H_RGBA8, 90 + round, 1'b0));
+      wait_quiet();
+      if (model.beat_count % 2 != round % 2) begin
+        send(beats.probe(H_RGBA8, 94 + round, 1'b0));
+        wait_quiet();
+      end
+      write_config_in_operation(round % 2 == 0 ? 32'h7 : 32'h5);
+      miss_ready_percent = 0;
+      send(beats.probe(late, 98 + round));
+      wait_cycles(300);
+      miss_ready_percent = 100;
+      wait_quiet();
+      poll_config_current();
+    end
+    send(beats.probe(H_RGBA8, 102));
+    wait_quiet();
   endtask
 
   task automatic run_random();
@@ -2327,6 +2978,18 @@ module wigtown_lsu_tb;
     data_ready_percent = 100;
     miss_ready_percent = 100;
     hold_store_requests = 1'b0;
+    hold_all_requests = 1'b0;
+    deadlocks = 0;
+    stall_request_line = '0;
+    stall_request_cycles = 0;
+    stall_sector_line = '0;
+    stall_sector_cycles = 0;
+    follow_fill_valid = 1'b0;
+    follow_fill_handle = '0;
+    release_delay = 0;
+    release_edge = -1;
+    stream_check = 1'b0;
+    stream_stalls = 0;
     fill_latency_min = 4;
     fill_latency_max = 16;
     decoy_fills = 1'b0;
