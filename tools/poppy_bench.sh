@@ -4,7 +4,8 @@
 set -u
 cd "$(dirname "$0")/.."
 
-out=build/tb/poppy
+# Output directory, build/tb/... unless BENCH_OUT names another
+out=${BENCH_OUT:-build/tb/poppy}
 mkdir -p "$out/logs" "$out/cache"
 
 # Same run list as tb/run_bench.sh
