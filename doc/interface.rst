@@ -33,7 +33,8 @@ port                    dir    bits   meaning
 ``op_lane_mask``        in     16     active lanes
 ``op_coord``            in     768    16 lanes of {layer[15:0], y[15:0], x[15:0]}
 ``op_data``             in     2048   16 lanes of store data, four 32-bit components
-                                      {c3, c2, c1, c0}; ignored for loads
+                                      {c3, c2, c1, c0}; ignored for loads, and bits
+                                      31 to 16 of c2 and c3 are read by no format
 ======================  =====  =====  ====================================================
 
 ``op_ready`` is a register output and does not depend on ``op_valid`` in the
@@ -395,7 +396,7 @@ store to a line, then a load of it              the line leaves first; the load 
                                                 its last accepted sector
 store beat, then a load beat to the same line   as above, even when the load is the next beat
 in the next cycle
-any request held by ``l1req_ready``            lines whose requests were accepted leave; the
+any request held by ``l1req_ready``             lines whose requests were accepted leave; the
                                                 data channel is never blocked by it
 store to a line that is still leaving           waits for its last sector to be accepted, then
                                                 allocates and sends a new store line request

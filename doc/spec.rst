@@ -112,7 +112,7 @@ lane_valid          in    1      a half beat is offered (the top gates it with t
 lane_second         in    1      0 for lanes 0 to 3, 1 for lanes 4 to 7
 lane_mask           in    4      active lanes of the half beat
 lane_coord          in    192    4 lanes of {layer, y, x}
-lane_data           in    512    4 lanes of store data
+lane_data           in    384    4 lanes of store data, {c3[15:0], c2[15:0], c1, c0}
 lane_store          in    1      store beat
 lane_last           in    1      op_last of the beat
 lane_beat           in    8      beat number

@@ -8,7 +8,7 @@ module lsu_dispatch (
     input  logic [15:0]   col_beat,
     input  logic [15:0]   half_mask,
     input  logic [767:0]  half_coord,
-    input  logic [2047:0] half_data,
+    input  logic [1535:0] half_data,
     input  logic          lookup_hit,
     // Reserved descriptor bits are not used
     /* verilator lint_off UNUSEDSIGNAL */
@@ -20,7 +20,7 @@ module lsu_dispatch (
     output logic [3:0]    lane_second,
     output logic [15:0]   lane_mask,
     output logic [767:0]  lane_coord,
-    output logic [2047:0] lane_data,
+    output logic [1535:0] lane_data,
     output logic [3:0]    lane_store,
     output logic [3:0]    lane_last,
     output logic [31:0]   lane_beat,

@@ -35,7 +35,7 @@ module lsu_op_in (
     output logic [15:0]   col_beat,
     output logic [15:0]   half_mask,
     output logic [767:0]  half_coord,
-    output logic [2047:0] half_data,
+    output logic [1535:0] half_data,
 
     output logic          op_open,
     output logic          beats_inside
@@ -73,15 +73,25 @@ module lsu_op_in (
     logic [7:0]    second_mask;
     logic [383:0]  first_coord;
     logic [383:0]  second_coord;
-    logic [1023:0] first_data;
-    logic [1023:0] second_data;
+    logic [1535:0] used_data;
+    logic [767:0]  first_data;
+    logic [767:0]  second_data;
 
     assign first_mask = {op_lane_mask[11:8], op_lane_mask[3:0]};
     assign second_mask = {op_lane_mask[15:12], op_lane_mask[7:4]};
     assign first_coord = {op_coord[575:384], op_coord[191:0]};
     assign second_coord = {op_coord[767:576], op_coord[383:192]};
-    assign first_data = {op_data[1535:1024], op_data[511:0]};
-    assign second_data = {op_data[2047:1536], op_data[1023:512]};
+    // Keep the 96 bits of each lane that some format packs.
+    // The upper halves of c2 and c3 reach no texel, so they are not registered.
+    genvar lane;
+    generate
+        for (lane = 0; lane < 16; lane = lane + 1) begin : g_lane
+            assign used_data[96*lane +: 96] = {op_data[128*lane+96 +: 16], op_data[128*lane+64 +: 16], op_data[128*lane +: 64]};
+        end
+    endgenerate
+
+    assign first_data = {used_data[1151:768], used_data[383:0]};
+    assign second_data = {used_data[1535:1152], used_data[767:384]};
 
     // Steer accepted beats to the columns in turn
     assign accept = op_valid & op_ready;
@@ -106,10 +116,10 @@ module lsu_op_in (
             logic          gclk_second;
             logic [7:0]    reg_first_mask;
             logic [383:0]  reg_first_coord;
-            logic [1023:0] reg_first_data;
+            logic [767:0]  reg_first_data;
             logic [7:0]    reg_second_mask;
             logic [383:0]  reg_second_coord;
-            logic [1023:0] reg_second_data;
+            logic [767:0]  reg_second_data;
             logic          reg_store;
             logic          reg_last;
             logic [7:0]    reg_beat;
@@ -196,7 +206,7 @@ module lsu_op_in (
             assign col_beat[8*c+7:8*c] = reg_beat;
             assign half_mask[8*c+7:8*c] = reg_first_mask;
             assign half_coord[384*c+383:384*c] = reg_first_coord;
-            assign half_data[1024*c+1023:1024*c] = reg_first_data;
+            assign half_data[768*c+767:768*c] = reg_first_data;
         end
     endgenerate
 

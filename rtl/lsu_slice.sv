@@ -10,7 +10,7 @@ module lsu_slice #(
     input  logic         lane_second,
     input  logic [3:0]   lane_mask,
     input  logic [191:0] lane_coord,
-    input  logic [511:0] lane_data,
+    input  logic [383:0] lane_data,
     input  logic         lane_store,
     input  logic         lane_last,
     input  logic [7:0]   lane_beat,

@@ -11,7 +11,7 @@ module lsu_slice_in #(
     input  logic                        lane_second,
     input  logic [3:0]                  lane_mask,
     input  logic [191:0]                lane_coord,
-    input  logic [511:0]                lane_data,
+    input  logic [383:0]                lane_data,
     input  logic                        lane_store,
     input  logic                        lane_last,
     input  logic [7:0]                  lane_beat,
@@ -72,7 +72,6 @@ module lsu_slice_in #(
     logic                 first_take;
 
     logic [383:0]         used_data;
-    logic [127:0]         unused_data;
 
     logic                 desc_load;
     logic                 desc_clk;
@@ -127,11 +126,8 @@ module lsu_slice_in #(
     logic [5:0]           s4_slot;
     logic [1:0]           s4_size;
 
-    // Keep only the component bits that some format reads
-    for (genvar lane = 0; lane < 4; lane++) begin : g_used
-        assign used_data[96*lane +: 96] = {lane_data[128*lane+96 +: 16], lane_data[128*lane+64 +: 16], lane_data[128*lane +: 64]};
-        assign unused_data[32*lane +: 32] = {lane_data[128*lane+112 +: 16], lane_data[128*lane+80 +: 16]};
-    end
+    // Lanes arrive as the 96 component bits that some format reads
+    assign used_data = lane_data;
 
     // Half-beat control registers
     always_ff @(posedge clk) begin

@@ -150,7 +150,7 @@ module wigtown_lsu (
     logic [15:0]   col_beat;
     logic [15:0]   half_mask;
     logic [767:0]  half_coord;
-    logic [2047:0] half_data;
+    logic [1535:0] half_data;
 
     lsu_op_in u_op_in (
         .clk             (clk),
@@ -218,7 +218,7 @@ module wigtown_lsu (
     logic [3:0]    lane_second;
     logic [15:0]   lane_mask;
     logic [767:0]  lane_coord;
-    logic [2047:0] lane_data;
+    logic [1535:0] lane_data;
     logic [3:0]    lane_store;
     logic [3:0]    lane_last;
     logic [31:0]   lane_beat;
@@ -291,7 +291,7 @@ module wigtown_lsu (
         .lane_second       (lane_second[0]),
         .lane_mask         (lane_mask[3:0]),
         .lane_coord        (lane_coord[191:0]),
-        .lane_data         (lane_data[511:0]),
+        .lane_data         (lane_data[383:0]),
         .lane_store        (lane_store[0]),
         .lane_last         (lane_last[0]),
         .lane_beat         (lane_beat[7:0]),
@@ -331,7 +331,7 @@ module wigtown_lsu (
         .lane_second       (lane_second[1]),
         .lane_mask         (lane_mask[7:4]),
         .lane_coord        (lane_coord[383:192]),
-        .lane_data         (lane_data[1023:512]),
+        .lane_data         (lane_data[767:384]),
         .lane_store        (lane_store[1]),
         .lane_last         (lane_last[1]),
         .lane_beat         (lane_beat[15:8]),
@@ -371,7 +371,7 @@ module wigtown_lsu (
         .lane_second       (lane_second[2]),
         .lane_mask         (lane_mask[11:8]),
         .lane_coord        (lane_coord[575:384]),
-        .lane_data         (lane_data[1535:1024]),
+        .lane_data         (lane_data[1151:768]),
         .lane_store        (lane_store[2]),
         .lane_last         (lane_last[2]),
         .lane_beat         (lane_beat[23:16]),
@@ -411,7 +411,7 @@ module wigtown_lsu (
         .lane_second       (lane_second[3]),
         .lane_mask         (lane_mask[15:12]),
         .lane_coord        (lane_coord[767:576]),
-        .lane_data         (lane_data[2047:1536]),
+        .lane_data         (lane_data[1535:1152]),
         .lane_store        (lane_store[3]),
         .lane_last         (lane_last[3]),
         .lane_beat         (lane_beat[31:24]),

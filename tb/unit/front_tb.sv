@@ -57,7 +57,7 @@ module front_tb;
     logic [15:0]   col_beat;
     logic [15:0]   half_mask;
     logic [767:0]  half_coord;
-    logic [2047:0] half_data;
+    logic [1535:0] half_data;
     logic          op_open;
     logic          beats_inside;
     logic          cfg_enable;
@@ -75,7 +75,7 @@ module front_tb;
     logic [3:0]    lane_second;
     logic [15:0]   lane_mask;
     logic [767:0]  lane_coord;
-    logic [2047:0] lane_data;
+    logic [1535:0] lane_data;
     logic [3:0]    lane_store;
     logic [3:0]    lane_last;
     logic [31:0]   lane_beat;
@@ -151,6 +151,15 @@ module front_tb;
     );
 
     // Reference data
+    // Keep the 96 component bits of each of four lanes that formats read
+    function automatic logic [383:0] used_bits(input logic [511:0] lanes);
+        logic [383:0] result;
+        for (int lane = 0; lane < 4; lane++) begin
+            result[96*lane +: 96] = {lanes[128*lane+96 +: 16], lanes[128*lane+64 +: 16], lanes[128*lane +: 64]};
+        end
+        return result;
+    endfunction
+
     function automatic logic [255:0] desc_of(input logic [19:0] handle);
         logic [255:0] word;
         for (int k = 0; k < 8; k++) begin
@@ -319,7 +328,7 @@ module front_tb;
                         if (lane_coord[192*north +: 192] !== b.coord[191:0] || lane_coord[192*south +: 192] !== b.coord[575:384]) begin
                             fail($sformatf("beat %0d first coordinates", b.beat));
                         end
-                        if (lane_data[512*north +: 512] !== b.data[511:0] || lane_data[512*south +: 512] !== b.data[1535:1024]) begin
+                        if (lane_data[384*north +: 384] !== used_bits(b.data[511:0]) || lane_data[384*south +: 384] !== used_bits(b.data[1535:1024])) begin
                             fail($sformatf("beat %0d first data", b.beat));
                         end
                         if (lane_store[north] !== b.store || lane_last[south] !== b.last) begin
@@ -350,7 +359,7 @@ module front_tb;
                         if (lane_coord[192*north +: 192] !== b.coord[383:192] || lane_coord[192*south +: 192] !== b.coord[767:576]) begin
                             fail($sformatf("beat %0d second coordinates", b.beat));
                         end
-                        if (lane_data[512*north +: 512] !== b.data[1023:512] || lane_data[512*south +: 512] !== b.data[2047:1536]) begin
+                        if (lane_data[384*north +: 384] !== used_bits(b.data[1023:512]) || lane_data[384*south +: 384] !== used_bits(b.data[2047:1536])) begin
                             fail($sformatf("beat %0d second data", b.beat));
                         end
                         if (lane_beat[8*north +: 8] !== b.beat) begin

@@ -51,7 +51,7 @@ module lsu_slice_unit_tb #(
     logic         lane_second;
     logic [3:0]   lane_mask;
     logic [191:0] lane_coord;
-    logic [511:0] lane_data;
+    logic [383:0] lane_data;
     logic         lane_store;
     logic         lane_last;
     logic [7:0]   lane_beat;
@@ -131,6 +131,15 @@ module lsu_slice_unit_tb #(
     end
 
     // Reference model, written from the address and format tables
+
+    // Keep the 96 component bits of each of four lanes that formats read
+    function automatic logic [383:0] used_bits(input logic [511:0] lanes);
+        logic [383:0] result;
+        for (int lane = 0; lane < 4; lane++) begin
+            result[96*lane +: 96] = {lanes[128*lane+96 +: 16], lanes[128*lane+64 +: 16], lanes[128*lane +: 64]};
+        end
+        return result;
+    endfunction
 
     function automatic logic [1:0] size_of(logic [2:0] format);
         case (format)
@@ -327,7 +336,7 @@ module lsu_slice_unit_tb #(
         lane_second <= 1'($urandom);
         lane_mask <= 4'($urandom);
         lane_coord <= {6{$urandom}};
-        lane_data <= {16{$urandom}};
+        lane_data <= {12{$urandom}};
         desc_valid <= 1'b0;
         desc_hit <= 1'($urandom);
         desc_base <= 48'({$urandom, $urandom});
@@ -339,7 +348,7 @@ module lsu_slice_unit_tb #(
         lane_second <= second;
         lane_mask <= second ? beat.mask[7:4] : beat.mask[3:0];
         lane_coord <= second ? beat.coord[383:192] : beat.coord[191:0];
-        lane_data <= second ? beat.data[1023:512] : beat.data[511:0];
+        lane_data <= second ? used_bits(beat.data[1023:512]) : used_bits(beat.data[511:0]);
         lane_store <= beat.store;
         lane_last <= beat.last;
         lane_beat <= beat.number;
