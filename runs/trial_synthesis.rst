@@ -56,14 +56,14 @@ The whole design is therefore about 145,000 cells against the planned
 Long paths
 ----------
 
-=============  ================================================  ===========
-level          path                                              slack, ps
-=============  ================================================  ===========
-lsu_slice      ``s1_row`` to ``s2_row_low/high`` (pitch product)    -56.6
-wigtown_lsu    ``u_merge_buffer.write_slot`` to mask file data      -96.6
-wigtown_lsu    ``u_coalescer.head_entry`` to ``line_flush``         -87.3
-wigtown_lsu    ``l1req_sd_ready`` to ``leave_sectors``              -85.7
-=============  ================================================  ===========
+=============  ====================================================  ===========
+level          path                                                  slack, ps
+=============  ====================================================  ===========
+lsu_slice      ``s1_row`` to ``s2_row_low/high`` (pitch product)     -56.6
+wigtown_lsu    ``u_merge_buffer.write_slot`` to mask file data       -96.6
+wigtown_lsu    ``u_coalescer.head_entry`` to ``line_flush``          -87.3
+wigtown_lsu    ``l1req_sd_ready`` to ``leave_sectors``               -85.7
+=============  ====================================================  ===========
 
 The synthesis layout estimate, which buffers and sizes, meets 0.943 ns at both
 levels (+4 and +7 ps). The placed figures are in :doc:`first_placement`.
