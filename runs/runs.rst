@@ -17,6 +17,8 @@ run                         level         stage reached          WNS, ps      TN
 :doc:`second_placement`     lsu_slice     global placement       +32.5        0           n/a     17 gcells        n/a    7,101
 :doc:`second_placement`     wigtown_lsu   global placement       +19.9        0           n/a     11.6% of gcells  n/a    9,910
 :doc:`third_placement`      wigtown_lsu   global placement       +70.6        0           n/a     7.5% of gcells   n/a    10,288
+:doc:`fourth_placement`     lsu_slice     global placement       +25.0        0           n/a     n/a              n/a    7,097
+:doc:`fourth_placement`     wigtown_lsu   global placement       +22.9        0           n/a     5.3% of gcells   n/a    9,883
 ==========================  ============  =====================  ===========  ==========  ======  ===============  =====  ==========
 
 Synthesis slack is the synthesis report's, with wires estimated by fan-out and
