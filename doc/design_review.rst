@@ -167,7 +167,8 @@ in :doc:`spec`.
        beside it, so a sector and its mask cross the die instead of 1,024
        staged bits. The floorplan puts the descriptor SRAMs at the east end,
        every partition pin on the spine edge and the column channels at
-       4 um. As placed, M7 across the north spine edge is 91% used and a
-       global route still overflows on 7.5% of the top's gcells.
+       4 um, and the lanes carry only the 96 bits a lane that formats read.
+       As placed, M7 across the north spine edge is 77% used and a global
+       route still overflows on 5.3% of the top's gcells.
      - the M7 tally in ``doc/floorplan.rst``,
        ``scripts/check_floorplan.tcl``, the top's global route
