@@ -81,7 +81,7 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
-# Read the constraints, which source the sign-off helper
+# Read the constraints, which source the sign-off command's SDC procedures
 read_sdc -read_dir /opt/signoff $setting(sdc)
 
 # Build
