@@ -14,6 +14,8 @@ wigtown_lsu    26 of 30 (86.7%)       29 of 30 (96.7%)       19 of 20 (95%)
 lsu_slice      28 of 30 (93.3%)       28 of 30 (93.3%)       17 of 20 (85%)
 =============  =====================  =====================  =====================
 
+``make ci`` on commit d6a8c39 gave the same figures as on fa2ea75.
+
 Both levels pass the bars (85% and 70%). Commit fa2ea75 added bench phases
 for the survivors of the first draw: one-byte texels beside unwritten
 neighbours in both columns, lane pairs whose offsets differ in one bit, a slot
