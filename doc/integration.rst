@@ -168,9 +168,11 @@ scan ports belongs to the ring domain and takes its budget from ``ring_clk``.
 Scan and test
 -------------
 
-The block has 20 scan chains on ``scan_in[19:0]`` and ``scan_out[19:0]``.
-Chains 0 to 18 hold the core domain and chain 19 the ring domain, and no chain
-is longer than 800 flops. Shift mode has ``scan_en`` and ``test_mode`` high
+The block has 84 scan chains on ``scan_in[83:0]`` and ``scan_out[83:0]``.
+Chain 19 holds the ring domain and every other chain the core domain. Chains 0
+to 18 run through the top's own flops, and chains 20 to 83 through the
+partitions, 16 each in the order nw, sw, ne, se. No chain is longer than 800
+flops. Shift mode has ``scan_en`` and ``test_mode`` high
 and both clocks at 100 MHz. Functional mode has both low. Until the chains are
 stitched the scan outputs are tied low.
 

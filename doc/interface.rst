@@ -144,8 +144,8 @@ port                    dir    bits   meaning
 ``rst_n``               in     1      core domain reset, active low, asynchronous
 ``scan_en``             in     1      scan shift enable; 0 in functional mode
 ``test_mode``           in     1      scan test; 0 in functional mode
-``scan_in``             in     20     scan chain inputs
-``scan_out``            out    20     scan chain outputs; 0 until the chains are stitched
+``scan_in``             in     84     scan chain inputs
+``scan_out``            out    84     scan chain outputs; 0 until the chains are stitched
 ======================  =====  =====  ====================================================
 
 Registers

@@ -293,10 +293,14 @@ partition's descriptor register and the return payload. Their test enable is
 Scan
 ----
 
-The top declares ``scan_in[19:0]`` and ``scan_out[19:0]``: chains 0 to 18 for
-the core domain and chain 19 for the ring. The partition declares 16 chains.
-No chain is longer than 800 flip-flops, and each holds one clock domain. Until
-the chains are stitched the outputs are tied low.
+The top declares ``scan_in[83:0]`` and ``scan_out[83:0]``. Chains 0 to 18
+hold the top's own core-domain flip-flops and chain 19 the ring domain. The
+partition declares 16 chains, and each partition's chains come straight to top
+ports: 20 to 35 for ``u_slice_nw``, 36 to 51 for ``u_slice_sw``, 52 to 67 for
+``u_slice_ne`` and 68 to 83 for ``u_slice_se``. No chain is longer than 800
+flip-flops, and each holds one clock domain. The chains are stitched by
+location after global placement, so the RTL ties the top's own outputs and the
+partition's outputs low.
 
 Verification plan
 -----------------

@@ -48,7 +48,8 @@ module lsu_slice_out #(
     logic [LOW_BITS-1:0]  head_low;
     logic [HIGH_BITS-1:0] head_high;
     logic [LOW_BITS-1:0]  out_low;
-    logic [HIGH_BITS-1:0] out_high;
+    logic [HIGH_BITS-3:0] out_high;
+    logic [15:0]          out_size;
     logic [391:0]         lane_tags;
 
     assign high_in = {beat_size, beat_slot, beat_store, beat_last, beat_num, pipe_tag[HIGH_TAG_BITS-1:0]};
@@ -144,7 +145,8 @@ module lsu_slice_out #(
 
     always_ff @(posedge out_clk) begin
         out_low <= head_low;
-        out_high <= take ? head_high : high_in;
+        out_high <= take ? head_high[HIGH_BITS-3:0] : high_in[HIGH_BITS-3:0];
+        out_size <= {8{take ? head_high[HIGH_BITS-1 -: 2] : beat_size}};
     end
 
     always_ff @(posedge clk) begin
@@ -156,11 +158,11 @@ module lsu_slice_out #(
         end
     end
 
-    // Give every lane the beat's size
+    // Give every lane its own copy of the beat's size, so that each size flop drives one port
     assign lane_tags = {out_high[HIGH_TAG_BITS-1:0], out_low};
 
     for (genvar lane = 0; lane < 8; lane++) begin : g_lane
-        assign tag_lane[51*lane +: 51] = {lane_tags[49*lane+1 +: 48], out_high[HIGH_BITS-1 -: 2], lane_tags[49*lane]};
+        assign tag_lane[51*lane +: 51] = {lane_tags[49*lane+1 +: 48], out_size[2*lane +: 2], lane_tags[49*lane]};
     end
 
     assign tag_slot = out_high[HIGH_TAG_BITS+10 +: 6];

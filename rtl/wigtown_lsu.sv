@@ -57,8 +57,8 @@ module wigtown_lsu (
     // Scan
     input  logic           scan_en,
     input  logic           test_mode,
-    input  logic [19:0]    scan_in,
-    output logic [19:0]    scan_out
+    input  logic [83:0]    scan_in,
+    output logic [83:0]    scan_out
 );
 
     // Resets
@@ -320,8 +320,8 @@ module wigtown_lsu (
         .stage_rd_done     (stage_rd_done[0]),
         .scan_en           (scan_en),
         .test_mode         (test_mode),
-        .scan_in           (16'd0),
-        .scan_out          ()
+        .scan_in           (scan_in[35:20]),
+        .scan_out          (scan_out[35:20])
     );
 
     lsu_slice u_slice_sw (
@@ -360,8 +360,8 @@ module wigtown_lsu (
         .stage_rd_done     (stage_rd_done[1]),
         .scan_en           (scan_en),
         .test_mode         (test_mode),
-        .scan_in           (16'd0),
-        .scan_out          ()
+        .scan_in           (scan_in[51:36]),
+        .scan_out          (scan_out[51:36])
     );
 
     lsu_slice u_slice_ne (
@@ -400,8 +400,8 @@ module wigtown_lsu (
         .stage_rd_done     (stage_rd_done[2]),
         .scan_en           (scan_en),
         .test_mode         (test_mode),
-        .scan_in           (16'd0),
-        .scan_out          ()
+        .scan_in           (scan_in[67:52]),
+        .scan_out          (scan_out[67:52])
     );
 
     lsu_slice u_slice_se (
@@ -440,8 +440,8 @@ module wigtown_lsu (
         .stage_rd_done     (stage_rd_done[3]),
         .scan_en           (scan_en),
         .test_mode         (test_mode),
-        .scan_in           (16'd0),
-        .scan_out          ()
+        .scan_in           (scan_in[83:68]),
+        .scan_out          (scan_out[83:68])
     );
 
     // Coalescer
@@ -708,7 +708,9 @@ module wigtown_lsu (
         .ret_out (ret_out)
     );
 
-    // Scan chains are stitched in the layout
-    assign scan_out = 20'd0;
+    // Own scan chains are stitched in the layout
+    // Chains 0 to 19 are the top's own. Each partition brings its 16 chains
+    // to ports of their own, 20 to 35 from u_slice_nw, then sw, ne and se.
+    assign scan_out[19:0] = 20'd0;
 
 endmodule

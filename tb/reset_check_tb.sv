@@ -28,7 +28,7 @@ module reset_check_tb;
     logic [19:0]    desc_miss_handle;
     logic [539:0]   ret_out;
     logic [47:0]    ring_out;
-    logic [19:0]    scan_out;
+    logic [83:0]    scan_out;
 
     int             errors = 0;
     int             checks = 0;
@@ -79,7 +79,7 @@ module reset_check_tb;
         .ring_out         (ring_out),
         .scan_en          (1'b0),
         .test_mode        (1'b0),
-        .scan_in          (20'd0),
+        .scan_in          (84'd0),
         .scan_out         (scan_out)
     );
 
@@ -103,7 +103,8 @@ module reset_check_tb;
         expect_known("desc_miss_valid", 64'(desc_miss_valid), 1);
         expect_known("ret_out valid", 64'(ret_out[539]), 1);
         expect_known("ring_out", 64'(ring_out), 48);
-        expect_known("scan_out", 64'(scan_out), 20);
+        expect_known("scan_out[63:0]", scan_out[63:0], 64);
+        expect_known("scan_out[83:64]", 64'(scan_out[83:64]), 20);
     endtask
 
     initial begin
