@@ -168,7 +168,7 @@ ci-early-slice:
 	$(MAKE) early-slice SLICE_EARLY=$(SLICE_BUILD)/place.def
 
 ci-early-top:
-	$(MAKE) early-top
+	$(MAKE) early-top SLICE_ABSTRACT_FROM=place
 
 ci-floorplan:
 	$(MAKE) check-floorplan-slice

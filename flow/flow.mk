@@ -10,7 +10,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 
 # Threads: every run takes exactly this many
-LAYOUT_THREADS := 4
+LAYOUT_THREADS := 8
 export OMP_NUM_THREADS := $(LAYOUT_THREADS)
 
 # Cells kept out of repair
@@ -59,9 +59,11 @@ layout-force:
 # $(call save_stage,LEVEL,RESULTS VARIABLE,RESULT STEM,NAME)
 # A file is replaced only when its content differs, so that what depends on
 # it is not redone for an unchanged result
-define save_stage
-cmp -s $($(2))/$(3).odb $(call level_build,$(1))/$(4).odb || cp $($(2))/$(3).odb $(call level_build,$(1))/$(4).odb
-cmp -s $($(2))/$(3).sdc $(call level_build,$(1))/$(4).sdc || cp $($(2))/$(3).sdc $(call level_build,$(1))/$(4).sdc
+save_stage = $(call save_stage_from,$(1),$($(2)),$(3),$(4))
+
+define save_stage_from
+cmp -s $(2)/$(3).odb $(call level_build,$(1))/$(4).odb || cp $(2)/$(3).odb $(call level_build,$(1))/$(4).odb
+cmp -s $(2)/$(3).sdc $(call level_build,$(1))/$(4).sdc || cp $(2)/$(3).sdc $(call level_build,$(1))/$(4).sdc
 $(call layout_flow,$(1),run RUN_SCRIPT=$(LAYOUT_FLOW)/common/export_def.tcl \
 	LAYOUT_ODB=$(call level_build,$(1))/$(4).odb LAYOUT_DEF=$(call level_build,$(1))/$(4).def.new \
 	RUN_LOG_NAME_STEM=export_$(4))
@@ -72,8 +74,8 @@ touch $(call level_build,$(1))/$(4).done
 endef
 
 # Settings and hooks that shape each level's layout
-COMMON_HOOKS := $(addprefix $(LAYOUT_FLOW)/common/,outline.tcl pins.tcl scan.tcl scan_swap.tcl) \
-	$(LAYOUT_ROOT)/tools/layout.mk
+COMMON_HOOKS := $(addprefix $(LAYOUT_FLOW)/common/,outline.tcl pins.tcl scan.tcl scan_swap.tcl scan_stitch.tcl) \
+	$(LAYOUT_ROOT)/tools/layout.mk $(LAYOUT_FLOW)/common/scan_enable.tcl
 SLICE_HOOKS := $(addprefix $(LAYOUT_FLOW)/lsu_slice/,config.mk outline.tcl pins.tcl macros.tcl pdn.tcl) \
 	$(COMMON_HOOKS)
 TOP_HOOKS := $(addprefix $(LAYOUT_FLOW)/wigtown_lsu/,config.mk geometry.tcl outline.tcl pins.tcl \
@@ -123,20 +125,29 @@ $(SLICE_BUILD)/place_timing.rpt: $(SLICE_BUILD)/place.odb $(LAYOUT_FLOW)/common/
 		RUN_LOG_NAME_STEM=place_report)
 	mv $@.new $@
 
-# Partition abstract: LEF from the placed database, and one timing view a
-# corner, each written in a session of its own
+# Partition abstract: LEF and one timing view a corner, each written in a
+# session of its own. make signoff takes them from the final database and its
+# extracted parasitics; CI, which stops at placement, from the placed one.
+SLICE_ABSTRACT_FROM ?= final
+SLICE_ABSTRACT_SOURCE = $(SLICE_BUILD)/$(SLICE_ABSTRACT_FROM).odb $(if $(filter final,$(SLICE_ABSTRACT_FROM)),$(SLICE_BUILD)/final.spef)
+
 abstract-slice: $(SLICE_BUILD)/lsu_slice.lef $(SLICE_BUILD)/lsu_slice_slow.lib $(SLICE_BUILD)/lsu_slice_typical.lib $(SLICE_BUILD)/lsu_slice_fast.lib
 
-$(SLICE_BUILD)/lsu_slice.lef: $(SLICE_BUILD)/place.odb $(LAYOUT_FLOW)/lsu_slice/abstract.tcl
+$(SLICE_BUILD)/lsu_slice.lef: $(SLICE_ABSTRACT_SOURCE) $(LAYOUT_FLOW)/lsu_slice/abstract.tcl
 	$(call layout_flow,lsu_slice,run RUN_SCRIPT=$(LAYOUT_FLOW)/lsu_slice/abstract.tcl \
 		LAYOUT_ODB=$< LAYOUT_LEF=$@ RUN_LOG_NAME_STEM=abstract_lef)
 
-$(SLICE_BUILD)/abstract.sdc: $(SLICE_BUILD)/place.sdc
-	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+# The views' constraints leave out the driving cell, which the timing model
+# would count into every arc, and the case analysis of scan_en and test_mode,
+# so that the chain paths through the partition keep their arcs
+$(SLICE_BUILD)/abstract.sdc: $(LSU_SLICE_SDC)
+	mkdir -p $(@D)
+	grep -v '^[[:space:]]*set_driving_cell\|^[[:space:]]*set_case_analysis' $< > $@
 
-$(SLICE_BUILD)/lsu_slice_%.lib: $(SLICE_BUILD)/place.odb $(SLICE_BUILD)/abstract.sdc $(LAYOUT_FLOW)/common/timing_view.tcl
+$(SLICE_BUILD)/lsu_slice_%.lib: $(SLICE_ABSTRACT_SOURCE) $(SLICE_BUILD)/abstract.sdc $(LAYOUT_FLOW)/common/timing_view.tcl
 	$(call layout_flow,lsu_slice,run RUN_SCRIPT=$(LAYOUT_FLOW)/common/timing_view.tcl \
 		LAYOUT_ODB=$< LAYOUT_SDC=$(SLICE_BUILD)/abstract.sdc LAYOUT_CORNER=$* \
+		LAYOUT_SPEF=$(word 2,$(SLICE_ABSTRACT_SOURCE)) \
 		LAYOUT_LIB=$@ RUN_LOG_NAME_STEM=timing_view_$*)
 
 # Floorplan and scan check of the placed partition
@@ -257,3 +268,77 @@ $(TOP_BUILD)/congestion.png: $(TOP_BUILD)/place.def $(TOP_BUILD)/route_check.rpt
 	$(PYTHON_EXE) $(LAYOUT_ROOT)/scripts/layout_picture --tech-lef $(PICTURE_TECH) \
 		$(addprefix --lef ,$(PICTURE_LEFS) $(SLICE_BUILD)/lsu_slice.lef) --def $< \
 		--congestion $(TOP_BUILD)/congestion.rpt.tiles --png $@
+
+# Later stages, alike at both levels
+# Each takes the database that the stage before it saved, so that a stage is
+# redone only when its own inputs change.
+level_results = $(call level_build,$(1))/work/results/asap7/$(1)/base
+level_hooks = $(if $(filter lsu_slice,$(1)),$(SLICE_HOOKS),$(TOP_HOOKS))
+LATER_HOOKS := $(addprefix $(LAYOUT_FLOW)/common/,clock_prepare.tcl clock_attach.tcl post_cts.tcl) \
+	$(LAYOUT_ROOT)/constraints/lsu_slice_shift.sdc $(LAYOUT_ROOT)/constraints/wigtown_lsu_shift.sdc
+
+.PRECIOUS: $(LAYOUT_BUILD)/%/cts.inputs $(LAYOUT_BUILD)/%/route.inputs $(LAYOUT_BUILD)/%/final.inputs
+.PRECIOUS: $(LAYOUT_BUILD)/%/cts.done $(LAYOUT_BUILD)/%/route.done $(LAYOUT_BUILD)/%/final.done
+.PHONY: cts-slice route-slice final-slice cts-top route-top final-top
+
+cts-slice: $(SLICE_BUILD)/cts.done
+route-slice: $(SLICE_BUILD)/route.done
+final-slice: $(SLICE_BUILD)/final.done
+cts-top: $(TOP_BUILD)/cts.done
+route-top: $(TOP_BUILD)/route.done
+final-top: $(TOP_BUILD)/final.done
+
+# Clock tree: detailed placement, the tree with the SRAM clock pins hung on
+# its leaves, then setup and hold repair against the propagated clocks
+$(LAYOUT_BUILD)/%/cts.inputs: layout-force $(LAYOUT_BUILD)/%/place.done
+	$(call content_stamp,$(LAYOUT_BUILD)/$*/place.odb $(LAYOUT_BUILD)/$*/place.sdc $(call level_hooks,$*) $(LATER_HOOKS),$(LAYOUT_SETTINGS))
+
+$(LAYOUT_BUILD)/%/cts.done: $(LAYOUT_BUILD)/%/cts.inputs
+	cp $(LAYOUT_BUILD)/$*/place.odb $(call level_results,$*)/3_4_place_resized.odb
+	cp $(LAYOUT_BUILD)/$*/place.sdc $(call level_results,$*)/2_floorplan.sdc
+	$(call layout_flow,$*,do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts)
+	$(call save_stage_from,$*,$(call level_results,$*),4_cts,cts)
+
+# Global and detailed routing, then filler cells
+$(LAYOUT_BUILD)/%/route.inputs: layout-force $(LAYOUT_BUILD)/%/cts.done
+	$(call content_stamp,$(LAYOUT_BUILD)/$*/cts.odb $(LAYOUT_BUILD)/$*/cts.sdc $(call level_hooks,$*),$(LAYOUT_SETTINGS))
+
+$(LAYOUT_BUILD)/%/route.done: $(LAYOUT_BUILD)/%/route.inputs
+	cp $(LAYOUT_BUILD)/$*/cts.odb $(call level_results,$*)/4_cts.odb
+	cp $(LAYOUT_BUILD)/$*/cts.sdc $(call level_results,$*)/4_cts.sdc
+	$(call layout_flow,$*,do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call save_stage_from,$*,$(call level_results,$*),5_route,route)
+
+# Metal fill, the final database with its parasitics, and the GDS
+$(LAYOUT_BUILD)/%/final.inputs: layout-force $(LAYOUT_BUILD)/%/route.done
+	$(call content_stamp,$(LAYOUT_BUILD)/$*/route.odb $(LAYOUT_BUILD)/$*/route.sdc $(call level_hooks,$*),$(LAYOUT_SETTINGS))
+
+$(LAYOUT_BUILD)/%/final.done: $(LAYOUT_BUILD)/%/final.inputs
+	cp $(LAYOUT_BUILD)/$*/route.odb $(call level_results,$*)/5_route.odb
+	cp $(LAYOUT_BUILD)/$*/route.sdc $(call level_results,$*)/5_route.sdc
+	$(call layout_flow,$*,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+	for kind in odb def v spef sdc gds; do \
+		cp $(call level_results,$*)/6_final.$$kind $(LAYOUT_BUILD)/$*/final.$$kind; done
+	touch $@
+
+# Feed points of the top's grid
+# The sign-off configuration states them in a committed file, which must
+# equal the one that the power grid step writes and lie on the M9 straps.
+POWER_SOURCES_COMMITTED := $(LAYOUT_ROOT)/signoff/wigtown_lsu.power.toml
+.PHONY: check-power-sources check-power-sources-bad
+
+check-power-sources: $(TOP_BUILD)/final.done
+	cmp $(TOP_BUILD)/power_sources.toml $(POWER_SOURCES_COMMITTED) \
+		|| { echo "check_power_sources: $(POWER_SOURCES_COMMITTED) differs from the grid's; copy $(TOP_BUILD)/power_sources.toml"; exit 1; }
+	$(call layout_flow,wigtown_lsu,run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/check_power_sources.tcl \
+		LAYOUT_ODB=$(TOP_BUILD)/final.odb LAYOUT_SOURCES=$(POWER_SOURCES_COMMITTED) \
+		RUN_LOG_NAME_STEM=check_power_sources)
+
+# Show that the check fails when one feed point is moved off its strap
+check-power-sources-bad: $(TOP_BUILD)/final.done
+	$(PYTHON_EXE) $(LAYOUT_ROOT)/tests/cases/power_sources_off_strap.py $(POWER_SOURCES_COMMITTED) $(TOP_BUILD)/power_sources_bad.toml
+	if $(call layout_flow,wigtown_lsu,run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/check_power_sources.tcl \
+		LAYOUT_ODB=$(TOP_BUILD)/final.odb LAYOUT_SOURCES=$(TOP_BUILD)/power_sources_bad.toml \
+		RUN_LOG_NAME_STEM=check_power_sources_bad); \
+	then echo "check_power_sources passed a bad input"; exit 1; \
+	else echo "check_power_sources rejected the bad input, as it should"; fi

@@ -6,8 +6,16 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(LAYOUT_ODB)
-read_sdc $::env(LAYOUT_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# Time a built tree with extracted parasitics, a placement with estimates
+if { [info exists ::env(LAYOUT_SPEF)] && $::env(LAYOUT_SPEF) != "" } {
+  set ::clock_tree_built 1
+  read_sdc $::env(LAYOUT_SDC)
+  read_spef $::env(LAYOUT_SPEF)
+} else {
+  read_sdc $::env(LAYOUT_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(LAYOUT_LIB)

@@ -34,9 +34,18 @@ export PRE_FLOORPLAN_TCL = $(LAYOUT_DIR)/lsu_slice/outline.tcl
 export FOOTPRINT_TCL = $(LAYOUT_DIR)/lsu_slice/pins.tcl
 export POST_FLOORPLAN_TCL = $(LAYOUT_DIR)/common/scan_swap.tcl
 
+# Scan chains, stitched by location after global placement
+# A chain is named by its clock port and the range of its scan_in indices.
+export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/common/scan_stitch.tcl
+export SCAN_CHAINS = clk:0-15
+export SCAN_FIRST_STAGES = *u_sync_*.meta* *_reset.stage1*
+export PRE_RESIZE_TCL = $(LAYOUT_DIR)/common/scan_enable.tcl
+
 # Macros
 export MACRO_PLACEMENT_TCL = $(LAYOUT_DIR)/lsu_slice/macros.tcl
 export MACRO_PLACE_HALO = 2 2
+# The SRAMs' pins are on M4, whose tracks lie 0.048 um apart
+export SRAM_PIN_PITCH = 0.048
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 
@@ -59,3 +68,23 @@ export MAX_ROUTING_LAYER = M5
 export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.60
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree
+# Port budgets count from the registers' mean arrival, so timing repair waits
+# for post_cts.tcl, which reads the constraints again on the built tree.
+export PRE_CTS_TCL = $(LAYOUT_DIR)/common/clock_prepare.tcl
+export POST_CTS_TCL = $(LAYOUT_DIR)/common/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LAYOUT_FUNC_SDC = $(LAYOUT_DIR)/../constraints/lsu_slice_func.sdc
+export LAYOUT_SHIFT_SDC = $(LAYOUT_DIR)/../constraints/lsu_slice_shift.sdc
+
+# Repair margins, in ps
+# Hold inside a block reads a few ps worse in flat timing than alone.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
+# Final database and GDS
+# The cells of every threshold voltage in use are merged, and the SRAMs have
+# abstract views only.
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+export GDS_ALLOW_EMPTY = fake.*

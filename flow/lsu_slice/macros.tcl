@@ -33,7 +33,14 @@ foreach inst $rams {
   } else {
     utl::error FLW 722 "macros: $name is neither staging SRAM"
   }
-  place_macro -macro_name $name -location [list $x $top] -orientation $orientation -exact
+  place_macro -macro_name $name -location [list $x $top] -orientation $orientation
+
+  # Step down one M4 track where snapping the pins onto tracks moved the macro past the core
+  if { [[$inst getBBox] yMax] > [$core yMax] } {
+    set top [expr { [lindex [$inst getLocation] 1] / double($dbu) - $::env(SRAM_PIN_PITCH) }]
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name $name -location [list $x $top] -orientation $orientation -exact
+  }
   $inst setPlacementStatus FIRM
-  puts "Macro: $name at [format {%.3f %.3f} $x $top] $orientation"
+  puts "Macro: $name at [format {%.3f %.3f} $x $top] $orientation, pins on tracks"
 }

@@ -39,6 +39,13 @@ export PRE_FLOORPLAN_TCL = $(LAYOUT_DIR)/wigtown_lsu/outline.tcl
 export FOOTPRINT_TCL = $(LAYOUT_DIR)/wigtown_lsu/pins.tcl
 export POST_FLOORPLAN_TCL = $(LAYOUT_DIR)/common/scan_swap.tcl
 
+# Scan chains, stitched by location after global placement
+# A chain is named by its clock port and the range of its scan_in indices.
+export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/common/scan_stitch.tcl
+export SCAN_CHAINS = clk:0-18 ring_clk:19
+export SCAN_FIRST_STAGES = *u_sync_*.meta* *_reset.stage1*
+export PRE_RESIZE_TCL = $(LAYOUT_DIR)/common/scan_enable.tcl
+
 # Macros, placement regions and the late change's corridor
 # The corridor on M6 and M7 over u_slice_nw holds 540 return wires at this
 # share of the tracks. The return register takes a strip this long (um) on
@@ -81,3 +88,24 @@ export DONT_BUFFER_PORTS = 1
 # adds its own wiring to the through traffic
 export PLACE_DENSITY_LB_ADDON = 0.05
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree
+# Port budgets count from the registers' mean arrival, so timing repair waits
+# for post_cts.tcl, which reads the constraints again on the built tree.
+export PRE_CTS_TCL = $(LAYOUT_DIR)/common/clock_prepare.tcl
+export POST_CTS_TCL = $(LAYOUT_DIR)/common/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LAYOUT_FUNC_SDC = $(LAYOUT_DIR)/../constraints/wigtown_lsu_func.sdc
+export LAYOUT_SHIFT_SDC = $(LAYOUT_DIR)/../constraints/wigtown_lsu_shift.sdc
+
+# Repair margins, in ps
+# Hold inside a block reads a few ps worse in flat timing than alone.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
+# Final database and GDS
+# The cells of every threshold voltage in use are merged, and the SRAMs have
+# abstract views only.
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+export ADDITIONAL_GDS += $(SLICE_BUILD)/final.gds
+export GDS_ALLOW_EMPTY = fake.*

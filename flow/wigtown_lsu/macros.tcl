@@ -9,10 +9,19 @@ lassign [box_of [$block getDieArea]] die_left die_bottom die_right die_top
 lassign [partition_size] width height
 lassign [partition_places] x_west x_east y_south y_north
 
-proc place_fixed { inst x y orientation } {
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+# Partitions go exactly where the outline puts them, on the tracks of their
+# pins; an SRAM is moved by a few nm so that its pins land on tracks
+proc place_fixed { inst x y orientation { exact 0 } } {
+  if { $exact } {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  } else {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  }
   $inst setPlacementStatus FIRM
-  puts [format "Macro: %s at %.3f %.3f %s" [$inst getName] $x $y $orientation]
+  set location [$inst getLocation]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  puts [format "Macro: %s at %.3f %.3f %s" [$inst getName] \
+    [expr { [lindex $location 0] / double($dbu) }] [expr { [lindex $location 1] / double($dbu) }] $orientation]
 }
 
 proc find_macros { master pattern } {
@@ -34,7 +43,7 @@ foreach { name x y orientation } $quadrants {
   if { $inst == "NULL" || [[$inst getMaster] getName] != "lsu_slice" } {
     utl::error FLW 751 "macros: no lsu_slice instance $name"
   }
-  place_fixed $inst [um_of $x] [um_of $y] $orientation
+  place_fixed $inst [um_of $x] [um_of $y] $orientation 1
 }
 if { [llength [find_macros lsu_slice *]] != 4 } {
   utl::error FLW 752 "macros: [llength [find_macros lsu_slice *]] lsu_slice instances, 4 expected"
