@@ -106,3 +106,35 @@ reset-check-bad:
 		tb/reset_check_tb.sv +skip_reset > $(RESET_CHECK_DIR)/bad.log 2>&1; then \
 		echo "reset check: passed without reset, so it proves nothing"; exit 1; \
 	else grep "RESET CHECK FAIL" $(RESET_CHECK_DIR)/bad.log && echo "reset check: fails without reset, as it must"; fi
+
+# Scan shift simulation of a level's netlist
+# Chain lengths are compared with the stitch report of the netlist's own run;
+# an empty report name leaves only the check of their sum.
+SCAN_SHIFT_DIR = $(BUILD)/scan_shift
+SCAN_SLICE_NETLIST ?= $(BUILD)/lsu_slice/final.v
+SCAN_TOP_NETLIST ?= $(BUILD)/wigtown_lsu/final.v
+SCAN_SLICE_CHAINS ?= $(BUILD)/lsu_slice/scan_chains.rpt
+SCAN_TOP_CHAINS ?= $(BUILD)/wigtown_lsu/scan_chains.rpt
+SCAN_THREADS ?= 4
+
+.PHONY: scan-shift-slice scan-shift-top scan-shift-bad
+scan-shift-slice:
+	tools/scan_shift.sh level=lsu_slice out=$(SCAN_SHIFT_DIR)/lsu_slice slice=$(SCAN_SLICE_NETLIST) \
+		slice_chains=$(SCAN_SLICE_CHAINS) threads=$(SCAN_THREADS)
+
+scan-shift-top:
+	tools/scan_shift.sh level=wigtown_lsu out=$(SCAN_SHIFT_DIR)/wigtown_lsu slice=$(SCAN_SLICE_NETLIST) \
+		top=$(SCAN_TOP_NETLIST) slice_chains=$(SCAN_SLICE_CHAINS) top_chains=$(SCAN_TOP_CHAINS) \
+		threads=$(SCAN_THREADS)
+
+# A partition netlist with one flop left out of a chain must fail on the
+# count of its flops, which needs no report
+scan-shift-bad:
+	@mkdir -p $(SCAN_SHIFT_DIR)/bad
+	python3 tests/cases/scan_shift_bad_netlist.py $(SCAN_SLICE_NETLIST) $(SCAN_SHIFT_DIR)/bad/lsu_slice.v
+	@if tools/scan_shift.sh level=lsu_slice out=$(SCAN_SHIFT_DIR)/bad slice=$(SCAN_SHIFT_DIR)/bad/lsu_slice.v \
+		slice_chains=$(SCAN_SLICE_CHAINS) threads=$(SCAN_THREADS); then \
+		echo "scan shift: passed a chain that skips a flop, so it proves nothing"; exit 1; \
+	elif grep -q "ERROR lsu_slice chains 0 to 15 hold .* but the netlist has" $(SCAN_SHIFT_DIR)/bad/sim.log; then \
+		echo "scan shift: fails on a chain that skips a flop, as it must"; \
+	else echo "scan shift: failed, but not on the skipped flop"; exit 1; fi
