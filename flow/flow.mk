@@ -114,6 +114,7 @@ $(SLICE_BUILD)/place.done: $(SLICE_BUILD)/place.inputs
 	cp $(SLICE_BUILD)/floorplan.sdc $(SLICE_RESULTS)/2_floorplan.sdc
 	$(call layout_flow,lsu_slice,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized)
 	cp $(SLICE_RESULTS)/2_floorplan.sdc $(SLICE_RESULTS)/3_4_place_resized.sdc
+	cp $(SLICE_BUILD)/work/reports/asap7/lsu_slice/base/scan_chains.rpt $(SLICE_BUILD)/scan_chains.rpt
 	$(call save_stage,lsu_slice,SLICE_RESULTS,3_4_place_resized,place)
 
 # The report fails on a constraint that matches nothing, an unconstrained
@@ -185,6 +186,9 @@ $(SLICE_BUILD)/place.png: $(SLICE_BUILD)/place.def $(LAYOUT_ROOT)/scripts/layout
 # Top floorplan: die from the partition's abstract, pins, scan swap,
 # partitions and SRAMs, corridor and regions, taps, power grid
 SLICE_ABSTRACT := $(SLICE_BUILD)/lsu_slice.lef $(SLICE_BUILD)/lsu_slice_slow.lib $(SLICE_BUILD)/lsu_slice_fast.lib
+# Every stage of the top times the partitions by these views, so each stage
+# is redone when they change
+TOP_HOOKS += $(SLICE_ABSTRACT)
 
 floorplan-top: $(TOP_BUILD)/floorplan.done
 
@@ -211,6 +215,7 @@ $(TOP_BUILD)/place.done: $(TOP_BUILD)/place.inputs
 	cp $(TOP_BUILD)/floorplan.sdc $(TOP_RESULTS)/2_floorplan.sdc
 	$(call layout_flow,wigtown_lsu,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized)
 	cp $(TOP_RESULTS)/2_floorplan.sdc $(TOP_RESULTS)/3_4_place_resized.sdc
+	cp $(TOP_BUILD)/work/reports/asap7/wigtown_lsu/base/scan_chains.rpt $(TOP_BUILD)/scan_chains.rpt
 	$(call save_stage,wigtown_lsu,TOP_RESULTS,3_4_place_resized,place)
 
 $(TOP_BUILD)/place_timing.rpt: $(TOP_BUILD)/place.odb $(LAYOUT_FLOW)/common/place_report.tcl $(WIGTOWN_LSU_SDC)
