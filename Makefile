@@ -42,7 +42,7 @@ endef
 
 FORCE:
 
-.PHONY: synth synth-slice synth-top synth-slice-pipes5 bench model lint early early-slice early-top \
+.PHONY: synth synth-slice synth-top synth-slice-pipes5 bench model lint early early-slice early-top signoff signoff-slice signoff-top \
 	equiv-slice ci ci-design ci-design-slice ci-design-top ci-place ci-equiv ci-early-slice ci-early-top ci-floorplan clean
 
 # Synthesis
@@ -172,6 +172,36 @@ ci-early-top:
 
 ci-floorplan:
 	$(MAKE) check-floorplan-slice
+
+# Whole build and sign-off
+# Every level from synthesis to GDS, the partition's abstract from its final
+# database, then the sign-off command on each level and the project's own
+# checks. Each step runs even when one before it failed, unless it needs that
+# step's result, and the summary lists every failure.
+SIGNOFF_THREADS ?= 8
+
+signoff: check-tools
+	@passed=0; failed=0; failures=; \
+	step() { echo "signoff: $$1"; if $(MAKE) --no-print-directory $$1; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); failures="$$failures $$1"; echo "signoff: $$1 failed"; fi; }; \
+	if $(MAKE) --no-print-directory synth final-slice abstract-slice; then \
+		passed=$$((passed + 1)); step signoff-slice; step scan-shift-slice; step check-floorplan-final-slice; \
+		if $(MAKE) --no-print-directory final-top; then \
+			passed=$$((passed + 1)); step signoff-top; step scan-shift-top; step flat-timing; step slvt-share; \
+			step check-floorplan-final-top; step check-power-sources; \
+		else failed=$$((failed + 1)); failures="$$failures final-top"; fi; \
+	else failed=$$((failed + 1)); failures="$$failures final-slice"; fi; \
+	step reset-check; \
+	for bad in reset-check-bad scan-shift-bad check-power-sources-bad flat-timing-bad; do step $$bad; done; \
+	echo "signoff: $$passed passed, $$failed failed:$$failures"; \
+	[ $$failed -eq 0 ]
+
+# The sign-off command on each level, one whole run at a time
+signoff-slice:
+	signoff run -j $(SIGNOFF_THREADS) signoff/lsu_slice.toml --out $(BUILD)/signoff/lsu_slice
+
+signoff-top:
+	signoff run -j $(SIGNOFF_THREADS) signoff/wigtown_lsu.toml --out $(BUILD)/signoff/wigtown_lsu
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow_synth $(BUILD)/equiv $(BUILD)/signoff $(BUILD)/lint

@@ -141,7 +141,7 @@ $(SLICE_BUILD)/lsu_slice.lef: $(SLICE_ABSTRACT_SOURCE) $(LAYOUT_FLOW)/lsu_slice/
 # The views' constraints leave out the driving cell, which the timing model
 # would count into every arc, and the case analysis of scan_en and test_mode,
 # so that the chain paths through the partition keep their arcs
-$(SLICE_BUILD)/abstract.sdc: $(LSU_SLICE_SDC)
+$(SLICE_BUILD)/abstract.sdc: $(LSU_SLICE_SDC) $(LAYOUT_FLOW)/flow.mk
 	mkdir -p $(@D)
 	grep -v '^[[:space:]]*set_driving_cell\|^[[:space:]]*set_case_analysis' $< > $@
 
@@ -347,3 +347,14 @@ check-power-sources-bad: $(TOP_BUILD)/final.done
 		RUN_LOG_NAME_STEM=check_power_sources_bad); \
 	then echo "check_power_sources passed a bad input"; exit 1; \
 	else echo "check_power_sources rejected the bad input, as it should"; fi
+
+# Floorplan, pin and scan check of each final database
+.PHONY: check-floorplan-final-slice check-floorplan-final-top
+
+check-floorplan-final-slice: $(SLICE_BUILD)/final.done
+	$(call layout_flow,lsu_slice,run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/check_floorplan.tcl \
+		LAYOUT_ODB=$(SLICE_BUILD)/final.odb LAYOUT_LEVEL=partition RUN_LOG_NAME_STEM=check_floorplan_final)
+
+check-floorplan-final-top: $(TOP_BUILD)/final.done
+	$(call layout_flow,wigtown_lsu,run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/check_floorplan.tcl \
+		LAYOUT_ODB=$(TOP_BUILD)/final.odb LAYOUT_LEVEL=top RUN_LOG_NAME_STEM=check_floorplan_final)

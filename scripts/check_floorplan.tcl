@@ -37,6 +37,8 @@ set partition_top_layer M5
 set top_top_layer M7
 set gap_limit 12.0
 set channel_limit 4.0
+# An SRAM stands at most one M4 track below the core edge, where its pins were snapped onto tracks
+set sram_edge_slack 0.048
 set spine_least 50.0
 set chain_limit 800
 
@@ -282,7 +284,7 @@ if { $level == "partition" } {
     set room [dict get [dict create left [expr { $left - $core_left }] \
       right [expr { $core_right - $right }] bottom [expr { $bottom - $core_bottom }] \
       top [expr { $core_top - $top }]] $side]
-    check "SRAM at outer edge" [expr { abs($top - $core_top) < 0.01 }] \
+    check "SRAM at outer edge" [expr { $top <= $core_top + 0.001 && $core_top - $top < $sram_edge_slack }] \
       [format "%s top %.3f, core top %.3f" [$inst getName] $top $core_top]
     check "SRAM pins face logic" [expr { $room >= 5.0 }] \
       [format "%s %s, pins on its %s side with %.1f um to the core edge" \
@@ -656,6 +658,36 @@ check "scan flops" [expr { [llength $plain] == 0 }] \
 check "scan enable" [expr { $loose_enable == 0 }] "$loose_enable scan flops not driven true from scan_en"
 
 # Chains: follow each scan input through SI and QN to the next flop
+
+# Return the scan flop whose SI a net reaches, through the buffers and
+# inverters that repair puts on chain nets, or NULL
+proc next_scan_flop { net } {
+  set frontier [list $net]
+  for { set depth 0 } { $depth < 16 && [llength $frontier] > 0 } { incr depth } {
+    set following {}
+    foreach current $frontier {
+      foreach iterm [$current getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master_name [[$inst getMaster] getName]
+        if { [[$iterm getMTerm] getName] == "SI" && [is_scan_flop $master_name] } {
+          return $inst
+        }
+        if { [regexp {^(BUF|INV|HB)} $master_name] } {
+          foreach output [$inst getITerms] {
+            if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+              lappend following [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set frontier $following
+  }
+  return "NULL"
+}
 set stitched 0
 foreach inst $flops {
   if { [is_scan_flop [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] != "NULL" } {
@@ -678,16 +710,14 @@ if { $stitched == 0 } {
     set domains {}
     while { $net != "NULL" } {
       set next "NULL"
-      foreach iterm [$net getITerms] {
-        if { [[$iterm getMTerm] getName] == "SI" && [is_scan_flop [[[$iterm getInst] getMaster] getName]] } {
-          set flop [$iterm getInst]
-          incr length
-          set domain [lindex [trace_root [$flop findITerm CLK]] 0]
-          if { [lsearch -exact $domains $domain] < 0 } {
-            lappend domains $domain
-          }
-          set next [[$flop findITerm QN] getNet]
+      set flop [next_scan_flop $net]
+      if { $flop != "NULL" } {
+        incr length
+        set domain [lindex [trace_root [$flop findITerm CLK]] 0]
+        if { [lsearch -exact $domains $domain] < 0 } {
+          lappend domains $domain
         }
+        set next [[$flop findITerm QN] getNet]
       }
       if { $length > 100000 } {
         break

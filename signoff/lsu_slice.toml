@@ -52,6 +52,13 @@ model = ["rtl/models/fakeram7_64x21.v"]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.v"]
 
+# The partition's reset comes already synchronized from the top, which does
+# the test-mode bypass, so the partition reads no test_mode of its own
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "declared with the other scan ports at both levels; the top's reset synchronizer applies the test-mode bypass before the reset reaches the partition"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -9,10 +9,16 @@ read_sdc $::env(LAYOUT_FUNC_SDC)
 estimate_parasitics -placement
 repair_timing_helper
 
-# Repair hold in scan shift, whose chain paths functional mode does not time
+# Repair hold in scan shift, whose reset and chain paths functional mode
+# does not time. Every cell that stands is held as it is, so that the repair
+# only adds buffers: at the shift period it would otherwise size down cells
+# on paths that are critical in functional mode.
 read_sdc $::env(LAYOUT_SHIFT_SDC)
 estimate_parasitics -placement
+set standing [get_cells *]
+set_dont_touch $standing
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap
+unset_dont_touch $standing
 
 # Return to the functional constraints for the stages that follow
 read_sdc $::env(LAYOUT_FUNC_SDC)
