@@ -8,7 +8,7 @@ cd "$(dirname "$0")/.."
 out=${BENCH_OUT:-build/tb/poppy}
 mkdir -p "$out/logs" "$out/cache"
 
-# Same run list as tb/run_bench.sh
+# Same run list as the top's runs in tb/run_bench.sh; the partition bench runs there only
 runs=(
   "+test=workload"
   "+test=r2_store_load"
