@@ -336,3 +336,20 @@ test=ring_access         ring reads and writes of every register, flits for othe
                          a configuration update during traffic
 test=random              a random mix of all of the above
 =======================  ===================================================================
+
+The partition is also tested alone. ``tb/lsu_slice_tb.sv`` drives the ports
+of one ``lsu_slice`` as the partition interface above allows, including
+combinations that the top never forms, and checks every tag and staged texel
+against the same reference. The sign-off of ``lsu_slice`` runs it as an extra
+bench, and ``make bench`` runs it after the top's runs.
+
+=======================  ===================================================================
+run                      what it shows
+=======================  ===================================================================
+test=stream              a random stream of loads and stores with random pops, misses with
+                         ``lane_valid`` low or high, a descriptor with no half beat offered,
+                         a core reset, and slots read again after their first read
+test=qualifiers          first halves without a hit or without ``lane_valid``, each followed
+                         by its second half and then a beat that hits; every slot read again
+                         with other beats through the pipes in between
+=======================  ===================================================================

@@ -38,6 +38,12 @@ output_pct = [0, 40]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# Partition bench, which drives the partition's own ports
+[[extra_bench]]
+top = "lsu_slice_tb"
+files = ["tb/lsu_ref_pkg.sv", "tb/lsu_slice_tb.sv"]
+plusargs = ["+test=stream +seed=1", "+test=qualifiers"]
+
 # Staging SRAMs, with the project's own model of the macro
 [[macro]]
 name = "fakeram7_64x256"
