@@ -37,7 +37,7 @@ $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(LAYOUT_FLOW)/$(1)/config.mk \
 	WORK_HOME=$(call level_build,$(1))/work \
 	NUM_CORES=$(LAYOUT_THREADS) \
-	DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
+	DONT_USE_CELLS='$(LAYOUT_DONT_USE)' MAKE_TRACKS=$(LAYOUT_FLOW)/common/tracks.tcl \
 	LSU_SLICE_NETLIST=$(LSU_SLICE_NETLIST) LSU_SLICE_SDC=$(LSU_SLICE_SDC) \
 	WIGTOWN_LSU_NETLIST=$(WIGTOWN_LSU_NETLIST) WIGTOWN_LSU_SDC=$(WIGTOWN_LSU_SDC) \
 	SLICE_BUILD=$(SLICE_BUILD) TOP_BUILD=$(TOP_BUILD) \
@@ -74,12 +74,12 @@ touch $(call level_build,$(1))/$(4).done
 endef
 
 # Settings and hooks that shape each level's layout
-COMMON_HOOKS := $(addprefix $(LAYOUT_FLOW)/common/,outline.tcl pins.tcl scan.tcl scan_swap.tcl scan_stitch.tcl) \
-	$(LAYOUT_ROOT)/tools/layout.mk $(LAYOUT_FLOW)/common/scan_enable.tcl
+COMMON_HOOKS := $(addprefix $(LAYOUT_FLOW)/common/,outline.tcl pins.tcl scan.tcl scan_swap.tcl scan_stitch.tcl port_buffers.tcl pre_resize.tcl tracks.tcl) \
+	$(LAYOUT_ROOT)/tools/layout.mk $(LAYOUT_ROOT)/tools/return_routing.tcl $(LAYOUT_FLOW)/common/scan_enable.tcl
 SLICE_HOOKS := $(addprefix $(LAYOUT_FLOW)/lsu_slice/,config.mk outline.tcl pins.tcl macros.tcl pdn.tcl) \
 	$(COMMON_HOOKS)
 TOP_HOOKS := $(addprefix $(LAYOUT_FLOW)/wigtown_lsu/,config.mk geometry.tcl outline.tcl pins.tcl \
-	macros.tcl keepouts.tcl pdn.tcl power_sources.tcl layer_rc.tcl) $(COMMON_HOOKS)
+	macros.tcl keepouts.tcl pdn.tcl power_sources.tcl layer_rc.tcl fastroute.tcl) $(COMMON_HOOKS)
 LAYOUT_SETTINGS := threads=$(LAYOUT_THREADS) dont_use=$(LAYOUT_DONT_USE)
 
 .PHONY: floorplan-slice place-slice abstract-slice picture-slice layout-ci-slice

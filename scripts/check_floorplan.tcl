@@ -406,30 +406,32 @@ if { $level == "partition" } {
         [format "%d cells centred at x %.1f, %s spans %.1f..%.1f" $count $centre $where $low $high]
     }
 
-    # Partition pins on M5 must meet the top's M5 tracks in every copy
-    set tracks [$block findTrackGrid [$tech findLayer M5]]
-    set grid_x [$tracks getGridX]
-    set origin [lindex $grid_x 0]
-    set step [expr { [lindex $grid_x 1] - $origin }]
-    set off_track 0
-    set on_m5 0
-    foreach inst $partitions {
-      foreach iterm [$inst getITerms] {
-        foreach geometry [$iterm getGeometries] {
-          lassign $geometry layer rect
-          if { [$layer getName] != "M5" || [[$iterm getMTerm] getSigType] != "SIGNAL" } {
-            continue
-          }
-          incr on_m5
-          set x [expr { ([$rect xMin] + [$rect xMax]) / 2 }]
-          if { ($x - $origin) % $step != 0 } {
-            incr off_track
+    # Partition pins on M3 and M5 must meet the top's tracks in every copy
+    foreach layer_name {M3 M5} {
+      set tracks [$block findTrackGrid [$tech findLayer $layer_name]]
+      set grid_x [$tracks getGridX]
+      set origin [lindex $grid_x 0]
+      set step [expr { [lindex $grid_x 1] - $origin }]
+      set off_track 0
+      set on_layer 0
+      foreach inst $partitions {
+        foreach iterm [$inst getITerms] {
+          foreach geometry [$iterm getGeometries] {
+            lassign $geometry layer rect
+            if { [$layer getName] != $layer_name || [[$iterm getMTerm] getSigType] != "SIGNAL" } {
+              continue
+            }
+            incr on_layer
+            set x [expr { ([$rect xMin] + [$rect xMax]) / 2 }]
+            if { ($x - $origin) % $step != 0 } {
+              incr off_track
+            }
           }
         }
       }
+      check "partition $layer_name pins on track" [expr { $on_layer > 0 && $off_track == 0 }] \
+        "$on_layer pin shapes in four copies, $off_track off the top's $layer_name tracks"
     }
-    check "partition M5 pins on track" [expr { $on_m5 > 0 && $off_track == 0 }] \
-      "$on_m5 pin shapes in four copies, $off_track off the top's M5 tracks"
 
     # Corridor for the late change's return pins over u_slice_nw
     set corridor [dict create M6 0 M7 0]

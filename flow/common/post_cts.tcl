@@ -7,17 +7,49 @@ source [file join [file dirname [info script]] clock_attach.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_FUNC_SDC)
 estimate_parasitics -placement
-repair_timing_helper
 
-# Repair hold in scan shift, whose reset and chain paths functional mode
-# does not time. Every cell that stands is held as it is, so that the repair
-# only adds buffers: at the shift period it would otherwise size down cells
-# on paths that are critical in functional mode.
-read_sdc $::env(LAYOUT_SHIFT_SDC)
-estimate_parasitics -placement
+# Free the kit's delay cells for hold repair
+# The platform bars every xp cell, the HB delay cells among them, and plain
+# buffers then take about three times as many cells for the same delay. Hold
+# buffers go mainly on the inputs, which meet port registers with no delay
+# outside, so the repair may add more than its default share of cells.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing_helper -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+
+# Repair hold on the nets that placement keeps whole
+# Their registers take them as they come, so a miss can only be mended by a
+# delay cell at the register. Every cell that stands is held as it is, so
+# that this repair only adds buffers.
+set block [ord::get_db_block]
+set kept {}
+foreach net [$block getNets] {
+  if { [$net isDoNotTouch] && [$net getSigType] == "SIGNAL" } {
+    lappend kept $net
+    $net setDoNotTouch 0
+  }
+}
 set standing [get_cells *]
 set_dont_touch $standing
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap
+if { [llength $kept] > 0 } {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  foreach net $kept {
+    $net setDoNotTouch 1
+  }
+}
+
+# Repair hold in scan shift on the chains' scan inputs and the other checks
+# that functional mode does not time. The cells stay held, since at the
+# shift period the repair would otherwise size down cells on paths that are
+# critical in functional mode.
+read_sdc $::env(LAYOUT_SHIFT_SDC)
+estimate_parasitics -placement
+
+# Leave data inputs to functional mode, which times the same paths against
+# the same clocks and also guards their setup
+set data_pins [get_pins -of_objects [all_registers -edge_triggered] -filter "name == D"]
+set_false_path -hold -to $data_pins
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+unset_path_exceptions -hold -to $data_pins
 unset_dont_touch $standing
 
 # Return to the functional constraints for the stages that follow

@@ -44,7 +44,8 @@ export POST_FLOORPLAN_TCL = $(LAYOUT_DIR)/common/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/common/scan_stitch.tcl
 export SCAN_CHAINS = clk:0-18 ring_clk:19
 export SCAN_FIRST_STAGES = *u_sync_*.meta* *_reset.stage1*
-export PRE_RESIZE_TCL = $(LAYOUT_DIR)/common/scan_enable.tcl
+export PRE_RESIZE_TCL = $(LAYOUT_DIR)/common/pre_resize.tcl
+export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
 
 # Macros, placement regions and the late change's corridor
 # The corridor on M6 and M7 over u_slice_nw holds 540 return wires at this
@@ -76,6 +77,7 @@ export PRE_FINAL_REPORT_TCL = $(LAYOUT_DIR)/wigtown_lsu/layer_rc.tcl
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(LAYOUT_DIR)/wigtown_lsu/fastroute.tcl
 
 # Placement
 # Operands go straight into registers and requests leave straight from
@@ -94,6 +96,7 @@ export SKIP_REPORT_METRICS = 1
 # for post_cts.tcl, which reads the constraints again on the built tree.
 export PRE_CTS_TCL = $(LAYOUT_DIR)/common/clock_prepare.tcl
 export POST_CTS_TCL = $(LAYOUT_DIR)/common/post_cts.tcl
+export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export LAYOUT_FUNC_SDC = $(LAYOUT_DIR)/../constraints/wigtown_lsu_func.sdc
 export LAYOUT_SHIFT_SDC = $(LAYOUT_DIR)/../constraints/wigtown_lsu_shift.sdc
@@ -102,6 +105,8 @@ export LAYOUT_SHIFT_SDC = $(LAYOUT_DIR)/../constraints/wigtown_lsu_shift.sdc
 # Hold inside a block reads a few ps worse in flat timing than alone.
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
+# Most that hold repair may add, in percent of the cells
+export HOLD_BUFFER_PERCENT = 40
 
 # Final database and GDS
 # The cells of every threshold voltage in use are merged, and the SRAMs have

@@ -1,11 +1,10 @@
 # Top floorplan geometry
 
 # Positions are worked in nanometres. A partition's pins lie on its own
-# tracks (M3 at 9 + 36k, M4 and M5 at 12 + 48k). A copy in R0 lands them on
-# the top's tracks when its origin is a multiple of 144 in x and 48 in y; a
-# mirrored copy when its far edge lies at 24 past a multiple of 48. M3 pins of
-# a copy mirrored in x then sit 6 nm off the top's M3 tracks, which no origin
-# can avoid, so M5 carries the dense spine-edge pins.
+# tracks (M3 at 9 + 36k, M5 at 3 + 48k). A copy in R0 or MX lands them on the
+# top's tracks when its origin is a multiple of 144 in x; a copy mirrored
+# left to right (MY, R180) when its far edge lies at 54 past a multiple of
+# 144, where 54 - 9 is a multiple of 36 and 54 - 3 is a multiple of 48.
 
 proc nm { um } {
   return [expr { round($um * 1000.0) }]
@@ -23,10 +22,10 @@ proc partition_origin { width height margin } {
 }
 
 # Return the widest channel in nm, no wider than the limit, that puts the
-# east copies' far edge at 24 past a multiple of 48
+# east copies' far edge at 54 past a multiple of 144
 proc channel_width { x_west width limit } {
   set channel $limit
-  while { ($x_west + 2 * $width + $channel) % 48 != 24 } {
+  while { ($x_west + 2 * $width + $channel) % 144 != 54 } {
     incr channel -1
   }
   return $channel

@@ -238,7 +238,7 @@ foreach net [get_nets ret_out*] {
 # each runs on M6 over the north row and comes down onto its register on M7,
 # and is estimated so.
 set returns [get_nets ret_in*]
-set_net_routing -layers M6-M7 $returns
+source [file join $::env(LAYOUT_DIR) .. tools return_routing.tcl]
 foreach net $returns {
   [$block findNet [get_full_name $net]] setDoNotTouch 1
 }
