@@ -658,3 +658,32 @@ They are confirmed only by the top's global route with no overflow at the
 spine edges and the partition edges. When you change a placement or a port
 width, rework the cut it touches and the M7 tally before you change the
 scripts.
+
+The flat timing check (``scripts/flat_timing.tcl``) times the whole block
+from the final netlists and SPEF files of both levels, so that paths across a
+partition boundary are seen whole. Each partition copy is annotated from the
+partition's SPEF. Every mode (func, shift) is timed at SS and at FF, each in a
+session of its own. The check fails on negative setup or hold slack, on a
+loaded net without parasitics, and on a clock tree outside the limits given
+under Clocks. Clock arrival is that of the rising edge on the late side,
+counted from the ``clk`` pin to the clock pin of every register of both
+levels, and skew is the spread of these arrivals. SRAM clock pins are listed
+apart. The SLVT share of each level's final netlist is checked against its
+28% limit, with taps, fill and decaps left out.
+
+===========================  ===================================================
+command                      what it does
+===========================  ===================================================
+``make flat-timing``         both modes at both corners, four sessions at once,
+                             with the figures in ``build/flat_timing/flat_timing.txt``
+``make slvt-share``          the SLVT share of each level
+``make flat-timing-bad``     flat timing with one partition copy unannotated, with
+                             the core clock at half its period and with a SPEF
+                             missing, each of which must fail
+``make slvt-share-bad``      the share check on the partition's netlist renamed to
+                             28.1% SLVT, which must fail, and to 27.9%, which must pass
+===========================  ===================================================
+
+The inputs default to ``final.v`` and ``final.spef`` in ``build/lsu_slice``
+and ``build/wigtown_lsu``. You can name others with ``FLAT_TOP_NETLIST``,
+``FLAT_TOP_SPEF``, ``FLAT_SLICE_NETLIST`` and ``FLAT_SLICE_SPEF``.

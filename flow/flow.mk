@@ -74,8 +74,8 @@ touch $(call level_build,$(1))/$(4).done
 endef
 
 # Settings and hooks that shape each level's layout
-COMMON_HOOKS := $(addprefix $(LAYOUT_FLOW)/common/,outline.tcl pins.tcl scan.tcl scan_swap.tcl scan_stitch.tcl port_buffers.tcl pre_resize.tcl tracks.tcl) \
-	$(LAYOUT_ROOT)/tools/layout.mk $(LAYOUT_ROOT)/tools/return_routing.tcl $(LAYOUT_FLOW)/common/scan_enable.tcl
+COMMON_HOOKS := $(addprefix $(LAYOUT_FLOW)/common/,outline.tcl pins.tcl scan.tcl scan_swap.tcl scan_stitch.tcl port_buffers.tcl pre_resize.tcl tracks.tcl post_floorplan.tcl) \
+	$(LAYOUT_ROOT)/tools/layout.mk $(LAYOUT_ROOT)/tools/return_routing.tcl $(LAYOUT_ROOT)/tools/repair_settings.tcl $(LAYOUT_FLOW)/common/scan_enable.tcl
 SLICE_HOOKS := $(addprefix $(LAYOUT_FLOW)/lsu_slice/,config.mk outline.tcl pins.tcl macros.tcl pdn.tcl) \
 	$(COMMON_HOOKS)
 TOP_HOOKS := $(addprefix $(LAYOUT_FLOW)/wigtown_lsu/,config.mk geometry.tcl outline.tcl pins.tcl \
@@ -358,3 +358,157 @@ check-floorplan-final-slice: $(SLICE_BUILD)/final.done
 check-floorplan-final-top: $(TOP_BUILD)/final.done
 	$(call layout_flow,wigtown_lsu,run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/check_floorplan.tcl \
 		LAYOUT_ODB=$(TOP_BUILD)/final.odb LAYOUT_LEVEL=top RUN_LOG_NAME_STEM=check_floorplan_final)
+
+# Pictures of the final layouts
+.PHONY: picture-final-slice picture-final-top
+picture-final-slice: $(SLICE_BUILD)/final.png
+picture-final-top: $(TOP_BUILD)/final.png
+
+$(SLICE_BUILD)/final.png: $(SLICE_BUILD)/final.done $(LAYOUT_ROOT)/scripts/layout_picture
+	$(PYTHON_EXE) $(LAYOUT_ROOT)/scripts/layout_picture --tech-lef $(PICTURE_TECH) \
+		$(addprefix --lef ,$(PICTURE_LEFS)) --def $(SLICE_BUILD)/final.def --wires --png $@
+
+$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.done $(SLICE_BUILD)/lsu_slice.lef $(LAYOUT_ROOT)/scripts/layout_picture
+	$(PYTHON_EXE) $(LAYOUT_ROOT)/scripts/layout_picture --tech-lef $(PICTURE_TECH) \
+		$(addprefix --lef ,$(PICTURE_LEFS) $(SLICE_BUILD)/lsu_slice.lef) --def $(TOP_BUILD)/final.def --wires --png $@
+
+# Flat timing across the hierarchy
+# Each mode and corner is timed in a session of its own, four at a time, from
+# the final netlists and SPEF files of both levels.
+FLAT_TOP_NETLIST ?= $(TOP_BUILD)/final.v
+FLAT_TOP_SPEF ?= $(TOP_BUILD)/final.spef
+FLAT_SLICE_NETLIST ?= $(SLICE_BUILD)/final.v
+FLAT_SLICE_SPEF ?= $(SLICE_BUILD)/final.spef
+FLAT_FUNC_SDC ?= $(LAYOUT_ROOT)/constraints/wigtown_lsu_func.sdc
+FLAT_SHIFT_SDC ?= $(LAYOUT_ROOT)/constraints/wigtown_lsu_shift.sdc
+FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF) \
+	$(FLAT_FUNC_SDC) $(FLAT_SHIFT_SDC)
+FLAT_DIR := $(LAYOUT_BUILD)/flat_timing
+FLAT_SESSIONS := func-slow func-fast shift-slow shift-fast
+SLVT_LIMIT := 28
+FLAT_TIMEOUT := 30m
+
+.PHONY: flat-timing flat-timing-bad flat-inputs slvt-share slvt-share-bad
+.PHONY: $(addprefix flat-session-,$(FLAT_SESSIONS))
+
+# Time one session: $(call flat_session,MODE,CORNER,SDC,OUTPUT STEM,MORE SETTINGS)
+define flat_session
+@mkdir -p $(dir $4)
+@echo "flat timing: $1 mode, $2 corner, log in $4.log"
+@start=$$SECONDS; \
+	FLAT_MODE=$1 FLAT_CORNER=$2 FLAT_SDC=$3 FLAT_FIGURES=$4.txt \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) $5 \
+	timeout $(FLAT_TIMEOUT) $(ROUTER) -exit $(LAYOUT_ROOT)/scripts/flat_timing.tcl > $4.log 2>&1 \
+	&& status=0 || status=$$?; \
+	[ $$status != 124 ] || echo "FAIL: no result within $(FLAT_TIMEOUT)" >> $4.log; \
+	echo "session_seconds $$((SECONDS - start))" >> $4.txt; \
+	grep "^FAIL:\|^FLAT TIMING" $4.log | sed "s/^/  $1 $2: /"; \
+	exit $$status
+endef
+
+# Stop at once where an input is missing
+flat-inputs:
+	@for file in $(FLAT_INPUTS); do \
+		[ -f $$file ] || { echo "flat timing: $$file is missing"; echo "FLAT TIMING FAIL"; exit 1; }; \
+	done
+
+$(addprefix flat-session-,$(FLAT_SESSIONS)): flat-session-%: flat-inputs
+	$(call flat_session,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(if $(filter func-%,$*),$(FLAT_FUNC_SDC),$(FLAT_SHIFT_SDC)),$(FLAT_DIR)/$*)
+
+# Collect the figures of all sessions, then judge them together
+flat-timing: flat-inputs
+	@rm -f $(addprefix $(FLAT_DIR)/,$(addsuffix .txt,$(FLAT_SESSIONS)) $(addsuffix .log,$(FLAT_SESSIONS)))
+	@$(MAKE) --no-print-directory -k -j4 $(addprefix flat-session-,$(FLAT_SESSIONS)) || true
+	@passed=1; \
+	for session in $(FLAT_SESSIONS); do \
+		grep -qx "FLAT TIMING PASS" $(FLAT_DIR)/$$session.log 2>/dev/null \
+			&& grep -qx "verdict PASS" $(FLAT_DIR)/$$session.txt 2>/dev/null || passed=0; \
+		if [ -f $(FLAT_DIR)/$$session.txt ]; then sed "s/^/$$session /" $(FLAT_DIR)/$$session.txt; \
+		else echo "$$session verdict FAIL"; fi; \
+	done > $(FLAT_DIR)/flat_timing.txt; \
+	grep " setup_wns_ps \| hold_wns_ps \| boundary_.*_slack_ps \| clock_insertion_max_ps \| clock_skew_ps \| verdict \| error " \
+		$(FLAT_DIR)/flat_timing.txt || true; \
+	echo "figures in $(FLAT_DIR)/flat_timing.txt"; \
+	if [ $$passed = 1 ]; then echo "FLAT TIMING PASS"; else echo "FLAT TIMING FAIL"; exit 1; fi
+
+# Show that flat timing fails on bad inputs: one partition copy without its
+# SPEF, the core clock at half its period, one partition copy's clock tree
+# slowed down, and a SPEF that is not there. Each run must fail, and for the
+# reason that was planted.
+FLAT_BAD_DIR := $(FLAT_DIR)/bad
+FLAT_BAD_RUNS := flat-bad-spef flat-bad-period flat-bad-tree flat-bad-missing
+
+.PHONY: $(FLAT_BAD_RUNS)
+
+$(FLAT_BAD_DIR)/half_period.sdc: $(FLAT_FUNC_SDC)
+	@mkdir -p $(@D)
+	grep -q "^set core_period 943$$" $<
+	sed "s/^set core_period 943$$/set core_period 471.5/" $< > $@
+
+# Double the late delay of every clock cell in one partition copy
+$(FLAT_BAD_DIR)/slow_tree.sdc: $(FLAT_FUNC_SDC)
+	@mkdir -p $(@D)
+	{ cat $<; echo "set_timing_derate -late -clock -cell_delay 2.0 [get_cells u_slice_se/*]"; } > $@
+
+flat-timing-bad: flat-inputs $(FLAT_BAD_DIR)/half_period.sdc $(FLAT_BAD_DIR)/slow_tree.sdc
+	@$(MAKE) --no-print-directory -k -j4 --output-sync $(FLAT_BAD_RUNS) || true
+	@failed=0; \
+	planted() { \
+		if grep -qx "FLAT TIMING PASS" $(FLAT_BAD_DIR)/$$1.log 2>/dev/null; then \
+			echo "flat timing passed $$1"; failed=1; \
+		elif grep -q "$$2" $(FLAT_BAD_DIR)/$$1.log 2>/dev/null; then \
+			echo "flat timing failed $$1 with '$$2', as it should"; \
+		else echo "flat timing failed $$1, but not with '$$2'"; failed=1; fi; }; \
+	planted missing_spef "^FAIL: parasitics"; \
+	planted missing_spef "^  u_slice_se: [1-9][0-9]* loaded drivers"; \
+	planted half_period "^FAIL: setup slack"; \
+	planted slow_tree "^FAIL: clock insertion"; \
+	planted slow_tree "^FAIL: clock skew"; \
+	planted no_spef "FLAT_TOP_SPEF: .* is missing"; \
+	exit $$failed
+
+flat-bad-spef:
+	$(call flat_session,func,slow,$(FLAT_FUNC_SDC),$(FLAT_BAD_DIR)/missing_spef,FLAT_ANNOTATED_PARTITIONS="u_slice_nw u_slice_sw u_slice_ne")
+
+flat-bad-period: $(FLAT_BAD_DIR)/half_period.sdc
+	$(call flat_session,func,slow,$<,$(FLAT_BAD_DIR)/half_period)
+
+flat-bad-tree: $(FLAT_BAD_DIR)/slow_tree.sdc
+	$(call flat_session,func,slow,$<,$(FLAT_BAD_DIR)/slow_tree)
+
+flat-bad-missing:
+	$(call flat_session,func,slow,$(FLAT_FUNC_SDC),$(FLAT_BAD_DIR)/no_spef,FLAT_TOP_SPEF=$(FLAT_BAD_DIR)/none.spef)
+
+# SLVT share of each level's final netlist
+# $(call slvt_share,NETLIST,TOP,BLACK BOXES,LOG)
+define slvt_share
+@mkdir -p $(dir $4)
+@SLVT_NETLIST=$1 SLVT_TOP=$2 SLVT_BLACK_BOXES="$3" SLVT_LIMIT=$(SLVT_LIMIT) \
+	timeout $(FLAT_TIMEOUT) $(ROUTER) -exit $(LAYOUT_ROOT)/scripts/slvt_share.tcl > $4 2>&1 && status=0 || status=$$?; \
+	sed -n "/^slvt share:/,\$$p; /^Error:/p" $4; exit $$status
+endef
+
+slvt-share:
+	@for file in $(FLAT_SLICE_NETLIST) $(FLAT_TOP_NETLIST); do \
+		[ -f $$file ] || { echo "slvt share: $$file is missing"; echo "SLVT SHARE FAIL"; exit 1; }; \
+	done
+	$(call slvt_share,$(FLAT_SLICE_NETLIST),lsu_slice,,$(FLAT_DIR)/slvt_lsu_slice.log)
+	$(call slvt_share,$(FLAT_TOP_NETLIST),wigtown_lsu,lsu_slice,$(FLAT_DIR)/slvt_wigtown_lsu.log)
+
+# Show the limit at work on the partition's netlist, renamed to just over and
+# just under the limit
+slvt-share-bad:
+	@mkdir -p $(FLAT_BAD_DIR)
+	$(PYTHON_EXE) $(LAYOUT_ROOT)/tests/cases/slvt_share_netlist.py $(FLAT_SLICE_NETLIST) $(FLAT_BAD_DIR)/slvt_over.v 28.1
+	$(PYTHON_EXE) $(LAYOUT_ROOT)/tests/cases/slvt_share_netlist.py $(FLAT_SLICE_NETLIST) $(FLAT_BAD_DIR)/slvt_under.v 27.9
+	@if $(MAKE) --no-print-directory slvt-share-one SLVT_ONE=$(FLAT_BAD_DIR)/slvt_over.v; then \
+		echo "slvt share passed a netlist over the limit"; exit 1; \
+	else echo "slvt share failed the netlist over the limit, as it should"; fi
+	@$(MAKE) --no-print-directory slvt-share-one SLVT_ONE=$(FLAT_BAD_DIR)/slvt_under.v \
+		|| { echo "slvt share failed a netlist under the limit"; exit 1; }
+	@echo "slvt share passed the netlist under the limit, as it should"
+
+.PHONY: slvt-share-one
+slvt-share-one:
+	$(call slvt_share,$(SLVT_ONE),lsu_slice,,$(SLVT_ONE:.v=.log))

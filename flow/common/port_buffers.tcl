@@ -72,8 +72,11 @@ foreach bterm [$block getBTerms] {
     continue
   }
 
-  # Give the port a net of its own through the buffer, placed at its pin
-  set port_net [odb::dbNet_create $block "port_buffer_net_$count"]
+  # Give the port a net of its own through the buffer, placed at its pin. The
+  # port's net keeps the port's name, as netlists and parasitics name it.
+  set port_name [$bterm getName]
+  $net rename "port_buffer_net_$count"
+  set port_net [odb::dbNet_create $block $port_name]
   set buffer [odb::dbInst_create $block $buffer_master "port_buffer_$count"]
   set box [$bterm getBBox]
   $buffer setLocation [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]

@@ -32,7 +32,7 @@ export OUTLINE_ASPECT = 1.5
 export OUTLINE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(LAYOUT_DIR)/lsu_slice/outline.tcl
 export FOOTPRINT_TCL = $(LAYOUT_DIR)/lsu_slice/pins.tcl
-export POST_FLOORPLAN_TCL = $(LAYOUT_DIR)/common/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(LAYOUT_DIR)/common/post_floorplan.tcl
 
 # Scan chains, stitched by location after global placement
 # A chain is named by its clock port and the range of its scan_in indices.

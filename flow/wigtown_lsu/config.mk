@@ -37,7 +37,7 @@ export OUTLINE_PORT_BUFFER = BUFx4_ASAP7_75t_R
 export OUTLINE_PORT_BUFFER_PORTS = ret_out*
 export PRE_FLOORPLAN_TCL = $(LAYOUT_DIR)/wigtown_lsu/outline.tcl
 export FOOTPRINT_TCL = $(LAYOUT_DIR)/wigtown_lsu/pins.tcl
-export POST_FLOORPLAN_TCL = $(LAYOUT_DIR)/common/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(LAYOUT_DIR)/common/post_floorplan.tcl
 
 # Scan chains, stitched by location after global placement
 # A chain is named by its clock port and the range of its scan_in indices.
@@ -78,6 +78,11 @@ export PRE_FINAL_REPORT_TCL = $(LAYOUT_DIR)/wigtown_lsu/layer_rc.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(LAYOUT_DIR)/wigtown_lsu/fastroute.tcl
+# The global route counts capacity after the adjustments in fastroute.tcl.
+# What overflow is left against them (a tenth of a track in a crowded gcell,
+# with no gcell edge short of free tracks) goes on to detailed routing, whose
+# violation count decides.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # Placement
 # Operands go straight into registers and requests leave straight from

@@ -1,0 +1,4 @@
+# After the floorplan
+
+source [file join [file dirname [info script]] scan_swap.tcl]
+source [file join [file dirname [info script]] .. .. tools repair_settings.tcl]
