@@ -151,10 +151,10 @@ ci-design:
 	$(MAKE) -j2 --output-sync ci-design-slice ci-design-top
 
 ci-design-slice:
-	signoff run -j $(HALF_THREADS) signoff/lsu_slice.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/lsu_slice.design
+	signoff run -j $(HALF_THREADS) signoff/lsu_slice.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/lsu_slice.design
 
 ci-design-top:
-	signoff run -j $(HALF_THREADS) signoff/wigtown_lsu.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/wigtown_lsu.design
+	signoff run -j $(HALF_THREADS) signoff/wigtown_lsu.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/wigtown_lsu.design
 
 ci-place: synth-slice
 	$(MAKE) floorplan-slice

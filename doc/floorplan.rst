@@ -61,7 +61,12 @@ M9     vertical     0.080        top supply grid and its feed points
 =====  ===========  ===========  ==============================================
 
 The platform's track setup puts seven M2 tracks in each 0.27 um row, one of
-them on the rail, so M2 offers six tracks a row to signals. Cell rows are
+them on the rail, so M2 offers six tracks a row to signals. Both levels lay
+their own tracks (``flow/common/tracks.tcl``): the kit's pitches, with the M5
+grid at 3 + 48k nm instead of 12 + 48k nm. The east partitions are mirrored
+left to right, and a mirrored copy lands its M3 pins (9 + 36k nm) and its M5
+pins on the top's tracks at once only when the two grids' offsets agree
+modulo 6 nm. No cell pin lies on M5, so its offset is free. Cell rows are
 0.27 um tall on a 0.054 um site. Every flop is counted at the size of its scan
 twin (``SDFHx1``, 1.35 by 0.27 um, 0.3645 um2).
 
@@ -108,14 +113,18 @@ lie along the spine edge.
 The top places the partitions as follows. Mirroring keeps every spine edge
 towards the band and every inner side towards the column channel.
 
-==============  ===========  ==================================
-instance        orientation  lower left corner (as specified)
-==============  ===========  ==================================
-``u_slice_sw``  MX           (1.080, 1.080)
-``u_slice_se``  R180         (106.014, 1.080)
-``u_slice_nw``  R0           (1.080, 204.930)
-``u_slice_ne``  MY           (106.014, 204.930)
-==============  ===========  ==================================
+==============  ===========  ==================================  ====================
+instance        orientation  lower left corner (as specified)    as placed
+==============  ===========  ==================================  ====================
+``u_slice_sw``  MX           (1.080, 1.080)                      (1.152, 1.122)
+``u_slice_se``  R180         (106.014, 1.080)                    (105.228, 1.122)
+``u_slice_nw``  R0           (1.080, 204.930)                    (1.152, 246.240)
+``u_slice_ne``  MY           (106.014, 204.930)                  (105.228, 246.240)
+==============  ===========  ==================================  ====================
+
+The west copies stand on a multiple of 144 nm, where both pin grids of both
+levels meet. The east copies' far edge lies 54 nm past a multiple of 144 nm,
+which leaves a column channel of 3.906 um.
 
 Partition pins
 --------------
@@ -613,6 +622,18 @@ runs east along the band to the clock pin of each partition, in the middle of
 its spine edge (x = 48 and x = 152 as specified), and to the spine's leaf
 clusters. The SRAM clock pins hang on the register tree, not on a tree of
 their own.
+
+The clock tree scripts build this as follows. Before the tree is built, the
+SRAMs' clock pins are taken off their nets (``flow/common/clock_prepare.tcl``),
+so that the tree builder makes no separate macro tree for them. The tree's
+skew is bounded to 25 ps, since an unbounded tree spent up to 280 ps of skew
+on data paths at the top and hold repair then ran out of cells. Afterwards
+each SRAM gets a ``BUFx12f`` of its own beside its clock pins, fed from the
+net above the nearest register leaf (``flow/common/clock_attach.tcl``), so
+that it is clocked with those registers and loads no leaf of theirs. The
+partition's timing views carry its clock-tree path (226 to 350 ps at SS), and
+the top's tree reaches each partition's clock pin that much earlier than its
+own registers.
 
 The partition's tree is built first. Its timing views carry its insertion
 delay, and the top balances to that latency, so that the port registers on

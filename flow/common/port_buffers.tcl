@@ -39,6 +39,11 @@ foreach bterm [$block getBTerms] {
   if { $net == "NULL" || [$net getSigType] != "SIGNAL" } {
     continue
   }
+
+  # Leave clock ports to the clock tree, whose root buffer stands at the pin
+  if { [lsearch -exact $::env(PORT_BUFFER_SKIP) [$bterm getName]] >= 0 } {
+    continue
+  }
   set loads {}
   set drivers {}
   foreach iterm [$net getITerms] {
@@ -72,11 +77,14 @@ foreach bterm [$block getBTerms] {
     continue
   }
 
-  # Give the port a net of its own through the buffer, placed at its pin. The
-  # port's net keeps the port's name, as netlists and parasitics name it.
-  set port_name [$bterm getName]
-  $net rename "port_buffer_net_$count"
-  set port_net [odb::dbNet_create $block $port_name]
+  # Give the port a net of its own through the buffer, placed at its pin. A
+  # net named as its port keeps that name on the port's side, so that
+  # netlists and parasitics name it alike.
+  set port_net [odb::dbNet_create $block "port_buffer_port_$count"]
+  if { [$net getName] == [$bterm getName] } {
+    $net rename "port_buffer_net_$count"
+    $port_net rename [$bterm getName]
+  }
   set buffer [odb::dbInst_create $block $buffer_master "port_buffer_$count"]
   set box [$bterm getBBox]
   $buffer setLocation [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]

@@ -41,6 +41,7 @@ export SCAN_CHAINS = clk:0-15
 export SCAN_FIRST_STAGES = *u_sync_*.meta* *_reset.stage1*
 export PRE_RESIZE_TCL = $(LAYOUT_DIR)/common/pre_resize.tcl
 export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
+export PORT_BUFFER_SKIP = clk
 
 # Macros
 export MACRO_PLACEMENT_TCL = $(LAYOUT_DIR)/lsu_slice/macros.tcl

@@ -46,6 +46,7 @@ export SCAN_CHAINS = clk:0-18 ring_clk:19
 export SCAN_FIRST_STAGES = *u_sync_*.meta* *_reset.stage1*
 export PRE_RESIZE_TCL = $(LAYOUT_DIR)/common/pre_resize.tcl
 export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
+export PORT_BUFFER_SKIP = clk ring_clk
 
 # Macros, placement regions and the late change's corridor
 # The corridor on M6 and M7 over u_slice_nw holds 540 return wires at this
@@ -62,14 +63,20 @@ export CORRIDOR_TRACK_SHARE = 0.7
 export REGION_DENSITY = 0.5
 export RETURN_STRIP = 80
 export CROSSBAR_WEST_SHIFT = 20
+# Open rows (um) between the west pins and the first cells over the band
+export WEST_PIN_STRIP = 4
 
 # Power grid
 export PDN_TCL = $(LAYOUT_DIR)/wigtown_lsu/pdn.tcl
 export POST_PDN_TCL = $(LAYOUT_DIR)/wigtown_lsu/power_sources.tcl
 export PDN_M5_WIDTH = 0.12
 export PDN_M5_SPACING = 0.072
-export PDN_M5_PITCH = 5.4
-export PDN_M5_OFFSET = 2.7
+# The band's M5 straps stand twice as far apart as in the partitions: each
+# strap column stacks vias from the rails at every row, which the band's
+# east-west wires on M2 and M4 must pass, and the first column stands
+# clear of the west pins.
+export PDN_M5_PITCH = 10.8
+export PDN_M5_OFFSET = 5.4
 export POWER_SOURCE_PITCH = 50
 export POWER_SOURCES = $(TOP_BUILD)/power_sources.toml
 export PRE_FINAL_REPORT_TCL = $(LAYOUT_DIR)/wigtown_lsu/layer_rc.tcl
