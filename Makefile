@@ -188,11 +188,11 @@ signoff: check-tools
 		passed=$$((passed + 1)); step signoff-slice; step scan-shift-slice; step check-floorplan-final-slice; \
 		if $(MAKE) --no-print-directory final-top; then \
 			passed=$$((passed + 1)); step signoff-top; step scan-shift-top; step flat-timing; step slvt-share; \
-			step check-floorplan-final-top; step check-power-sources; \
+			step check-floorplan-final-top; step check-power-sources; step check-corridor; \
 		else failed=$$((failed + 1)); failures="$$failures final-top"; fi; \
 	else failed=$$((failed + 1)); failures="$$failures final-slice"; fi; \
 	step reset-check; \
-	for bad in reset-check-bad scan-shift-bad check-power-sources-bad flat-timing-bad slvt-share-bad; do step $$bad; done; \
+	for bad in reset-check-bad scan-shift-bad check-power-sources-bad flat-timing-bad slvt-share-bad check-corridor-bad; do step $$bad; done; \
 	echo "signoff: $$passed passed, $$failed failed:$$failures"; \
 	[ $$failed -eq 0 ]
 

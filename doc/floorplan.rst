@@ -25,16 +25,15 @@ set from measured areas at RTL freeze, and the top's global route then checks
 the tallies.
 
 The layout scripts take that next revision, with the outline computed from
-the synthesized netlists. As placed (the fourth placement in the run
-records), the partition is 100.008 by 150.120 um and the die 206.226 by
-397.170 um, with a 94.7 um band and 4.0 um column channels at 54%
-utilization. The top's own cells are far more than planned, so the band is
-taller than the 78.84 um derived here. A global route of that placement still
-overflows on 5.3% of its gcells, at the west end where the operand pins enter
-and east of the centre where the lanes, tags and descriptor wires cross the
-register files; M7 at the spine edges is 71 to 77% used. Figures that
-involve an SRAM's timing rest on its typical-only Liberty view. You can rework
-every figure from the kit data and the tables on this page.
+the synthesized netlists. At RTL freeze (see the specification) the partition
+is 100.170 by 150.390 um and the die 206.496 by 397.710 um, with a 94.73 um
+band and 3.906 um column channels at 54% utilization. The top's own cells are
+far more than planned, so the band is taller than the 78.84 um derived here.
+The routing of that outline is described in the run records (first full
+pass): the band's supply straps and the west pins, more than the tallies on
+this page, decided where the top's wires crowded. Figures that involve an
+SRAM's timing rest on its typical-only Liberty view. You can rework every
+figure from the kit data and the tables on this page.
 
 Coordinates are in um from the lower left corner of the die. A partition's
 own frame has its spine edge at the bottom and its inner side (the side that

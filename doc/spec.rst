@@ -302,6 +302,38 @@ flip-flops, and each holds one clock domain. The chains are stitched by
 location after global placement, so the RTL ties the top's own outputs and the
 partition's outputs low.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit b32e73c. A later change to ``rtl/`` needs a reason
+from a report, a review or a failing test, and its run record names that
+reason. From freeze on, CI measures line and branch coverage too.
+
+At freeze the two levels measure as follows (synthesis at SS of commit
+b32e73c, with ``ADDRESS_PIPES`` at 4):
+
+===================  ========  ==========  ================
+level                cells     registers   cell area, um2
+===================  ========  ==========  ================
+``lsu_slice``        24,441    8,040       7,116.0
+``wigtown_lsu`` own  47,541    12,783      9,883.8
+===================  ========  ==========  ================
+
+Both are over the plan's estimates (22,000 and 18,000 cells). The outline
+that 54% utilization gives, as the layout scripts compute it from these
+netlists:
+
+=========================  ===================================================
+item                       value
+=========================  ===================================================
+partition                  100.170 x 150.390 um (15,064.6 um2), 1.501 tall to
+                           wide, core 14,528.0 um2
+top die                    206.496 x 397.710 um (82,125.5 um2)
+spine band                 94.73 um between the partition rows
+column channels            3.906 um
+utilization as planned     55.4% partition, 54.7% top
+=========================  ===================================================
+
 Verification plan
 -----------------
 

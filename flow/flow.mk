@@ -512,3 +512,19 @@ slvt-share-bad:
 .PHONY: slvt-share-one
 slvt-share-one:
 	$(call slvt_share,$(SLVT_ONE),lsu_slice,,$(SLVT_ONE:.v=.log))
+
+# Corridor of the late change over u_slice_nw, on the routed top
+# The routed database's DEF keeps the routing blockages, which the final DEF
+# leaves out, so the check reads that one.
+.PHONY: check-corridor check-corridor-bad
+check-corridor: $(TOP_BUILD)/route.done
+	$(PYTHON_EXE) $(LAYOUT_ROOT)/scripts/check_corridor --tech-lef $(PICTURE_TECH) \
+		$(addprefix --lef ,$(PICTURE_LEFS) $(SLICE_BUILD)/lsu_slice.lef) --def $(TOP_BUILD)/route.def
+
+# Show that the check fails on a signal wire across the corridor
+check-corridor-bad: $(TOP_BUILD)/route.done
+	$(PYTHON_EXE) $(LAYOUT_ROOT)/tests/cases/corridor_wire_def.py $(TOP_BUILD)/route.def $(TOP_BUILD)/corridor_bad.def
+	if $(PYTHON_EXE) $(LAYOUT_ROOT)/scripts/check_corridor --tech-lef $(PICTURE_TECH) \
+		$(addprefix --lef ,$(PICTURE_LEFS) $(SLICE_BUILD)/lsu_slice.lef) --def $(TOP_BUILD)/corridor_bad.def; \
+	then echo "check_corridor passed a bad input"; exit 1; \
+	else echo "check_corridor rejected the bad input, as it should"; fi

@@ -1,12 +1,18 @@
 # Wigtown-LSU top sign-off
 
-include = "signoff/wigtown_lsu.limits.toml"
+# The grid's feed points are written by the power grid step and committed,
+# so that the configuration states them
+include = ["signoff/wigtown_lsu.limits.toml", "signoff/wigtown_lsu.power.toml"]
 design = "designs/wigtown_lsu.json"
 
 [files]
 synth = "build/synth/wigtown_lsu/wigtown_lsu.v"
 def = "build/wigtown_lsu/final.def"
 gds = "build/wigtown_lsu/final.gds"
+
+[[rebuilt]]
+committed = "signoff/wigtown_lsu.power.toml"
+built = "build/wigtown_lsu/power_sources.toml"
 
 [[mode]]
 name = "func"

@@ -87,7 +87,21 @@ foreach bterm [$block getBTerms] {
   }
   set buffer [odb::dbInst_create $block $buffer_master "port_buffer_$count"]
   set box [$bterm getBBox]
-  $buffer setLocation [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set pin_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set pin_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+
+  # Stand it halfway between the pin and the mean of the cells on its net
+  set sum_x 0
+  set sum_y 0
+  set cells [concat $loads $drivers]
+  foreach iterm $cells {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr { $sum_x + $x }]
+    set sum_y [expr { $sum_y + $y }]
+  }
+  set mean_x [expr { $sum_x / [llength $cells] }]
+  set mean_y [expr { $sum_y / [llength $cells] }]
+  $buffer setLocation [expr { ($pin_x + $mean_x) / 2 }] [expr { ($pin_y + $mean_y) / 2 }]
   $buffer setPlacementStatus PLACED
   $bterm disconnect
   $bterm connect $port_net

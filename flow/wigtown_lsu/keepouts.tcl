@@ -209,9 +209,11 @@ set spine_top [expr { floor(($nw_bottom - 2.0 - $core_bottom) / 0.27) * 0.27 + $
 # Keep cells back from the west pins over the band
 # The west edge has a pin on most M4 tracks there. A strip of open rows lets
 # their wires fan in and drop to the port buffers and registers, which would
-# otherwise stand in a solid column at the pins.
-odb::dbBlockage_create $block [dbu_of $core_left] [dbu_of $spine_bottom] \
-  [dbu_of [expr { $core_left + $::env(WEST_PIN_STRIP) }]] [dbu_of $spine_top]
+# otherwise stand in a solid column at the pins. The blockage is soft, so
+# that the rows and their end caps stay.
+set strip [odb::dbBlockage_create $block [dbu_of $core_left] [dbu_of $spine_bottom] \
+  [dbu_of [expr { $core_left + $::env(WEST_PIN_STRIP) }]] [dbu_of $spine_top]]
+$strip setSoft
 
 # Crossbars beside their columns, over the partitions' staged-data pins, each
 # with its gather logic, so that only the gathered sector crosses the die
