@@ -75,7 +75,7 @@ endef
 
 # Settings and hooks that shape each level's layout
 COMMON_HOOKS := $(addprefix $(LAYOUT_FLOW)/common/,outline.tcl pins.tcl scan.tcl scan_swap.tcl scan_stitch.tcl port_buffers.tcl pre_resize.tcl tracks.tcl post_floorplan.tcl) \
-	$(LAYOUT_ROOT)/tools/layout.mk $(LAYOUT_ROOT)/tools/return_routing.tcl $(LAYOUT_ROOT)/tools/repair_settings.tcl $(LAYOUT_FLOW)/common/scan_enable.tcl
+	$(LAYOUT_ROOT)/tools/layout.mk $(LAYOUT_ROOT)/tools/return_routing.tcl $(LAYOUT_ROOT)/tools/repair_settings.tcl $(LAYOUT_ROOT)/tools/route_finish.tcl $(LAYOUT_FLOW)/common/scan_enable.tcl
 SLICE_HOOKS := $(addprefix $(LAYOUT_FLOW)/lsu_slice/,config.mk outline.tcl pins.tcl macros.tcl pdn.tcl) \
 	$(COMMON_HOOKS)
 TOP_HOOKS := $(addprefix $(LAYOUT_FLOW)/wigtown_lsu/,config.mk geometry.tcl outline.tcl pins.tcl \

@@ -237,6 +237,17 @@ foreach word $chain_plan {
     }
     $scan_out connect $previous
 
+    # Name the chain's last net after its port, as netlists and parasitics
+    # name a port's net
+    set port_name [$scan_out getName]
+    set namesake [$block findNet $port_name]
+    if { $namesake != "NULL" && [$namesake getId] != [$previous getId] } {
+      $namesake rename "scan_tie_$index"
+    }
+    if { [$previous getName] != $port_name } {
+      $previous rename $port_name
+    }
+
     puts $report [format "%-6d %-10s %7d  %s, %s" $index $port [llength $chain] \
       [[lindex $chain 0] getName] [[lindex $chain end] getName]]
   }

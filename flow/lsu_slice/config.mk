@@ -63,6 +63,8 @@ export PDN_M5_OFFSET = 2.7
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
+# Mend what markers detailed routing leaves before fill
+export POST_DETAIL_ROUTE_TCL = $(LAYOUT_DIR)/../tools/route_finish.tcl
 
 # Placement
 # Ports are registered on both sides of the boundary, so a port buffer

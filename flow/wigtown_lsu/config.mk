@@ -84,6 +84,8 @@ export PRE_FINAL_REPORT_TCL = $(LAYOUT_DIR)/wigtown_lsu/layer_rc.tcl
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# Mend what markers detailed routing leaves before fill
+export POST_DETAIL_ROUTE_TCL = $(LAYOUT_DIR)/../tools/route_finish.tcl
 export FASTROUTE_TCL = $(LAYOUT_DIR)/wigtown_lsu/fastroute.tcl
 # The global route counts capacity after the adjustments in fastroute.tcl.
 # What overflow is left against them (a tenth of a track in a crowded gcell,
