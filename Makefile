@@ -186,7 +186,7 @@ signoff: check-tools
 		else failed=$$((failed + 1)); failures="$$failures $$1"; echo "signoff: $$1 failed"; fi; }; \
 	if $(MAKE) --no-print-directory synth final-slice abstract-slice; then \
 		passed=$$((passed + 1)); step signoff-slice; step scan-shift-slice; step check-floorplan-final-slice; \
-		if $(MAKE) --no-print-directory final-top; then \
+		if $(MAKE) --no-print-directory final-top abstract-top; then \
 			passed=$$((passed + 1)); step signoff-top; step scan-shift-top; step flat-timing; step slvt-share; \
 			step check-floorplan-final-top; step check-power-sources; step check-corridor; \
 		else failed=$$((failed + 1)); failures="$$failures final-top"; fi; \

@@ -15,10 +15,9 @@ the floorplan behind the figures here is in :doc:`floorplan`.
 Outline and pins
 ----------------
 
-The next revision of the floorplan gives a die of about 192.0 by 360.2 um
-(200.0 by 345.6 um as first specified). Both are estimates, and the outline
-is fixed from measured areas at RTL freeze. The LEF of each revision gives
-the exact pin positions.
+The outline fixed at RTL freeze gives a die of 206.496 by 397.710 um (192.0
+by 360.2 um as estimated in the plan's next revision). The LEF of each
+revision gives the exact pin positions.
 
 .. list-table::
    :header-rows: 1
@@ -190,8 +189,12 @@ for the 64x21, with the activity of the workload run.
 Hand-off views
 --------------
 
-The Makefile will build these views for each revision from its routed
-database.
+The Makefile builds these views of the base revision from its routed
+database. ``make final-top`` writes the GDS, netlist and SPEF into
+``build/wigtown_lsu`` (``final.gds``, ``final.v``, ``final.spef``), and
+``make abstract-top`` the LEF and Liberty (``wigtown_lsu.lef``,
+``wigtown_lsu_slow.lib``, ``_typical.lib`` and ``_fast.lib``). The
+partition's views are in ``build/lsu_slice``, written the same way.
 
 ==========  ================================================================
 view        contents
@@ -200,12 +203,13 @@ GDS         full layout with the four partitions merged. The kit has no
             layout for its SRAM macros, so they appear as empty cells.
 LEF         abstract with the outline, every pin with its layer, obstructions
             for the routing layers and the supply pins on M9
-Liberty     timing model of the ports at the sign-off corners (SS for setup,
-            FF for hold), in functional mode
+Liberty     timing model of the ports at SS, TT and FF, one view a corner
+            written in a session of its own, from the functional constraints
+            without their driving cell and case analysis
 netlist     Verilog of the top with its four ``lsu_slice`` instances, and of
             the partition
 SPEF        extracted parasitics of the top and of the partition
-SDC         constraints of the block by mode (``func`` and ``shift``)
+SDC         constraints of the block by mode (``constraints/``)
 ==========  ================================================================
 
 The SRAMs' Liberty views are typical only and carry a 10% derate at every

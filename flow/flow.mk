@@ -134,8 +134,8 @@ SLICE_ABSTRACT_SOURCE = $(SLICE_BUILD)/$(SLICE_ABSTRACT_FROM).odb $(if $(filter 
 
 abstract-slice: $(SLICE_BUILD)/lsu_slice.lef $(SLICE_BUILD)/lsu_slice_slow.lib $(SLICE_BUILD)/lsu_slice_typical.lib $(SLICE_BUILD)/lsu_slice_fast.lib
 
-$(SLICE_BUILD)/lsu_slice.lef: $(SLICE_ABSTRACT_SOURCE) $(LAYOUT_FLOW)/lsu_slice/abstract.tcl
-	$(call layout_flow,lsu_slice,run RUN_SCRIPT=$(LAYOUT_FLOW)/lsu_slice/abstract.tcl \
+$(SLICE_BUILD)/lsu_slice.lef: $(SLICE_ABSTRACT_SOURCE) $(LAYOUT_FLOW)/common/abstract.tcl
+	$(call layout_flow,lsu_slice,run RUN_SCRIPT=$(LAYOUT_FLOW)/common/abstract.tcl \
 		LAYOUT_ODB=$< LAYOUT_LEF=$@ RUN_LOG_NAME_STEM=abstract_lef)
 
 # The views' constraints leave out the driving cell, which the timing model
@@ -528,3 +528,25 @@ check-corridor-bad: $(TOP_BUILD)/route.done
 		$(addprefix --lef ,$(PICTURE_LEFS) $(SLICE_BUILD)/lsu_slice.lef) --def $(TOP_BUILD)/corridor_bad.def; \
 	then echo "check_corridor passed a bad input"; exit 1; \
 	else echo "check_corridor rejected the bad input, as it should"; fi
+
+# Hand-off views of the block: LEF and one timing view a corner of the top,
+# each written in a session of its own from its final database, as for the
+# partition
+.PHONY: abstract-top
+abstract-top: $(TOP_BUILD)/wigtown_lsu.lef $(foreach corner,slow typical fast,$(TOP_BUILD)/wigtown_lsu_$(corner).lib)
+
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.done ;
+
+$(TOP_BUILD)/wigtown_lsu.lef: $(TOP_BUILD)/final.done $(LAYOUT_FLOW)/common/abstract.tcl
+	$(call layout_flow,wigtown_lsu,run RUN_SCRIPT=$(LAYOUT_FLOW)/common/abstract.tcl \
+		LAYOUT_ODB=$(TOP_BUILD)/final.odb LAYOUT_LEF=$@ RUN_LOG_NAME_STEM=abstract_lef)
+
+$(TOP_BUILD)/abstract.sdc: $(WIGTOWN_LSU_SDC) $(LAYOUT_FLOW)/flow.mk
+	mkdir -p $(@D)
+	grep -v '^[[:space:]]*set_driving_cell\|^[[:space:]]*set_case_analysis' $< > $@
+
+$(TOP_BUILD)/wigtown_lsu_%.lib: $(TOP_BUILD)/final.done $(TOP_BUILD)/abstract.sdc $(LAYOUT_FLOW)/common/timing_view.tcl
+	$(call layout_flow,wigtown_lsu,run RUN_SCRIPT=$(LAYOUT_FLOW)/common/timing_view.tcl \
+		LAYOUT_ODB=$(TOP_BUILD)/final.odb LAYOUT_SDC=$(TOP_BUILD)/abstract.sdc LAYOUT_CORNER=$* \
+		LAYOUT_SPEF=$(TOP_BUILD)/final.spef LAYOUT_LIB=$@ RUN_LOG_NAME_STEM=timing_view_$* \
+		TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $(SLICE_BUILD)/lsu_slice_typical.lib')

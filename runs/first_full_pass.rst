@@ -100,3 +100,30 @@ routing. The repair that follows global routing then added 14,801 buffers on
 13,479 nets into and over the partitions to cure crosstalk, which no limit of
 this block asks for, and the worst spot rose to 558%. Those cures are now
 turned off.
+
+Top: first complete route
+-------------------------
+
+The first detailed route with crosstalk cures off stalled at 1,712
+violations, most of them on M2 and M4 within 40 um of the west pins, and left
+nets unrouted. Two causes stood out in the layout there. Each top M5 strap
+column stacks vias from the M1 and M2 rails at every row, so the band's
+east-west wires on M2 and M4 must pass a column of via landings every 5.4 um.
+And the port buffers stood in a solid column at the west pins, which carry a
+pin on most M4 tracks. The band's M5 straps now stand 10.8 um apart, the
+first 5.4 um from the edge, and a soft blockage keeps 4 um of rows open at
+the west pins, with each port buffer placed halfway between its pin and the
+cells on its net.
+
+==========================================  ============  ==============
+placed top                                  gcells over   DRC at the end
+==========================================  ============  ==============
+M5 straps every 5.4 um                      2.5%          1,712, unrouted
+M5 straps every 10.8 um, open west rows     0.4%          1
+==========================================  ============  ==============
+
+Detailed routing then went from 44,774 violations in its first pass to 644
+in its sixth and 1 at its end, and the flow stopped at
+extraction, which refused the short that was left (between ``ret_in[319]``
+and a neighbouring net). The route step now mends the router's last markers
+on the routed database before fill (``tools/route_finish.tcl``).
