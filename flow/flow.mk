@@ -353,11 +353,11 @@ check-power-sources-bad: $(TOP_BUILD)/final.done
 
 check-floorplan-final-slice: $(SLICE_BUILD)/final.done
 	$(call layout_flow,lsu_slice,run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/check_floorplan.tcl \
-		LAYOUT_ODB=$(SLICE_BUILD)/final.odb LAYOUT_LEVEL=partition RUN_LOG_NAME_STEM=check_floorplan_final)
+		LAYOUT_ODB=$(SLICE_BUILD)/final.odb LAYOUT_LEVEL=partition LAYOUT_ROUTED=1 RUN_LOG_NAME_STEM=check_floorplan_final)
 
 check-floorplan-final-top: $(TOP_BUILD)/final.done
 	$(call layout_flow,wigtown_lsu,run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/check_floorplan.tcl \
-		LAYOUT_ODB=$(TOP_BUILD)/final.odb LAYOUT_LEVEL=top RUN_LOG_NAME_STEM=check_floorplan_final)
+		LAYOUT_ODB=$(TOP_BUILD)/final.odb LAYOUT_LEVEL=top LAYOUT_ROUTED=1 RUN_LOG_NAME_STEM=check_floorplan_final)
 
 # Pictures of the final layouts
 .PHONY: picture-final-slice picture-final-top

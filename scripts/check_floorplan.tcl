@@ -33,6 +33,11 @@ set ::not_checked {}
 set target_utilization 54.0
 set utilization_tolerance 1.5
 set placed_ceiling 60.0
+# A routed database also holds the clock tree and the hold delay cells,
+# which the top needs by the thousand on its inputs
+if { [info exists ::env(LAYOUT_ROUTED)] && $::env(LAYOUT_ROUTED) } {
+  set placed_ceiling 65.0
+}
 set partition_top_layer M5
 set top_top_layer M7
 set gap_limit 12.0
@@ -167,7 +172,7 @@ proc trace_root { iterm } {
       return [list undriven $inversions]
     }
     set inst [$driver getInst]
-    if { [string match "INV*" [[$inst getMaster] getName]] } {
+    if { [regexp {^(INV|CKINV)} [[$inst getMaster] getName]] } {
       incr inversions
     }
     set next "NULL"
@@ -216,7 +221,7 @@ foreach inst [$block getInsts] {
     set macro_area [expr { $macro_area + [master_area $master] }]
   } elseif { ![$master isFiller] } {
     set cell_area [expr { $cell_area + [master_area $master] }]
-    if { [regexp {^(rebuffer|split|clone|wire|hold|gate_buffer)} [$inst getName]] } {
+    if { [regexp {^(rebuffer|split|clone|wire|hold|gate_buffer|load_slew|port_buffer|sram_clock_buffer|clkbuf|clkload)} [$inst getName]] } {
       set added_area [expr { $added_area + [master_area $master] }]
     }
   }
@@ -237,7 +242,7 @@ check "utilization, planned" [expr { abs($planned - $target_utilization) <= $uti
   [format "%.2f%% (cells and taps %.1f um2, macros %.1f um2, area %.1f um2; aim %.0f%% +-%.1f)" \
     $planned [expr { $cell_area - $added_area }] $macro_area $own_area $target_utilization $utilization_tolerance]
 check "utilization, placed" [expr { $placed <= $placed_ceiling }] \
-  [format "%.2f%% with %.1f um2 of buffers from timing repair, ceiling %.0f%%" $placed $added_area $placed_ceiling]
+  [format "%.2f%% with %.1f um2 of cells that the flow added, ceiling %.0f%%" $placed $added_area $placed_ceiling]
 
 puts "Macros"
 set legal 1
