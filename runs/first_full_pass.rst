@@ -127,3 +127,41 @@ in its sixth and 1 at its end, and the flow stopped at
 extraction, which refused the short that was left (between ``ret_in[319]``
 and a neighbouring net). The route step now mends the router's last markers
 on the routed database before fill (``tools/route_finish.tcl``).
+
+Final build of this pass
+------------------------
+
+Both levels were then built again from commit 3aa261e (scripts) on the frozen
+RTL, the partition first, and signed off. The partition took 6 minutes to
+GDS, the top about 45 minutes, most of it in detailed routing, which ended with no
+violation after the route step's mend.
+
+Partition (sign-off run on commit cee075b, whose layout scripts equal
+3aa261e's):
+
+::
+
+    SIGNOFF FAIL lsu_slice (not signed off): 26 passed; failed: electrical
+    fail slew/func/SS: 16 pins over; worst rebuffer12/A 0.3382 ns (at most 0.32), rebuffer10/A 0.3379 ns (at most 0.32)
+
+The run before it, on commit bf488a9, had passed every check (SIGNOFF PASS,
+27 passed). Between the two, the port buffers moved from their pins to
+halfway between pin and loads, which lengthened the nets into the repair
+buffers ``rebuffer10`` and ``rebuffer12`` past what the last repair saw on
+its estimates. The next run gives the flow's repair a slew margin.
+
+========================================  ================  ================
+partition figure                          bf488a9           3aa261e
+========================================  ================  ================
+setup WNS, SS (func)                      +39.9 ps          +34.7 ps
+hold WNS, FF (func)                       +7.1 ps           +5.8 ps
+port registers from the mean arrival      7.3 ps            8.8 ps
+clock skew, insertion (SS)                not read          22.1 ps, 268 ps
+clock slew at registers (TT)              27.2 ps           27.8 ps
+slew over the limit at SS                 0 pins            16 pins
+IR drop VDD, VSS                          0.29%, 0.59%      0.40%, 0.59%
+power (workload, TT)                      24.2 mW           24.1 mW
+router violations                         0                 0
+placed cells, utilization                 not read          31,705, 58.2%
+SLVT share                                not read          10.3%
+========================================  ================  ================

@@ -19,8 +19,19 @@ run                         level         stage reached          WNS, ps      TN
 :doc:`third_placement`      wigtown_lsu   global placement       +70.6        0           n/a     7.5% of gcells   n/a    10,288
 :doc:`fourth_placement`     lsu_slice     global placement       +25.0        0           n/a     n/a              n/a    7,097
 :doc:`fourth_placement`     wigtown_lsu   global placement       +22.9        0           n/a     5.3% of gcells   n/a    9,883
+:doc:`first_full_pass`      lsu_slice     sign-off, 7773bc1      +35.9        0           +9.0    none             0      5,499
+:doc:`first_full_pass`      lsu_slice     sign-off, bf488a9      +39.9        0           +7.1    none             0      5,340
+:doc:`first_full_pass`      wigtown_lsu   clock tree, trial      -628.4       n/a         +5.0    n/a              n/a    n/a
+:doc:`first_full_pass`      wigtown_lsu   clock tree, trial      +11.4        0           -15.3   n/a              n/a    n/a
+:doc:`first_full_pass`      wigtown_lsu   detailed route         n/a          n/a         n/a     2.5% of gcells   1,712  n/a
+:doc:`first_full_pass`      lsu_slice     sign-off, cee075b      +34.7        0           +5.8    none             0      5,299
+:doc:`first_full_pass`      wigtown_lsu   sign-off, cee075b      TOPWNS       TOPTNS      TOPHLD  0.4% of gcells   0      TOPAREA
 ==========================  ============  =====================  ===========  ==========  ======  ===============  =====  ==========
 
 Synthesis slack is the synthesis report's, with wires estimated by fan-out and
-no repair. Hold is not timed before the clock tree is built, and nothing has
-been routed, so no DRC count exists yet.
+no repair. Hold is not timed before the clock tree is built. From the first
+full pass on, slack and area are the sign-off command's (setup at SS, hold at
+FF, cell area without SRAMs) and DRC is the router's count at the end of
+detailed routing; the clock-tree trials' figures are the flow's estimates
+after repair. Overflow is that of a scratch global route of the placed
+design.

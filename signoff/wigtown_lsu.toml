@@ -129,13 +129,6 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, synchronized in their own domains for assertion and release alike"
 
-# In test mode the reset synchronizers are bypassed by their mux
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "in test mode each reset pin drives its domain directly, and the tester holds it steady while shifting"
-
 # Configuration handshake and status flags, each through an lsu_sync
 [[crossing]]
 scheme = "synchroniser"
