@@ -192,7 +192,8 @@ signoff: check-tools
 		else failed=$$((failed + 1)); failures="$$failures final-top"; fi; \
 	else failed=$$((failed + 1)); failures="$$failures final-slice"; fi; \
 	step reset-check; \
-	for bad in reset-check-bad scan-shift-bad check-power-sources-bad flat-timing-bad slvt-share-bad check-corridor-bad; do step $$bad; done; \
+	for bad in reset-check-bad scan-shift-bad check-power-sources-bad flat-timing-bad slvt-share-bad check-corridor-bad \
+		check-floorplan-bad-input check-floorplan-bad-top; do step $$bad; done; \
 	echo "signoff: $$passed passed, $$failed failed:$$failures"; \
 	[ $$failed -eq 0 ]
 

@@ -163,12 +163,15 @@ in :doc:`spec`.
        the vertical-cut tally does not count. They need more M7 tracks than
        the edges have.
      - serious
-     - Partly fixed, still open. One crossbar for each column, placed
+     - Fixed. One crossbar for each column, placed
        beside it, so a sector and its mask cross the die instead of 1,024
        staged bits. The floorplan puts the descriptor SRAMs at the east end,
        every partition pin on the spine edge and the column channels at
        4 um, and the lanes carry only the 96 bits a lane that formats read.
-       As placed, M7 across the north spine edge is 77% used and a global
-       route still overflows on 5.3% of the top's gcells.
+       With the band's M5 straps twice as far apart and open rows at the
+       west pins, a global route of the placed top overflows on 0.4% of its
+       gcells and detailed routing ends with no violation (first full pass
+       in the run records). Closed for routing; the wider strap pitch left
+       the top's IR drop open.
      - the M7 tally in ``doc/floorplan.rst``,
        ``scripts/check_floorplan.tcl``, the top's global route

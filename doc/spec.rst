@@ -331,7 +331,7 @@ partition                  100.170 x 150.390 um (15,064.6 um2), 1.501 tall to
 top die                    206.496 x 397.710 um (82,125.5 um2)
 spine band                 94.73 um between the partition rows
 column channels            3.906 um
-utilization as planned     55.4% partition, 54.7% top
+utilization as planned     55.4% partition, 53.7% top (floorplan check, final databases)
 =========================  ===================================================
 
 Verification plan

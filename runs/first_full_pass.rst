@@ -165,3 +165,67 @@ router violations                         0                 0
 placed cells, utilization                 not read          31,705, 58.2%
 SLVT share                                not read          10.3%
 ========================================  ================  ================
+
+Top (sign-off run on commit cee075b):
+
+::
+
+    fail structure unread_input: 512 unread inputs not listed under [[allow]]: op_data[1008], ...
+    fail crossings reset/rst_n: ring_rst_n to u_ring_station.cfg_update_wanted: stage 1 of 2 ... must feed one flip-flop
+    fail crossings other/rst_n: ring_rst_n: matches no crossing that an earlier entry has not taken
+    fail electrical slew/func/SS: 144 pins over; worst u_return_stage.payload[340]$_DFF_P_/D 0.5022 ns (at most 0.32)
+    fail electrical port_buffers: 154 ports meet logic with no buffer or pad between: op_valid, ret_in[217], ...
+    fail slack setup/func/SS: -0.008776 ns, u_merge_buffer.sd_slot[1]$_DFF_P_/QN to u_l1_req.sd_out_entry[313]$_DFF_P_/D; 1 of 29787 endpoints
+    fail slack hold/func/SS: -0.003468 ns, ret_in[327] to u_return_stage.payload[327]$_DFF_P_/D; 2 of 29783 endpoints
+    fail ir drop/VDD: 8.0891 % (at most 2), 56.6 mV at u_merge_buffer.u_merge_data0.u_macro (117.266, 215.808)
+    fail drc rule/M6.W.2: 343 of 'Max. vertical width of M6 : 640nm' at (93.07, 190.28) ... stock blocks have none
+    fail drc rule/V7.M7.EN.1: 62 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' ...
+    fail levels lsu_slice: build/signoff/lsu_slice/report.json says FAIL
+    SIGNOFF FAIL wigtown_lsu (not signed off): 23 passed; failed: structure, crossings, ir, drc, slack, electrical, levels
+
+The run took 101 minutes on 4 threads. Setup at TT and FF is met (+177.7 and
++215.5 ps), hold at TT and FF too (+9.0 and +7.8 ps). The top's own clock
+tree has 427 ps of insertion and 40.4 ps of skew at SS, and its port
+registers lie within 25.2 ps of the mean arrival. Power is 182.6 mW, of
+which 151.8 mW in macros (the four partitions' own runs and the SRAMs).
+
+The structure and shift-mode crossing items were mended in the configuration
+after this run: the 512 store-data bits that no format packs are listed, and
+the shift-mode reset entry went, since the shift constraints time both reset
+pins against their clocks. A run of those two checks on the same layout
+passes structure and leaves only the functional reset crossing, whose cause
+(the test-mode bypass mapped to an AND-OR cell that the constant does not
+close) stands in ``signoff/pending``. The other misses have these causes:
+
+* The return inputs run about 250 um from the east edge with no repeater, as
+  the floorplan keeps repair off them, so their slew at SS reaches 0.50 ns.
+  Their hold misses by 3.5 ps at two bits.
+* Timing repair removed port buffers, among them ``op_valid``'s; the return
+  inputs that got hold delay cells count as meeting logic.
+* Halving the band's M5 straps left register files between straps, and the
+  drop at ``u_merge_data0`` reaches 8.1%. The flow's own estimate had read
+  3.6% after the change.
+* Where the band's M5 straps now meet the M8 straps under the return
+  register, the stacked supply vias merge their M6 landings (405 markers of
+  two rules in two columns).
+* The levels check wants the partition's own run to pass.
+
+The project's own checks on the same layouts:
+
+===================================  ==========================================================
+check                                result
+===================================  ==========================================================
+scan shift (``make scan-shift-*``)   pass: all 16 partition chains, all 84 top chains
+                                     (20 of the top's own, 64 through the partitions)
+flat timing (``make flat-timing``)   fail: func SS setup -28.0 ps (1 endpoint), hold -15.2 ps
+                                     (TNS -313 ps); FF setup +222 ps, hold +3.7 ps; insertion
+                                     490 ps, skew 58.7 ps at SS
+SLVT share (``make slvt-share``)     pass: 10.3% partition, 3.9% top
+floorplan (``check-floorplan-*``)    pass: 27 checks partition, 46 top, on the final databases
+feed points                          pass: 80 points on 10 M9 straps of each net
+corridor (``make check-corridor``)   pass: no signal wire in the 2,593 um2 (M6) and 3,469 um2
+                                     (M7) held over ``u_slice_nw``
+four-state reset (``reset-check``)   pass: 1,664 checks, none unknown
+===================================  ==========================================================
+
+Each of these was also run on its bad input and failed, as it must.

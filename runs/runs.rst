@@ -25,13 +25,13 @@ run                         level         stage reached          WNS, ps      TN
 :doc:`first_full_pass`      wigtown_lsu   clock tree, trial      +11.4        0           -15.3   n/a              n/a    n/a
 :doc:`first_full_pass`      wigtown_lsu   detailed route         n/a          n/a         n/a     2.5% of gcells   1,712  n/a
 :doc:`first_full_pass`      lsu_slice     sign-off, cee075b      +34.7        0           +5.8    none             0      5,299
-:doc:`first_full_pass`      wigtown_lsu   sign-off, cee075b      TOPWNS       TOPTNS      TOPHLD  0.4% of gcells   0      TOPAREA
+:doc:`first_full_pass`      wigtown_lsu   sign-off, cee075b      -8.8         -8.8        -3.5    0.4% of gcells   0      10,105
 ==========================  ============  =====================  ===========  ==========  ======  ===============  =====  ==========
 
 Synthesis slack is the synthesis report's, with wires estimated by fan-out and
 no repair. Hold is not timed before the clock tree is built. From the first
 full pass on, slack and area are the sign-off command's (setup at SS, hold at
-FF, cell area without SRAMs) and DRC is the router's count at the end of
+the worse of SS and FF, cell area without SRAMs) and DRC is the router's count at the end of
 detailed routing; the clock-tree trials' figures are the flow's estimates
 after repair. Overflow is that of a scratch global route of the placed
 design.
