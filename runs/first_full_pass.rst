@@ -1,5 +1,5 @@
 First full pass: clock trees, routing and sign-off
-=================================================
+==================================================
 
 Both levels were taken from the netlists of commit b32e73c past placement for
 the first time: scan stitching, clock trees, routing, fill and GDS, then the
