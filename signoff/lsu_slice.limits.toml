@@ -30,3 +30,9 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at RTL freeze: the partition that 54% utilization gives, 100.170 x
+# 150.390 um (15,064.6 um2), with 0.2% for snapping to the site grid
+[[goal]]
+figure = "die_area_um2"
+max = 15095.0

@@ -77,3 +77,9 @@ min = 1.0
 [[goal]]
 figure = "bench_store_bytes_per_cycle"
 min = 32.0
+
+# Outline at RTL freeze: the die that 54% utilization gives, 206.496 x
+# 397.710 um (82,125.5 um2), with 0.2% for snapping to the site grid
+[[goal]]
+figure = "die_area_um2"
+max = 82290.0
