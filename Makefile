@@ -91,12 +91,12 @@ bench:
 model:
 	$(MAKE) -C model
 
-# The kit's clock gate is declared by its ports, since lint reads no Liberty
+# The kit cells that the RTL instantiates are declared by their ports, since lint reads no Liberty
 LINT_DIR := $(BUILD)/lint
 
 lint:
 	@mkdir -p $(LINT_DIR)
-	@printf 'module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);\nendmodule\n' > $(LINT_DIR)/cells.v
+	@printf 'module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);\nendmodule\nmodule AND2x2_ASAP7_75t_R (input A, input B, output Y);\nendmodule\n' > $(LINT_DIR)/cells.v
 	$(call lint,lsu_slice,$(SLICE_RTL),$(MODELS) $(LINT_DIR)/cells.v)
 	$(call lint,wigtown_lsu,$(TOP_RTL),$(MODELS) $(LINT_DIR)/cells.v)
 

@@ -9,6 +9,7 @@ module lsu_reset_sync (
 
     logic stage1;
     logic stage2;
+    logic pin_bypass;
 
     // Take assertion and release alike through two flops, with no clear pin
     always_ff @(posedge clk) begin
@@ -16,7 +17,16 @@ module lsu_reset_sync (
         stage2 <= stage1;
     end
 
+    // Gate the pin with test_mode in a cell of its own, so that test_mode at 0
+    // holds the bypass at a constant. A mux or an AND-OR cell would keep the
+    // pin's arc open to the reset loads under case analysis.
+    AND2x2_ASAP7_75t_R u_bypass_gate (
+        .A (rst_n_pin),
+        .B (test_mode),
+        .Y (pin_bypass)
+    );
+
     // Hand the pin straight through in scan test
-    assign rst_n = test_mode ? rst_n_pin : stage2;
+    assign rst_n = pin_bypass | (stage2 & ~test_mode);
 
 endmodule
