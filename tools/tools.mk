@@ -89,7 +89,9 @@ endef
 # Four-state reset check of the top's RTL
 # No control output may be unknown once reset has acted. The run with
 # +skip_reset shows that the check fails when no reset is applied.
-ASAP7_SEQ_MODEL = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# The RTL instantiates the kit's clock gate and the reset bypass gate
+ASAP7_SEQ_MODEL = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 RESET_CHECK_DIR = $(BUILD)/reset_check
 
 .PHONY: reset-check reset-check-bad
