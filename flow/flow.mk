@@ -73,14 +73,53 @@ rm -f $(call level_build,$(1))/$(4).def.new
 touch $(call level_build,$(1))/$(4).done
 endef
 
-# Settings and hooks that shape each level's layout
-COMMON_HOOKS := $(addprefix $(LAYOUT_FLOW)/common/,outline.tcl pins.tcl scan.tcl scan_swap.tcl scan_stitch.tcl port_buffers.tcl pre_resize.tcl tracks.tcl post_floorplan.tcl) \
-	$(LAYOUT_ROOT)/tools/layout.mk $(LAYOUT_ROOT)/tools/return_routing.tcl $(LAYOUT_ROOT)/tools/repair_settings.tcl $(LAYOUT_ROOT)/tools/route_finish.tcl $(LAYOUT_FLOW)/common/scan_enable.tcl
-SLICE_HOOKS := $(addprefix $(LAYOUT_FLOW)/lsu_slice/,config.mk outline.tcl pins.tcl macros.tcl pdn.tcl) \
-	$(COMMON_HOOKS)
-TOP_HOOKS := $(addprefix $(LAYOUT_FLOW)/wigtown_lsu/,config.mk geometry.tcl outline.tcl pins.tcl \
-	macros.tcl keepouts.tcl pdn.tcl power_sources.tcl layer_rc.tcl fastroute.tcl) $(COMMON_HOOKS)
+# Settings and hooks of each stage
+# A stage's stamp takes the database of the stage before it, the level's
+# settings up to the heading of the next stage in config.mk, and the hooks of
+# this stage and those before it, so that a change restarts the flow at the
+# first stage that reads it.
+LAYOUT_STAGES := floorplan place cts route repair final
+
+# Stage names: their place in the flow, their hook list prefix and their
+# heading in config.mk
+stage_number = $(STAGE_NUMBER_$(1))
+STAGE_NUMBER_floorplan := 1
+STAGE_NUMBER_place := 2
+STAGE_NUMBER_cts := 3
+STAGE_NUMBER_route := 4
+STAGE_NUMBER_repair := 5
+STAGE_NUMBER_final := 6
+upper = $(patsubst floorplan,FLOORPLAN,$(patsubst place,PLACE,$(patsubst cts,CTS,$(patsubst route,ROUTE,$(patsubst repair,REPAIR,$(patsubst final,FINAL,$(1)))))))
+stage_heading = $(patsubst floorplan,Floorplan,$(patsubst place,Placement,$(patsubst cts,Clock tree,$(patsubst route,Routing,$(patsubst repair,Routed repair,$(patsubst final,Final,$(1)))))))
+next_heading = $(call stage_heading,$(word $(call stage_number,$(1)),$(wordlist 2,6,$(LAYOUT_STAGES)) end))
+
+FLOORPLAN_HOOKS := $(addprefix $(LAYOUT_FLOW)/common/,outline.tcl pins.tcl scan.tcl scan_swap.tcl tracks.tcl post_floorplan.tcl) \
+	$(LAYOUT_ROOT)/tools/layout.mk $(LAYOUT_ROOT)/tools/repair_settings.tcl
+PLACE_HOOKS := $(addprefix $(LAYOUT_FLOW)/common/,scan_stitch.tcl pre_resize.tcl port_buffers.tcl scan_enable.tcl)
+CTS_HOOKS := $(addprefix $(LAYOUT_FLOW)/common/,clock.mk clock_prepare.tcl clock_attach.tcl post_cts.tcl)
+ROUTE_HOOKS := $(LAYOUT_ROOT)/tools/route_finish.tcl
+REPAIR_HOOKS := $(LAYOUT_ROOT)/tools/routed_repair.tcl
+FINAL_HOOKS :=
+
+SLICE_FLOORPLAN_HOOKS := $(addprefix $(LAYOUT_FLOW)/lsu_slice/,outline.tcl pins.tcl macros.tcl pdn.tcl)
+SLICE_CTS_HOOKS := $(LAYOUT_ROOT)/constraints/lsu_slice_shift.sdc
+TOP_FLOORPLAN_HOOKS := $(addprefix $(LAYOUT_FLOW)/wigtown_lsu/,geometry.tcl outline.tcl pins.tcl macros.tcl keepouts.tcl \
+	pdn.tcl power_sources.tcl fastroute.tcl) $(LAYOUT_ROOT)/tools/return_routing.tcl
+TOP_CTS_HOOKS := $(LAYOUT_ROOT)/constraints/wigtown_lsu_shift.sdc
+TOP_FINAL_HOOKS := $(LAYOUT_FLOW)/wigtown_lsu/layer_rc.tcl
+
+# Hooks of a level's stage and of the stages before it: $(call stage_hooks,LEVEL,STAGE)
+level_prefix = $(if $(filter lsu_slice,$(1)),SLICE,TOP)
+stage_hooks = $(foreach stage,$(wordlist 1,$(call stage_number,$(2)),$(LAYOUT_STAGES)), \
+	$($(call upper,$(stage))_HOOKS) $($(call level_prefix,$(1))_$(call upper,$(stage))_HOOKS))
+
+# Digest of a level's settings for a stage: config.mk up to the next stage's
+# heading. $(call stage_settings,LEVEL,STAGE)
+stage_settings = $(shell awk -v stop='$(call next_heading,$(2))' '$$0 == "\#\# " stop { exit } { print }' \
+	$(LAYOUT_FLOW)/$(1)/config.mk | md5sum | cut -d' ' -f1)
+
 LAYOUT_SETTINGS := threads=$(LAYOUT_THREADS) dont_use=$(LAYOUT_DONT_USE)
+stage_words = $(LAYOUT_SETTINGS) settings=$(call stage_settings,$(1),$(2))
 
 .PHONY: floorplan-slice place-slice abstract-slice picture-slice layout-ci-slice
 .PHONY: floorplan-top place-top picture-top check-floorplan-slice check-floorplan-top check-floorplan-bad-input
@@ -91,7 +130,7 @@ LAYOUT_SETTINGS := threads=$(LAYOUT_THREADS) dont_use=$(LAYOUT_DONT_USE)
 floorplan-slice: $(SLICE_BUILD)/floorplan.done
 
 $(SLICE_BUILD)/floorplan.inputs: layout-force
-	$(call content_stamp,$(LSU_SLICE_NETLIST) $(LSU_SLICE_SDC) $(SLICE_HOOKS),$(LAYOUT_SETTINGS))
+	$(call content_stamp,$(LSU_SLICE_NETLIST) $(LSU_SLICE_SDC) $(call stage_hooks,lsu_slice,floorplan),$(call stage_words,lsu_slice,floorplan))
 
 $(SLICE_BUILD)/floorplan.done: $(SLICE_BUILD)/floorplan.inputs
 	rm -rf $(SLICE_BUILD)/work
@@ -106,7 +145,7 @@ $(SLICE_BUILD)/floorplan.done: $(SLICE_BUILD)/floorplan.inputs
 place-slice: $(SLICE_BUILD)/place.done $(SLICE_BUILD)/place_timing.rpt
 
 $(SLICE_BUILD)/place.inputs: layout-force $(SLICE_BUILD)/floorplan.done
-	$(call content_stamp,$(SLICE_BUILD)/floorplan.odb $(SLICE_BUILD)/floorplan.sdc $(SLICE_HOOKS),$(LAYOUT_SETTINGS))
+	$(call content_stamp,$(SLICE_BUILD)/floorplan.odb $(SLICE_BUILD)/floorplan.sdc $(call stage_hooks,lsu_slice,place),$(call stage_words,lsu_slice,place))
 
 $(SLICE_BUILD)/place.done: $(SLICE_BUILD)/place.inputs
 	mkdir -p $(SLICE_RESULTS)
@@ -187,13 +226,14 @@ $(SLICE_BUILD)/place.png: $(SLICE_BUILD)/place.def $(LAYOUT_ROOT)/scripts/layout
 # partitions and SRAMs, corridor and regions, taps, power grid
 SLICE_ABSTRACT := $(SLICE_BUILD)/lsu_slice.lef $(SLICE_BUILD)/lsu_slice_slow.lib $(SLICE_BUILD)/lsu_slice_fast.lib
 # Every stage of the top times the partitions by these views, so each stage
-# is redone when they change
-TOP_HOOKS += $(SLICE_ABSTRACT)
+# is redone when they change. The final stage merges the partition's GDS.
+TOP_FLOORPLAN_HOOKS += $(SLICE_ABSTRACT)
+TOP_FINAL_HOOKS += $(SLICE_BUILD)/final.gds
 
 floorplan-top: $(TOP_BUILD)/floorplan.done
 
 $(TOP_BUILD)/floorplan.inputs: layout-force $(SLICE_ABSTRACT)
-	$(call content_stamp,$(WIGTOWN_LSU_NETLIST) $(WIGTOWN_LSU_SDC) $(SLICE_ABSTRACT) $(TOP_HOOKS),$(LAYOUT_SETTINGS))
+	$(call content_stamp,$(WIGTOWN_LSU_NETLIST) $(WIGTOWN_LSU_SDC) $(call stage_hooks,wigtown_lsu,floorplan),$(call stage_words,wigtown_lsu,floorplan))
 
 $(TOP_BUILD)/floorplan.done: $(TOP_BUILD)/floorplan.inputs
 	rm -rf $(TOP_BUILD)/work
@@ -207,7 +247,7 @@ $(TOP_BUILD)/floorplan.done: $(TOP_BUILD)/floorplan.inputs
 place-top: $(TOP_BUILD)/place.done $(TOP_BUILD)/place_timing.rpt
 
 $(TOP_BUILD)/place.inputs: layout-force $(TOP_BUILD)/floorplan.done
-	$(call content_stamp,$(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/floorplan.sdc $(TOP_HOOKS),$(LAYOUT_SETTINGS))
+	$(call content_stamp,$(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/floorplan.sdc $(call stage_hooks,wigtown_lsu,place),$(call stage_words,wigtown_lsu,place))
 
 $(TOP_BUILD)/place.done: $(TOP_BUILD)/place.inputs
 	mkdir -p $(TOP_RESULTS)
@@ -278,9 +318,6 @@ $(TOP_BUILD)/congestion.png: $(TOP_BUILD)/place.def $(TOP_BUILD)/route_check.rpt
 # Each takes the database that the stage before it saved, so that a stage is
 # redone only when its own inputs change.
 level_results = $(call level_build,$(1))/work/results/asap7/$(1)/base
-level_hooks = $(if $(filter lsu_slice,$(1)),$(SLICE_HOOKS),$(TOP_HOOKS))
-LATER_HOOKS := $(addprefix $(LAYOUT_FLOW)/common/,clock_prepare.tcl clock_attach.tcl post_cts.tcl) \
-	$(LAYOUT_ROOT)/constraints/lsu_slice_shift.sdc $(LAYOUT_ROOT)/constraints/wigtown_lsu_shift.sdc
 
 .PRECIOUS: $(LAYOUT_BUILD)/%/cts.inputs $(LAYOUT_BUILD)/%/route.inputs $(LAYOUT_BUILD)/%/final.inputs
 .PRECIOUS: $(LAYOUT_BUILD)/%/cts.done $(LAYOUT_BUILD)/%/route.done $(LAYOUT_BUILD)/%/final.done
@@ -296,7 +333,7 @@ final-top: $(TOP_BUILD)/final.done
 # Clock tree: detailed placement, the tree with the SRAM clock pins hung on
 # its leaves, then setup and hold repair against the propagated clocks
 $(LAYOUT_BUILD)/%/cts.inputs: layout-force $(LAYOUT_BUILD)/%/place.done
-	$(call content_stamp,$(LAYOUT_BUILD)/$*/place.odb $(LAYOUT_BUILD)/$*/place.sdc $(call level_hooks,$*) $(LATER_HOOKS),$(LAYOUT_SETTINGS))
+	$(call content_stamp,$(LAYOUT_BUILD)/$*/place.odb $(LAYOUT_BUILD)/$*/place.sdc $(call stage_hooks,$*,cts),$(call stage_words,$*,cts))
 
 $(LAYOUT_BUILD)/%/cts.done: $(LAYOUT_BUILD)/%/cts.inputs
 	cp $(LAYOUT_BUILD)/$*/place.odb $(call level_results,$*)/3_4_place_resized.odb
@@ -306,7 +343,7 @@ $(LAYOUT_BUILD)/%/cts.done: $(LAYOUT_BUILD)/%/cts.inputs
 
 # Global and detailed routing, then filler cells
 $(LAYOUT_BUILD)/%/route.inputs: layout-force $(LAYOUT_BUILD)/%/cts.done
-	$(call content_stamp,$(LAYOUT_BUILD)/$*/cts.odb $(LAYOUT_BUILD)/$*/cts.sdc $(call level_hooks,$*),$(LAYOUT_SETTINGS))
+	$(call content_stamp,$(LAYOUT_BUILD)/$*/cts.odb $(LAYOUT_BUILD)/$*/cts.sdc $(call stage_hooks,$*,route),$(call stage_words,$*,route))
 
 $(LAYOUT_BUILD)/%/route.done: $(LAYOUT_BUILD)/%/route.inputs
 	cp $(LAYOUT_BUILD)/$*/cts.odb $(call level_results,$*)/4_cts.odb
@@ -314,13 +351,29 @@ $(LAYOUT_BUILD)/%/route.done: $(LAYOUT_BUILD)/%/route.inputs
 	$(call layout_flow,$*,do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	$(call save_stage_from,$*,$(call level_results,$*),5_route,route)
 
-# Metal fill, the final database with its parasitics, and the GDS
-$(LAYOUT_BUILD)/%/final.inputs: layout-force $(LAYOUT_BUILD)/%/route.done
-	$(call content_stamp,$(LAYOUT_BUILD)/$*/route.odb $(LAYOUT_BUILD)/$*/route.sdc $(call level_hooks,$*),$(LAYOUT_SETTINGS))
+# Timing repair on the routed database: rounds of repair on extracted
+# parasitics, each routed and kept only if it gains, then fillers again
+.PRECIOUS: $(LAYOUT_BUILD)/%/repair.inputs $(LAYOUT_BUILD)/%/repair.done
+.PHONY: repair-slice repair-top
+repair-slice: $(SLICE_BUILD)/repair.done
+repair-top: $(TOP_BUILD)/repair.done
 
-$(LAYOUT_BUILD)/%/final.done: $(LAYOUT_BUILD)/%/final.inputs
+$(LAYOUT_BUILD)/%/repair.inputs: layout-force $(LAYOUT_BUILD)/%/route.done
+	$(call content_stamp,$(LAYOUT_BUILD)/$*/route.odb $(LAYOUT_BUILD)/$*/route.sdc $(call stage_hooks,$*,repair),$(call stage_words,$*,repair))
+
+$(LAYOUT_BUILD)/%/repair.done: $(LAYOUT_BUILD)/%/repair.inputs
 	cp $(LAYOUT_BUILD)/$*/route.odb $(call level_results,$*)/5_route.odb
 	cp $(LAYOUT_BUILD)/$*/route.sdc $(call level_results,$*)/5_route.sdc
+	$(call layout_flow,$*,run RUN_SCRIPT=$(LAYOUT_ROOT)/tools/routed_repair.tcl RUN_LOG_NAME_STEM=5_4_repair)
+	$(call save_stage_from,$*,$(call level_results,$*),5_route_repaired,repair)
+
+# Metal fill, the final database with its parasitics, and the GDS
+$(LAYOUT_BUILD)/%/final.inputs: layout-force $(LAYOUT_BUILD)/%/repair.done
+	$(call content_stamp,$(LAYOUT_BUILD)/$*/repair.odb $(LAYOUT_BUILD)/$*/repair.sdc $(call stage_hooks,$*,final),$(call stage_words,$*,final))
+
+$(LAYOUT_BUILD)/%/final.done: $(LAYOUT_BUILD)/%/final.inputs
+	cp $(LAYOUT_BUILD)/$*/repair.odb $(call level_results,$*)/5_route.odb
+	cp $(LAYOUT_BUILD)/$*/repair.sdc $(call level_results,$*)/5_route.sdc
 	$(call layout_flow,$*,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 	for kind in odb def v spef sdc gds; do \
 		cp $(call level_results,$*)/6_final.$$kind $(LAYOUT_BUILD)/$*/final.$$kind; done
@@ -514,16 +567,16 @@ slvt-share-one:
 	$(call slvt_share,$(SLVT_ONE),lsu_slice,,$(SLVT_ONE:.v=.log))
 
 # Corridor of the late change over u_slice_nw, on the routed top
-# The routed database's DEF keeps the routing blockages, which the final DEF
-# leaves out, so the check reads that one.
+# The repaired database's DEF keeps the routing blockages, which the final
+# DEF leaves out, so the check reads that one.
 .PHONY: check-corridor check-corridor-bad
-check-corridor: $(TOP_BUILD)/route.done
+check-corridor: $(TOP_BUILD)/repair.done
 	$(PYTHON_EXE) $(LAYOUT_ROOT)/scripts/check_corridor --tech-lef $(PICTURE_TECH) \
-		$(addprefix --lef ,$(PICTURE_LEFS) $(SLICE_BUILD)/lsu_slice.lef) --def $(TOP_BUILD)/route.def
+		$(addprefix --lef ,$(PICTURE_LEFS) $(SLICE_BUILD)/lsu_slice.lef) --def $(TOP_BUILD)/repair.def
 
 # Show that the check fails on a signal wire across the corridor
-check-corridor-bad: $(TOP_BUILD)/route.done
-	$(PYTHON_EXE) $(LAYOUT_ROOT)/tests/cases/corridor_wire_def.py $(TOP_BUILD)/route.def $(TOP_BUILD)/corridor_bad.def
+check-corridor-bad: $(TOP_BUILD)/repair.done
+	$(PYTHON_EXE) $(LAYOUT_ROOT)/tests/cases/corridor_wire_def.py $(TOP_BUILD)/repair.def $(TOP_BUILD)/corridor_bad.def
 	if $(PYTHON_EXE) $(LAYOUT_ROOT)/scripts/check_corridor --tech-lef $(PICTURE_TECH) \
 		$(addprefix --lef ,$(PICTURE_LEFS) $(SLICE_BUILD)/lsu_slice.lef) --def $(TOP_BUILD)/corridor_bad.def; \
 	then echo "check_corridor passed a bad input"; exit 1; \

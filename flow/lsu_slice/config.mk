@@ -1,5 +1,9 @@
 # lsu_slice layout settings
 
+# Each section below holds the settings of one stage, in flow order. A
+# stage is redone when the text above the next stage's heading changes, so
+# keep every setting in the first stage that reads it.
+
 export LAYOUT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
 export DESIGN_NAME = lsu_slice
@@ -23,7 +27,17 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Typical view for the top's sign-off, written like the other two
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# Floorplan
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export SKIP_REPORT_METRICS = 1
+
+# Setup repair margin, in ps, from the floorplan on
+export SETUP_SLACK_MARGIN = 10
+
+## Floorplan
+
+# Outline
 # The outline is computed from the netlist in outline.tcl: cells (flops at
 # their scan twin's size), taps and SRAMs over the core at this utilization,
 # with the die half again as tall as wide.
@@ -33,15 +47,6 @@ export OUTLINE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(LAYOUT_DIR)/lsu_slice/outline.tcl
 export FOOTPRINT_TCL = $(LAYOUT_DIR)/lsu_slice/pins.tcl
 export POST_FLOORPLAN_TCL = $(LAYOUT_DIR)/common/post_floorplan.tcl
-
-# Scan chains, stitched by location after global placement
-# A chain is named by its clock port and the range of its scan_in indices.
-export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/common/scan_stitch.tcl
-export SCAN_CHAINS = clk:0-15
-export SCAN_FIRST_STAGES = *u_sync_*.meta* *_reset.stage1*
-export PRE_RESIZE_TCL = $(LAYOUT_DIR)/common/pre_resize.tcl
-export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
-export PORT_BUFFER_SKIP = clk
 
 # Macros
 export MACRO_PLACEMENT_TCL = $(LAYOUT_DIR)/lsu_slice/macros.tcl
@@ -60,37 +65,61 @@ export PDN_M5_SPACING = 0.072
 export PDN_M5_PITCH = 5.4
 export PDN_M5_OFFSET = 2.7
 
-# Routing
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M5
-# Mend what markers detailed routing leaves before fill
-export POST_DETAIL_ROUTE_TCL = $(LAYOUT_DIR)/../tools/route_finish.tcl
-
-# Placement
-# Ports are registered on both sides of the boundary, so a port buffer
-# would only add a stage in front of the register.
-export DONT_BUFFER_PORTS = 1
+# Placement density
 export PLACE_DENSITY = 0.60
-export SKIP_REPORT_METRICS = 1
 
-# Clock tree
-# Port budgets count from the registers' mean arrival, so timing repair waits
-# for post_cts.tcl, which reads the constraints again on the built tree.
-export PRE_CTS_TCL = $(LAYOUT_DIR)/common/clock_prepare.tcl
-export POST_CTS_TCL = $(LAYOUT_DIR)/common/post_cts.tcl
-export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
-export SKIP_CTS_REPAIR_TIMING = 1
+## Placement
+
+# Scan chains, stitched by location after global placement
+# A chain is named by its clock port and the range of its scan_in indices.
+export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/common/scan_stitch.tcl
+export SCAN_CHAINS = clk:0-15
+export SCAN_FIRST_STAGES = *u_sync_*.meta* *_reset.stage1*
+
+# Port buffers
+# Ports are registered on both sides of the boundary, so the placer adds no
+# buffer of its own in front of the register.
+export PRE_RESIZE_TCL = $(LAYOUT_DIR)/common/pre_resize.tcl
+export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
+export PORT_BUFFER_SKIP = clk
+export DONT_BUFFER_PORTS = 1
+
+# Slew and load targets below the limits, in percent
+# Detailed routing lengthens nets past the estimate that repair sees, and a
+# partition of the first full pass missed the 0.32 ns slew limit by 18 ps on
+# a rebuffered net that repair had judged inside it.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
+## Clock tree
+
+include $(LAYOUT_DIR)/common/clock.mk
 export LAYOUT_FUNC_SDC = $(LAYOUT_DIR)/../constraints/lsu_slice_func.sdc
 export LAYOUT_SHIFT_SDC = $(LAYOUT_DIR)/../constraints/lsu_slice_shift.sdc
 
-# Repair margins, in ps
+# Hold repair margin, in ps
 # Hold inside a block reads a few ps worse in flat timing than alone.
-export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 # Most that hold repair may add, in percent of the cells
 export HOLD_BUFFER_PERCENT = 40
 
-# Final database and GDS
+## Routing
+
+# Mend what markers detailed routing leaves before fill
+export POST_DETAIL_ROUTE_TCL = $(LAYOUT_DIR)/../tools/route_finish.tcl
+
+## Routed repair
+
+# Slack to aim for on extracted parasitics, in ps
+# Sign-off's own extraction reads setup a few ps apart from the router's.
+export ROUTED_SETUP_MARGIN = 5
+# Hold inside the block reads up to 6 ps worse in flat timing than alone, so
+# the block keeps that much in hand.
+export ROUTED_HOLD_MARGIN = 5
+
+## Final
+
+# GDS
 # The cells of every threshold voltage in use are merged, and the SRAMs have
 # abstract views only.
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds

@@ -1,5 +1,9 @@
 # wigtown_lsu layout settings
 
+# Each section below holds the settings of one stage, in flow order. A
+# stage is redone when the text above the next stage's heading changes, so
+# keep every setting in the first stage that reads it.
+
 export LAYOUT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
 export DESIGN_NAME = wigtown_lsu
@@ -23,7 +27,17 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_BUILD)/lsu_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_BUILD)/lsu_slice_fast.lib
 
-# Floorplan
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export SKIP_REPORT_METRICS = 1
+
+# Setup repair margin, in ps, from the floorplan on
+export SETUP_SLACK_MARGIN = 10
+
+## Floorplan
+
+# Outline
 # The die is built from the partition's abstract, the column channel and a
 # spine band sized so that the top's own cells, taps, SRAMs and port buffers
 # take this share of the core outside the partitions. With every partition
@@ -38,15 +52,6 @@ export OUTLINE_PORT_BUFFER_PORTS = ret_out*
 export PRE_FLOORPLAN_TCL = $(LAYOUT_DIR)/wigtown_lsu/outline.tcl
 export FOOTPRINT_TCL = $(LAYOUT_DIR)/wigtown_lsu/pins.tcl
 export POST_FLOORPLAN_TCL = $(LAYOUT_DIR)/common/post_floorplan.tcl
-
-# Scan chains, stitched by location after global placement
-# A chain is named by its clock port and the range of its scan_in indices.
-export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/common/scan_stitch.tcl
-export SCAN_CHAINS = clk:0-18 ring_clk:19
-export SCAN_FIRST_STAGES = *u_sync_*.meta* *_reset.stage1*
-export PRE_RESIZE_TCL = $(LAYOUT_DIR)/common/pre_resize.tcl
-export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
-export PORT_BUFFER_SKIP = clk ring_clk
 
 # Macros, placement regions and the late change's corridor
 # The corridor on M6 and M7 over u_slice_nw holds 540 return wires at this
@@ -79,50 +84,68 @@ export PDN_M5_PITCH = 10.8
 export PDN_M5_OFFSET = 5.4
 export POWER_SOURCE_PITCH = 50
 export POWER_SOURCES = $(TOP_BUILD)/power_sources.toml
-export PRE_FINAL_REPORT_TCL = $(LAYOUT_DIR)/wigtown_lsu/layer_rc.tcl
 
-# Routing
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
-# Mend what markers detailed routing leaves before fill
-export POST_DETAIL_ROUTE_TCL = $(LAYOUT_DIR)/../tools/route_finish.tcl
+# Global routing capacity
+# The global route counts capacity after the adjustments in fastroute.tcl,
+# which the floorplan stores for every later stage.
 export FASTROUTE_TCL = $(LAYOUT_DIR)/wigtown_lsu/fastroute.tcl
-# The global route counts capacity after the adjustments in fastroute.tcl.
-# What overflow is left against them (a tenth of a track in a crowded gcell,
-# with no gcell edge short of free tracks) goes on to detailed routing, whose
-# violation count decides.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
-# Placement
-# Operands go straight into registers and requests leave straight from
-# registers, so placement buffers no port. Only the return output has
-# buffers, which the floorplan puts beside the return register, since the
-# late change moves them. An input buffer would stand in the band by its
-# pin and pull the return wires off the partitions.
-export DONT_BUFFER_PORTS = 1
+# Placement density
 # Keep the band's cells near its mean density, so that no crowd of cells
 # adds its own wiring to the through traffic
 export PLACE_DENSITY_LB_ADDON = 0.05
-export SKIP_REPORT_METRICS = 1
 
-# Clock tree
-# Port budgets count from the registers' mean arrival, so timing repair waits
-# for post_cts.tcl, which reads the constraints again on the built tree.
-export PRE_CTS_TCL = $(LAYOUT_DIR)/common/clock_prepare.tcl
-export POST_CTS_TCL = $(LAYOUT_DIR)/common/post_cts.tcl
-export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
-export SKIP_CTS_REPAIR_TIMING = 1
+## Placement
+
+# Scan chains, stitched by location after global placement
+# A chain is named by its clock port and the range of its scan_in indices.
+export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/common/scan_stitch.tcl
+export SCAN_CHAINS = clk:0-18 ring_clk:19
+export SCAN_FIRST_STAGES = *u_sync_*.meta* *_reset.stage1*
+
+# Port buffers
+# Operands go straight into registers and requests leave straight from
+# registers, so the placer buffers no port. pre_resize.tcl puts one buffer
+# where a port meets a gate, and the floorplan puts the return output's
+# buffers beside the return register, since the late change moves them.
+export PRE_RESIZE_TCL = $(LAYOUT_DIR)/common/pre_resize.tcl
+export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
+export PORT_BUFFER_SKIP = clk ring_clk
+export DONT_BUFFER_PORTS = 1
+
+## Clock tree
+
+include $(LAYOUT_DIR)/common/clock.mk
 export LAYOUT_FUNC_SDC = $(LAYOUT_DIR)/../constraints/wigtown_lsu_func.sdc
 export LAYOUT_SHIFT_SDC = $(LAYOUT_DIR)/../constraints/wigtown_lsu_shift.sdc
 
-# Repair margins, in ps
-# Hold inside a block reads a few ps worse in flat timing than alone.
-export SETUP_SLACK_MARGIN = 10
+# Hold repair margin, in ps
 export HOLD_SLACK_MARGIN = 10
 # Most that hold repair may add, in percent of the cells
 export HOLD_BUFFER_PERCENT = 40
 
-# Final database and GDS
+## Routing
+
+# Mend what markers detailed routing leaves before fill
+export POST_DETAIL_ROUTE_TCL = $(LAYOUT_DIR)/../tools/route_finish.tcl
+# What overflow is left against the adjusted capacity (a tenth of a track in
+# a crowded gcell, with no gcell edge short of free tracks) goes on to
+# detailed routing, whose violation count decides.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
+## Routed repair
+
+# Slack to aim for on extracted parasitics, in ps
+# Sign-off's own extraction reads setup a few ps apart from the router's.
+export ROUTED_SETUP_MARGIN = 5
+export ROUTED_HOLD_MARGIN = 3
+
+## Final
+
+# Upper grid layers' resistance for the final report
+export PRE_FINAL_REPORT_TCL = $(LAYOUT_DIR)/wigtown_lsu/layer_rc.tcl
+
+# GDS
 # The cells of every threshold voltage in use are merged, and the SRAMs have
 # abstract views only.
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
