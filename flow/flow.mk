@@ -480,17 +480,17 @@ flat-timing: flat-inputs
 		if [ -f $(FLAT_DIR)/$$session.txt ]; then sed "s/^/$$session /" $(FLAT_DIR)/$$session.txt; \
 		else echo "$$session verdict FAIL"; fi; \
 	done > $(FLAT_DIR)/flat_timing.txt; \
-	grep " setup_wns_ps \| hold_wns_ps \| boundary_.*_slack_ps \| clock_insertion_max_ps \| clock_skew_ps \| verdict \| error " \
+	grep " setup_wns_ps \| hold_wns_ps \| boundary_.*_slack_ps \| boundary_clock_difference_ps \| clock_insertion_max_ps \| clock_skew_ps \| verdict \| error " \
 		$(FLAT_DIR)/flat_timing.txt || true; \
 	echo "figures in $(FLAT_DIR)/flat_timing.txt"; \
 	if [ $$passed = 1 ]; then echo "FLAT TIMING PASS"; else echo "FLAT TIMING FAIL"; exit 1; fi
 
 # Show that flat timing fails on bad inputs: one partition copy without its
 # SPEF, the core clock at half its period, one partition copy's clock tree
-# slowed down, and a SPEF that is not there. Each run must fail, and for the
-# reason that was planted.
+# slowed down, one copy's clock tree sped up against the top's, and a SPEF
+# that is not there. Each run must fail, and for the reason that was planted.
 FLAT_BAD_DIR := $(FLAT_DIR)/bad
-FLAT_BAD_RUNS := flat-bad-spef flat-bad-period flat-bad-tree flat-bad-missing
+FLAT_BAD_RUNS := flat-bad-spef flat-bad-period flat-bad-tree flat-bad-boundary flat-bad-missing
 
 .PHONY: $(FLAT_BAD_RUNS)
 
@@ -504,7 +504,14 @@ $(FLAT_BAD_DIR)/slow_tree.sdc: $(FLAT_FUNC_SDC)
 	@mkdir -p $(@D)
 	{ cat $<; echo "set_timing_derate -late -clock -cell_delay 2.0 [get_cells u_slice_se/*]"; } > $@
 
-flat-timing-bad: flat-inputs $(FLAT_BAD_DIR)/half_period.sdc $(FLAT_BAD_DIR)/slow_tree.sdc
+# Take 10% off the late delay of every clock cell in one partition copy
+# Its registers then arrive about 30 ps earlier, which parts the two sides of
+# its boundary by more than 50 ps and keeps the skew under its own limit.
+$(FLAT_BAD_DIR)/early_partition.sdc: $(FLAT_FUNC_SDC)
+	@mkdir -p $(@D)
+	{ cat $<; echo "set_timing_derate -late -clock -cell_delay 0.9 [get_cells u_slice_ne/*]"; } > $@
+
+flat-timing-bad: flat-inputs $(FLAT_BAD_DIR)/half_period.sdc $(FLAT_BAD_DIR)/slow_tree.sdc $(FLAT_BAD_DIR)/early_partition.sdc
 	@$(MAKE) --no-print-directory -k -j4 --output-sync $(FLAT_BAD_RUNS) || true
 	@failed=0; \
 	planted() { \
@@ -518,6 +525,7 @@ flat-timing-bad: flat-inputs $(FLAT_BAD_DIR)/half_period.sdc $(FLAT_BAD_DIR)/slo
 	planted half_period "^FAIL: setup slack"; \
 	planted slow_tree "^FAIL: clock insertion"; \
 	planted slow_tree "^FAIL: clock skew"; \
+	planted early_partition "^FAIL: boundary clock difference"; \
 	planted no_spef "FLAT_TOP_SPEF: .* is missing"; \
 	exit $$failed
 
@@ -529,6 +537,9 @@ flat-bad-period: $(FLAT_BAD_DIR)/half_period.sdc
 
 flat-bad-tree: $(FLAT_BAD_DIR)/slow_tree.sdc
 	$(call flat_session,func,slow,$<,$(FLAT_BAD_DIR)/slow_tree)
+
+flat-bad-boundary: $(FLAT_BAD_DIR)/early_partition.sdc
+	$(call flat_session,func,slow,$<,$(FLAT_BAD_DIR)/early_partition)
 
 flat-bad-missing:
 	$(call flat_session,func,slow,$(FLAT_FUNC_SDC),$(FLAT_BAD_DIR)/no_spef,FLAT_TOP_SPEF=$(FLAT_BAD_DIR)/none.spef)
@@ -565,6 +576,58 @@ slvt-share-bad:
 .PHONY: slvt-share-one
 slvt-share-one:
 	$(call slvt_share,$(SLVT_ONE),lsu_slice,,$(SLVT_ONE:.v=.log))
+
+# Hold delay cells of each level's final database, by class, at SS and FF
+HOLD_TOP_ODB ?= $(TOP_BUILD)/final.odb
+HOLD_TOP_SPEF ?= $(TOP_BUILD)/final.spef
+HOLD_SLICE_ODB ?= $(SLICE_BUILD)/final.odb
+HOLD_SLICE_SPEF ?= $(SLICE_BUILD)/final.spef
+HOLD_SLICE_VIEWS ?= $(SLICE_BUILD)
+HOLD_DIR := $(LAYOUT_BUILD)/hold_cells
+HOLD_MARGIN := $(shell sed -n "s/^export HOLD_SLACK_MARGIN = //p" $(LAYOUT_FLOW)/wigtown_lsu/config.mk)
+
+.PHONY: hold-cells-top hold-cells-slice hold-cells-bad
+
+# Count one level at one corner: $(call hold_cells,ODB,SPEF,SDC,CORNER,OUTPUT STEM,MORE SETTINGS)
+define hold_cells
+@mkdir -p $(dir $5)
+@echo "hold cells: $4 corner, log in $5.log"
+@for file in $1 $2 $3; do \
+	[ -f $$file ] || { echo "hold cells: $$file is missing"; echo "HOLD CELLS FAIL"; exit 1; }; \
+done
+@HOLD_CELLS_ODB=$1 HOLD_CELLS_SPEF=$2 HOLD_CELLS_SDC=$3 HOLD_CELLS_CORNER=$4 HOLD_CELLS_FIGURES=$5.txt \
+	HOLD_CELLS_MARGIN=$(HOLD_MARGIN) $6 \
+	timeout $(FLAT_TIMEOUT) $(ROUTER) -exit $(LAYOUT_ROOT)/scripts/hold_cells.tcl > $5.log 2>&1 \
+	&& status=0 || status=$$?; \
+	[ $$status != 124 ] || echo "FAIL: no result within $(FLAT_TIMEOUT)" >> $5.log; \
+	sed -n "/^Hold cells by class/,/^  all /p; /^[0-9]* hold cells of/p; /^FAIL:/p; /^HOLD CELLS/p" $5.log; \
+	exit $$status
+endef
+
+hold-cells-top:
+	$(call hold_cells,$(HOLD_TOP_ODB),$(HOLD_TOP_SPEF),$(FLAT_FUNC_SDC),slow,$(HOLD_DIR)/wigtown_lsu_slow,\
+		HOLD_CELLS_BLOCKS=lsu_slice HOLD_CELLS_VIEWS=$(HOLD_SLICE_VIEWS)/lsu_slice_slow.lib)
+	$(call hold_cells,$(HOLD_TOP_ODB),$(HOLD_TOP_SPEF),$(FLAT_FUNC_SDC),fast,$(HOLD_DIR)/wigtown_lsu_fast,\
+		HOLD_CELLS_BLOCKS=lsu_slice HOLD_CELLS_VIEWS=$(HOLD_SLICE_VIEWS)/lsu_slice_fast.lib)
+
+hold-cells-slice:
+	$(call hold_cells,$(HOLD_SLICE_ODB),$(HOLD_SLICE_SPEF),$(LSU_SLICE_SDC),slow,$(HOLD_DIR)/lsu_slice_slow)
+	$(call hold_cells,$(HOLD_SLICE_ODB),$(HOLD_SLICE_SPEF),$(LSU_SLICE_SDC),fast,$(HOLD_DIR)/lsu_slice_fast)
+
+# Show that the count fails on a partition whose first hold cell drives nothing
+hold-cells-bad:
+	@mkdir -p $(HOLD_DIR)/bad
+	HOLD_CASE_ODB=$(HOLD_SLICE_ODB) HOLD_CASE_OUTPUT=$(HOLD_DIR)/bad/dangling.odb \
+		$(ROUTER) -exit $(LAYOUT_ROOT)/tests/cases/hold_cell_dangling.tcl > $(HOLD_DIR)/bad/dangling_case.log 2>&1
+	@if $(MAKE) --no-print-directory hold-cells-one HOLD_ONE=$(HOLD_DIR)/bad/dangling.odb; then \
+		echo "hold cells passed a hold cell that drives nothing"; exit 1; \
+	elif grep -q "^FAIL: hold cells that reach no endpoint: 1 " $(HOLD_DIR)/bad/dangling.log; then \
+		echo "hold cells failed the hold cell that drives nothing, as it should"; \
+	else echo "hold cells failed the bad input, but not for the hold cell that drives nothing"; exit 1; fi
+
+.PHONY: hold-cells-one
+hold-cells-one:
+	$(call hold_cells,$(HOLD_ONE),$(HOLD_SLICE_SPEF),$(LSU_SLICE_SDC),slow,$(HOLD_ONE:.odb=))
 
 # Corridor of the late change over u_slice_nw, on the routed top
 # The repaired database's DEF keeps the routing blockages, which the final

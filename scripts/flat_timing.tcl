@@ -3,6 +3,7 @@
 set partitions {u_slice_nw u_slice_sw u_slice_ne u_slice_se}
 set insertion_limit 595.0
 set skew_limit 100.0
+set boundary_clock_limit 50.0
 set memory_cells {fakeram7_64x256 fakeram7_64x21 fakeregfile_64x64}
 
 set failures {}
@@ -59,6 +60,23 @@ proc has_loads { driver } {
     }
   }
   return 0
+}
+
+# Take a clock gate's arrival at its clock input as that of its enable
+proc gate_arrival { instance source } {
+  set cell [get_cells $instance]
+  if { ![get_property [get_property $cell liberty_cell] is_clock_gate] } {
+    return
+  }
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if { [llength [get_property $pin clocks]] } {
+      set time [get_property $pin arrival_max_rise]
+      if { [string is double -strict $time] && abs($time) < 1e9 } {
+        dict set ::instance_arrival $instance [expr { $time - $source }]
+        dict set ::gate_instances $instance 1
+      }
+    }
+  }
 }
 
 proc flat_timing {} {
@@ -179,6 +197,19 @@ proc flat_timing {} {
     }
   }
 
+  # List the worst endpoints of the whole design
+  foreach {side label} {max setup min hold} {
+    set paths [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 10 -endpoint_path_count 1]
+    puts "\nWorst $label endpoints"
+    foreach path [lrange $paths 0 9] {
+      puts [format "  %9.2f ps  %s from %s" [get_property $path slack] \
+        [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
+    }
+    if { [llength $paths] } {
+      report_checks -to [get_property [lindex $paths 0] endpoint] -path_delay $side -fields {input_pin} -digits 2
+    }
+  }
+
   # Report paths across a partition boundary
   set boundary [get_pins [lmap partition $::partitions { string cat $partition /* }]]
   foreach {side label} {max setup min hold} {
@@ -283,6 +314,150 @@ proc flat_timing {} {
   dict set figures clock_pins_unclocked $unclocked
   if { [llength $unreached] || $unclocked } {
     fail "[llength $unreached] register clock pins without an arrival of clk, $unclocked without a clock"
+  }
+
+  # Compare the clock arrivals of the registers on the two sides of each boundary pin
+  # A pin's paths run from every startpoint of its fan-in to every endpoint of
+  # its fan-out, along the arcs that case analysis leaves enabled. The enable
+  # of a clock gate is timed at the gate's own clock pin, so those paths are
+  # measured but listed apart from the limit, which binds port registers.
+  set ::instance_arrival {}
+  set ::gate_instances {}
+  dict for {pin time} [dict merge $registers $memories] {
+    dict set ::instance_arrival [string range $pin 0 [string last / $pin]-1] $time
+  }
+  set others {}
+  set pairs {}
+  set gate_pairs {}
+  set port_paths 0
+  set level_pins {}
+  set apart {}
+  set boundary_pins [get_pins [lmap partition $::partitions { string cat $partition /* }]]
+  foreach pin $boundary_pins {
+    set name [get_full_name $pin]
+    if { [llength [get_property $pin clocks]] } {
+      dict lappend apart "clock" $name
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if { ![string is double -strict $arrival] || abs($arrival) > 1e9 } {
+      dict lappend apart "constant or untimed" $name
+      continue
+    }
+
+    # Sort its startpoints and endpoints into registers, clock gates and ports
+    set sides {launch {} capture {} gate {} port_start 0 port_end 0}
+    foreach {side objects} [list start [get_fanin -to $pin -startpoints_only -flat -trace_arcs enabled] \
+        end [get_fanout -from $pin -endpoints_only -flat -trace_arcs enabled]] {
+      foreach object $objects {
+        set object_name [get_full_name $object]
+        set instance [string range $object_name 0 [string last / $object_name]-1]
+        if { [get_property $object is_port] } {
+          dict incr sides port_$side
+          continue
+        }
+        if { ![dict exists $::instance_arrival $instance] && $side eq "end" } {
+          gate_arrival $instance $source
+        }
+        if { ![dict exists $::instance_arrival $instance] } {
+          lappend others $object_name
+        } elseif { $side eq "start" } {
+          dict lappend sides launch $instance
+        } elseif { [dict exists $::gate_instances $instance] } {
+          dict lappend sides gate $instance
+        } else {
+          dict lappend sides capture $instance
+        }
+      }
+    }
+    set launches [dict get $sides launch]
+    set captures [dict get $sides capture]
+    set gates [dict get $sides gate]
+    set port_starts [dict get $sides port_start]
+    set port_ends [dict get $sides port_end]
+    incr port_paths [expr { $port_starts * ([llength $captures] + [llength $gates] + $port_ends) \
+      + [llength $launches] * $port_ends }]
+
+    # Measure every pair of launch and capture
+    foreach launch $launches {
+      foreach capture [concat $captures $gates] {
+        set difference [expr { [dict get $::instance_arrival $launch] - [dict get $::instance_arrival $capture] }]
+        if { $capture in $gates } {
+          dict set gate_pairs "$launch $capture" [list $name $difference]
+        } else {
+          dict set pairs "$launch $capture" [list $name $difference]
+        }
+      }
+    }
+    if { [llength $launches] && [llength $captures] } {
+      dict incr level_pins "[level_of $name] [get_property $pin direction]"
+    } elseif { [llength $launches] && [llength $gates] } {
+      dict lappend apart "clock gate only" $name
+    } elseif { $port_starts || $port_ends } {
+      dict lappend apart "top port on one side" $name
+    } elseif { ![llength $launches] } {
+      dict lappend apart "no launch register" $name
+    } else {
+      dict lappend apart "no capture register" $name
+    }
+  }
+  if { ![dict size $pairs] } {
+    error "no register path crosses a partition boundary"
+  }
+
+  puts "\nClock arrival difference across a partition boundary, launch less capture"
+  set sizes [lmap value [dict values $pairs] { expr { abs([lindex $value 1]) } }]
+  set worst [tcl::mathfunc::max {*}$sizes]
+  set mean [expr { [tcl::mathop::+ {*}$sizes] / [llength $sizes] }]
+  set measured_pins [tcl::mathop::+ {*}[dict values $level_pins]]
+  puts [format "  %d pins, %d register paths, largest %.2f ps, mean %.2f ps (magnitudes)" \
+    $measured_pins [dict size $pairs] $worst $mean]
+  foreach partition $::partitions {
+    foreach direction {input output} {
+      set key "$partition $direction"
+      puts [format "  %-12s %-6s %5d pins" $partition $direction \
+        [expr { [dict exists $level_pins $key] ? [dict get $level_pins $key] : 0 }]]
+    }
+  }
+  set ranked [lsort -real -decreasing -stride 2 -index 1 \
+    [concat {*}[lmap {pair value} $pairs { list $pair [expr { abs([lindex $value 1]) }] }]]]
+  foreach {pair size} [lrange $ranked 0 19] {
+    lassign [dict get $pairs $pair] pin difference
+    puts [format "  %+8.2f ps  %s to %s through %s" $difference {*}$pair $pin]
+  }
+  if { [dict size $gate_pairs] } {
+    set gate_sizes [lmap value [dict values $gate_pairs] { expr { abs([lindex $value 1]) } }]
+    puts [format "  %d paths end at a clock gate's enable, largest %.2f ps, not held to the limit" \
+      [dict size $gate_pairs] [tcl::mathfunc::max {*}$gate_sizes]]
+    dict for {pair value} $gate_pairs {
+      puts [format "  %+8.2f ps  %s to %s through %s" [lindex $value 1] {*}$pair [lindex $value 0]]
+    }
+    dict set figures boundary_gate_clock_difference_ps [format %.2f [tcl::mathfunc::max {*}$gate_sizes]]
+  }
+  puts "  $port_paths paths have a top port on one side"
+  set others [lsort -unique $others]
+  puts "  [llength $others] startpoints or endpoints are no register, clock gate or port"
+  foreach name [lrange $others 0 9] {
+    puts "    $name"
+  }
+  set apart_count [tcl::mathop::+ 0 {*}[lmap names [dict values $apart] { llength $names }]]
+  puts "Boundary pins without a register on each side: $apart_count"
+  dict for {reason names} $apart {
+    puts "  $reason: [llength $names]"
+    foreach name $names {
+      puts "    $name"
+    }
+  }
+  if { $measured_pins + $apart_count != [llength $boundary_pins] } {
+    error "$measured_pins pins measured and $apart_count apart, of [llength $boundary_pins] boundary pins"
+  }
+  dict set figures boundary_clock_pins $measured_pins
+  dict set figures boundary_clock_paths [dict size $pairs]
+  dict set figures boundary_clock_difference_ps [format %.2f $worst]
+  dict set figures boundary_clock_difference_mean_ps [format %.2f $mean]
+  dict set figures boundary_pins_apart $apart_count
+  if { $worst > $::boundary_clock_limit } {
+    fail [format "boundary clock difference %.2f ps over %.0f ps" $worst $::boundary_clock_limit]
   }
 
   # Write the figures
