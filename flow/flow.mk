@@ -96,7 +96,7 @@ next_heading = $(call stage_heading,$(word $(call stage_number,$(1)),$(wordlist 
 FLOORPLAN_HOOKS := $(addprefix $(LAYOUT_FLOW)/common/,outline.tcl pins.tcl scan.tcl scan_swap.tcl tracks.tcl post_floorplan.tcl) \
 	$(LAYOUT_ROOT)/tools/layout.mk $(LAYOUT_ROOT)/tools/repair_settings.tcl
 PLACE_HOOKS := $(addprefix $(LAYOUT_FLOW)/common/,scan_stitch.tcl pre_resize.tcl port_buffers.tcl scan_enable.tcl)
-CTS_HOOKS := $(addprefix $(LAYOUT_FLOW)/common/,clock.mk clock_prepare.tcl clock_attach.tcl post_cts.tcl)
+CTS_HOOKS := $(addprefix $(LAYOUT_FLOW)/common/,clock.mk clock_prepare.tcl clock_attach.tcl scan_restitch.tcl post_cts.tcl)
 ROUTE_HOOKS := $(LAYOUT_ROOT)/tools/route_finish.tcl
 REPAIR_HOOKS := $(LAYOUT_ROOT)/tools/routed_repair.tcl
 FINAL_HOOKS :=
@@ -331,7 +331,8 @@ route-top: $(TOP_BUILD)/route.done
 final-top: $(TOP_BUILD)/final.done
 
 # Clock tree: detailed placement, the tree with the SRAM clock pins hung on
-# its leaves, then setup and hold repair against the propagated clocks
+# its leaves, the scan chains ordered leaf by leaf, then setup and hold
+# repair against the propagated clocks
 $(LAYOUT_BUILD)/%/cts.inputs: layout-force $(LAYOUT_BUILD)/%/place.done
 	$(call content_stamp,$(LAYOUT_BUILD)/$*/place.odb $(LAYOUT_BUILD)/$*/place.sdc $(call stage_hooks,$*,cts),$(call stage_words,$*,cts))
 
@@ -339,6 +340,7 @@ $(LAYOUT_BUILD)/%/cts.done: $(LAYOUT_BUILD)/%/cts.inputs
 	cp $(LAYOUT_BUILD)/$*/place.odb $(call level_results,$*)/3_4_place_resized.odb
 	cp $(LAYOUT_BUILD)/$*/place.sdc $(call level_results,$*)/2_floorplan.sdc
 	$(call layout_flow,$*,do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts)
+	cp $(LAYOUT_BUILD)/$*/work/reports/asap7/$*/base/scan_chains.rpt $(LAYOUT_BUILD)/$*/scan_chains.rpt
 	$(call save_stage_from,$*,$(call level_results,$*),4_cts,cts)
 
 # Global and detailed routing, then filler cells

@@ -1,6 +1,7 @@
 # Timing repair on the built tree
 
 source [file join [file dirname [info script]] clock_attach.tcl]
+source [file join [file dirname [info script]] scan_restitch.tcl]
 
 # Read the constraints again with propagated clocks, so that the port budgets
 # count from the registers' mean arrival

@@ -16,3 +16,13 @@ proc is_scan_flop { master_name } {
 proc is_flop { master_name } {
   return [regexp {^(SDF|DFF|ASYNC_DFF)} $master_name]
 }
+
+# Return 1 for a synchronizer's first flop, which may not end a chain
+proc is_first_stage { inst patterns } {
+  foreach pattern $patterns {
+    if { [string match $pattern [$inst getName]] } {
+      return 1
+    }
+  }
+  return 0
+}

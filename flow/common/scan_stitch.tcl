@@ -57,15 +57,6 @@ proc clock_port { iterm } {
   return ""
 }
 
-proc is_first_stage { inst patterns } {
-  foreach pattern $patterns {
-    if { [string match $pattern [$inst getName]] } {
-      return 1
-    }
-  }
-  return 0
-}
-
 # Return the centre of a port's pin in um
 proc port_centre { bterm } {
   set bpins [$bterm getBPins]

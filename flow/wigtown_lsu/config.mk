@@ -120,9 +120,13 @@ export LAYOUT_FUNC_SDC = $(LAYOUT_DIR)/../constraints/wigtown_lsu_func.sdc
 export LAYOUT_SHIFT_SDC = $(LAYOUT_DIR)/../constraints/wigtown_lsu_shift.sdc
 
 # Hold repair margin, in ps
-export HOLD_SLACK_MARGIN = 10
+# The hold uncertainty (8 ps) is the specification's margin. The routed
+# repair settles the last ps on extracted parasitics, so the tree's and the
+# global route's repair keep only a little: at 10 ps they placed 14,431 hold
+# cells on the layouts of cee075b, where 2,217 met hold at FF with no margin.
+export HOLD_SLACK_MARGIN = 2
 # Most that hold repair may add, in percent of the cells
-export HOLD_BUFFER_PERCENT = 40
+export HOLD_BUFFER_PERCENT = 25
 
 ## Routing
 
