@@ -12,7 +12,7 @@ foreach key {top files sdc out threads} {
         error "synth.tcl: $key=... is missing"
     }
 }
-foreach key {macros blackboxes parameters} {
+foreach key {macros blackboxes parameters keep} {
     if {![info exists setting($key)]} {
         set setting($key) ""
     }
@@ -72,6 +72,14 @@ set source [open $setting(files)]
 set files [split [string trim [read $source]]]
 close $source
 read_rtl {*}$options {*}$files
+
+# Keep the named units as modules
+# Only the counting by unit asks for this. Kept borders stop some optimisation
+# across them, so the layout always takes the flat netlist.
+if {[llength $setting(keep)]} {
+    set_keep_hierarchy $setting(keep)
+    puts "synthesis: units kept as modules: $setting(keep)"
+}
 link_design $top
 
 # Keep the instantiated clock gates, enabled or not

@@ -26,15 +26,49 @@ ASAP7_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 asap7_slow_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(ASAP7_NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
 
 # Synthesize a level
-# $1 top, $2 output folder, $3 constraints, $4 macros, $5 black boxes, $6 parameters, $7 RTL files
+# $1 top, $2 output folder, $3 constraints, $4 macros, $5 black boxes, $6 parameters, $7 RTL files,
+# $8 modules kept (none for the layout's netlist)
 define synthesize
 	@mkdir -p $2
 	@printf '%s\n' $7 > $2/files.txt
 	$(SYNTH_TOOL) --run-record $2/run.json tools/synth.tcl top=$1 out=$2 files=$2/files.txt sdc=$3 \
-		threads=$(THREADS) macros="$4" blackboxes="$5" parameters="$6" > $2/synth.log 2>&1 \
+		threads=$(THREADS) macros="$4" blackboxes="$5" parameters="$6" keep="$8" > $2/synth.log 2>&1 \
 		|| { tail -30 $2/synth.log; exit 1; }
 	@grep -h "^synthesis:\|FLOW-04[0-2]" $2/synth.log
 endef
+
+# Synthesis of each level with its units kept as modules, for counting only
+# Kept borders stop some optimisation across them, so the units' sum may differ
+# from the flat level of `make synth` by UNITS_CELL_TOLERANCE percent of its
+# cells and UNITS_AREA_TOLERANCE percent of its area. Registers must match.
+UNITS_DIR = $(BUILD)/synth_units
+UNITS_CELL_TOLERANCE ?= 6
+UNITS_AREA_TOLERANCE ?= 2
+unit_size = python3 scripts/unit_size --top $1 --flat $2 --kept $3 $(foreach lib,$(asap7_slow_libs) $4,--liberty $(lib)) \
+	$(foreach box,$5,--black-box $(box)) --cell-tolerance $(UNITS_CELL_TOLERANCE) \
+	--area-tolerance $(UNITS_AREA_TOLERANCE) --table $(dir $3)units.txt
+
+.PHONY: synth-units synth-units-slice synth-units-top synth-units-bad
+synth-units: synth-units-slice synth-units-top
+
+synth-units-slice: $(BUILD)/synth/lsu_slice/lsu_slice.v
+	$(call synthesize,lsu_slice,$(UNITS_DIR)/lsu_slice,constraints/lsu_slice_func.sdc,$(SLICE_MACROS),,,$(SLICE_RTL),$(SLICE_UNITS))
+	$(call unit_size,lsu_slice,$<,$(UNITS_DIR)/lsu_slice/lsu_slice.v,$(SLICE_SRAM_LIBS))
+
+synth-units-top: $(BUILD)/synth/wigtown_lsu/wigtown_lsu.v
+	$(call synthesize,wigtown_lsu,$(UNITS_DIR)/wigtown_lsu,constraints/wigtown_lsu_func.sdc,$(TOP_MACROS),lsu_slice,,$(TOP_RTL),$(TOP_UNITS))
+	$(call unit_size,wigtown_lsu,$<,$(UNITS_DIR)/wigtown_lsu/wigtown_lsu.v,$(TOP_SRAM_LIBS),lsu_slice)
+
+# The partition's kept netlist with one flip-flop left out must fail on its registers
+synth-units-bad: $(UNITS_DIR)/lsu_slice/lsu_slice.v
+	@mkdir -p $(UNITS_DIR)/bad
+	python3 tests/cases/unit_size_bad_netlist.py $(UNITS_DIR)/lsu_slice/lsu_slice.v $(UNITS_DIR)/bad/lsu_slice.v
+	@if $(call unit_size,lsu_slice,$(BUILD)/synth/lsu_slice/lsu_slice.v,$(UNITS_DIR)/bad/lsu_slice.v,$(SLICE_SRAM_LIBS)) \
+		> $(UNITS_DIR)/bad/unit_size.log 2>&1; then \
+		echo "unit size: passed a netlist short of a register, so it proves nothing"; exit 1; \
+	elif grep -q "FAIL: the units hold [0-9]* registers, the flat level [0-9]*$$" $(UNITS_DIR)/bad/unit_size.log; then \
+		grep "FAIL" $(UNITS_DIR)/bad/unit_size.log; echo "unit size: fails on a netlist short of a register, as it must"; \
+	else cat $(UNITS_DIR)/bad/unit_size.log; echo "unit size: failed, but not on the register"; exit 1; fi
 
 # Lint a level's RTL, kit cells and macro models read as trusted
 # $1 top, $2 RTL files, $3 trusted models
