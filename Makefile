@@ -29,6 +29,11 @@ MODELS := $(wildcard rtl/models/*.v)
 SLICE_MACROS := fakeram7_64x256
 TOP_MACROS := fakeram7_64x256 fakeram7_64x21 fakeregfile_64x64
 
+# Units of each level, kept as modules only when the size is counted by unit
+SLICE_UNITS := lsu_slice_in lsu_addr_pipe lsu_stage_buf lsu_slice_out
+TOP_UNITS := lsu_reset_sync lsu_config lsu_ring_station lsu_op_in lsu_desc_cache lsu_dispatch lsu_coalescer \
+	lsu_crossbar lsu_merge_buffer lsu_l1_req lsu_return_stage
+
 # Stage stamps
 # A stamp holds the digest of a stage's inputs and is rewritten only when that
 # digest changes, so a stage is redone for new content and never for new dates.
@@ -42,7 +47,7 @@ endef
 
 FORCE:
 
-.PHONY: synth synth-slice synth-top synth-slice-pipes5 bench model lint early early-slice early-top signoff signoff-slice signoff-top \
+.PHONY: synth synth-slice synth-top synth-slice-pipes5 cell-count-slice cell-count-top cell-count-bad bench model lint early early-slice early-top signoff signoff-slice signoff-top \
 	equiv-slice ci ci-design ci-design-slice ci-design-top ci-place ci-equiv ci-early-slice ci-early-top ci-floorplan clean
 
 # Synthesis
@@ -80,6 +85,7 @@ $(SYNTH_DIR)/lsu_slice_pipes5/lsu_slice.v: $(SYNTH_DIR)/lsu_slice_pipes5/inputs.
 # By default the synthesized netlist; CI names the last netlist of the layout flow.
 SLICE_PROVED_NETLIST ?= $(SYNTH_DIR)/lsu_slice/lsu_slice.v
 SLICE_SRAM_LIBS = $(foreach macro,$(SLICE_MACROS),$(ASAP7_NLDM)/$(macro).lib)
+TOP_SRAM_LIBS = $(foreach macro,$(TOP_MACROS),$(ASAP7_NLDM)/$(macro).lib)
 
 equiv-slice: $(SLICE_PROVED_NETLIST) $(SYNTH_DIR)/lsu_slice/lsu_slice.v
 	$(call prove,lsu_slice,$(BUILD_REAL)/equiv/lsu_slice,$(abspath $(SLICE_PROVED_NETLIST)),$(abspath $(SLICE_RTL)),$(abspath $(SYNTH_DIR)/lsu_slice/stages),clk,$(SLICE_SRAM_LIBS))
@@ -125,6 +131,39 @@ $(PLACED_DIR)/place.sha: $(SLICE_BUILD)/place.odb FORCE
 
 $(PLACED_DIR)/place.v: $(PLACED_DIR)/place.sha
 	$(call database_to_verilog,$(SLICE_BUILD)/place.odb,$@)
+
+# Placed cells of each level's final DEF by kind
+# Cells are told apart by name, so the count reads the synthesized netlist that
+# the layout took. A cell that no rule names fails the count.
+CELL_COUNT_DIR := $(BUILD)/cell_count
+CELL_COUNT_SLICE_DEF ?= $(SLICE_BUILD)/final.def
+CELL_COUNT_TOP_DEF ?= $(BUILD)/wigtown_lsu/final.def
+CELL_COUNT_SLICE_NETLIST ?= $(SYNTH_DIR)/lsu_slice/lsu_slice.v
+CELL_COUNT_TOP_NETLIST ?= $(SYNTH_DIR)/wigtown_lsu/wigtown_lsu.v
+
+# $1 level, $2 DEF, $3 netlist, $4 log
+define cell_count
+@mkdir -p $(dir $4)
+python3 scripts/cell_count --level $1 --def $2 --netlist $3 > $4 2>&1 && status=0 || status=$$?; cat $4; exit $$status
+endef
+
+cell-count-slice:
+	$(call cell_count,lsu_slice,$(CELL_COUNT_SLICE_DEF),$(CELL_COUNT_SLICE_NETLIST),$(CELL_COUNT_DIR)/lsu_slice.log)
+
+cell-count-top:
+	$(call cell_count,wigtown_lsu,$(CELL_COUNT_TOP_DEF),$(CELL_COUNT_TOP_NETLIST),$(CELL_COUNT_DIR)/wigtown_lsu.log)
+
+# The partition's DEF with one cell that no rule names must fail on that cell
+cell-count-bad:
+	@mkdir -p $(CELL_COUNT_DIR)/bad
+	python3 tests/cases/cell_count_bad_def.py $(CELL_COUNT_SLICE_DEF) $(CELL_COUNT_DIR)/bad/lsu_slice.def
+	@if python3 scripts/cell_count --level lsu_slice --def $(CELL_COUNT_DIR)/bad/lsu_slice.def \
+		--netlist $(CELL_COUNT_SLICE_NETLIST) > $(CELL_COUNT_DIR)/bad/lsu_slice.log 2>&1; then \
+		echo "cell count: passed a cell that no rule names, so it proves nothing"; exit 1; \
+	elif grep -q "no rule for spare_gate_0 " $(CELL_COUNT_DIR)/bad/lsu_slice.log; then \
+		grep "no rule\|FAIL" $(CELL_COUNT_DIR)/bad/lsu_slice.log; \
+		echo "cell count: fails on a cell that no rule names, as it must"; \
+	else cat $(CELL_COUNT_DIR)/bad/lsu_slice.log; echo "cell count: failed, but not on the unnamed cell"; exit 1; fi
 
 # Continuous integration
 # The partition is placed through global placement, its placed netlist is

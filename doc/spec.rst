@@ -7,7 +7,7 @@ shader core. It takes operations from the operand collector on its west edge,
 address through a cached image descriptor, and sends 128-byte line requests
 and 32-byte store sectors to the L1 on its east edge. It also carries the
 L1's 540-bit return bus from east to west through one register stage. It runs
-at 1.06 GHz in ASAP7 and holds about 106,000 placed cells and 15 SRAMs.
+at 1.06 GHz in ASAP7 and holds about 200,000 placed cells and 15 SRAMs.
 
 What the ports and registers do is given in :doc:`interface`. This page gives
 the structure behind them: levels, units, pipeline, memories, clocks and the
@@ -333,6 +333,172 @@ spine band                 94.73 um between the partition rows
 column channels            3.906 um
 utilization as planned     55.4% partition, 53.7% top (floorplan check, final databases)
 =========================  ===================================================
+
+Size as built
+-------------
+
+The estimates were 22,000 cells a partition and 18,000 for the top's own
+logic, which with the four partitions gives about 106,000 placed cells. The
+block as built is larger after synthesis and larger again after layout. No
+function was cut and nothing was padded to meet the estimates. Cells are
+counted without taps, end caps, fill and decaps, and without the SRAMs and
+the partitions that the top places as macros.
+
+==========================  ========  ===============  ===============
+level                       estimate  synthesis        placed
+==========================  ========  ===============  ===============
+``lsu_slice``, each         22,000    24,439 (+11%)    31,705 (+44%)
+``wigtown_lsu`` own logic   18,000    47,530 (+164%)   72,789 (+304%)
+whole block                 106,000   145,286 (+37%)   199,609 (+88%)
+==========================  ========  ===============  ===============
+
+These are the netlists and layouts of commit cee075b. The RTL freeze table
+counts the same netlists with their SRAMs and partition boxes (24,441 and
+47,541). The top's synthesis at commit 011fe8a, whose reset synchronizer
+gates its bypass in a cell of its own, gives 47,399 cells with the same
+12,783 registers.
+
+Synthesis by unit
+~~~~~~~~~~~~~~~~~
+
+The layout takes each level's netlist flat, in which only the flip-flops
+keep the names of their units. ``make synth-units`` synthesizes each level once more with its units
+kept as modules, writes the table of each level to
+``build/synth_units/<level>/units.txt`` and compares the sum of the units with
+the flat netlist of ``make synth``. Kept borders stop some optimisation across
+them, so the sum of the units may differ from the flat level by at most 6% of
+its cells and 2% of its area (``UNITS_CELL_TOLERANCE``,
+``UNITS_AREA_TOLERANCE``), and must hold exactly its registers. The kept
+netlists serve only this count. ``make synth-units-bad`` leaves one flip-flop
+out of the partition's kept netlist and passes only when the comparison fails
+on it.
+
+The figures below come from ``make synth-units`` on the RTL of commit
+011fe8a. Areas include the SRAMs.
+
+======================  ========  ==========  ===============
+``lsu_slice`` unit      cells     registers   cell area, um2
+======================  ========  ==========  ===============
+u_out                   5,669     3,305       1,216.0
+g_pipe[0].u_pipe        3,964     711         560.4
+g_pipe[1].u_pipe        3,966     711         558.6
+g_pipe[2].u_pipe        3,984     711         560.5
+g_pipe[3].u_pipe        3,913     711         555.7
+u_in                    2,433     1,107       403.7
+u_stage_buf             1,578     784         3,299.9
+the level's own logic   80        0           5.3
+sum of the units        25,587    8,040       7,160.0
+flat netlist            24,441    8,040       7,116.0
+======================  ========  ==========  ===============
+
+=============================  ========  ==========  ===============
+``wigtown_lsu`` unit           cells     registers   cell area, um2
+=============================  ========  ==========  ===============
+u_op_in                        11,963    4,743       1,885.3
+u_coalescer                    10,546    1,370       1,434.7
+u_merge_buffer                 7,632     1,908       2,332.6
+u_crossbar_w                   6,219     1,359       946.9
+u_crossbar_e                   6,276     1,359       942.3
+u_l1_req                       2,783     1,047       428.9
+u_return_stage                 1,082     540         181.4
+u_desc_cache                   1,046     372         1,736.1
+u_ring_station                 217       65          30.5
+u_config                       52        16          7.7
+u_core_reset, u_ring_reset     14        4           1.8
+u_dispatch                     2         0           0.2
+the level's own logic          25        0           1.8
+partition boxes                4         0           0
+sum of the units               47,861    12,783      9,930.2
+flat netlist                   47,399    12,783      9,867.1
+=============================  ========  ==========  ===============
+
+The units exceed the flat partition by 4.7% of its cells and 0.6% of its
+area, and the flat top by 1.0% and 0.6%. Each address pipe is built for its
+own place, which is why the four differ by up to 71 cells.
+
+The partition is over its estimate because of its four address pipes (15,827
+cells together), which carry the packed texel through all five stages, and
+the tag queue of ``u_out``, which holds 8 beats in 3,305 flip-flops. At the
+top, five units hold 89% of the cells: ``u_op_in`` with the two column
+operand registers, each a whole beat of 8 lanes' coordinates and store data
+(2,320 flip-flops a column), the coalescer with its 16 by 16 equality matrix,
+the two crossbars (one a column) and the merge buffer. At both levels every
+register maps to a ``DFFHQN`` cell, whose only output is inverted, so that the
+layout can swap in its scan twin. An inverter follows wherever logic reads the
+true value. Of the inverters in the flat netlists of commit 011fe8a, 3,875 of
+6,174 in the partition and 9,434 of 11,179 at the top take a flip-flop's QN.
+
+Placed cells by kind
+~~~~~~~~~~~~~~~~~~~~
+
+``make cell-count-slice`` and ``make cell-count-top`` sort the components of a
+level's final DEF into kinds. They read ``build/<level>/final.def`` and the
+netlist of ``make synth``, which you can name otherwise with
+``CELL_COUNT_SLICE_DEF``, ``CELL_COUNT_TOP_DEF``, ``CELL_COUNT_SLICE_NETLIST``
+and ``CELL_COUNT_TOP_NETLIST``. The netlist must be the one that the layout
+took. The rules are tried in this order, and a component that none of them
+names, or one that is not placed, fails the count:
+
+========================  ============================================================
+kind                      rule
+========================  ============================================================
+fill and decap            name begins with ``FILLER`` or ``DECAP``
+taps and end caps         name begins with ``TAP`` or ``PHY_EDGE_ROW``
+ties                      cell ``TIEHI*`` or ``TIELO*``, whatever its name, because the
+                          router names the copies after the cell they feed
+macros                    named in the netlist and not a standard cell (SRAMs, and the
+                          partitions at the top)
+scan flip-flops           named in the netlist, cell ``SDF*``
+flip-flops without scan   named in the netlist, cell ``DFF*``
+logic from synthesis      any other cell named in the netlist
+clock tree                ``clkbuf``, ``clkload``, ``sram_clock_buffer``
+hold delay cells          ``hold``
+port buffers              ``port_buffer``, ``ret_out_buffer``, ``ret_in_buffer``
+timing and slew repair    ``rebuffer``, ``load_slew``, ``remap``, ``split``, ``clone``,
+                          ``wire``, ``gate_buffer``
+========================  ============================================================
+
+In the last four rules the name begins with the given word, followed by a
+digit or an underscore. Placed cells are all components but macros, taps,
+end caps, fill and decaps. ``make cell-count-bad`` adds one cell named
+``spare_gate_0`` to the partition's DEF and passes only when the count fails
+on it.
+
+Scan does not show as cells of its own. The layout swaps each flip-flop for
+its scan twin in place, under the same name, and stitches the chains through
+the twin's scan input. Scan therefore shows as the ``SDF*`` cells, as many
+as the registers of synthesis, and as area (0.3645 against 0.2916 um2 at
+drive strength x1). The return inputs have no buffers of their own at
+cee075b. Their pins drive the return register, most of them through hold
+delay cells, which count as such.
+
+The figures below are those of the layouts of commit cee075b:
+
+============================================  ===========  ============  ===========
+kind                                          lsu_slice    wigtown_lsu   whole block
+============================================  ===========  ============  ===========
+logic from synthesis                          16,248       33,928        98,920
+scan flip-flops                               8,040        12,783        44,943
+ties                                          0            64            64
+clock tree                                    446          690           2,474
+hold delay cells                              4,622        14,431        32,919
+port buffers                                  960          2,360         6,200
+timing and slew repair                        1,389        8,533         14,089
+placed cells                                  31,705       72,789        199,609
+synthesized cells the layout removed          151          818           1,422
+taps and end caps (not counted as placed)     1,744        2,899         9,875
+fill and decaps (not counted as placed)       42,944       53,404        225,180
+============================================  ===========  ============  ===========
+
+Each partition places 7,266 cells more than it synthesized (30%), and the top
+25,259 (53%). Hold delay cells are the largest part at both levels, and at
+the top they are a fifth of the placed cells. ``make hold-cells-top`` sorts
+them by class. Timing and slew repair comes next (1,292 and 7,500
+``rebuffer``, 95 and 324 ``remap``, 2 and 709 ``load_slew`` cells), then
+the port buffers (at the top 1,820 ``port_buffer`` and 540
+``ret_out_buffer``) and the clock tree. Of the synthesized cells that the
+layout removed, 98 of 151 in the partition and 587 of 818 at the top are
+inverters and buffers.
 
 Verification plan
 -----------------
