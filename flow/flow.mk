@@ -273,8 +273,9 @@ check-floorplan-top: $(TOP_BUILD)/place.odb
 	$(call layout_flow,wigtown_lsu,run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/check_floorplan.tcl \
 		LAYOUT_ODB=$< LAYOUT_LEVEL=top RUN_LOG_NAME_STEM=check_floorplan)
 
-# Show that the check fails on a top whose east column is off the M5 tracks,
-# with a channel over its limit and return inputs in the band
+# Show that the check fails on a top whose east column is off the M3 and M5
+# tracks, with return inputs over u_slice_ne, away from their buffers, and
+# with two port buffers replaced by a delay cell and an inverter
 check-floorplan-bad-top: $(TOP_BUILD)/place.def
 	$(PYTHON_EXE) $(LAYOUT_ROOT)/tests/cases/check_floorplan_bad_top_def.py $< $(TOP_BUILD)/bad_input.def
 	if $(call layout_flow,wigtown_lsu,run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/check_floorplan.tcl \

@@ -45,6 +45,9 @@ set channel_limit 4.0
 # An SRAM stands at most one M4 track below the core edge, where its pins were snapped onto tracks
 set sram_edge_slack 0.048
 set spine_least 50.0
+# A return input's buffer stands in the rows above the descriptor data SRAM,
+# a fence 5.6 um wide and 22 um tall at the pins
+set return_buffer_reach 25.0
 set chain_limit 800
 
 proc check { name passed detail } {
@@ -221,7 +224,7 @@ foreach inst [$block getInsts] {
     set macro_area [expr { $macro_area + [master_area $master] }]
   } elseif { ![$master isFiller] } {
     set cell_area [expr { $cell_area + [master_area $master] }]
-    if { [regexp {^(rebuffer|split|clone|wire|hold|gate_buffer|load_slew|port_buffer|sram_clock_buffer|clkbuf|clkload)} [$inst getName]] } {
+    if { [regexp {^(rebuffer|split|clone|wire|hold|gate_buffer|load_slew|port_buffer|ret_in_buffer|sram_clock_buffer|clkbuf|clkload)} [$inst getName]] } {
       set added_area [expr { $added_area + [master_area $master] }]
     }
   }
@@ -368,6 +371,9 @@ if { $level == "partition" } {
           set found 1
           set side [pin_side $inst]
           set facing [expr { $name == "u_desc_data" ? $side == "left" : 1 }]
+          if { $name == "u_desc_data" } {
+            set sram_top $top
+          }
           check "$name at east end" [expr { $bottom >= $spine_bottom && $top <= $spine_top \
             && ($left + $right) / 2.0 >= $east_end && $facing }] \
             [format "%s %.1f..%.1f x %.1f..%.1f, pins %s, east quarter from %.1f" [$inst getOrient] \
@@ -555,19 +561,76 @@ if { $level == "partition" } {
   set strange [strangers $east {l1req_* desc_* ret_in*}]
   check "east pins" [expr { [llength $strange] == 0 }] "[llength $east] pins, others: [lrange $strange 0 4]"
 
-  # Return input over u_slice_ne, so that the bus runs over the north row
+  # Return input in the band above the descriptor data SRAM, each bit with
+  # its buffer at the pin
   set returns 0
-  set off_row 0
+  set misplaced 0
+  set far 0
+  set unbuffered 0
+  set farthest 0.0
   foreach pin $east {
-    if { [string match "ret_in*" [lindex $pin 0]] } {
-      incr returns
-      if { [dict size $place] < 4 || [lindex $pin 2] <= $spine_top } {
-        incr off_row
+    lassign $pin name layer position
+    if { ![string match "ret_in*" $name] } {
+      continue
+    }
+    incr returns
+    if { ![info exists sram_top] || $position <= $sram_top || $position >= $spine_top } {
+      incr misplaced
+    }
+    set bterm [$block findBTerm $name]
+    set loads {}
+    if { [$bterm getNet] != "NULL" } {
+      set loads [[$bterm getNet] getITerms]
+    }
+    if { [llength $loads] != 1 || ![regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]] } {
+      incr unbuffered
+      continue
+    }
+    lassign [box_um [[lindex [$bterm getBPins] 0] getBBox]] x0 y0 x1 y1
+    lassign [box_um [[[lindex $loads 0] getInst] getBBox]] left bottom right top
+    set distance [expr { abs(($x0 + $x1) / 2 - ($left + $right) / 2) + abs(($y0 + $y1) / 2 - ($bottom + $top) / 2) }]
+    set farthest [expr { max($farthest, $distance) }]
+    if { $distance > $return_buffer_reach } {
+      incr far
+    }
+  }
+  check "return input above SRAM" [expr { $returns == 540 && $misplaced == 0 }] \
+    "$returns ret_in pins, $misplaced outside the band above the descriptor data SRAM"
+  check "return input buffers" [expr { $returns > 0 && $unbuffered == 0 && $far == 0 }] \
+    [format "%d ret_in nets without a lone buffer, %d buffers over %.0f um from the pin, farthest %.1f um" \
+      $unbuffered $far $return_buffer_reach $farthest]
+
+  # Every port that switches meets a buffer first, never a register, a gate
+  # or a delay cell
+  set logic {}
+  set delayed {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { $net == "NULL" || [$net getSigType] != "SIGNAL" || [lsearch -exact {clk ring_clk} [$bterm getName]] >= 0 } {
+      continue
+    }
+    set first {}
+    foreach iterm [$net getITerms] {
+      if { [$bterm getIoType] == "INPUT" && [$iterm isInputSignal] } {
+        lappend first $iterm
+      } elseif { [$bterm getIoType] == "OUTPUT" && [$iterm isOutputSignal] } {
+        lappend first $iterm
+      }
+    }
+    foreach iterm $first {
+      set master_name [[[$iterm getInst] getMaster] getName]
+      if { [regexp {^HB} $master_name] } {
+        lappend delayed [$bterm getName]
+        break
+      } elseif { ![regexp {^BUF} $master_name] } {
+        lappend logic [$bterm getName]
+        break
       }
     }
   }
-  check "return input over north row" [expr { $returns > 0 && $off_row == 0 }] \
-    "$returns ret_in pins, $off_row below u_slice_ne"
+  check "ports meet buffers" [expr { [llength $logic] == 0 && [llength $delayed] == 0 }] \
+    "[llength $logic] ports meet a register or a gate: [lrange $logic 0 4], [llength $delayed] meet a delay cell: [lrange $delayed 0 4]"
+
   set strange [strangers $north {ring_* scan_* test_mode}]
   check "north pins" [expr { [llength $strange] == 0 }] "[llength $north] pins, others: [lrange $strange 0 4]"
   check "south pins" [expr { [llength $south] == 0 }] "[llength $south] pins"

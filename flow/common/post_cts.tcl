@@ -17,24 +17,14 @@ estimate_parasitics -placement
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing_helper -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 
-# Repair hold on the nets that placement keeps whole
-# Their registers take them as they come, so a miss can only be mended by a
-# delay cell at the register. Every cell that stands is held as it is, so
-# that this repair only adds buffers.
+# Note the cells held already, the port buffers among them
+# Releasing the cells after the shift repair below clears every hold, and
+# the port buffers must stay held through the later repairs.
 set block [ord::get_db_block]
-set kept {}
-foreach net [$block getNets] {
-  if { [$net isDoNotTouch] && [$net getSigType] == "SIGNAL" } {
-    lappend kept $net
-    $net setDoNotTouch 0
-  }
-}
-set standing [get_cells *]
-set_dont_touch $standing
-if { [llength $kept] > 0 } {
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
-  foreach net $kept {
-    $net setDoNotTouch 1
+set held {}
+foreach inst [$block getInsts] {
+  if { [$inst isDoNotTouch] } {
+    lappend held $inst
   }
 }
 
@@ -42,6 +32,8 @@ if { [llength $kept] > 0 } {
 # that functional mode does not time. The cells stay held, since at the
 # shift period the repair would otherwise size down cells on paths that are
 # critical in functional mode.
+set standing [get_cells *]
+set_dont_touch $standing
 read_sdc $::env(LAYOUT_SHIFT_SDC)
 estimate_parasitics -placement
 
@@ -52,6 +44,9 @@ set_false_path -hold -to $data_pins
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 unset_path_exceptions -hold -to $data_pins
 unset_dont_touch $standing
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
 
 # Return to the functional constraints for the stages that follow
 read_sdc $::env(LAYOUT_FUNC_SDC)

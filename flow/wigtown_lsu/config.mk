@@ -104,13 +104,17 @@ export SCAN_CHAINS = clk:0-18 ring_clk:19
 export SCAN_FIRST_STAGES = *u_sync_*.meta* *_reset.stage1*
 
 # Port buffers
-# Operands go straight into registers and requests leave straight from
-# registers, so the placer buffers no port. pre_resize.tcl puts one buffer
-# where a port meets a gate, and the floorplan puts the return output's
-# buffers beside the return register, since the late change moves them.
+# The floorplan buffers the return bus: the outputs beside the return
+# register, since the late change moves those buffers, and the inputs at
+# their pins on the east edge. pre_resize.tcl buffers every other port,
+# registered ones too, and holds each buffer with its port net through
+# repair. The north ports' buffers stand at the foot of the column channel,
+# the rows nearest their pins.
 export PRE_RESIZE_TCL = $(LAYOUT_DIR)/common/pre_resize.tcl
 export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
 export PORT_BUFFER_SKIP = clk ring_clk
+export PORT_BUFFER_EVERY = 1
+export PORT_BUFFER_AT_PIN = ring_* scan_* test_mode
 export DONT_BUFFER_PORTS = 1
 
 ## Clock tree

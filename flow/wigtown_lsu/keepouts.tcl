@@ -225,16 +225,19 @@ fence_unit crossbar_east "u_crossbar_e.*" $east_centre \
   [spine_bands [expr { $east_centre - 15 }] [expr { $east_centre + 15 }] $spine_bottom $spine_top] 1
 
 # Buffer each return output, and keep its buffer and the inverter before it
-# with the return register: the late change moves these buffers. They must
-# outlast the placer's removal of synthesis buffers.
+# with the return register: the late change moves these buffers. Each buffer
+# and its net to the port are held, so that they outlast the placer's removal
+# of synthesis buffers and no repair puts a cell between them.
 lassign [unit_cells "u_return_stage.*"] members area
 foreach net [get_nets ret_out*] {
+  set port [$block findBTerm [get_full_name $net]]
   set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
   set inverter [$block findInst [get_full_name [get_cells -of_objects $driver]]]
   set buffer [insert_buffer -buffer_cell $::env(OUTLINE_PORT_BUFFER) -net $net \
     -buffer_name ret_out_buffer -net_name ret_out_driven]
   set buffer [$block findInst [get_full_name $buffer]]
   $buffer setDoNotTouch 1
+  [$port getNet] setDoNotTouch 1
   foreach inst [list $inverter $buffer] {
     lappend members $inst
     set master [$inst getMaster]
@@ -242,20 +245,43 @@ foreach net [get_nets ret_out*] {
   }
 }
 
-# Keep repair off the return inputs: a buffer on one would stand in the band
-# by the pin and pull the wire off the partitions. Driven by the port alone,
-# each runs on M6 over the north row and comes down onto its register on M7,
-# and is estimated so.
-set returns [get_nets ret_in*]
-source [file join $::env(LAYOUT_DIR) .. tools return_routing.tcl]
-foreach net $returns {
-  [$block findNet [get_full_name $net]] setDoNotTouch 1
+# Buffer each return input at its pin
+# The pins stand above the descriptor data SRAM, and a fence holds their
+# buffers in the rows there, against the east edge. Each buffer and its net
+# from the port are held, so that hold repair puts its delay cells after the
+# buffer. The run from the buffer to the register is left to repair and kept
+# to M6 and M7, off the band's crowded lower layers.
+set data_sram "NULL"
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "fakeram7_64x256" && [string match "*u_desc_data*" [$inst getName]] } {
+    set data_sram $inst
+  }
 }
+if { $data_sram == "NULL" } {
+  utl::error FLW 762 "regions: no descriptor data SRAM"
+}
+lassign [box_of [$data_sram getBBox]] sram_left sram_bottom sram_right sram_top
+set return_buffers {}
+set return_area 0.0
+foreach net [get_nets ret_in*] {
+  set port [$block findBTerm [get_full_name $net]]
+  set buffer [insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -net $net \
+    -buffer_name ret_in_buffer -net_name ret_in_buffered]
+  set buffer [$block findInst [get_full_name $buffer]]
+  $buffer setDoNotTouch 1
+  [$port getNet] setDoNotTouch 1
+  lappend return_buffers $buffer
+  set master [$buffer getMaster]
+  set return_area [expr { $return_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
+}
+source [file join $::env(LAYOUT_DIR) .. tools return_routing.tcl]
+fence_cells return_input $return_buffers $return_area $core_right \
+  [list [list [expr { $sram_top + 2.0 }] $spine_top]]
 
 # Return register in a strip along the north spine edge, from the corridor's
-# M7 band to past the centre. The return wires come down onto it from M6
-# over the north row, and the late change's rise from it to the corridor's
-# M6 band; spread this wide, both stay near half of the M7 tracks.
+# M7 band to past the centre. The late change's wires rise from it to the
+# corridor's M6 band, and spread this wide they stay near half of the M7
+# tracks.
 set length [expr { $::env(RETURN_STRIP) }]
 set depth [expr { ceil($area / $::env(REGION_DENSITY) / $length / 0.27) * 0.27 }]
 fence_cells return_register $members $area [expr { $m7_right + 0.5 + $length / 2.0 }] \

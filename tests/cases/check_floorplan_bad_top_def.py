@@ -19,19 +19,31 @@ def main():
                               text, count=1)
         shifted += count
 
-    # Bring three return inputs down off u_slice_ne into the band
-    band = re.search(r"- u_slice_se lsu_slice \+ FIXED \( \d+ (\d+) \)", text)
+    # Move three return inputs up over u_slice_ne, 60 um from its spine edge
+    # and far from their buffers above the descriptor data SRAM
+    north = re.search(r"- u_slice_ne lsu_slice \+ FIXED \( \d+ (\d+) \)", text)
     moved = 0
     for bit in range(3):
         pattern = r"(    - ret_in\[%d\] \+ NET .*?\n(?:.*\n)*?\s+\+ (?:FIXED|PLACED) \( \d+ )\d+( \) )" % bit
-        text, count = re.subn(pattern, r"\g<1>%d\g<2>" % (int(band.group(1)) + 160000 + 640 * bit), text, count=1)
+        text, count = re.subn(pattern, r"\g<1>%d\g<2>" % (int(north.group(1)) + 60000 + 640 * bit), text, count=1)
         moved += count
 
-    if shifted != 2 or moved != 3:
-        sys.exit(f"check_floorplan_bad_top_def.py: shifted {shifted} partitions and moved {moved} pins, expected 2 and 3")
+    # Turn the buffer of op_valid into a delay cell and that of ret_in[3]
+    # into an inverter, as if repair had replaced them
+    swapped = 0
+    for port, master in (("op_valid", "HB1xp67_ASAP7_75t_R"), ("ret_in[3]", "INVx4_ASAP7_75t_R")):
+        net = re.search(r"\n    - %s \( PIN %s \) \( (\S+) A \)" % (re.escape(port), re.escape(port)), text)
+        if net:
+            pattern = r"(\n    - %s )BUFx4_ASAP7_75t_R( )" % re.escape(net.group(1))
+            text, count = re.subn(pattern, r"\g<1>%s\g<2>" % master, text, count=1)
+            swapped += count
+
+    if shifted != 2 or moved != 3 or swapped != 2:
+        sys.exit(f"check_floorplan_bad_top_def.py: shifted {shifted} partitions, moved {moved} pins and swapped"
+                 f" {swapped} buffers, expected 2, 3 and 2")
     open(sys.argv[2], "w").write(text)
-    print("check_floorplan_bad_top_def.py: u_slice_ne and u_slice_se 6 nm east, ret_in[0:2] into the band,"
-          f" wrote {sys.argv[2]}")
+    print("check_floorplan_bad_top_def.py: u_slice_ne and u_slice_se 6 nm east, ret_in[0:2] over u_slice_ne,"
+          f" the buffers of op_valid and ret_in[3] made a delay cell and an inverter, wrote {sys.argv[2]}")
 
 
 if __name__ == "__main__":
