@@ -153,7 +153,7 @@ $(SLICE_BUILD)/place.done: $(SLICE_BUILD)/place.inputs
 	cp $(SLICE_BUILD)/floorplan.sdc $(SLICE_RESULTS)/2_floorplan.sdc
 	$(call layout_flow,lsu_slice,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized)
 	cp $(SLICE_RESULTS)/2_floorplan.sdc $(SLICE_RESULTS)/3_4_place_resized.sdc
-	cp $(SLICE_BUILD)/work/reports/asap7/lsu_slice/base/scan_chains.rpt $(SLICE_BUILD)/scan_chains.rpt
+	cp $(SLICE_BUILD)/work/reports/asap7/lsu_slice/base/scan_chains.rpt $(SLICE_BUILD)/scan_stitch.rpt
 	$(call save_stage,lsu_slice,SLICE_RESULTS,3_4_place_resized,place)
 
 # The report fails on a constraint that matches nothing, an unconstrained
@@ -255,7 +255,7 @@ $(TOP_BUILD)/place.done: $(TOP_BUILD)/place.inputs
 	cp $(TOP_BUILD)/floorplan.sdc $(TOP_RESULTS)/2_floorplan.sdc
 	$(call layout_flow,wigtown_lsu,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized)
 	cp $(TOP_RESULTS)/2_floorplan.sdc $(TOP_RESULTS)/3_4_place_resized.sdc
-	cp $(TOP_BUILD)/work/reports/asap7/wigtown_lsu/base/scan_chains.rpt $(TOP_BUILD)/scan_chains.rpt
+	cp $(TOP_BUILD)/work/reports/asap7/wigtown_lsu/base/scan_chains.rpt $(TOP_BUILD)/scan_stitch.rpt
 	$(call save_stage,wigtown_lsu,TOP_RESULTS,3_4_place_resized,place)
 
 $(TOP_BUILD)/place_timing.rpt: $(TOP_BUILD)/place.odb $(LAYOUT_FLOW)/common/place_report.tcl $(WIGTOWN_LSU_SDC)
@@ -340,8 +340,9 @@ $(LAYOUT_BUILD)/%/cts.inputs: layout-force $(LAYOUT_BUILD)/%/place.done
 $(LAYOUT_BUILD)/%/cts.done: $(LAYOUT_BUILD)/%/cts.inputs
 	cp $(LAYOUT_BUILD)/$*/place.odb $(call level_results,$*)/3_4_place_resized.odb
 	cp $(LAYOUT_BUILD)/$*/place.sdc $(call level_results,$*)/2_floorplan.sdc
+	cp $(LAYOUT_BUILD)/$*/scan_stitch.rpt $(LAYOUT_BUILD)/$*/work/reports/asap7/$*/base/scan_chains.rpt
 	$(call layout_flow,$*,do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts)
-	cp $(LAYOUT_BUILD)/$*/work/reports/asap7/$*/base/scan_chains.rpt $(LAYOUT_BUILD)/$*/scan_chains.rpt
+	cp $(LAYOUT_BUILD)/$*/work/reports/asap7/$*/base/scan_chains_leaf.rpt $(LAYOUT_BUILD)/$*/scan_chains.rpt
 	$(call save_stage_from,$*,$(call level_results,$*),4_cts,cts)
 
 # Global and detailed routing, then filler cells
@@ -669,3 +670,5 @@ $(TOP_BUILD)/wigtown_lsu_%.lib: $(TOP_BUILD)/final.done $(TOP_BUILD)/abstract.sd
 		LAYOUT_ODB=$(TOP_BUILD)/final.odb LAYOUT_SDC=$(TOP_BUILD)/abstract.sdc LAYOUT_CORNER=$* \
 		LAYOUT_SPEF=$(TOP_BUILD)/final.spef LAYOUT_LIB=$@ RUN_LOG_NAME_STEM=timing_view_$* \
 		TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $(SLICE_BUILD)/lsu_slice_typical.lib')
+
+include $(LAYOUT_FLOW)/views.mk

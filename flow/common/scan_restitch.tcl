@@ -135,8 +135,7 @@ if { ![dict size $chains] } {
 # its derates, and needed hold cells; hops within a leaf need almost none.
 # Leaves follow each other nearest first from the chain's start, and so do
 # the flops inside a leaf.
-set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
-puts $report [format "%-6s %-10s %7s  %-s" chain clock flops "first flop, last flop"]
+set report_lines [list [format "%-6s %-10s %7s  %-s" chain clock flops "first flop, last flop"]]
 set crossings_before 0
 set crossings_after 0
 set removed 0
@@ -219,9 +218,18 @@ foreach index [lsort -integer [dict keys $chains]] {
     set driver [[lindex $order [expr { $position_index - 1 }]] findITerm QN]
     [[lindex $order $position_index] findITerm SI] connect [$driver getNet]
   }
+  # The port buffer that leads to scan_out is held, so release it to move its input
   set last_net [[[lindex $order end] findITerm QN] getNet]
+  set held_buffer "NULL"
+  if { !$sink_is_port && [[$sink getInst] isDoNotTouch] } {
+    set held_buffer [$sink getInst]
+    $held_buffer setDoNotTouch 0
+  }
   $sink disconnect
   $sink connect $last_net
+  if { $held_buffer != "NULL" } {
+    $held_buffer setDoNotTouch 1
+  }
 
   # Name the chain's last net after its port where the port sits on it
   set port_name "scan_out\[$index\]"
@@ -241,9 +249,13 @@ foreach index [lsort -integer [dict keys $chains]] {
     }
     set previous $leaf
   }
-  puts $report [format "%-6d %-10s %7d  %s, %s" $index [dict get $clocks $index] [llength $order] \
+  lappend report_lines [format "%-6d %-10s %7d  %s, %s" $index [dict get $clocks $index] [llength $order] \
     [[lindex $order 0] getName] [[lindex $order end] getName]]
 }
+
+# Write the chains in the stitch report's form, beside it
+set report [open $::env(REPORTS_DIR)/scan_chains_leaf.rpt w]
+puts $report [join $report_lines "\n"]
 close $report
 puts "Scan restitch: [dict size $chains] chains, hops across clock leaves $crossings_before before, $crossings_after after;\
   $removed buffers taken off old hops"
