@@ -45,9 +45,6 @@ set channel_limit 4.0
 # An SRAM stands at most one M4 track below the core edge, where its pins were snapped onto tracks
 set sram_edge_slack 0.048
 set spine_least 50.0
-# A return input's buffer stands in the rows above the descriptor data SRAM,
-# a fence 5.6 um wide and 22 um tall at the pins
-set return_buffer_reach 25.0
 set chain_limit 800
 
 proc check { name passed detail } {
@@ -561,21 +558,19 @@ if { $level == "partition" } {
   set strange [strangers $east {l1req_* desc_* ret_in*}]
   check "east pins" [expr { [llength $strange] == 0 }] "[llength $east] pins, others: [lrange $strange 0 4]"
 
-  # Return input in the band above the descriptor data SRAM, each bit with
-  # its buffer at the pin
+  # Return input over u_slice_ne, so that the bus runs over the north row,
+  # each bit meeting a lone buffer first
   set returns 0
-  set misplaced 0
-  set far 0
+  set off_row 0
   set unbuffered 0
-  set farthest 0.0
   foreach pin $east {
     lassign $pin name layer position
     if { ![string match "ret_in*" $name] } {
       continue
     }
     incr returns
-    if { ![info exists sram_top] || $position <= $sram_top || $position >= $spine_top } {
-      incr misplaced
+    if { [dict size $place] < 4 || $position <= $spine_top } {
+      incr off_row
     }
     set bterm [$block findBTerm $name]
     set loads {}
@@ -584,21 +579,12 @@ if { $level == "partition" } {
     }
     if { [llength $loads] != 1 || ![regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]] } {
       incr unbuffered
-      continue
-    }
-    lassign [box_um [[lindex [$bterm getBPins] 0] getBBox]] x0 y0 x1 y1
-    lassign [box_um [[[lindex $loads 0] getInst] getBBox]] left bottom right top
-    set distance [expr { abs(($x0 + $x1) / 2 - ($left + $right) / 2) + abs(($y0 + $y1) / 2 - ($bottom + $top) / 2) }]
-    set farthest [expr { max($farthest, $distance) }]
-    if { $distance > $return_buffer_reach } {
-      incr far
     }
   }
-  check "return input above SRAM" [expr { $returns == 540 && $misplaced == 0 }] \
-    "$returns ret_in pins, $misplaced outside the band above the descriptor data SRAM"
-  check "return input buffers" [expr { $returns > 0 && $unbuffered == 0 && $far == 0 }] \
-    [format "%d ret_in nets without a lone buffer, %d buffers over %.0f um from the pin, farthest %.1f um" \
-      $unbuffered $far $return_buffer_reach $farthest]
+  check "return input over north row" [expr { $returns == 540 && $off_row == 0 }] \
+    "$returns ret_in pins, $off_row not over u_slice_ne"
+  check "return input buffers" [expr { $returns > 0 && $unbuffered == 0 }] \
+    "$unbuffered ret_in nets without a lone buffer"
 
   # Every port that switches meets a buffer first, never a register, a gate
   # or a delay cell

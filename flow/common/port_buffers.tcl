@@ -26,6 +26,7 @@ set at_pin {}
 if { [info exists ::env(PORT_BUFFER_AT_PIN)] } {
   set at_pin $::env(PORT_BUFFER_AT_PIN)
 }
+set at_loads [expr { [info exists ::env(PORT_BUFFER_AT_LOADS)] && $::env(PORT_BUFFER_AT_LOADS) }]
 
 # Return the point {x y} of the rows nearest a point, in database units
 proc nearest_row_point { x y } {
@@ -121,8 +122,9 @@ foreach bterm [$block getBTerms] {
   set pin_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
   set pin_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
 
-  # Stand it halfway between the pin and the mean of the cells on its net, or
-  # in the rows nearest the pin for the ports that PORT_BUFFER_AT_PIN names
+  # Stand it halfway between the pin and the mean of the cells on its net, at
+  # that mean with PORT_BUFFER_AT_LOADS set, or in the rows nearest the pin
+  # for the ports that PORT_BUFFER_AT_PIN names
   set sum_x 0
   set sum_y 0
   set cells [concat $loads $drivers]
@@ -141,6 +143,8 @@ foreach bterm [$block getBTerms] {
   }
   if { $nearest } {
     $buffer setLocation {*}[nearest_row_point $pin_x $pin_y]
+  } elseif { $at_loads } {
+    $buffer setLocation [expr { round($mean_x) }] [expr { round($mean_y) }]
   } else {
     $buffer setLocation [expr { ($pin_x + $mean_x) / 2 }] [expr { ($pin_y + $mean_y) / 2 }]
   }

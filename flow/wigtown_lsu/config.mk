@@ -109,12 +109,15 @@ export SCAN_FIRST_STAGES = *u_sync_*.meta* *_reset.stage1*
 # their pins on the east edge. pre_resize.tcl buffers every other port,
 # registered ones too, and holds each buffer with its port net through
 # repair. The north ports' buffers stand at the foot of the column channel,
-# the rows nearest their pins.
+# the rows nearest their pins, and the others among their loads, where the
+# hold cells that served as buffers before stood; halfway to the pins they
+# crowded the west edge past what detailed routing could mend.
 export PRE_RESIZE_TCL = $(LAYOUT_DIR)/common/pre_resize.tcl
 export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
 export PORT_BUFFER_SKIP = clk ring_clk
 export PORT_BUFFER_EVERY = 1
 export PORT_BUFFER_AT_PIN = ring_* scan_* test_mode
+export PORT_BUFFER_AT_LOADS = 1
 export DONT_BUFFER_PORTS = 1
 
 ## Clock tree

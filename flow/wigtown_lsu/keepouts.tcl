@@ -245,38 +245,11 @@ foreach net [get_nets ret_out*] {
   }
 }
 
-# Buffer each return input at its pin
-# The pins stand above the descriptor data SRAM, and a fence holds their
-# buffers in the rows there, against the east edge. Each buffer and its net
-# from the port are held, so that hold repair puts its delay cells after the
-# buffer. The run from the buffer to the register is left to repair and kept
-# to M6 and M7, off the band's crowded lower layers.
-set data_sram "NULL"
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] == "fakeram7_64x256" && [string match "*u_desc_data*" [$inst getName]] } {
-    set data_sram $inst
-  }
-}
-if { $data_sram == "NULL" } {
-  utl::error FLW 762 "regions: no descriptor data SRAM"
-}
-lassign [box_of [$data_sram getBBox]] sram_left sram_bottom sram_right sram_top
-set return_buffers {}
-set return_area 0.0
-foreach net [get_nets ret_in*] {
-  set port [$block findBTerm [get_full_name $net]]
-  set buffer [insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -net $net \
-    -buffer_name ret_in_buffer -net_name ret_in_buffered]
-  set buffer [$block findInst [get_full_name $buffer]]
-  $buffer setDoNotTouch 1
-  [$port getNet] setDoNotTouch 1
-  lappend return_buffers $buffer
-  set master [$buffer getMaster]
-  set return_area [expr { $return_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
-}
+# Route the return inputs over the north row
+# Their pins stand over u_slice_ne, where no cell can stand, so each bit's
+# port buffer stands among its register's cells, and the wire from the pin
+# runs on M6 over the north row and comes down onto it on M7.
 source [file join $::env(LAYOUT_DIR) .. tools return_routing.tcl]
-fence_cells return_input $return_buffers $return_area $core_right \
-  [list [list [expr { $sram_top + 2.0 }] $spine_top]]
 
 # Return register in a strip along the north spine edge, from the corridor's
 # M7 band to past the centre. The late change's wires rise from it to the

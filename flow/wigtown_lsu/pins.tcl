@@ -84,20 +84,27 @@ foreach name {clk rst_n} {
 }
 place_spread [lsort -command compare_top_ports $west] $slots left
 
-# East: the return input on M4 and M6 above the descriptor data SRAM, where
-# rows reach the edge, so that each bit's buffer stands at its pin. The L1
-# and descriptor ports take M6 over the SRAM, which covers M4 at the edge,
-# and M4 and M6 below it.
-set sram_height [expr { [[[ord::get_db] findMaster fakeram7_64x256] getHeight] / double($dbu) }]
-set shadow_bottom [expr { $spine_middle - $sram_height / 2 - 1.0 }]
-set shadow_top [expr { $spine_middle + $sram_height / 2 + 1.0 }]
-set slots [merge_slots [edge_slots M6 y $shadow_top [expr { $spine_top - 0.5 }] 1 {}] \
-  [edge_slots M4 y $shadow_top [expr { $spine_top - 0.5 }] 1 {}]]
+# East: the return input on every second M6 track over u_slice_ne, above the
+# corridor's M6 band, so that the return wires run west over the north row
+# and come down onto the return register. The late change's wires rise from
+# it into the corridor below them.
+set m6_pitch [expr { [[[[ord::get_db] getTech] findLayer M6] getPitch] / double($dbu) }]
+set corridor_top [expr { $third + 2.0 + $::env(CORRIDOR_WIRES) * $m6_pitch / $::env(CORRIDOR_TRACK_SHARE) }]
+set bottom [expr { $corridor_top + 1.0 }]
+set slots [edge_slots M6 y $bottom [expr { $core_top - 0.5 }] 2 {}]
+if { [llength $slots] < [llength $returns] } {
+  set slots [edge_slots M6 y $bottom [expr { $core_top - 0.5 }] 1 {}]
+}
+set slots [lrange $slots 0 [expr { int(1.05 * [llength $returns]) }]]
 set return_places [llength $slots]
 place_spread [lsort -command compare_top_ports $returns] $slots right
 
-set slots [merge_slots [edge_slots M6 y [expr { $spine_bottom + 0.5 }] [expr { $shadow_top - 0.032 }] 1 {}] \
-  [edge_slots M4 y [expr { $spine_bottom + 0.5 }] $shadow_bottom 1 {}]]
+# East: L1 and descriptor ports over the band, on M6 and on M4 clear of the
+# descriptor data SRAM, which stands against the east edge
+set sram_height [expr { [[[ord::get_db] findMaster fakeram7_64x256] getHeight] / double($dbu) }]
+set shadow [list [list [expr { $spine_middle - $sram_height / 2 - 1.0 }] [expr { $spine_middle + $sram_height / 2 + 1.0 }]]]
+set slots [merge_slots [edge_slots M6 y [expr { $spine_bottom + 0.5 }] [expr { $spine_top - 0.5 }] 1 {}] \
+  [edge_slots M4 y [expr { $spine_bottom + 0.5 }] [expr { $spine_top - 0.5 }] 1 $shadow]]
 set east_places [llength $slots]
 place_spread [lsort -command compare_top_ports $east] $slots right
 
@@ -108,4 +115,4 @@ set slots [edge_slots M7 x [expr { $middle - $span / 2 - 1 }] [expr { $middle + 
 place_spread [lsort -command compare_top_ports $north] $slots top
 
 puts "Pins: west [expr { [llength $west] + 2 }], east [llength $east] on $east_places places and\
-  [llength $returns] ret_in on $return_places places above the SRAM, north [llength $north]"
+  [llength $returns] ret_in on $return_places places over u_slice_ne, north [llength $north]"

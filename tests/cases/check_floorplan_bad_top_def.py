@@ -19,13 +19,12 @@ def main():
                               text, count=1)
         shifted += count
 
-    # Move three return inputs up over u_slice_ne, 60 um from its spine edge
-    # and far from their buffers above the descriptor data SRAM
-    north = re.search(r"- u_slice_ne lsu_slice \+ FIXED \( \d+ (\d+) \)", text)
+    # Bring three return inputs down off u_slice_ne into the band
+    band = re.search(r"- u_slice_se lsu_slice \+ FIXED \( \d+ (\d+) \)", text)
     moved = 0
     for bit in range(3):
         pattern = r"(    - ret_in\[%d\] \+ NET .*?\n(?:.*\n)*?\s+\+ (?:FIXED|PLACED) \( \d+ )\d+( \) )" % bit
-        text, count = re.subn(pattern, r"\g<1>%d\g<2>" % (int(north.group(1)) + 60000 + 640 * bit), text, count=1)
+        text, count = re.subn(pattern, r"\g<1>%d\g<2>" % (int(band.group(1)) + 160000 + 640 * bit), text, count=1)
         moved += count
 
     # Turn the buffer of op_valid into a delay cell and that of ret_in[3]
@@ -42,7 +41,7 @@ def main():
         sys.exit(f"check_floorplan_bad_top_def.py: shifted {shifted} partitions, moved {moved} pins and swapped"
                  f" {swapped} buffers, expected 2, 3 and 2")
     open(sys.argv[2], "w").write(text)
-    print("check_floorplan_bad_top_def.py: u_slice_ne and u_slice_se 6 nm east, ret_in[0:2] over u_slice_ne,"
+    print("check_floorplan_bad_top_def.py: u_slice_ne and u_slice_se 6 nm east, ret_in[0:2] into the band,"
           f" the buffers of op_valid and ret_in[3] made a delay cell and an inverter, wrote {sys.argv[2]}")
 
 
