@@ -227,10 +227,6 @@ Each unit of the top is placed where its wires are shortest.
    * - ``lsu_l1_req``
      - east end, behind the east pins
      - requests leave straight from registers
-   * - return input buffers
-     - east end, above the descriptor data SRAM, at the ``ret_in`` pins
-     - the wire from each port stays short, and repair can buffer the run
-       to the return register
    * - ``lsu_ring_station``, ``lsu_config``
      - foot of the north column channel
      - the ring and test pins come down the channel
@@ -253,8 +249,7 @@ The west edge has more pins than the band can take at one pin a track, so
 part of the operand bus enters over the partitions on M6. The upper third of
 the west edge (above y = 230.40) carries no pins in the base revision. It is
 kept for the late change, which moves ``ret_out`` there. On the east edge
-``ret_in`` takes the span above the descriptor data SRAM, where its buffers
-can stand at the pins (see `Return input`_).
+``ret_in`` stands over ``u_slice_ne`` (see `Return input`_).
 
 .. list-table::
    :header-rows: 1
@@ -574,93 +569,62 @@ the flat timing script checks them.
 Return input
 ------------
 
-In the laid-out outline the band runs from y = 151.51 to 246.24, and the
-descriptor data SRAM stands against the east edge from y = 175.5 to 222.3.
-It covers M4 at the edge, and rows reach the edge only above and below it.
-The 540 ``ret_in`` pins take the east edge above the SRAM on M4 and M6, so
-that each bit's ``BUFx4`` stands beside its pin. The L1 and descriptor ports
-take M6 over the SRAM and M4 and M6 below it. Their buffers stand halfway to
-their registers, west of the SRAM or beside it.
+The 540 ``ret_in`` pins stand on the east edge over ``u_slice_ne``, on every
+second M6 track above the corridor's M6 band (y 330 to 397). Each wire runs
+west on M6 over the north row and comes down on M7 onto its bit of the
+return register, which stands in a strip on the north spine edge from
+x = 53.7 to 132.4. The bus thus crosses the die over the partitions, whose
+M6 is free, and leaves the band's M2, M4 and M6 to the band's own traffic.
+No cell can stand over a partition, so each bit's port buffer stands among
+the register's cells, and the wire from the pin to it is 230 to 300 um
+long. Driven by the port's assumed ``BUFx4``, that wire reaches the buffer
+with a slew over the 0.32 ns limit at SS, which stays open.
 
-======================  ===================  =====  ======  ==========
-span of the east edge   ports                layer  places  pins
-======================  ===================  =====  ======  ==========
-y 223.28 to 245.74      ``ret_in``           M4     468     324 (69%)
-y 223.28 to 245.74      ``ret_in``           M6     351     216 (62%)
-y 152.01 to 223.24      ``l1req_*``,         M6     1,113   575 (52%)
-                        ``desc_*``
-y 152.01 to 174.48      ``l1req_*``,         M4     468     241 (51%)
-                        ``desc_*``
-======================  ===================  =====  ======  ==========
+Two arrangements that put the buffers at the pins were laid out and
+routed globally with the netlist of RTL freeze and the reset bypass.
 
-The return input buffers are fenced into the rows above the SRAM, a strip
-5.6 um wide against the east edge (x 199.8 to 205.4, y 224.3 to 246.24), at
-half density. No buffer stands more than 25 um from its pin, so the port's
-own wire adds a few ps of slew. Each buffer and its net from the port are
-held against repair, as every port buffer is (see `Port buffers`_). The
-run from a buffer to its return register bit, 70 to 150 um to the strip on
-the north spine edge, is left to repair, which adds repeaters to it and
-puts the hold delay cells on it. It is kept to M6 and M7, so it runs on M6
-in the band or over ``u_slice_ne``.
+=================================  ================  =====================
+arrangement                        gcells over       detailed routing
+=================================  ================  =====================
+pins over ``u_slice_ne`` above     1,725 (0.7%)      routes
+the corridor, buffers at the
+register (this revision)
+pins on the band's east edge       5,233 (2.1%)      stopped at 1,352
+above the descriptor SRAM,                           markers and unrouted
+buffers at the pins                                  nets
+pins over ``u_slice_ne`` just      6,539 (2.6%)      not tried
+above the spine edge, buffers in
+the band's top rows
+=================================  ================  =====================
 
-The return bus therefore enters the band at the east edge, where in the
-first full pass it entered over ``u_slice_ne`` and came down onto the
-register on M7. This is the path that the tallies above assume. At the
-laid-out band (94.73 um) the cuts that it touches are these, each tallied by
-the method of `Wires across vertical cuts`_.
-
-* Cut 3 lies at x = 140, through the third register file, which takes M2
-  and M4 over 28 um of the band. It carries the same 3,037 wires as in the
-  next revision.
-* Cut 4 lies at x = 173, just inside the descriptor data SRAM. It carries
-  the east column lanes whose pins lie further east, the return bus, the
-  fill and miss and the 517 L1 ports, 2,584 wires. The lane pins take the
-  outer 38 um of each east copy's spine edge (720 of its 1,894 pins), so
-  about 1,228 lanes end east of the cut.
-
-=====  ====================  ======  ======  ====
-cut    layer                 tracks  wires   use
-=====  ====================  ======  ======  ====
-3      M2, band              1,482   1,037   70%
-3      M4, band              1,390   973     70%
-3      M6, band              1,406   984     70%
-3      M6, over partitions   4,464   43      1%
-4      M2, band              1,062   743     70%
-4      M4, band              998     698     70%
-4      M6, band              1,406   984     70%
-4      M6, over partitions   4,464   159     4%
-=====  ====================  ======  ======  ====
-
-The band is filled to 70%, rounded down, before any wire goes over a
-partition, so every layer stays under the limit. The 159 wires over the
-partitions cross a spine edge twice on M7, 318 crossings against 1,746 in
-the next revision. A scratch global route of the placement
-(``make route-check-top``) puts more on M2, M4 and M6 in the band than
-these tallies at every cut, as it did before the return bus moved, so at the
-laid-out band the tally is a lower bound.
+With the pins in the band, the bus crosses the band's north edge between
+the register files and the spine edge, where M2 and M4 were already above
+80% of their tracks, and 697 of the markers lay there. With the pins just
+above the spine edge, the bus fills M6 over the lower edge of the north row.
+A repeater halfway along the bus needs rows under it, which only a wider
+column channel would give, and that would grow the die past its outline.
 
 Port buffers
 ------------
 
-Every port that switches gets a ``BUFx4``, those of the return bus in the
-floorplan and the others before the first repair
-(``flow/common/port_buffers.tcl``). A registered port gets one too, because
-sign-off counts a register's data pin at a port as logic. Each buffer and the
-net between it and its port are then held (dont_touch) to the end of the
-flow. Timing repair would otherwise remove the buffer or merge it into the
-gate behind it, and hold repair would put its delay cells on the port's side
-of it. The hold repair of scan shift holds every cell while it runs and
-releases them afterwards, so ``flow/common/post_cts.tcl`` holds the port
-buffers again after it. The partition buffers only the ports that meet
-logic, and so far its hold repair has put a delay cell on every registered
-input.
+Every port that switches gets a ``BUFx4`` before the first repair
+(``flow/common/port_buffers.tcl``), the return outputs' in the floorplan. A
+registered port gets one too, because sign-off counts a register's data pin
+at a port as logic. Each buffer and the net between it and its port are
+then held (dont_touch) to the end of the flow. Timing repair would
+otherwise remove the buffer or merge it into the gate behind it, and hold
+repair would put its delay cells on the port's side of it. The hold repair
+of scan shift holds every cell while it runs and releases them afterwards,
+so ``flow/common/post_cts.tcl`` holds the port buffers again after it.
 
-A port buffer stands halfway between its pin and the cells that it serves,
-and the return output buffers stand with the return register. The north
-pins stand at the head of the column channel, 150 um from the nearest row,
-so their buffers stand at the foot of the channel instead
-(``PORT_BUFFER_AT_PIN``). Halfway to their flops they stood up to 55 um
-further west, and the held nets then read over the slew limit at SS.
+At the top a port buffer stands among the cells that it serves
+(``PORT_BUFFER_AT_LOADS``), where the hold cells that served as buffers
+stood before. Halfway to their pins, the operand ports' buffers crowded the
+west edge, and 614 markers of the stopped detailed route lay there. The
+north pins stand at the head of the column channel, 150 um from the nearest
+row, so their buffers stand at the foot of the channel
+(``PORT_BUFFER_AT_PIN``). The partition's buffers stand halfway between pin
+and cells, and the return outputs' stand with the return register.
 
 Timing at the partition boundary
 --------------------------------
@@ -771,9 +735,9 @@ Checks
 The floorplan check (``scripts/check_floorplan.tcl``) compares a placed
 design with this page: utilization, keep-outs, pin sides and layers, macro
 orientations and routing layers. At the top it also checks that every
-``ret_in`` pin stands above the descriptor data SRAM with its buffer within
-25 um, and that every port that switches meets a buffer first, never a
-register, a gate or a delay cell. The tallies on this page are hand counts.
+``ret_in`` pin stands over ``u_slice_ne`` behind a lone buffer, and that
+every port that switches meets a buffer first, never a register, a gate or
+a delay cell. The tallies on this page are hand counts.
 They are confirmed only by the top's global route with no overflow at the
 spine edges and the partition edges. When you change a placement or a port
 width, rework the cut it touches and the M7 tally before you change the

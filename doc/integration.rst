@@ -36,12 +36,12 @@ revision gives the exact pin positions.
        55 um of the edge on M6 (late change)
    * - ``l1req_*``, ``desc_*``
      - 816
-     - east edge, in the spine band on M6, and on M4 below the descriptor
-       data SRAM (y 152.01 to 223.24)
+     - east edge, in the spine band on M6, and on M4 clear of the
+       descriptor data SRAM
    * - ``ret_in``
      - 540
-     - east edge, in the spine band above the descriptor data SRAM on M4
-       and M6 (y 223.28 to 245.74)
+     - east edge, over ``u_slice_ne`` on every second M6 track above the
+       corridor's M6 band
    * - ``ring_*``, ``scan_*``, ``test_mode``
      - 147
      - north edge, in the column channel on M3, M5 and M7
