@@ -67,7 +67,13 @@ foreach bterm [$block getBTerms] {
   }
 
   # Leave clock ports to the clock tree, whose root buffer stands at the pin
-  if { [lsearch -exact $::env(PORT_BUFFER_SKIP) [$bterm getName]] >= 0 } {
+  set skipped 0
+  foreach pattern $::env(PORT_BUFFER_SKIP) {
+    if { [string match $pattern [$bterm getName]] } {
+      set skipped 1
+    }
+  }
+  if { $skipped } {
     continue
   }
   set loads {}

@@ -114,7 +114,10 @@ export SCAN_FIRST_STAGES = *u_sync_*.meta* *_reset.stage1*
 # crowded the west edge past what detailed routing could mend.
 export PRE_RESIZE_TCL = $(LAYOUT_DIR)/common/pre_resize.tcl
 export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
-export PORT_BUFFER_SKIP = clk ring_clk
+# The return inputs' pins stand over u_slice_ne, and a buffer at the register
+# put the wire's slow edge onto the payload clock gate's enable (-123 ps at
+# SS after the tree), so they meet their registers as before
+export PORT_BUFFER_SKIP = clk ring_clk ret_in*
 export PORT_BUFFER_EVERY = 1
 export PORT_BUFFER_AT_PIN = ring_* scan_* test_mode
 export PORT_BUFFER_AT_LOADS = 1
