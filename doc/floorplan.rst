@@ -294,9 +294,11 @@ the spine band, or on M6 over a partition, since the partitions own M1 to M5.
 To tally a cut, you count the wires whose two ends lie on opposite sides of
 it and the tracks of each layer, as height over pitch. M2 loses the rail
 track of each row. A macro removes M2 and M4 over its height. Where an M8
-strap crosses an M5 strap pair, the stacked vias take about two M6 and two M7
-tracks, and with strap pairs every 5.4 um that is at most 4 of every 84
-tracks, so the tally takes 5% off M6 and M7. Each layer must stay under 70% of
+strap crosses an M5 strap pair, the stacked vias take M6 and M7 tracks. The
+floorplan as specified took about two of each, 5% of M6 and M7. The grid as
+drawn (see `Power grid`_) takes 8% of M6 in the band, 13% through a register
+file and 18% over the partitions, and 2.4% of M7, and the next revision's
+tally counts that. Each layer must stay under 70% of
 its tracks. The corridor and the operand wires that enter over the partitions
 are set aside first, and what the band cannot carry goes over the partitions
 on M6.
@@ -521,20 +523,20 @@ cut    layer                 tracks  wires   use
 =====  ====================  ======  ======  ====
 1      M2, band              1,752   783     45%
 1      M4, band              1,642   734     45%
-1      M6, band              1,169   523     45%
-1      M6, over partitions   4,143   1,341   32%
+1      M6, band              1,133   523     46%
+1      M6, over partitions   3,577   1,341   37%
 2      M2, band              1,752   1,025   58%
 2      M4, band              1,642   960     58%
-2      M6, band              1,169   684     58%
-2      M6, over partitions   4,143   0       0%
+2      M6, band              1,133   684     60%
+2      M6, over partitions   3,577   0       0%
 3      M2, band              1,128   727     64%
 3      M4, band              1,059   683     64%
-3      M6, band              1,169   754     64%
-3      M6, over partitions   4,143   873     21%
+3      M6, band              1,072   754     70%
+3      M6, over partitions   3,577   873     24%
 4      M2, band              708     495     70%
 4      M4, band              667     466     70%
-4      M6, band              1,169   818     70%
-4      M6, over partitions   4,143   873     21%
+4      M6, band              1,133   818     72%
+4      M6, over partitions   3,577   873     24%
 =====  ====================  ======  ======  ====
 
 The band is filled to 70%, rounded down, before any wire goes over a
@@ -542,6 +544,11 @@ partition. At cut 1 the wires over the partitions are the corridor (816) and
 the operand wires (525), which are set aside. The 873 wires that cut 4 sends
 over ``u_slice_ne`` and ``u_slice_se`` are east column lanes and return bits,
 which also cross cut 3.
+
+The band was filled with 5% taken off M6. With the supply stacks as drawn,
+cuts 3 and 4 stand at 70% and 72% of M6 in a band of 78.84 um. The band as
+laid out is 94.73 um tall (1,480 M6 tracks), where they stand at 59% and
+60%.
 
 =========================================  ==========  ==========  ==========
 crossings on M7, next revision             north edge  south edge  both
@@ -713,21 +720,207 @@ Power grid
 
 A partition routes on M1 to M5. It has rails on M1 and M2 and M5 straps 0.12
 um wide and 0.072 um apart, a pair every 5.4 um, which are also its supply
-pins. The staging SRAMs' M4 supply pins join the M5 straps over them.
-
-The top's rows have the same rails and M5 straps. The top's grid runs on M8
-(east and west) and M9 (north and south) over the whole die. M8 connects
-to every M5 strap pair that it crosses, in the partitions and in the top's
-rows, and M9 connects to M8. M8 strap pairs must be no closer than 5.4 um, so
-that the stacked vias cost M6 and M7 at most the 5% that the tallies take.
-The chip feeds the block at points on the M9 straps at the pitch of the chip's
-grid, not along whole straps.
+pins. The staging SRAMs' M4 supply pins join the M5 straps over them. The top
+carries its own rails and M5 straps in the band, M5 straps of their own over
+its SRAMs, and a mesh on M8 (east and west) and M9 (north and south) over
+the whole die. M9 is fed at the chip's bumps.
 
 The static IR drop limit of 3% a rail is shared out between the levels,
-since their drops add. A partition may drop 1% from its M5 pins to its cells,
-and the top 2% from the M9 feed points to the partitions' M5 pins and to its
-own cells. The analysis takes 4 mW for each 64x256, 3 mW for each 64x64 and
-1 mW for the 64x21, with the activity of the workload run.
+since their drops add. A partition may drop 1% from its M5 pins to its
+cells, and the top 2% (14 mV of 0.7 V) from the bumps to the partitions'
+M5 pins and to its own cells and SRAMs.
+
+How sign-off judges the grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's IR check takes the power of its own power check: the first mode
+(func), the typical corner (TT, 0.7 V) and the activity of the workload
+run. A partition draws the power of its own sign-off run. An SRAM draws its
+Liberty power plus the figure that the limits file gives for it, so a 64x64
+draws 5.9 + 3.0 mW. Sign-off draws each macro's current at the middle of
+each of its supply pin shapes: at mid-height of a partition's M5 straps, and
+on the vertical centre line of an SRAM, where its M4 pins have their
+midpoints. The grid is fed only at the feed points of
+``signoff/wigtown_lsu.power.toml``.
+
+Sign-off takes the kit's resistances, whatever the flow sets.
+``layer_rc.tcl`` gives M8 and M9 a resistance only so that the flow's own
+drop analysis runs, and that analysis read 3.6% where sign-off read 8.1% on
+the first full pass, so you cannot steer the grid by it.
+
+=====  ============  =====  ============
+layer  ohm a square  cut    ohm a cut
+=====  ============  =====  ============
+M1     1.268         V1-V3  17.2
+M2     0.832         V4     11.8
+M5     0.463         V5     11.8
+M6     0.380         V6     8.2
+M7     0.401         V7     8.2
+M8     0.401         V8     6.3
+M9     0.401
+=====  ============  =====  ============
+
+M8 and M9 are as thin as M7, so the mesh must be wide, and an M1 rail 18 nm
+wide has 70 ohm/um. The currents that the grid carries are these.
+
+========================  ===========  ==========  ===================================
+load                      power (mW)   mA a rail   where it enters the grid
+========================  ===========  ==========  ===================================
+each partition (four)     24.1         34.4        19 M5 pin straps, 1.81 mA each
+each 64x64 (five)         8.9          12.7        18 M4 pins, 0.70 mA each
+64x256                    7.0          10.0        62 M4 pins
+64x21                     4.0          5.7         15 M4 pins
+band logic                30.8         44.0        M1 rails
+total                     182.6        261
+========================  ===========  ==========  ===================================
+
+The five 64x64 register files stand within 50 by 62 um and draw 63.5 mA,
+which is what the first pass could not feed: their straps fell between the
+band's M5 straps, 10.8 um apart, and reached M8 through a few via stacks.
+
+Share of the 2%
+~~~~~~~~~~~~~~~
+
+=====================================  =====  ==========================================
+segment                                share  worst case of the estimate
+=====================================  =====  ==========================================
+bump pads to the stacks (M9 and M8)    0.6%   about 20 mA a bump beside the register
+                                              files in 1.2 ohm a square
+stacks from M8 to M5                   0.6%   a partition pin, 1.81 mA in 2.3 ohm
+M5 straps, SRAM pins                   0.5%   a register file's middle strap and its
+                                              V4 cuts
+M1 and M2 rails                        0.2%   a rail 2.7 um from a strap
+reserve                                0.1%
+=====================================  =====  ==========================================
+
+The shares set the sizes as follows.
+
+* Mesh. A bump feeds the mesh at its pad and the current spreads out over
+  the sheet of M8 and M9 of its rail. The drop across a bump's cell is about
+  I x R / 2 pi x (ln(R_cell / r_pad) - 1/2). With 20 mA under the register
+  files, a 28 um cell radius and an 8 um pad, 0.6% needs at most 1.7 ohm a
+  square, so each rail takes at least a quarter of M8 and of M9. Straps of
+  2 um (the kit's widest) 1 um apart, a pair every 6 um, give each rail a
+  third (1.2 ohm a square).
+* Stacks. A band stack has one column of cuts on a 0.12 um strap, two rows
+  of V5, V6 and V7 (14 ohm), and carries 0.09 mA. A stack on an SRAM's
+  0.408 um strap has four rows of five cuts (1.4 ohm), and a register
+  file's middle strap meets M8 about five times, 2.7 mA each. A partition's
+  0.12 um pin strap takes at most six rows (4.7 ohm). Its current all
+  arrives at mid-height, so three narrow M8 pairs cross there, each pin
+  meeting a strap of its net 0.1, 0.7 and 1.3 um away (2.3 ohm together).
+* M5 and pins. A pair of SRAM straps stands with its gap on the macro's
+  centre line, where the pins' current arrives. The middle strap carries
+  0.45 mA/um between stacks 6 um apart (2.3 mV), and each M4 pin drops 1.2
+  mV through seven V4 cuts.
+* Rails. East of x = 96 um, among the SRAMs, band straps every 5.4 um keep
+  a rail within 2.7 um of a strap. A row that ends beside a macro can end up
+  to 5 um from a strap, and the BUFx12f that clocks an SRAM there (46 uA)
+  drops 0.4% in 2 um of rail. West of x = 96 um the straps keep the 10.8 um
+  that the first pass needed for its M2 and M4 wiring near the west pins,
+  and the band's logic there drops at most 1.5% with them.
+
+Feed points
+~~~~~~~~~~~
+
+The chip's bumps are 16 um pads on a 50 um square grid for each rail, and
+the VSS grid is offset from the VDD grid by 25 um in x and y, so that a bump
+of either rail stands every 35 um. VDD bumps start at (15.75, 11.35), which
+puts the die's 32 VDD and 32 VSS bumps evenly over the four partitions and
+the band. A bump is an area, so the feed points are laid along every M9
+strap of the bump's net whose centre lies under its pad, one strap width
+apart (eight points on each strap). A bump then feeds two or three straps.
+
+Grid as drawn
+~~~~~~~~~~~~~
+
+Offsets are those of the grid step: the VSS strap of a pair is centred on
+the offset, counted from the core's lower left corner (from the macro's for
+its own grid), and its VDD strap follows one spacing on.
+
+=====  ===============================  =========  ========  =========================
+layer  where                            width, um  gap, um   pitch and place
+=====  ===============================  =========  ========  =========================
+M1/2   rows                             0.018      -         every row
+M5     band, x < 96 um                  0.12       0.072     10.8, offset 5.4
+M5     band, x > 96 um                  0.12       0.072     5.4, offset 2.7
+M5     every SRAM                       0.408      0.072     2.7, a gap on the macro's
+                                                             centre line
+M8     band and column channel          2.0        1.0       6.0, offset 0
+M8     partitions, at mid-height        0.48       0.12      three pairs, gaps at 0.6
+                                                             um steps, the middle gap
+                                                             at mid-height
+M8     partitions, elsewhere            2.0        1.0       6.0, 1.08 um clear of
+                                                             the narrow pairs
+M9     whole die                        2.0        1.0       6.0, offset 0
+=====  ===============================  =========  ========  =========================
+
+M8 and M9 are joined at every crossing through V8 cuts 114 nm apart.
+M5 meets M8 through stacks of V5, V6 and V7 cuts 78 nm apart, in these rows
+of cuts. A stack's M6 landing then stays under the kit's 0.64 um limit on M6
+height, and the V6 and V7 rows line up.
+
+==========================  ====  ==================  ==================
+stack                       rows  M6 landing height   M6 tracks a stack
+==========================  ====  ==================  ==================
+band                        2     0.132 um            3 to 4
+register files, 64x21       4     0.288 um            6
+64x256                      2     0.132 um            3 to 4
+partition pins              6     0.444 um            8 to 9
+==========================  ====  ==================  ==================
+
+Every M4 pin of an SRAM meets its macro's straps, which cover 30% of M5
+over the macro. The band's M5 straps stand 0.5 um clear of the SRAMs.
+No supply stack stands in the corridor over ``u_slice_nw``, since the
+grid step keeps out of its routing blockages, as before.
+
+Tracks
+~~~~~~
+
+A band strap pair takes about six M5 tracks, 3% of M5 in the west of the
+band and 5% in the east, and its stacks from the rails take the M4 track on
+each rail. A stack blocks the M6 tracks whose wires would come within the M6
+spacing of its landing. An M8 pair every 6 um crosses 94 M6 tracks, so the
+band's stacks and the 64x256's
+take about 7 of them (8%), a register file's 12 (13%), and a partition's
+pins 17 (18%), with most of 3.5 um at mid-height. The first pass's stacks,
+1.536 um tall every 10.8 um, took 30%. A stack's M7 landing is one cut wide
+in the band and over the partitions, one M7 track of every 42 (2.4%).
+
+Drop as measured
+~~~~~~~~~~~~~~~~
+
+The grid was judged by sign-off's IR check on the routed top of the first
+full pass, with its supply wiring removed and drawn again by this grid. The
+signal wires were left as they were, since the IR check does not read them.
+The first pass's grid had dropped 8.09% (VDD) and 6.98% (VSS). The top's own
+limit is 2%.
+
+===========================  ======  ======
+load                         VDD     VSS
+===========================  ======  ======
+band cells                   1.82%   1.44%
+64x21                        1.65%   1.11%
+register files               1.36%   1.09%
+64x256                       0.65%   0.34%
+partition pins               1.17%   1.21%
+===========================  ======  ======
+
+The worst VDD point is the BUFx12f that clocks ``u_merge_data3``, at the end
+of a row beside the macro, 2 um of rail from the nearest strap. A row end
+beside a macro is where the grid is weakest, since an M1 rail has 70 ohm/um,
+so check it again whenever the SRAMs, their clock buffers or the band's
+strap offset move.
+
+The partition's own run and the top's drop at the partition pins add up to
+these, both within 3%.
+
+=====  =================  ========================  ==========
+rail   partition's own    top, at partition pins    sum
+=====  =================  ========================  ==========
+VDD    0.40%              1.17%                     1.57%
+VSS    0.59%              1.21%                     1.80%
+=====  =================  ========================  ==========
 
 Checks
 ------

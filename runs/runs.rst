@@ -26,6 +26,7 @@ run                         level         stage reached          WNS, ps      TN
 :doc:`first_full_pass`      wigtown_lsu   detailed route         n/a          n/a         n/a     2.5% of gcells   1,712  n/a
 :doc:`first_full_pass`      lsu_slice     sign-off, cee075b      +34.7        0           +5.8    none             0      5,299
 :doc:`first_full_pass`      wigtown_lsu   sign-off, cee075b      -8.8         -8.8        -3.5    0.4% of gcells   0      10,105
+:doc:`top_power_grid`       wigtown_lsu   supply grid, redrawn   n/a          n/a         n/a     n/a              n/a    n/a
 ==========================  ============  =====================  ===========  ==========  ======  ===============  =====  ==========
 
 Synthesis slack is the synthesis report's, with wires estimated by fan-out and
