@@ -18,6 +18,7 @@ WIGTOWN_LSU_SDC := $(abspath constraints/wigtown_lsu_func.sdc)
 
 include tools/tools.mk
 -include flow/flow.mk
+-include eco/eco.mk
 SLICE_BUILD ?= $(abspath $(BUILD))/lsu_slice
 
 # Sources of each level, as its design description lists them
@@ -47,7 +48,7 @@ endef
 
 FORCE:
 
-.PHONY: synth synth-slice synth-top synth-slice-pipes5 cell-count-slice cell-count-top cell-count-bad bench model lint early early-slice early-top signoff signoff-slice signoff-top \
+.PHONY: synth synth-slice synth-top synth-slice-pipes5 cell-count-slice cell-count-top cell-count-bad bench model lint early early-slice early-top signoff signoff-slice signoff-top signoff-eco \
 	equiv-slice ci ci-design ci-design-slice ci-design-top ci-place ci-equiv ci-early-slice ci-early-top ci-floorplan clean
 
 # Synthesis
@@ -225,14 +226,21 @@ signoff: check-tools
 		else failed=$$((failed + 1)); failures="$$failures $$1"; echo "signoff: $$1 failed"; fi; }; \
 	if $(MAKE) --no-print-directory synth final-slice abstract-slice; then \
 		passed=$$((passed + 1)); step signoff-slice; step scan-shift-slice; step check-floorplan-final-slice; \
+		step hold-cells-slice; step cell-count-slice; \
 		if $(MAKE) --no-print-directory final-top abstract-top; then \
 			passed=$$((passed + 1)); step signoff-top; step scan-shift-top; step flat-timing; step slvt-share; \
 			step check-floorplan-final-top; step check-power-sources; step check-corridor; \
+			step hold-cells-top; step cell-count-top; \
+			if $(MAKE) --no-print-directory eco-top; then \
+				passed=$$((passed + 1)); step signoff-eco; step eco-share; step check-corridor-eco; \
+				step check-views; \
+			else failed=$$((failed + 1)); failures="$$failures eco-top"; fi; \
 		else failed=$$((failed + 1)); failures="$$failures final-top"; fi; \
 	else failed=$$((failed + 1)); failures="$$failures final-slice"; fi; \
-	step reset-check; \
+	step reset-check; step synth-units; \
 	for bad in reset-check-bad scan-shift-bad check-power-sources-bad flat-timing-bad slvt-share-bad check-corridor-bad \
-		check-floorplan-bad-input check-floorplan-bad-top; do step $$bad; done; \
+		check-floorplan-bad-input check-floorplan-bad-top eco-share-bad check-corridor-eco-bad hold-cells-bad \
+		cell-count-bad synth-units-bad check-views-bad; do step $$bad; done; \
 	echo "signoff: $$passed passed, $$failed failed:$$failures"; \
 	[ $$failed -eq 0 ]
 
@@ -242,6 +250,9 @@ signoff-slice:
 
 signoff-top:
 	signoff run -j $(SIGNOFF_THREADS) signoff/wigtown_lsu.toml --out $(BUILD)/signoff/wigtown_lsu
+
+signoff-eco:
+	signoff run -j $(SIGNOFF_THREADS) signoff/wigtown_lsu_eco.toml --out $(BUILD)/signoff/wigtown_lsu_eco
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow_synth $(BUILD)/equiv $(BUILD)/signoff $(BUILD)/lint

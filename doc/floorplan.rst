@@ -675,8 +675,11 @@ ports                                     edge                outside         in
 ========================================  ==================  ==============  ========
 
 Operand inputs go straight into registers at the west end and L1 requests
-leave straight from registers at the east end, so the base layout already
-meets the late change's 444 ps. The return register sits where both the base
+leave straight from registers at the east end, which was expected to meet the
+late change's 444 ps. The base layout does not: the operand valid reaches the
+enables of the operand registers' clock gates, which take their clock early
+in the tree, and the handle reaches the descriptor SRAMs at the east end (see
+the run record of the late change). The return register sits where both the base
 and the late-change ``ret_out`` pins are within 491 ps. The scan ports take 40%
 of their clock too, of ``ring_clk`` for the ring's chain (bit 19) and of
 ``clk`` for the others.
@@ -921,6 +924,52 @@ rail   partition's own    top, at partition pins    sum
 VDD    0.40%              1.17%                     1.57%
 VSS    0.59%              1.21%                     1.80%
 =====  =================  ========================  ==========
+
+Late change
+-----------
+
+The late change starts from the base revision's routed top
+(``eco/wigtown_lsu_eco.tcl``, run by ``make eco-top``). It moves the 540
+``ret_out`` pins into the corridor and their port buffers toward it, routes
+again only the nets that these moves touch, and leaves every other cell and
+wire where it was.
+
+The layout scripts build the corridor from the corridor's wire count and track
+share (``CORRIDOR_WIRES`` and ``CORRIDOR_TRACK_SHARE``), not from the hand
+figures under `Top pins`_. Each band is 540 x 0.064 / 0.7 = 49.37 um wide. The
+M6 band starts 2 um above the upper third (y = 267.14 to 316.51) and runs from
+the west edge to x = 52.52, and the M7 band runs from x = 3.15 to 52.52
+between the spine edge and the top of the M6 band. The late change reads the
+bands from the blockages in the database, so it follows any later floorplan.
+
+==========================  ==================================================
+item                        late change
+==========================  ==================================================
+``ret_out`` pins            on M6 at the west edge, in bit order from the
+                            bottom, spread over the M6 tracks of the band
+                            less 0.5 um at each end (756 tracks, 71%)
+port buffers                each moved at most 5 um toward the foot of the M7
+                            band, beside the return register, and sized to
+                            ``BUFx6f``
+blockages                   taken out of the database, since a blockage cannot
+                            admit some nets only; the corridor check then shows
+                            that only return outputs use the corridor
+nets routed again           those of the moved pins and buffers, and of any
+                            cell that repair changes
+timing repair               threshold swaps to SLVT in place on the extracted
+                            route, which move no cell and need no new wire
+==========================  ==================================================
+
+A return output's wire runs from its buffer west along the band to the M7
+band, up the M7 band and west along the M6 band to its pin. For the farthest
+buffer (x = 127 after the move) that is about 75 um to the M7 band, 72 um up
+to the top of the M6 band and 52 um to the edge, 200 um in all. On M6 and M7
+(about 0.012 kOhm and 0.17 fF a um) it has 2.4 kOhm and 34 fF, and with the 4
+fF port load the far end sees 38 fF. A ``BUFx6f`` at SS gives a 98 ps
+transition into 38 fF (``BUFx4``: 145 ps). The wire adds about 2.2 x 2.4 kOhm x
+(17 + 4) fF = 110 ps, so the slew at the pin is at most about 210 ps with a
+``BUFx6f`` and 255 ps with a ``BUFx4``, both under the 320 ps limit. No
+repeater is needed, and the stronger buffer leaves room for detours.
 
 Checks
 ------

@@ -32,8 +32,8 @@ revision gives the exact pin positions.
        west partitions below the upper third
    * - ``ret_out``
      - 540
-     - west edge, in the spine band on M4 and M6 (base revision), in the top
-       55 um of the edge on M6 (late change)
+     - west edge, in the spine band on M4 and M6 (base revision), on M6 in
+       the upper third of the edge, y = 267.7 to 316.0 um (late change)
    * - ``l1req_*``, ``desc_*``
      - 816
      - east edge, in the spine band on M6, and on M4 clear of the
@@ -235,7 +235,7 @@ The late change makes three changes:
 * the output delays of ``l1req_*`` rise to 50% of the period, leaving 444 ps
   inside
 * the 540 ``ret_out`` pins move from the spine band on the west edge to the
-  top 55 um of the west edge, over ``u_slice_nw``, on M6
+  upper third of the west edge, over ``u_slice_nw``, on M6
 
 In the base revision the upper third of the west edge carries no pins, and
 routing blockages keep a corridor on M6 and M7 over ``u_slice_nw`` clear, so
@@ -253,4 +253,8 @@ The late change keeps these frozen:
   port buffers of the return bus, about 3% of the top, are the cells that
   move)
 
-It is signed off again with the same limits and the 50% budgets.
+It is signed off again with the same limits and the 50% budgets. ``make
+eco-top`` builds it from the base revision's routed database into
+``build/wigtown_lsu_eco`` (``final.gds``, ``final.v``, ``final.spef``,
+``final.def``), with its constraints by mode beside them
+(``wigtown_lsu_func.sdc``, ``wigtown_lsu_shift.sdc``).

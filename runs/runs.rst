@@ -27,6 +27,7 @@ run                         level         stage reached          WNS, ps      TN
 :doc:`first_full_pass`      lsu_slice     sign-off, cee075b      +34.7        0           +5.8    none             0      5,299
 :doc:`first_full_pass`      wigtown_lsu   sign-off, cee075b      -8.8         -8.8        -3.5    0.4% of gcells   0      10,105
 :doc:`top_power_grid`       wigtown_lsu   supply grid, redrawn   n/a          n/a         n/a     n/a              n/a    n/a
+:doc:`eco_revision`         wigtown_lsu   late change, cee075b   -25.9        -39.6       -5.1    n/a              0      n/a
 ==========================  ============  =====================  ===========  ==========  ======  ===============  =====  ==========
 
 Synthesis slack is the synthesis report's, with wires estimated by fan-out and

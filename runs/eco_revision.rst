@@ -1,0 +1,212 @@
+Late change: return pins in the corridor and 50% port budgets
+==============================================================
+
+The late change was run on the base revision's routed top of commit cee075b
+(``build/wigtown_lsu/route.odb`` of that layout) with ``make eco-top
+LAYOUT_THREADS=4``. It moves the 540 ``ret_out`` pins into the corridor over
+``u_slice_nw``, moves their port buffers toward it, routes those nets again
+and repairs setup on the 50% budgets of ``op_*`` inputs and ``l1req_*``
+outputs. Slack is at SS with 5% derate, read by ``make eco-timing`` and
+``make eco-timing-base`` from each final database with its extracted SPEF
+(the router's timer). The run named *ECO run* below is the last one, whose
+outputs are in ``build/wigtown_lsu_eco``.
+
+Start and corridor
+------------------
+
+The script starts from ``route.odb`` rather than ``final.odb``. It is the last
+database that the router wrote, it holds the corridor's routing blockages and
+no metal fill, and its final stage (fill, extraction, DEF, netlist, GDS) can
+then be run by the stock flow exactly as for the base. The corridor in that
+database is smaller than the hand plan of the floorplan document: M6 from
+x = 0 to 52.523 um at y = 267.140 to 316.511 um, and M7 from x = 3.152 to
+52.523 um between the partition's edge (y = 246.240 um) and 316.511 um. The
+pins went onto 540 of the 756 M6 tracks there (y = 267.664 to 315.984 um).
+
+Cells and nets
+--------------
+
+=========================  ======  =============================================
+class                      count   change
+=========================  ======  =============================================
+``ret_out_buffer*``        540     moved 5.32 um on average, 11.07 um at most
+                                   after legalization; sized from ``BUFx4``
+                                   (521), ``BUFx3`` (14) and others to ``BUFx6f``
+threshold swaps to SLVT    71      in place, 1 of them a return buffer; 21
+                                   ``BUFx2``, 12 ``INVx1``, 7 ``HB1xp67`` and others
+                                   on the ``op_*`` and ``l1req_*`` paths
+added                      0
+partitions                 0       no copy moved, no partition cell touched
+=========================  ======  =============================================
+
+``make eco-share`` (ECO run against the base's ``route.def``)::
+
+    PASS  top: 0 added, 540 moved, 0 removed of 72796 cells, 0.74% against 5.0%
+          moved by name: ret_out_buffer* 540
+    PASS  u_slice_nw: 0 added, 0 moved, 0 removed of 31707 cells, 0.00% against 3.0%
+
+The partition's cells are compared between its final DEF before and after.
+The late change builds no partition, so that is the same file, and the check
+on each copy is its place and orientation in the top. ``make eco-share-bad``
+fails a top with 4,550 more cells moved one site (6.95%) and a
+``u_slice_nw`` moved one site, each for its own reason.
+
+The route took up 1,081 nets again: the 540 ``ret_out`` nets, the 539
+``ret_out_driven*`` nets and 2 other buffer inputs. The detailed route left
+no violation (detailed route 115 s, ``finish_route`` 4 s), and the clock tree
+(736 clock nets, their drivers, places and sinks) was compared before and
+after and is unchanged.
+
+Routing trials
+--------------
+
+Four ECO runs before the last one decided its form.
+
+* A setup repair with the router's ``repair_timing`` ahead of the route sized
+  4,385 gates, made WNS worse and was taken back because it cost hold slack,
+  yet removed the wires of 784 nets. The repair is now done after the route,
+  by threshold swaps that need no new wire.
+* Without help the global route brought the return outputs up on M7 over the
+  return register, where the return inputs come down, and the detailed route
+  and its finish took 13 minutes to reach no marker. The script now cuts the
+  M7 capacity of that spine edge, from the M7 band to the east end of the
+  buffers, for the incremental route. The detailed route then ended clean
+  after 115 s.
+* Blockages on every free corridor track, to route again the nets that the
+  router had moved into the corridor, gave 2,499 M6 spacing markers in the
+  first pass and over 13,000 after it, with the blockages one track from the
+  return wires and again with two. The cause was not found, and the step was
+  dropped.
+* 107 repeaters at the foot of the M7 band, for the outputs whose slew on the
+  global route was over 250 ps, crowded the band's wires and left 58 markers,
+  and extraction refused the layout. They were dropped.
+
+Timing
+------
+
+===========================================  ==============  =============  ==========
+figure (SS)                                  base, 40%       base, 50%      ECO, 50%
+===========================================  ==============  =============  ==========
+``op_*`` inputs, worst setup slack           +53.4 ps        -40.9 ps       -27.0 ps
+``l1req_*`` outputs, worst setup slack       +82.6 ps        -11.7 ps       +10.4 ps
+``ret_out`` outputs, worst setup slack       +89.9 ps        +89.9 ps       +59.5 ps
+``ret_out`` slew at the pin, worst           464.1 ps        464.1 ps       479.7 ps
+``ret_out`` slew at the pin, median          179.8 ps        179.8 ps       155.6 ps
+``ret_out`` pins over 320 ps                 35 of 540       35 of 540      50 of 540
+===========================================  ==============  =============  ==========
+
+The base columns come from the snapshot's final database and SPEF, read with
+the base's constraints and with the late change's. The base does not meet
+the 50% budgets, although the floorplan document expected it to. The worst
+operand path runs from ``op_handle[3]`` through a repair buffer, two hold
+buffers and a slew buffer to the descriptor SRAM's address at the east end of
+the band. On the extracted route (ECO run, before repair) the late change had -37.2 ps on ``op_*`` and
+-12.7 ps on ``l1req_*``. The threshold swaps brought the requests to +10.4 ps
+and the operands to -27.0 ps. Four ends still miss, all from ``op_valid`` to
+the enables of the operand registers' four clock gates (-27.0, -13.5, -7.4
+and -2.0 ps):
+
+::
+
+    op_setup_slack_ps -27.0 op_valid -> u_op_in.g_column[1].u_gate_first.u_icg/ENA
+    l1req_setup_slack_ps 10.4 u_l1_req.out_entry[144]$_DFF_P_/QN -> l1req_line[5]
+    ret_out_setup_slack_ps 59.5 u_return_stage.payload[342]$_DFF_P_/QN -> ret_out[342]
+    ret_out_over_slew_limit 50 of 540 over 320 ps
+
+Each gate takes its clock early in the tree: the worst one 231 ps after
+``clk``, against the registers' mean arrival of 463 ps from which the input
+delay counts, so its enable loses 231 ps of the budget. The seven gates before
+it are already SLVT at drive 2 to 8. It needs fewer gates before the enable
+or the gate lower in the tree, and the tree is frozen.
+
+The return outputs' slew misses the derivation of the floorplan document
+(about 210 ps for a 200 um run on M6 and M7). The slow outputs are those
+whose wire the route led round the cut spine edge, up to 274 um long with
+part of it on M2 to M5 (``ret_out[342]``: 182 um of M6 and 70 um of M7,
+about 25 um below). The base had 35 such pins with its pins in the band.
+
+Sign-off
+--------
+
+Each group was run on the ECO run with ``signoff run -j 4
+signoff/wigtown_lsu_eco.toml --only GROUPS --out
+build/signoff/wigtown_lsu_eco.SUFFIX``, one at a time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - groups
+     - suffix, time
+     - verdict and figures
+   * - equiv, rtl
+     - ``equiv``, 123 s
+     - PASS both, 6 of 6 items each, compared with ``scan_en`` = 0
+   * - slack, electrical
+     - ``timing``, 557 s
+     - FAIL both. Setup -25.9 ps at SS (TNS -39.6 ps, 3 of 29,787 ends),
+       ``op_valid`` to ``u_op_in.g_column[1].u_gate_first.u_icg/ENA``. Hold
+       -5.1 ps at SS (4 ends), ``ret_in[327]`` to
+       ``u_return_stage.payload[327]``, the base's -3.5 ps end. Slew over
+       0.32 ns on 144 pins at SS and 154 ports without a buffer, as in the
+       base, none on a return output net.
+   * - frozen (table with ``netlist``)
+     - ``frozen``, 191 s
+     - FAIL on netlist only, 70 threshold swaps
+   * - frozen (committed table)
+     - ``frozen3``, 192 s (``-j 1``)
+     - PASS, 8 of 8 items: logic, clock_tree, outline, ports, placement,
+       pins, pin_order and the except list; cells_added 0, cells_removed 0,
+       cells_resized 610, cells_moved 540, nets_rerouted 4,620
+   * - corners, parasitics, sdc, clocks, constrained, exceptions
+     - ``constraints``
+     - PASS corners (11 of 11) and parasitics (3 of 3, 522 s). The other
+       four were stopped after 37 minutes in their constraint audit, to leave
+       time for the layout groups, and gave no verdict.
+   * - placement, routing, macros, lvs
+     - ``layout``, 604 s
+     - PASS all four: legal placement, 0 opens and 0 shorts of 81,105 nets,
+       0 rule violations, no wire above M7, GDS traced to every pin (no LVS
+       deck for the kit), each of the 5,031 ports labelled on its pin. Cell
+       area 10,129 um2 (base 10,105), wire 1,432,247 um (base 1,411,892).
+
+The frozen table no longer keeps ``netlist``, since the threshold swaps are
+sizes, which ``logic`` allows. Sign-off counts 4,620 nets whose wires differ
+from the base: the 1,081 that the script took up and the neighbours that the
+detailed route moved.
+
+The corridor check of the late change reads the blockages from the base's
+``route.def`` and the wires from the ECO run's ``route.def``:
+
+::
+
+    PASS  M6 corridor: 540 nets of ret_out* inside
+    PASS  M7 corridor: 487 nets of ret_out* inside
+    FAIL  other nets inside the corridor: 3
+          _013682_ on M7 at (29.184, 239.936) um
+          _017801_ on M7 at (44.864, 228.800) um
+          scan_out[29] on M7 at (52.224, 248.000) um
+
+These three nets were moved by the router while it made room for the return
+wires. The database cannot hold a blockage for some nets only, so the
+blockages were taken out for the route. ``make check-corridor-eco-bad`` fails
+on an M6 wire of ``_000001_`` planted across the corridor.
+
+Open
+----
+
+* ``op_*`` setup at 50%: -27.0 ps on the clock gate enable of
+  ``u_op_in.g_column[1].u_gate_first``, and three more gate enables from
+  ``op_valid`` below 0. Next: take the buffer and the inverter pair off the
+  ``op_valid`` path in an incremental round; a register on the enable would
+  need an RTL change, which the late change does not allow.
+* Return output slew: 50 of 540 pins over 320 ps (worst 479.7 ps). Next:
+  repeaters where a return wire leaves the band, placed from the global
+  route's path rather than at the foot of the corridor.
+* Three other nets inside the corridor. Next: route them again with the
+  corridor held by blockages that keep a spacing-table clearance from the
+  return wires.
+* Not run: drc, ir, power, gatesim, structure, crossings, and the whole
+  sign-off run; sdc, clocks, constrained and exceptions were stopped before a
+  verdict.
+  ``record`` has no row for ``wigtown_lsu_eco`` in ``runs/signoff.csv``.
