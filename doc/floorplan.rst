@@ -203,7 +203,7 @@ Each unit of the top is placed where its wires are shortest.
      - operand inputs go straight into the column operand registers, and
        the west column's lane pins lie above and below
    * - ``lsu_return_stage``
-     - along the north spine edge, x 37 to 92
+     - along the north spine edge, x 53.7 to 132.4
      - both revisions' return paths fit 491 ps, and the late change's wires
        rise from here into the corridor
    * - ``lsu_crossbar`` (west column)
@@ -282,9 +282,9 @@ kept for the late change, which moves ``ret_out`` there. On the east edge
      - ``ret_out`` 540 (63%)
 
 Routing blockages hold a corridor over ``u_slice_nw`` in the base revision.
-It has M6 in the top 55 um of the partition from the west edge to x = 92, and
-M7 from x = 37 to 92 between the spine edge and that M6 band. Each offers 816
-usable tracks, so the late change's 540 wires fill 66% of them.
+It has M6 from the west edge to x = 52.5 between y = 267.1 and 316.5, and
+M7 from x = 3.2 to 52.5 between the spine edge and the top of that M6 band,
+each wide enough for the late change's 540 wires at 70% of its tracks.
 
 Wires across vertical cuts
 --------------------------

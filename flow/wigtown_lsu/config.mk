@@ -96,7 +96,11 @@ export PDN_PIN_M8_SPACING = 0.12
 export PDN_PIN_M8_PAIRS = 3
 export PDN_SRAM_M5_WIDTH = 0.408
 export PDN_SRAM_M5_SPACING = 0.072
-export PDN_SRAM_M5_PITCH = 2.7
+# Pitch of each SRAM's strap pairs. The 64x256 at the east edge draws the
+# least drop for its size, and the L1 ports' M6 wires cross it to the west:
+# at 2.7 um its strap stacks took their tracks, and detailed routing left
+# 884 markers over and above it.
+export PDN_SRAM_M5_PITCH = fakeregfile_64x64 2.7 fakeram7_64x21 2.7 fakeram7_64x256 8.1
 export PDN_SRAM_HALO = 0.5
 # Rows of cuts in an M5 to M8 stack: in the band, over the partitions' pins
 # and over the SRAMs

@@ -90,9 +90,10 @@ add_pdn_connect -grid partitions -layers {M8 M9} -cut_pitch 0.114
 foreach cell {fakeregfile_64x64 fakeram7_64x256 fakeram7_64x21} {
   set macro_width [expr { [[[ord::get_db] findMaster $cell] getWidth] / double($dbu) }]
   define_pdn_grid -name $cell -macro -cells $cell -voltage_domains CORE -halo $::env(PDN_SRAM_HALO)
+  set pitch [dict get $::env(PDN_SRAM_M5_PITCH) $cell]
   add_pdn_stripe -grid $cell -layer M5 -width $::env(PDN_SRAM_M5_WIDTH) -spacing $::env(PDN_SRAM_M5_SPACING) \
-    -pitch $::env(PDN_SRAM_M5_PITCH) -offset [pair_offset [expr { $macro_width / 2.0 }] \
-    $::env(PDN_SRAM_M5_WIDTH) $::env(PDN_SRAM_M5_SPACING) $::env(PDN_SRAM_M5_PITCH)]
+    -pitch $pitch -offset [pair_offset [expr { $macro_width / 2.0 }] \
+    $::env(PDN_SRAM_M5_WIDTH) $::env(PDN_SRAM_M5_SPACING) $pitch]
   add_pdn_connect -grid $cell -layers {M4 M5}
   add_pdn_connect -grid $cell -layers {M5 M8} -cut_pitch 0.078 \
     -max_rows [dict get $::env(PDN_SRAM_STACK_ROWS) $cell]
