@@ -728,6 +728,10 @@ carries its own rails and M5 straps in the band, M5 straps of their own over
 its SRAMs, and a mesh on M8 (east and west) and M9 (north and south) over
 the whole die. M9 is fed at the chip's bumps.
 
+The grid that this section derives meets the top's limit, but the layout
+that carries it does not route yet, so the base revision keeps the first
+full pass's grid for now (see `Grid of this revision`_).
+
 The static IR drop limit of 3% a rail is shared out between the levels,
 since their drops add. A partition may drop 1% from its M5 pins to its
 cells, and the top 2% (14 mV of 0.7 V) from the bumps to the partitions'
@@ -834,8 +838,8 @@ the band. A bump is an area, so the feed points are laid along every M9
 strap of the bump's net whose centre lies under its pad, one strap width
 apart (eight points on each strap). A bump then feeds two or three straps.
 
-Grid as drawn
-~~~~~~~~~~~~~
+Derived grid
+~~~~~~~~~~~~
 
 Offsets are those of the grid step: the VSS strap of a pair is centred on
 the offset, counted from the core's lower left corner (from the macro's for
@@ -915,8 +919,8 @@ beside a macro is where the grid is weakest, since an M1 rail has 70 ohm/um,
 so check it again whenever the SRAMs, their clock buffers or the band's
 strap offset move.
 
-The partition's own run and the top's drop at the partition pins add up to
-these, both within 3%.
+The partition's own run and the top's drop at the partition pins would add
+up to these, both within 3%.
 
 =====  =================  ========================  ==========
 rail   partition's own    top, at partition pins    sum
@@ -924,6 +928,34 @@ rail   partition's own    top, at partition pins    sum
 VDD    0.40%              1.17%                     1.57%
 VSS    0.59%              1.21%                     1.80%
 =====  =================  ========================  ==========
+
+Grid of this revision
+~~~~~~~~~~~~~~~~~~~~~
+
+The derived grid was laid out twice on the netlist and floorplan of this
+revision, from placement to detailed routing. Its stacks take M6 tracks and
+its SRAM straps M5 tracks where the L1 and descriptor ports' wires cross
+the descriptor SRAMs to the west, and routing did not close there.
+
+==================================  ==================  ===================  ===============
+grid                                global route        router markers left  setup, routed
+==================================  ==================  ===================  ===============
+derived, 64x256 straps at 2.7 um    4,672 tracks over   884                  not reached
+derived, 64x256 straps at 8.1 um    5,110 tracks over   686                  -154.9 ps
+==================================  ==================  ===================  ===============
+
+Most markers lay between x = 150 and 180 um and y = 200 and 240 um, above
+the 64x256 and beside the 64x21, on M6. Redrawn on the first pass's routed
+top, three lighter variants missed the limit: band straps at 10.8 um
+throughout (2.37%), M8 pairs every 12 um (2.91%) and two rows of cuts in
+every SRAM stack (2.24%).
+
+The base revision therefore keeps the first pass's grid: M5 band straps
+0.12 um wide every 10.8 um, M8 straps 1.6 um wide every 10.8 um, M9 straps
+1.6 um wide every 21.6 um, fed every 50 um along each M9 strap. Its M5 to
+M8 stacks now take two rows of cuts, so that no M6 landing reaches the
+0.64 um limit. Its drop stays over the limit, and a grid that both routes
+and meets 2% is open.
 
 Late change
 -----------

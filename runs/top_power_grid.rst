@@ -106,3 +106,16 @@ What was not checked
   The worst VDD point is a row end beside ``u_merge_data3``, 2 um of rail
   from a strap. Moving the band's straps by 2.7 um put it 4.6 um from one,
   and the replay then read 2.34%.
+
+Laid out
+--------
+
+The derived grid was then laid out on this revision's netlist, from the
+floorplan to detailed routing, twice. With the 64x256's strap pairs every
+2.7 um the global route ended 4,672 tracks over and detailed routing left
+884 markers; with them every 8.1 um, 5,110 tracks over and 686 markers, and
+setup at -154.9 ps on the routed database. The markers gathered above the
+64x256 and beside the 64x21, on M6, where the L1 and descriptor ports' wires
+cross the descriptor SRAMs. The base revision keeps the first pass's grid,
+with its M5 to M8 stacks cut to two rows of cuts, until a grid that routes
+and meets the limit is found.

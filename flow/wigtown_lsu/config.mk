@@ -72,45 +72,17 @@ export CROSSBAR_WEST_SHIFT = 20
 export WEST_PIN_STRIP = 4
 
 # Power grid
-# The grid is derived in the floorplan document (Power grid).
 export PDN_TCL = $(LAYOUT_DIR)/wigtown_lsu/pdn.tcl
 export POST_PDN_TCL = $(LAYOUT_DIR)/wigtown_lsu/power_sources.tcl
 export PDN_M5_WIDTH = 0.12
 export PDN_M5_SPACING = 0.072
-# The band's M5 straps stand twice as far apart as in the partitions west of
-# x = PDN_M5_EAST_FROM (um), and the first column stands clear of the west pins
+# The band's M5 straps stand twice as far apart as in the partitions: each
+# strap column stacks vias from the rails at every row, which the band's
+# east-west wires on M2 and M4 must pass, and the first column stands
+# clear of the west pins.
 export PDN_M5_PITCH = 10.8
 export PDN_M5_OFFSET = 5.4
-export PDN_M5_EAST_FROM = 96
-export PDN_M5_EAST_PITCH = 5.4
-export PDN_M5_EAST_OFFSET = 2.7
-export PDN_M8_WIDTH = 2.0
-export PDN_M8_SPACING = 1.0
-export PDN_M8_PITCH = 6.0
-export PDN_M9_WIDTH = 2.0
-export PDN_M9_SPACING = 1.0
-export PDN_M9_PITCH = 6.0
-export PDN_PIN_M8_PITCH = 6.0
-export PDN_PIN_M8_WIDTH = 0.48
-export PDN_PIN_M8_SPACING = 0.12
-export PDN_PIN_M8_PAIRS = 3
-export PDN_SRAM_M5_WIDTH = 0.408
-export PDN_SRAM_M5_SPACING = 0.072
-# Pitch of each SRAM's strap pairs. The 64x256 at the east edge draws the
-# least drop for its size, and the L1 ports' M6 wires cross it to the west:
-# at 2.7 um its strap stacks took their tracks, and detailed routing left
-# 884 markers over and above it.
-export PDN_SRAM_M5_PITCH = fakeregfile_64x64 2.7 fakeram7_64x21 2.7 fakeram7_64x256 8.1
-export PDN_SRAM_HALO = 0.5
-# Rows of cuts in an M5 to M8 stack: in the band, over the partitions' pins
-# and over the SRAMs
-export PDN_BAND_STACK_ROWS = 2
-export PDN_PIN_STACK_ROWS = 6
-export PDN_SRAM_STACK_ROWS = fakeregfile_64x64 4 fakeram7_64x21 4 fakeram7_64x256 2
-# Chip bumps of each rail, and the feed points that sign-off takes under them
-export POWER_BUMP_PITCH = 50
-export POWER_BUMP_SIZE = 16
-export POWER_BUMP_ORIGIN = 15.75 11.35
+export POWER_SOURCE_PITCH = 50
 export POWER_SOURCES = $(TOP_BUILD)/power_sources.toml
 
 # Global routing capacity
