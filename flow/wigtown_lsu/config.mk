@@ -104,23 +104,20 @@ export SCAN_CHAINS = clk:0-18 ring_clk:19
 export SCAN_FIRST_STAGES = *u_sync_*.meta* *_reset.stage1*
 
 # Port buffers
-# The floorplan buffers the return bus: the outputs beside the return
-# register, since the late change moves those buffers, and the inputs at
-# their pins on the east edge. pre_resize.tcl buffers every other port,
-# registered ones too, and holds each buffer with its port net through
-# repair. The north ports' buffers stand at the foot of the column channel,
-# the rows nearest their pins, and the others among their loads, where the
-# hold cells that served as buffers before stood; halfway to the pins they
-# crowded the west edge past what detailed routing could mend.
+# pre_resize.tcl buffers the ports that meet a gate and holds each buffer
+# with its port net through repair. A held buffer on every port, each among
+# its loads, left 416 router markers and unrouted nets, so registered ports
+# meet their registers. The floorplan buffers the return outputs beside the
+# return register, since the late change moves those buffers. The north
+# ports' buffers stand at the foot of the column channel, the rows nearest
+# their pins.
 export PRE_RESIZE_TCL = $(LAYOUT_DIR)/common/pre_resize.tcl
 export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
 # The return inputs' pins stand over u_slice_ne, and a buffer at the register
 # put the wire's slow edge onto the payload clock gate's enable (-123 ps at
 # SS after the tree), so they meet their registers as before
 export PORT_BUFFER_SKIP = clk ring_clk ret_in*
-export PORT_BUFFER_EVERY = 1
 export PORT_BUFFER_AT_PIN = ring_* scan_* test_mode
-export PORT_BUFFER_AT_LOADS = 1
 export DONT_BUFFER_PORTS = 1
 
 ## Clock tree
