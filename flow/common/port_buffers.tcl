@@ -168,11 +168,13 @@ foreach bterm [$block getBTerms] {
 }
 puts "Port buffers: $count ports got a buffer"
 
-# Hold each port that meets one buffer, with its buffer
-# Timing repair would otherwise take the buffer out or merge it into the gate
-# behind it, and hold repair would put its delay cells on the port's side.
+# Hold each port that meets one buffer, with its buffer, unless
+# PORT_BUFFER_HOLD is 0. Timing repair would otherwise take the buffer out or
+# merge it into the gate behind it, and hold repair would put its delay cells
+# on the port's side.
 set held 0
-foreach bterm [$block getBTerms] {
+set hold_buffers [expr { ![info exists ::env(PORT_BUFFER_HOLD)] || $::env(PORT_BUFFER_HOLD) }]
+foreach bterm [expr { $hold_buffers ? [$block getBTerms] : {} }] {
   set net [$bterm getNet]
   if { $net == "NULL" || [$net getSigType] != "SIGNAL" || [llength [$net getITerms]] != 1 } {
     continue

@@ -104,13 +104,15 @@ export SCAN_CHAINS = clk:0-18 ring_clk:19
 export SCAN_FIRST_STAGES = *u_sync_*.meta* *_reset.stage1*
 
 # Port buffers
-# pre_resize.tcl buffers the ports that meet a gate and holds each buffer
-# with its port net through repair. A held buffer on every port, each among
-# its loads, left 416 router markers and unrouted nets, so registered ports
-# meet their registers. The floorplan buffers the return outputs beside the
-# return register, since the late change moves those buffers. The north
-# ports' buffers stand at the foot of the column channel, the rows nearest
-# their pins.
+# pre_resize.tcl buffers the ports that meet a gate. Held through repair,
+# with their port nets, these buffers and the held nets of a buffer on every
+# port left 416 to 559 router markers and unrouted nets, most of them beside
+# the descriptor SRAMs, around which the east ports' held wires detour. Here
+# repair may move, size or remove them, and registered ports meet their
+# registers. The floorplan buffers the return outputs beside the return
+# register, since the late change moves those buffers. The north ports'
+# buffers stand at the foot of the column channel, the rows nearest their
+# pins.
 export PRE_RESIZE_TCL = $(LAYOUT_DIR)/common/pre_resize.tcl
 export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
 # The return inputs' pins stand over u_slice_ne, and a buffer at the register
@@ -118,6 +120,7 @@ export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
 # SS after the tree), so they meet their registers as before
 export PORT_BUFFER_SKIP = clk ring_clk ret_in*
 export PORT_BUFFER_AT_PIN = ring_* scan_* test_mode
+export PORT_BUFFER_HOLD = 0
 export DONT_BUFFER_PORTS = 1
 
 ## Clock tree
