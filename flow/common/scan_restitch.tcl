@@ -107,15 +107,23 @@ foreach bterm [$block getBTerms] {
   set sink_is_port 1
   set net [$scan_out getNet]
   set last_net [[[lindex $flops end] findITerm QN] getNet]
+  # Walk back only through nets that lead to scan_out alone: a buffer whose
+  # net also feeds logic stays with the old last flop's loads
   while { $net != "NULL" && [$net getId] != [$last_net getId] } {
     set driver "NULL"
+    set loads 0
     foreach iterm [$net getITerms] {
       if { [$iterm isOutputSignal] } {
         set driver $iterm
+      } else {
+        incr loads
       }
     }
     if { $driver == "NULL" || ![is_buffer [$driver getInst]] } {
       utl::error FLW 782 "scan restitch: scan_out\[$index\] is not driven from the chain's last flop through buffers"
+    }
+    if { $loads + [llength [$net getBTerms]] > 1 } {
+      break
     }
     set sink [[$driver getInst] findITerm A]
     set sink_is_port 0
