@@ -100,6 +100,26 @@ payload clock gate's enable through it (-123 ps at SS after the tree), so
 the return inputs meet their registers unbuffered, as in the first pass.
 Their slew and port buffers stay open.
 
+Scan order and equivalence
+--------------------------
+
+Sign-off's equivalence check on the top's netlist after the clock tree
+(``--only equiv`` on the clock tree stage's DEF) failed::
+
+    fail registers: 48 of 12783 registers' next states differ from the
+    synthesised netlist: u_crossbar_e.sector_data[106], ...
+    fail macros: 4 of 4263 macro inputs differ from the synthesised netlist:
+    u_slice_nw/lane_data[71], ...
+
+Walking back from ``scan_out`` to a chain's last flop, the ordering by leaf
+moved the first buffer on the way to the new last flop, even where that
+buffer also fed logic, and the old last flop's loads went with it. The walk
+now stops at a net that feeds anything besides the path to ``scan_out``.
+The same check then passed (6 of 6 items), and ``--only
+crossings,structure`` passed on that netlist (6 and 7 items): the reset
+crossing is closed. The partition's equivalence
+had passed throughout, since none of its chains ended on a shared buffer.
+
 Power grid
 ----------
 
@@ -133,3 +153,43 @@ grid's layout stopped in detailed routing too: 572 violations, 416 markers
 after the mend, and unrouted nets (global route 4,572 tracks over on 4,072
 gcell edges). The top buffers again only the ports that meet gates, as on
 cee075b, and the registered ports meet their registers.
+
+Where the top stands
+--------------------
+
+Five layouts of the top from this tree were taken to detailed routing, and
+none routed (see the tables above and the run table). Every try stopped
+with its markers around the descriptor SRAMs at the band's east end, where
+the first pass's layout of cee075b routed to one marker. The trial at the
+start of this closure, with the first pass's settings and the reset bypass
+gate, was still converging after 30 minutes (90 violations at the 15th
+pass) when it was stopped. The settings changed since then are the hold
+margin, the scan order by leaf, the held port buffers, the two rows of cuts
+in each stack and the port buffers of the north pins at the channel's foot;
+which of them tips the east end over is not found yet. The top's figures
+therefore remain those of cee075b, and the routed repair stage has not yet
+run on the top.
+
+Partition sign-off
+------------------
+
+::
+
+    SIGNOFF PASS lsu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+====================  =========  =========  =========
+figure                SS         TT         FF
+====================  =========  =========  =========
+setup WNS, func       +28.8 ps   +131.1 ps  +185.1 ps
+hold WNS, func        +21.6 ps   +13.6 ps   +8.4 ps
+setup WNS, shift      +5,669 ps  +5,768 ps  +5,822 ps
+hold WNS, shift       +21.6 ps   +13.6 ps   +8.4 ps
+====================  =========  =========  =========
+
+TNS is 0 in every mode and corner. IR drop 0.31% (VDD) and 0.59% (VSS),
+power 24.2 mW, clock latency 280 ps and skew 22.3 ps at SS, port registers
+5.7 ps from the mean, 0 router violations and 0 markers of judged rules,
+57.7% placed utilization, 30,248 placed cells (3,046 hold cells: 1,798 at
+ports, 685 on scan hops, 563 internal), SLVT 9.64% (2,917 of 30,248 cells).
+The layout that commit c870a56 builds has the same DEF and netlist as the
+one signed off.

@@ -28,6 +28,11 @@ run                         level         stage reached          WNS, ps      TN
 :doc:`first_full_pass`      wigtown_lsu   sign-off, cee075b      -8.8         -8.8        -3.5    0.4% of gcells   0      10,105
 :doc:`top_power_grid`       wigtown_lsu   supply grid, redrawn   n/a          n/a         n/a     n/a              n/a    n/a
 :doc:`eco_revision`         wigtown_lsu   late change, cee075b   -25.9        -39.6       -5.1    n/a              0      n/a
+:doc:`closure`              lsu_slice     sign-off, 7fc48a0      +28.8        0           +8.4    none             0      5,220
+:doc:`closure`              wigtown_lsu   route, grid derived    n/a          n/a         n/a     4,672 tracks     884    n/a
+:doc:`closure`              wigtown_lsu   route, SRAM pitch 8.1  -154.9       -990.4      +5.5    5,110 tracks     686    n/a
+:doc:`closure`              wigtown_lsu   route, all ports held  n/a          n/a         n/a     4,572 tracks     416    n/a
+:doc:`closure`              wigtown_lsu   route, gate buffers    n/a          n/a         n/a     3,232 tracks     559    n/a
 ==========================  ============  =====================  ===========  ==========  ======  ===============  =====  ==========
 
 Synthesis slack is the synthesis report's, with wires estimated by fan-out and
