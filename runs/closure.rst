@@ -166,7 +166,10 @@ gate, was still converging after 30 minutes (90 violations at the 15th
 pass) when it was stopped. The settings changed since then are the hold
 margin, the scan order by leaf, the held port buffers, the two rows of cuts
 in each stack and the port buffers of the north pins at the channel's foot;
-which of them tips the east end over is not found yet. The top's figures
+which of them tips the east end over is not found yet. One lead: between
+x = 150 and 185 um and y = 180 and 246 um the latest tree's clock tree stage
+holds 1,576 repair buffers against 796 with the first pass's settings, and
+placement's slew repair adds 3,854 buffers in all, against 2,137. The top's figures
 therefore remain those of cee075b, and the routed repair stage has not yet
 run on the top.
 
