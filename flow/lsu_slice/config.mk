@@ -82,6 +82,10 @@ export SCAN_FIRST_STAGES = *u_sync_*.meta* *_reset.stage1*
 export PRE_RESIZE_TCL = $(LAYOUT_DIR)/common/pre_resize.tcl
 export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
 export PORT_BUFFER_SKIP = clk
+# Repair may size or remove the port buffers. Held at BUFx4, those on the
+# outputs gave the timing views weaker drivers, and the top buffered the
+# nets behind them further.
+export PORT_BUFFER_HOLD = 0
 export DONT_BUFFER_PORTS = 1
 
 # Slew and load targets below the limits, in percent

@@ -110,16 +110,13 @@ export SCAN_FIRST_STAGES = *u_sync_*.meta* *_reset.stage1*
 # the descriptor SRAMs, around which the east ports' held wires detour. Here
 # repair may move, size or remove them, and registered ports meet their
 # registers. The floorplan buffers the return outputs beside the return
-# register, since the late change moves those buffers. The north ports'
-# buffers stand at the foot of the column channel, the rows nearest their
-# pins.
+# register, since the late change moves those buffers.
 export PRE_RESIZE_TCL = $(LAYOUT_DIR)/common/pre_resize.tcl
 export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
 # The return inputs' pins stand over u_slice_ne, and a buffer at the register
 # put the wire's slow edge onto the payload clock gate's enable (-123 ps at
 # SS after the tree), so they meet their registers as before
 export PORT_BUFFER_SKIP = clk ring_clk ret_in*
-export PORT_BUFFER_AT_PIN = ring_* scan_* test_mode
 export PORT_BUFFER_HOLD = 0
 export DONT_BUFFER_PORTS = 1
 
