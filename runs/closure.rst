@@ -157,7 +157,7 @@ cee075b, and the registered ports meet their registers.
 Where the top stands
 --------------------
 
-Five layouts of the top from this tree were taken to detailed routing, and
+Six layouts of the top from this tree were taken to detailed routing, and
 none routed (see the tables above and the run table). Every try stopped
 with its markers around the descriptor SRAMs at the band's east end, where
 the first pass's layout of cee075b routed to one marker. The trial at the
@@ -169,7 +169,21 @@ in each stack and the port buffers of the north pins at the channel's foot;
 which of them tips the east end over is not found yet. One lead: between
 x = 150 and 185 um and y = 180 and 246 um the latest tree's clock tree stage
 holds 1,576 repair buffers against 796 with the first pass's settings, and
-placement's slew repair adds 3,854 buffers in all, against 2,137. The top's figures
+placement's slew repair adds 3,854 buffers in all, against 2,137.
+
+A sixth try set the partition's port buffers free in repair again, since
+held at BUFx4 they gave its timing views weaker drivers, and put the north
+port buffers back halfway to their loads. Its global route was the least
+crowded of the six (2,921 tracks over on 2,633 gcell edges), but detailed
+routing still stopped at 3,945 violations, and the router gave its cause::
+
+    [INFO DRT-9984] Why: the count falls too slowly to reach 0 (7802 to 7512
+    in 16 passes). Cure: more room at the places above: a lower density or
+    more padding, a larger die, or more layers.
+
+The next step is a lower placement density at the band's east end, in and
+around the east crossbar's region, which stands at half density beside
+the descriptor SRAMs. The top's figures
 therefore remain those of cee075b, and the routed repair stage has not yet
 run on the top.
 

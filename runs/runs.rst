@@ -33,6 +33,7 @@ run                         level         stage reached          WNS, ps      TN
 :doc:`closure`              wigtown_lsu   route, SRAM pitch 8.1  -154.9       -990.4      +5.5    5,110 tracks     686    n/a
 :doc:`closure`              wigtown_lsu   route, all ports held  n/a          n/a         n/a     4,572 tracks     416    n/a
 :doc:`closure`              wigtown_lsu   route, gate buffers    n/a          n/a         n/a     3,232 tracks     559    n/a
+:doc:`closure`              wigtown_lsu   route, free partition  -206.0       -3,431.0    -1.0    2,921 tracks     3,945  n/a
 ==========================  ============  =====================  ===========  ==========  ======  ===============  =====  ==========
 
 Synthesis slack is the synthesis report's, with wires estimated by fan-out and
