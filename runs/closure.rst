@@ -71,7 +71,7 @@ did not bind and is now 25% at the top.
 figure                                 cee075b      this closure
 =====================================  ===========  ===========
 partition hops across clock leaves     4,379        966
-partition hold cells                   4,622        3,046
+partition hold cells                   4,622        3,190
 top hops across clock leaves           7,869        947
 =====================================  ===========  ===========
 
@@ -190,23 +190,25 @@ run on the top.
 Partition sign-off
 ------------------
 
-::
+The partition passed two whole sign-off runs: one on its layout with held
+port buffers (``SIGNOFF PASS lsu_slice: 29 passed``), and the last, after
+its port buffers were set free in repair again, on the layout of commit
+981cffb, recorded into ``runs/signoff.csv``::
 
-    SIGNOFF PASS lsu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS lsu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 ====================  =========  =========  =========
 figure                SS         TT         FF
 ====================  =========  =========  =========
-setup WNS, func       +28.8 ps   +131.1 ps  +185.1 ps
-hold WNS, func        +21.6 ps   +13.6 ps   +8.4 ps
-setup WNS, shift      +5,669 ps  +5,768 ps  +5,822 ps
-hold WNS, shift       +21.6 ps   +13.6 ps   +8.4 ps
+setup WNS, func       +34.4 ps   +132.1 ps  +180.8 ps
+hold WNS, func        +24.2 ps   +15.7 ps   +9.3 ps
+setup WNS, shift      +5,671 ps  +5,769 ps  +5,818 ps
+hold WNS, shift       +24.2 ps   +15.7 ps   +9.3 ps
 ====================  =========  =========  =========
 
 TNS is 0 in every mode and corner. IR drop 0.31% (VDD) and 0.59% (VSS),
-power 24.2 mW, clock latency 280 ps and skew 22.3 ps at SS, port registers
-5.7 ps from the mean, 0 router violations and 0 markers of judged rules,
-57.7% placed utilization, 30,248 placed cells (3,046 hold cells: 1,798 at
-ports, 685 on scan hops, 563 internal), SLVT 9.64% (2,917 of 30,248 cells).
-The layout that commit c870a56 builds has the same DEF and netlist as the
-one signed off.
+power 24.2 mW, clock latency 280 ps and skew 20.4 ps at SS, port registers
+6.2 ps from the mean, 0 router violations and 0 markers of judged rules,
+57.8% placed utilization, 30,394 placed cells, SLVT 10.38% (3,156 cells).
+Its 3,190 hold cells split into 1,847 at ports, 682 on scan hops and 661
+internal, 607 of those feeding SRAM pins.

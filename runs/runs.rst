@@ -29,6 +29,7 @@ run                         level         stage reached          WNS, ps      TN
 :doc:`top_power_grid`       wigtown_lsu   supply grid, redrawn   n/a          n/a         n/a     n/a              n/a    n/a
 :doc:`eco_revision`         wigtown_lsu   late change, cee075b   -25.9        -39.6       -5.1    n/a              0      n/a
 :doc:`closure`              lsu_slice     sign-off, 7fc48a0      +28.8        0           +8.4    none             0      5,220
+:doc:`closure`              lsu_slice     sign-off, 981cffb      +34.4        0           +9.3    none             0      5,230
 :doc:`closure`              wigtown_lsu   route, grid derived    n/a          n/a         n/a     4,672 tracks     884    n/a
 :doc:`closure`              wigtown_lsu   route, SRAM pitch 8.1  -154.9       -990.4      +5.5    5,110 tracks     686    n/a
 :doc:`closure`              wigtown_lsu   route, all ports held  n/a          n/a         n/a     4,572 tracks     416    n/a

@@ -4,18 +4,18 @@ lsu_slice,bench_first_request_latency,11
 lsu_slice,bench_lanes_per_cycle,16
 lsu_slice,bench_requests_per_cycle,1
 lsu_slice,bench_store_bytes_per_cycle,32
-lsu_slice,cell_area_um2,5219.71
+lsu_slice,cell_area_um2,5230.37
 lsu_slice,core_area_um2,14528
 lsu_slice,die_area_um2,15064.6
 lsu_slice,excepted_endpoints,0
 lsu_slice,exceptions,4
-lsu_slice,hold_slack_ns,0.008379
+lsu_slice,hold_slack_ns,0.009254
 lsu_slice,period_ns,0.943
-lsu_slice,power_mw,24.1922
-lsu_slice,setup_slack_ns,0.028751
+lsu_slice,power_mw,24.2088
+lsu_slice,setup_slack_ns,0.034413
 lsu_slice,synth_cells,24439
 lsu_slice,timed_endpoints,35160
-lsu_slice,wire_length_um,284384
+lsu_slice,wire_length_um,284368
 wigtown_lsu,bench_cycles,4736
 wigtown_lsu,bench_first_request_latency,11
 wigtown_lsu,bench_lanes_per_cycle,16
