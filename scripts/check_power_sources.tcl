@@ -1,12 +1,14 @@
 # Power feed point check
 
 # Every feed point that the sign-off configuration states must lie on an M9
-# strap of its own net, and every M9 strap must be fed at the chip grid's
-# pitch, as the power grid step wrote them.
+# strap of its own net under a bump pad of that net, and every such strap
+# under every pad must be fed, as the power grid step wrote them.
 read_db $::env(LAYOUT_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set pitch $::env(POWER_SOURCE_PITCH)
+set pitch $::env(POWER_BUMP_PITCH)
+set half_pad [expr { $::env(POWER_BUMP_SIZE) / 2.0 }]
+lassign $::env(POWER_BUMP_ORIGIN) origin_x origin_y
 set failures 0
 
 proc fail { message } {
@@ -61,7 +63,8 @@ foreach net_name {VDD VSS} {
     continue
   }
 
-  # Each point on a strap of its net
+  # Each point on a strap of its net and under a pad of its net
+  set shift [expr { $net_name == "VDD" ? 0.0 : $pitch / 2.0 }]
   set fed {}
   foreach point [dict get $stated $net_name] {
     lassign $point layer x y
@@ -72,29 +75,47 @@ foreach net_name {VDD VSS} {
       lassign $strap x0 y0 x1 y1
       if { $layer == "M9" && $x_dbu >= $x0 && $x_dbu <= $x1 && $y_dbu >= $y0 && $y_dbu <= $y1 } {
         set on 1
-        dict incr fed $strap
+        set column [expr { round(($x - $origin_x - $shift) / $pitch) }]
+        set row [expr { round(($y - $origin_y - $shift) / $pitch) }]
+        dict set fed "$column $row $strap" 1
         break
       }
     }
     if { !$on } {
       fail "$net_name point $layer $x $y is on no M9 strap of the net"
+      continue
+    }
+    set bump_x [expr { $origin_x + $shift + $column * $pitch }]
+    set bump_y [expr { $origin_y + $shift + $row * $pitch }]
+    if { abs($x - $bump_x) > $half_pad || abs($y - $bump_y) > $half_pad } {
+      fail "$net_name point $layer $x $y is under no bump pad of the net"
     }
   }
 
-  # Each strap fed once every pitch along its length
-  set short 0
-  foreach strap $straps {
-    lassign $strap x0 y0 x1 y1
-    set wanted [expr { int(floor((($y1 - $y0) / double($dbu)) / $pitch)) }]
-    set count [expr { [dict exists $fed $strap] ? [dict get $fed $strap] : 0 }]
-    if { $count < max(1, $wanted) } {
-      incr short
+  # Each strap under each pad fed
+  set die [$block getDieArea]
+  set unfed 0
+  set pads 0
+  for { set column 0 } { $origin_x + $shift + $column * $pitch < [$die xMax] / double($dbu) } { incr column } {
+    for { set row 0 } { $origin_y + $shift + $row * $pitch < [$die yMax] / double($dbu) } { incr row } {
+      set bump_x [expr { $origin_x + $shift + $column * $pitch }]
+      set bump_y [expr { $origin_y + $shift + $row * $pitch }]
+      incr pads
+      foreach strap $straps {
+        lassign $strap x0 y0 x1 y1
+        set x [expr { ($x0 + $x1) / 2.0 / $dbu }]
+        if { abs($x - $bump_x) <= $half_pad && $y0 / double($dbu) < $bump_y && $y1 / double($dbu) > $bump_y
+             && ![dict exists $fed "$column $row $strap"] } {
+          incr unfed
+        }
+      }
     }
   }
-  if { $short > 0 } {
-    fail "$short of [llength $straps] M9 straps of $net_name are fed less often than every $pitch um"
+  if { $unfed > 0 } {
+    fail "$unfed M9 straps of $net_name under its $pads bump pads have no feed point"
   }
-  puts [format "check_power_sources: %s, %d points on %d M9 straps" $net_name [llength [dict get $stated $net_name]] [llength $straps]]
+  puts [format "check_power_sources: %s, %d points on %d M9 straps under %d bump pads" $net_name \
+    [llength [dict get $stated $net_name]] [llength $straps] $pads]
 }
 
 if { $failures > 0 } {

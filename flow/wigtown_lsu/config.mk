@@ -72,17 +72,45 @@ export CROSSBAR_WEST_SHIFT = 20
 export WEST_PIN_STRIP = 4
 
 # Power grid
+# The grid is derived in the floorplan document (Power grid).
 export PDN_TCL = $(LAYOUT_DIR)/wigtown_lsu/pdn.tcl
 export POST_PDN_TCL = $(LAYOUT_DIR)/wigtown_lsu/power_sources.tcl
 export PDN_M5_WIDTH = 0.12
 export PDN_M5_SPACING = 0.072
-# The band's M5 straps stand twice as far apart as in the partitions: each
-# strap column stacks vias from the rails at every row, which the band's
-# east-west wires on M2 and M4 must pass, and the first column stands
-# clear of the west pins.
+# The band's M5 straps stand twice as far apart as in the partitions west of
+# x = PDN_M5_EAST_FROM (um), and the first column stands clear of the west pins
 export PDN_M5_PITCH = 10.8
 export PDN_M5_OFFSET = 5.4
-export POWER_SOURCE_PITCH = 50
+export PDN_M5_EAST_FROM = 96
+export PDN_M5_EAST_PITCH = 5.4
+export PDN_M5_EAST_OFFSET = 2.7
+export PDN_M8_WIDTH = 2.0
+export PDN_M8_SPACING = 1.0
+export PDN_M8_PITCH = 6.0
+export PDN_M9_WIDTH = 2.0
+export PDN_M9_SPACING = 1.0
+export PDN_M9_PITCH = 6.0
+export PDN_PIN_M8_PITCH = 6.0
+export PDN_PIN_M8_WIDTH = 0.48
+export PDN_PIN_M8_SPACING = 0.12
+export PDN_PIN_M8_PAIRS = 3
+export PDN_SRAM_M5_WIDTH = 0.408
+export PDN_SRAM_M5_SPACING = 0.072
+# Pitch of each SRAM's strap pairs. The 64x256 at the east edge draws the
+# least drop for its size, and the L1 ports' M6 wires cross it to the west:
+# at 2.7 um its strap stacks took their tracks, and detailed routing left
+# 884 markers over and above it.
+export PDN_SRAM_M5_PITCH = fakeregfile_64x64 2.7 fakeram7_64x21 2.7 fakeram7_64x256 8.1
+export PDN_SRAM_HALO = 0.5
+# Rows of cuts in an M5 to M8 stack: in the band, over the partitions' pins
+# and over the SRAMs
+export PDN_BAND_STACK_ROWS = 2
+export PDN_PIN_STACK_ROWS = 6
+export PDN_SRAM_STACK_ROWS = fakeregfile_64x64 4 fakeram7_64x21 4 fakeram7_64x256 2
+# Chip bumps of each rail, and the feed points that sign-off takes under them
+export POWER_BUMP_PITCH = 50
+export POWER_BUMP_SIZE = 16
+export POWER_BUMP_ORIGIN = 15.75 11.35
 export POWER_SOURCES = $(TOP_BUILD)/power_sources.toml
 
 # Global routing capacity
@@ -104,25 +132,24 @@ export SCAN_CHAINS = clk:0-18 ring_clk:19
 export SCAN_FIRST_STAGES = *u_sync_*.meta* *_reset.stage1*
 
 # Port buffers
-# pre_resize.tcl buffers the ports that meet a gate. Held through repair,
-# with their port nets, these buffers and the held nets of a buffer on every
-# port left 416 to 559 router markers and unrouted nets, most of them beside
-# the descriptor SRAMs, around which the east ports' held wires detour. Here
-# repair may move, size or remove them, and registered ports meet their
-# registers. The floorplan buffers the return outputs beside the return
-# register, since the late change moves those buffers.
+# pre_resize.tcl buffers the ports that meet a gate, and each buffer is held
+# with its port net through repair, so that every port that switches meets a
+# buffer. A registered input meets the delay cells that hold repair puts
+# before its registers, which the clock tree stage then holds. The floorplan
+# buffers the return outputs and inputs among the return register's cells,
+# since the late change moves the output buffers and no cell can stand by
+# the input pins over u_slice_ne.
 export PRE_RESIZE_TCL = $(LAYOUT_DIR)/common/pre_resize.tcl
 export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
-# The return inputs' pins stand over u_slice_ne, and a buffer at the register
-# put the wire's slow edge onto the payload clock gate's enable (-123 ps at
-# SS after the tree), so they meet their registers as before
 export PORT_BUFFER_SKIP = clk ring_clk ret_in*
-export PORT_BUFFER_HOLD = 0
+export PORT_BUFFER_HOLD = 1
 export DONT_BUFFER_PORTS = 1
 
 ## Clock tree
 
 include $(LAYOUT_DIR)/common/clock.mk
+# The top holds each port's first buffers or delay cells after the tree's repair
+export POST_CTS_TCL = $(LAYOUT_DIR)/wigtown_lsu/post_cts.tcl
 export LAYOUT_FUNC_SDC = $(LAYOUT_DIR)/../constraints/wigtown_lsu_func.sdc
 export LAYOUT_SHIFT_SDC = $(LAYOUT_DIR)/../constraints/wigtown_lsu_shift.sdc
 

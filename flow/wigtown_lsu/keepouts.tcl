@@ -245,10 +245,23 @@ foreach net [get_nets ret_out*] {
   }
 }
 
-# Route the return inputs over the north row
-# Their pins stand over u_slice_ne, where no cell can stand, so each bit's
-# port buffer stands among its register's cells, and the wire from the pin
-# runs on M6 over the north row and comes down onto it on M7.
+# Buffer each return input among its register's cells
+# Its pin stands over u_slice_ne, where no cell can stand, so the wire from
+# the pin runs west on M6 over the north row and comes down onto the strip on
+# M7, short enough for its slew (the floorplan page derives it). The buffer
+# is the port's, so that the port meets a buffer; it and the port net are
+# held, so that no repair stands a cell in the band by the pin.
+foreach net [get_nets ret_in*] {
+  set port [$block findBTerm [get_full_name $net]]
+  set buffer [insert_buffer -buffer_cell $::env(OUTLINE_PORT_BUFFER) -net $net \
+    -buffer_name ret_in_buffer -net_name return_in_driven]
+  set buffer [$block findInst [get_full_name $buffer]]
+  $buffer setDoNotTouch 1
+  [$port getNet] setDoNotTouch 1
+  lappend members $buffer
+  set master [$buffer getMaster]
+  set area [expr { $area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
+}
 source [file join $::env(LAYOUT_DIR) .. tools return_routing.tcl]
 
 # Return register in a strip along the north spine edge, from the corridor's

@@ -84,18 +84,14 @@ foreach name {clk rst_n} {
 }
 place_spread [lsort -command compare_top_ports $west] $slots left
 
-# East: the return input on every second M6 track over u_slice_ne, above the
-# corridor's M6 band, so that the return wires run west over the north row
-# and come down onto the return register. The late change's wires rise from
-# it into the corridor below them.
-set m6_pitch [expr { [[[[ord::get_db] getTech] findLayer M6] getPitch] / double($dbu) }]
-set corridor_top [expr { $third + 2.0 + $::env(CORRIDOR_WIRES) * $m6_pitch / $::env(CORRIDOR_TRACK_SHARE) }]
-set bottom [expr { $corridor_top + 1.0 }]
-set slots [edge_slots M6 y $bottom [expr { $core_top - 0.5 }] 2 {}]
-if { [llength $slots] < [llength $returns] } {
-  set slots [edge_slots M6 y $bottom [expr { $core_top - 0.5 }] 1 {}]
-}
-set slots [lrange $slots 0 [expr { int(1.05 * [llength $returns]) }]]
+# East: the return input on every second M6 track over u_slice_ne from the
+# height of the west edge's upper third up, so that each wire runs west
+# above the return outputs' wires (which leave the return register's strip
+# on M6 below that height) and comes down onto the strip on M7, short
+# enough for its slew (the floorplan page derives it). The strip starts east
+# of the corridor, so these wires never enter it.
+set slots [edge_slots M6 y [expr { $third + 1.0 }] [expr { $core_top - 0.5 }] 2 {}]
+set slots [lrange $slots 0 [expr { [llength $returns] - 1 }]]
 set return_places [llength $slots]
 place_spread [lsort -command compare_top_ports $returns] $slots right
 
