@@ -221,7 +221,7 @@ foreach inst [$block getInsts] {
     set macro_area [expr { $macro_area + [master_area $master] }]
   } elseif { ![$master isFiller] } {
     set cell_area [expr { $cell_area + [master_area $master] }]
-    if { [regexp {^(rebuffer|split|clone|wire|hold|gate_buffer|load_slew|port_buffer|ret_in_buffer|sram_clock_buffer|clkbuf|clkload)} [$inst getName]] } {
+    if { [regexp {^(rebuffer|split|clone|wire|hold|gate_buffer|load_slew|max_cap|port_buffer|ret_in_buffer|ret_out_buffer|sram_clock_buffer|clkbuf|clkload)} [$inst getName]] } {
       set added_area [expr { $added_area + [master_area $master] }]
     }
   }
@@ -586,10 +586,12 @@ if { $level == "partition" } {
   check "return input buffers" [expr { $returns > 0 && $unbuffered == 0 }] \
     "$unbuffered ret_in nets without a lone buffer"
 
-  # Every port that switches meets a buffer first, never a register, a gate
-  # or a delay cell
+  # Every port that switches meets a buffer first, or at a registered input
+  # the delay cells that hold repair put there, held with the port net as the
+  # floorplan document gives; never a register, a gate or a free delay cell
   set logic {}
   set delayed {}
+  set held_delays 0
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if { $net == "NULL" || [$net getSigType] != "SIGNAL" || [lsearch -exact {clk ring_clk} [$bterm getName]] >= 0 } {
@@ -603,19 +605,26 @@ if { $level == "partition" } {
         lappend first $iterm
       }
     }
+    set held_delay 0
     foreach iterm $first {
       set master_name [[[$iterm getInst] getMaster] getName]
       if { [regexp {^HB} $master_name] } {
-        lappend delayed [$bterm getName]
-        break
+        if { ![$net isDoNotTouch] || ![[$iterm getInst] isDoNotTouch] } {
+          lappend delayed [$bterm getName]
+          set held_delay 0
+          break
+        }
+        set held_delay 1
       } elseif { ![regexp {^BUF} $master_name] } {
         lappend logic [$bterm getName]
+        set held_delay 0
         break
       }
     }
+    incr held_delays $held_delay
   }
   check "ports meet buffers" [expr { [llength $logic] == 0 && [llength $delayed] == 0 }] \
-    "[llength $logic] ports meet a register or a gate: [lrange $logic 0 4], [llength $delayed] meet a delay cell: [lrange $delayed 0 4]"
+    "[llength $logic] ports meet a register or a gate: [lrange $logic 0 4], [llength $delayed] meet a delay cell that is not held: [lrange $delayed 0 4]; $held_delays meet held delay cells"
 
   set strange [strangers $north {ring_* scan_* test_mode}]
   check "north pins" [expr { [llength $strange] == 0 }] "[llength $north] pins, others: [lrange $strange 0 4]"
