@@ -220,11 +220,16 @@ set names [lmap entry [lsort -integer -index 0 $names] { lindex $entry 1 }]
 place_spread $names $slots left
 
 # Reconnect each moved pin so that the incremental route takes up its net
+# The base holds each return output's net with its port buffer; the hold is
+# lifted for the reconnection and set again.
 foreach name $names {
   set bterm [$block findBTerm $name]
   set net [$bterm getNet]
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   $bterm disconnect
   $bterm connect $net
+  $net setDoNotTouch $held
 }
 puts [format "ECO: %d return pins on %d M6 tracks, y %.3f..%.3f um" [llength $names] [llength $slots] \
   [lindex $slots 0 0] [lindex $slots end 0]]
@@ -254,10 +259,15 @@ set buffer_master [[ord::get_db] findMaster $::env(ECO_BUFFER_CELL)]
 if { $buffer_master == "NULL" } {
   utl::error FLW 907 "eco: no cell $::env(ECO_BUFFER_CELL)"
 }
+# The base holds each buffer; the hold is lifted for the new size and set
+# again.
 foreach inst $buffers {
+  set held_buffer [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   if { [[$inst getMaster] getName] != $::env(ECO_BUFFER_CELL) && ![$inst swapMaster $buffer_master] } {
     utl::error FLW 908 "eco: [$inst getName] cannot take $::env(ECO_BUFFER_CELL)"
   }
+  $inst setDoNotTouch $held_buffer
 }
 
 # Legalize the moved buffers with every other cell held where it stands
