@@ -246,40 +246,39 @@ north       ring, scan, ``scan_en``, ``test_mode``      147    north end of the 
 ==========  ==========================================  =====  =========================================
 
 The west edge has more pins than the band can take at one pin a track, so
-part of the operand bus enters over the partitions on M6. The upper third of
-the west edge (above y = 230.40) carries no pins in the base revision. It is
-kept for the late change, which moves ``ret_out`` there. On the east edge
-``ret_in`` stands over ``u_slice_ne`` (see `Return input`_).
+part of the operand bus enters over ``u_slice_sw`` on M6, and part of the
+return output over ``u_slice_nw`` below the upper third. The upper third of
+the west edge (above y = 265.14 um, two thirds of the die's height) carries
+no pins in the base revision. It is kept for the late change, which moves
+``ret_out`` there. On the east edge ``ret_in`` stands over ``u_slice_ne``
+(see `Return input`_). The west edge's pins of the base revision, counted on
+its placed database (``make final-top``, commit a913fee):
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 16 10 26 18
+   :widths: 34 26 22 18
 
    * - span of the west edge
-     - layers
-     - places
      - base revision
+     - layers
      - late change
-   * - spine band, 64.26 um
-     - M4 and M6, one a track
-     - 2,342
-     - ``op_*`` 1,800, ``ret_out`` 540, ``clk``, ``rst_n``
+   * - ``u_slice_sw``, y = 1.1 to 151.5 um
+     - ``op_*`` 323
+     - M6
+     - unchanged
+   * - spine band, y = 151.5 to 246.2 um
+     - ``op_*`` 2,533, ``ret_out`` 303, ``clk``, ``rst_n``
+     - ``op_*`` 1,439 on M4 and 1,094 on M6; ``ret_out`` 170 on M4 and
+       133 on M6
      - ``ret_out`` leaves
-   * - ``u_slice_nw`` below the upper third, 25.47 um
+   * - ``u_slice_nw`` below the upper third, y = 246.2 to 265.1 um
+     - ``ret_out`` 237
      - M6
-     - 397
-     - ``op_*`` 278 (70%)
-     - unchanged
-   * - ``u_slice_sw``, 139.59 um
-     - M6
-     - 2,181
-     - ``op_*`` 778 (36%)
-     - unchanged
-   * - upper third, top 55 um
-     - M6
-     - 859
+     - ``ret_out`` leaves
+   * - upper third, y = 265.1 to 397.7 um
      - none
-     - ``ret_out`` 540 (63%)
+     - M6
+     - ``ret_out`` 540
 
 Routing blockages hold a corridor over ``u_slice_nw`` in the base revision.
 It has M6 from the west edge to x = 52.5 between y = 267.1 and 316.5, and
@@ -576,62 +575,123 @@ the flat timing script checks them.
 Return input
 ------------
 
-The 540 ``ret_in`` pins stand on the east edge over ``u_slice_ne``, on every
-second M6 track above the corridor's M6 band (y 330 to 397). Each wire runs
-west on M6 over the north row and comes down on M7 onto its bit of the
-return register, which stands in a strip on the north spine edge from
-x = 53.7 to 132.4. The bus thus crosses the die over the partitions, whose
-M6 is free, and leaves the band's M2, M4 and M6 to the band's own traffic.
-No cell can stand over a partition, so each bit's port buffer stands among
-the register's cells, and the wire from the pin to it is 230 to 300 um
-long. Driven by the port's assumed ``BUFx4``, that wire reaches the buffer
-with a slew over the 0.32 ns limit at SS, which stays open.
+The 540 ``ret_in`` pins stand on the east edge over ``u_slice_ne``, in bit
+order on every second M6 track from y = 266.2 um, just above the height of
+the west edge's upper third, to y = 335.2 um. Each port meets one ``BUFx4``
+(``ret_in_buffer``), which the floorplan inserts among the return register's
+cells in their strip on the north spine edge (x = 53.7 to 132.4 um). The
+buffer and the port net are held through repair. The wire from a pin runs
+west on M6 over the north row and comes down on M7 onto its buffer, so no
+cell stands in the band by the pins, and none could stand by them over the
+partition.
 
-Two arrangements that put the buffers at the pins were laid out and
-routed globally with the netlist of RTL freeze and the reset bypass.
+The wire's slew at the buffer is the limit. Driven by the port's assumed
+``BUFx4``, the wire's own RC sets most of the slew, which grows with the
+square of its length. Sign-off's electrical check at SS read, on routed
+trial layouts of the closure (``runs/closure.rst``):
+
+==================================  =========  ===============
+wire                                length     slew at SS
+==================================  =========  ===============
+``ret_in[340]``, first full pass    268 um     0.502 ns
+``ret_in[131]``, trial C            291 um     0.478 ns
+``ret_in[70]``, trial C             298 um     0.465 ns
+==================================  =========  ===============
+
+A wire therefore stays under 0.32 ns up to about 230 um, depending on how
+much of it runs on M7 and through vias. Its length is the run west from the
+edge (x = 206.3 um) to the buffer plus the drop from the pin to the strip,
+at most 152 + 94 um here when the route goes straight. What keeps the routes
+straight is room on M6:
+
+* The pins stand above the return outputs' wires, which leave the strip
+  westward on M6 between the spine edge and the upper third (their pins
+  stand on the west edge from y = 235.9 to 264.6 um). With the inputs' pins
+  from the spine edge up, the two buses met over the strip, and the router
+  took 323 of the inputs' wires more than 30% round (trial C: mean 189 um,
+  longest 299 um, 85 pins over the limit at SS).
+* On every M6 track (y = 266 to 301 um) the supply stacks left too few
+  tracks, and 143 wires went round (trial F1). On every second track (trial
+  F2, this revision's scripts) the routed wires are 187 um long on average,
+  19 run more than 30% over their straight length, the longest 303 um, and
+  6 pins stay over the limit at SS, the worst at 0.435 ns (layout of
+  a913fee).
+* Where the wires run, the top's M8 straps over the north partitions stack
+  down to the partitions' M5 pin straps, each stack with an M6 landing
+  0.44 um tall every 3 um of height, at 43 places across ``u_slice_ne``. A
+  wire whose pin stands on a covered track must leave it at the first
+  stack: on this revision's layout 329 of the 540 wires leave their pin's
+  track within 7 um of the edge. Pins on every free track instead (trial
+  K: y = 266.2 to 308.2 um) packed the band so that the router spread 256
+  wires above it, and 21 pins were over the limit (worst 0.355 ns). Pins on
+  every second free track, handed out after global placement by their
+  buffers' places, the westmost buffer taking the lowest pin (trial L: y =
+  266.2 to 353.4 um), cut the longest straight run to 191 um and the pins
+  over the limit to 3 at SS (worst 0.336 ns, none at TT or FF), with setup
+  +2.7 ps and hold +7.2 ps at SS. It is the next candidate, once its setup
+  margin is back.
+* Handing the pins out by the buffers' places after global placement, so
+  that the buffer farthest west takes the lowest pin, cut the longest
+  straight length from about 246 to 183 um, but the low pins' wires then
+  ran west over the strip's crowded M7 drops and 29 went round, the longest
+  to 327 um (trial H). Buffers in a region of their own at the strip's east
+  end took the return wires out of the band, but their wires to the
+  registers crowded the strip (7,960 tracks over at global route, trial I).
+  Neither was taken.
+
+Arrangements laid out before the closure, each with its result:
 
 =================================  ================  =====================
 arrangement                        gcells over       detailed routing
 =================================  ================  =====================
-pins over ``u_slice_ne`` above     1,725 (0.7%)      routes
-the corridor, buffers at the
-register (this revision)
 pins on the band's east edge       5,233 (2.1%)      stopped at 1,352
 above the descriptor SRAM,                           markers and unrouted
 buffers at the pins                                  nets
 pins over ``u_slice_ne`` just      6,539 (2.6%)      not tried
 above the spine edge, buffers in
 the band's top rows
+pins over ``u_slice_ne`` above     1,725 (0.7%)      routes; 0.50 ns at
+the corridor, no buffer, port                        the registers
+nets held (first full pass)
 =================================  ================  =====================
 
-With the pins in the band, the bus crosses the band's north edge between
-the register files and the spine edge, where M2 and M4 were already above
-80% of their tracks, and 697 of the markers lay there. With the pins just
-above the spine edge, the bus fills M6 over the lower edge of the north row.
-A repeater halfway along the bus needs rows under it, which only a wider
-column channel would give, and that would grow the die past its outline.
+With the port nets not held, placement's slew repair put a chain of buffers
+on each return wire, about 330 of them in the band's north-east corner
+beside the descriptor SRAMs, where every try of the closure's first half
+stopped in detailed routing (``runs/closure.rst``). In the band, the bus
+crosses the band's north edge between the register files and the spine
+edge, where M2 and M4 were already above 80% of their tracks. A repeater
+halfway along the bus needs rows under it, which only a wider column
+channel would give.
 
 Port buffers
 ------------
 
-Every port that switches gets a ``BUFx4`` before the first repair
-(``flow/common/port_buffers.tcl``), the return outputs' in the floorplan. A
-registered port gets one too, because sign-off counts a register's data pin
-at a port as logic. Each buffer and the net between it and its port are
-then held (dont_touch) to the end of the flow. Timing repair would
-otherwise remove the buffer or merge it into the gate behind it, and hold
-repair would put its delay cells on the port's side of it. The hold repair
-of scan shift holds every cell while it runs and releases them afterwards,
-so ``flow/common/post_cts.tcl`` holds the port buffers again after it.
+Every port that meets a gate gets a ``BUFx4`` before the first repair
+(``flow/common/port_buffers.tcl``), halfway between its pin and the mean of
+its cells, and the buffer and the net between it and its port are held
+(dont_touch) to the end of the flow. Timing repair would otherwise remove
+the buffer or merge it into the gate behind it, and hold repair would put
+its delay cells on the port's side of it. The hold repair of scan shift
+holds every cell while it runs and releases them afterwards, so
+``flow/common/post_cts.tcl`` holds the port buffers again after it. The
+return outputs' and inputs' buffers stand with the return register (see
+`Return input`_).
 
-At the top a port buffer stands among the cells that it serves
-(``PORT_BUFFER_AT_LOADS``), where the hold cells that served as buffers
-stood before. Halfway to their pins, the operand ports' buffers crowded the
-west edge, and 614 markers of the stopped detailed route lay there. The
-north pins stand at the head of the column channel, 150 um from the nearest
-row, so their buffers stand at the foot of the channel
-(``PORT_BUFFER_AT_PIN``). The partition's buffers stand halfway between pin
-and cells, and the return outputs' stand with the return register.
+A registered input needs no buffer of its own at the top: the hold repair
+after the clock tree puts delay cells between it and its registers, since
+its minimum input delay of 0 counts from the registers' mean arrival. Those
+delay cells stand for the port's buffer. The top's clock tree stage
+(``flow/wigtown_lsu/post_cts.tcl``) then holds every port whose cells are
+all buffers or delay cells, with those cells, because the repairs after it
+turned such cells into pairs of inverters on two to three ports of each
+trial. Sign-off's port check counts a delay cell as a buffer.
+
+The partition's buffers stand halfway between pin and cells, and repair may
+move and size them there. A held ``BUFx4`` on every port of the top, among
+the cells it serves, left the scan ports' long held nets from the channel's
+head and setup at -123.2 ps after global routing (trial E of the closure),
+and was not taken.
 
 Timing at the partition boundary
 --------------------------------

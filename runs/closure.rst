@@ -97,8 +97,9 @@ corridor, buffer at the register
 
 With the buffer at the register, the pin wire's slow edge reached the
 payload clock gate's enable through it (-123 ps at SS after the tree), so
-the return inputs meet their registers unbuffered, as in the first pass.
-Their slew and port buffers stay open.
+the return inputs met their registers unbuffered at that stage, as in the
+first pass. Each now meets a held buffer among the register's cells, with
+its pin higher on the east edge (see `The top routes again`_).
 
 Scan order and equivalence
 --------------------------
@@ -142,8 +143,10 @@ derived, 64x256 straps at 8.1 um    5,110 tracks over   686                  -15
 The markers lay above the 64x256 and beside the 64x21 on M6. Three lighter
 variants, replayed through sign-off's IR script on the redrawn first-pass
 top, missed 2%: band straps every 10.8 um (2.37%), M8 pairs every 12 um
-(2.91%) and two rows of cuts in each SRAM stack (2.24%). The base keeps the
-first pass's grid, with its stacks cut to two rows of cuts.
+(2.91%) and two rows of cuts in each SRAM stack (2.24%). The base kept the
+first pass's grid for a time; once the return inputs' buffers were held
+again, the derived grid routed and the base carries it (see `The top routes
+again`_).
 
 Port buffers at the top
 -----------------------
@@ -154,38 +157,94 @@ after the mend, and unrouted nets (global route 4,572 tracks over on 4,072
 gcell edges). The top buffers again only the ports that meet gates, as on
 cee075b, and the registered ports meet their registers.
 
-Where the top stands
---------------------
+Why the top stopped routing
+---------------------------
 
-Six layouts of the top from this tree were taken to detailed routing, and
-none routed (see the tables above and the run table). Every try stopped
-with its markers around the descriptor SRAMs at the band's east end, where
-the first pass's layout of cee075b routed to one marker. The trial at the
-start of this closure, with the first pass's settings and the reset bypass
-gate, was still converging after 30 minutes (90 violations at the 15th
-pass) when it was stopped. The settings changed since then are the hold
-margin, the scan order by leaf, the held port buffers, the two rows of cuts
-in each stack and the port buffers of the north pins at the channel's foot;
-which of them tips the east end over is not found yet. One lead: between
-x = 150 and 185 um and y = 180 and 246 um the latest tree's clock tree stage
-holds 1,576 repair buffers against 796 with the first pass's settings, and
-placement's slew repair adds 3,854 buffers in all, against 2,137.
-
-A sixth try set the partition's port buffers free in repair again, since
-held at BUFx4 they gave its timing views weaker drivers, and put the north
-port buffers back halfway to their loads. Its global route was the least
-crowded of the six (2,921 tracks over on 2,633 gcell edges), but detailed
-routing still stopped at 3,945 violations, and the router gave its cause::
+Six layouts of the top from this tree were taken to detailed routing
+earlier in the closure, and none routed (see the tables above and the run
+table). Every try stopped with its markers around the descriptor SRAMs at
+the band's north-east end, where the first pass's layout of cee075b routed
+to one marker. The last try's router gave its cause::
 
     [INFO DRT-9984] Why: the count falls too slowly to reach 0 (7802 to 7512
     in 16 passes). Cure: more room at the places above: a lower density or
     more padding, a larger die, or more layers.
 
-The next step is a lower placement density at the band's east end, in and
-around the east crossbar's region, which stands at half density beside
-the descriptor SRAMs. The top's figures
-therefore remain those of cee075b, and the routed repair stage has not yet
-run on the top.
+Counting the cells of that try's placed database by kind found the crowd:
+all 540 return input nets fed placement buffers (none in the first pass),
+and about 330 of those buffers stood in the band's top rows between x = 150
+and 206 um, the rows nearest the ``ret_in`` pins over ``u_slice_ne``. The
+hold on the return inputs' port nets had moved to their port buffers
+(commit c9405fa), and went with the buffers when they were taken out
+(commit d4572b1). Placement's slew repair then buffered each 250 um wire
+from its pin end, into the corner beside the descriptor SRAMs. Between x = 150 and 185 um and y = 180 and 246 um that
+try had 944 buffers and 1,785 inverters against 487 and 1,171 in the first
+pass.
+
+The top routes again
+--------------------
+
+Each return input now meets one held ``BUFx4`` among the return register's
+cells, with its port net held, so that no repair puts a cell in the band by
+the pins (floorplan document, Return input). Trials from the same netlist
+and partition, each a change from the one above it unless named:
+
+=====  ======================================  ============  ===============  =========================================
+trial  change                                  global route  detailed route   result
+=====  ======================================  ============  ===============  =========================================
+A      return inputs buffered in the strip,    1,511 tracks  1 marker         setup -19.0 ps after global route
+       pins from the spine edge on every       over
+       track; gate ports' buffers held; the
+       first pass's grid
+C      A with the derived grid                 2,570         0                routed repair: +9.6 / +4.7 ps; sign-off:
+                                                                              slack passes, 85 pins over the slew
+                                                                              limit (0.478 ns), VSS drop 2.14%
+D      C, every port buffered halfway, held    3,310         stopped          not taken
+E      C, every port buffered among its        1,843         2 markers        setup -123.2 ps after global route (the
+       cells, held                                                            scan ports' held nets)
+F1     C, return pins from the upper third's   1,741         0                143 return wires over 30% round
+       height on every track; ports' delay
+       cells held after the tree
+F2     F1 on every second track                1,688         0                sign-off: setup +26.2 ps, hold +5.8 ps,
+                                                                              6 pins over the slew limit (0.435 ns),
+                                                                              drop 1.65% VDD, 1.56% VSS
+G      F2, pins handed out by the buffers'     7,558         stopped          the blockage crowded the band's west end
+       places, no cell in the west pin strip
+H      G with the strip soft again and no      1,884         1 marker         29 return wires round, longest 327 um
+       cell at the rows' ends (2 um)
+I      H, return buffers in a region of        7,960         stopped          their wires to the registers crowded
+       their own at the strip's east end                                      the strip
+K      F2, pins on every free M6 track, clear  see below     0                routed repair: +6.7 / +6.0 ps; sign-off:
+       of the supply stacks' landings                                         21 pins over the slew limit (0.355 ns)
+L      F2, pins on every second free track,    see below     0                routed repair: +7.6 / +7.8 ps; sign-off:
+       handed out by the buffers' places                                      setup +2.7 ps, hold +7.2 ps, 3 pins
+       after global placement                                                 over the slew limit at SS (0.336 ns)
+=====  ======================================  ============  ===============  =========================================
+
+Global route figures are the tracks over capacity at the end of the flow's
+global route; sign-off figures are from runs of groups of checks (``--only``)
+on each trial's final database, slack at SS. The base takes F2 (this
+revision's scripts, commit a913fee), so its layout is F2's, built again from
+the committed files: routed repair +18.1 ps setup and +5.8 ps hold, 0
+markers. Trials K and L were built from a913fee's netlist and partition;
+their global routes warned of 3,079 to 4,264 tracks over 115% as the base's
+did, and both ended routed repair with 0 markers.
+
+The return inputs' wires on the base layout (``final.odb``, wire length from
+the database, straight run from pin to buffer):
+
+=====  ==========  =====================  ==============  ===============
+trial  mean, um    more than 30% round    longest, um     longest straight
+=====  ==========  =====================  ==============  ===============
+F2     187         19                     303             243
+K      185         72                     266             219
+L      194         19                     277             191
+=====  ==========  =====================  ==============  ===============
+
+Neither K nor L is taken into this revision: K leaves more pins over the
+limit, and L, though it leaves half as many, 0.1 ns less slow, ends with
+setup +2.7 ps at SS against the base's +26.2 ps. The floorplan document
+gives the cause (Return input).
 
 Partition sign-off
 ------------------
