@@ -250,19 +250,21 @@ signoff: check-tools
 # (TOP_DECK = 0), which makes them partial; signoff-top-drc and
 # signoff-eco-drc run the deck alone. TOP_DECK = 1 runs every check.
 TOP_DECK ?= 0
+# Extra words for every run, such as --record to renew runs/signoff.csv
+SIGNOFF_FLAGS ?=
 TOP_CHECKS := lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,rebuilt,levels,goals,faults,record
 top_only = $(if $(filter 1,$(TOP_DECK)),,--only $(TOP_CHECKS))
 
 .PHONY: signoff-top-drc signoff-eco-drc
 
 signoff-slice:
-	signoff run -j $(SIGNOFF_THREADS) signoff/lsu_slice.toml --out $(BUILD)/signoff/lsu_slice
+	signoff run -j $(SIGNOFF_THREADS) signoff/lsu_slice.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/lsu_slice
 
 signoff-top:
-	signoff run -j $(SIGNOFF_THREADS) signoff/wigtown_lsu.toml $(top_only) --out $(BUILD)/signoff/wigtown_lsu
+	signoff run -j $(SIGNOFF_THREADS) signoff/wigtown_lsu.toml $(SIGNOFF_FLAGS) $(top_only) --out $(BUILD)/signoff/wigtown_lsu
 
 signoff-eco:
-	signoff run -j $(SIGNOFF_THREADS) signoff/wigtown_lsu_eco.toml $(top_only) --out $(BUILD)/signoff/wigtown_lsu_eco
+	signoff run -j $(SIGNOFF_THREADS) signoff/wigtown_lsu_eco.toml $(SIGNOFF_FLAGS) $(top_only) --out $(BUILD)/signoff/wigtown_lsu_eco
 
 signoff-top-drc:
 	signoff run -j $(SIGNOFF_THREADS) signoff/wigtown_lsu.toml --only drc --out $(BUILD)/signoff/wigtown_lsu_drc
