@@ -4,6 +4,11 @@
 include = ["signoff/wigtown_lsu.limits.toml", "signoff/wigtown_lsu.power.toml"]
 design = "designs/wigtown_lsu.json"
 
+# The constraint audit of a mode walks every one of the top's 4,300 ports,
+# and on a loaded machine it passed the time-outs that a patience of 3 gives
+# (60 minutes, on the layout of a913fee)
+patience = 6
+
 [files]
 synth = "build/synth/wigtown_lsu/wigtown_lsu.v"
 def = "build/wigtown_lsu_eco/final.def"
