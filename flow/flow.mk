@@ -122,7 +122,7 @@ LAYOUT_SETTINGS := threads=$(LAYOUT_THREADS) dont_use=$(LAYOUT_DONT_USE)
 stage_words = $(LAYOUT_SETTINGS) settings=$(call stage_settings,$(1),$(2))
 
 .PHONY: floorplan-slice place-slice abstract-slice picture-slice layout-ci-slice
-.PHONY: floorplan-top place-top picture-top picture-final-top check-floorplan-slice check-floorplan-top check-floorplan-bad-input
+.PHONY: floorplan-top place-top picture-top check-floorplan-slice check-floorplan-top check-floorplan-bad-input
 .PHONY: check-floorplan-bad-top
 .PHONY: route-check-slice route-check-top
 
@@ -288,13 +288,6 @@ picture-top: $(TOP_BUILD)/place.png
 $(TOP_BUILD)/place.png: $(TOP_BUILD)/place.def $(SLICE_BUILD)/lsu_slice.lef $(LAYOUT_ROOT)/scripts/layout_picture
 	$(PYTHON_EXE) $(LAYOUT_ROOT)/scripts/layout_picture --tech-lef $(PICTURE_TECH) \
 		$(addprefix --lef ,$(PICTURE_LEFS) $(SLICE_BUILD)/lsu_slice.lef) --def $< --png $@
-
-# Picture of the final top with its signal wires, which runs/ keeps
-picture-final-top: $(TOP_BUILD)/final.png
-
-$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.def $(SLICE_BUILD)/lsu_slice.lef $(LAYOUT_ROOT)/scripts/layout_picture
-	$(PYTHON_EXE) $(LAYOUT_ROOT)/scripts/layout_picture --tech-lef $(PICTURE_TECH) \
-		$(addprefix --lef ,$(PICTURE_LEFS) $(SLICE_BUILD)/lsu_slice.lef) --def $< --png $@ --wires
 
 # Scratch global route of a placement: overflow by layer, the worst places,
 # and the overflow drawn over the layout
