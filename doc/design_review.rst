@@ -108,7 +108,10 @@ in :doc:`spec`.
      - 500 ps in the spine, 335 ps in the partition, 50 ps of skew between
        the port registers and 30 ps of derate.
      - ``scripts/flat_timing.tcl`` at SS and FF, the clocks check of
-       sign-off at each level
+       sign-off at each level. On the layout of commit a913fee flat setup
+       and hold are met (+9.6 and +4.1 ps at SS, +1.4 ps hold at FF), and
+       the boundary clock difference, 58.87 ps at SS, is over the 50 ps
+       (open, in ``signoff/pending``)
    * - second review 1
      - A one-beat store to a line, then a load of that line in the next
        cycle. The load met the line before any sector was written, and an
@@ -171,7 +174,10 @@ in :doc:`spec`.
        With the band's M5 straps twice as far apart and open rows at the
        west pins, a global route of the placed top overflows on 0.4% of its
        gcells and detailed routing ends with no violation (first full pass
-       in the run records). Closed for routing; the wider strap pitch left
-       the top's IR drop open.
+       in the run records). Closed for routing. The wider strap pitch left
+       the top's IR drop open at first; the derived grid of the closure
+       (band straps every 5.4 um east of x = 96 um, SRAM strap pairs, M8
+       and M9 pairs every 6 um) routes with no router violation and drops
+       1.65% (VDD) and 1.56% (VSS) on the layout of commit a913fee.
      - the M7 tally in ``doc/floorplan.rst``,
        ``scripts/check_floorplan.tcl``, the top's global route

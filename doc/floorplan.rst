@@ -788,9 +788,8 @@ carries its own rails and M5 straps in the band, M5 straps of their own over
 its SRAMs, and a mesh on M8 (east and west) and M9 (north and south) over
 the whole die. M9 is fed at the chip's bumps.
 
-The grid that this section derives meets the top's limit, but the layout
-that carries it does not route yet, so the base revision keeps the first
-full pass's grid for now (see `Grid of this revision`_).
+The base revision carries the grid that this section derives (see `Grid of
+this revision`_).
 
 The static IR drop limit of 3% a rail is shared out between the levels,
 since their drops add. A partition may drop 1% from its M5 pins to its
@@ -979,8 +978,8 @@ beside a macro is where the grid is weakest, since an M1 rail has 70 ohm/um,
 so check it again whenever the SRAMs, their clock buffers or the band's
 strap offset move.
 
-The partition's own run and the top's drop at the partition pins would add
-up to these, both within 3%.
+The partition's own drop and the top's drop at the partition pins add up.
+On the redrawn first-pass layout both sums were within 3%:
 
 =====  =================  ========================  ==========
 rail   partition's own    top, at partition pins    sum
@@ -992,30 +991,33 @@ VSS    0.59%              1.21%                     1.80%
 Grid of this revision
 ~~~~~~~~~~~~~~~~~~~~~
 
-The derived grid was laid out twice on the netlist and floorplan of this
-revision, from placement to detailed routing. Its stacks take M6 tracks and
-its SRAM straps M5 tracks where the L1 and descriptor ports' wires cross
-the descriptor SRAMs to the west, and routing did not close there.
+The base revision carries the derived grid. Laid out with the first netlist
+of the closure it did not route (884 and 686 router markers above the
+64x256, with the SRAM straps at 2.7 and 8.1 um), but the cause was not the
+grid: the return inputs had lost their held port nets, and placement's slew
+repair had put about 330 buffers into the band's north-east corner
+(``runs/closure.rst``). With each return input buffered and held, the same
+grid routes to no marker.
 
-==================================  ==================  ===================  ===============
-grid                                global route        router markers left  setup, routed
-==================================  ==================  ===================  ===============
-derived, 64x256 straps at 2.7 um    4,672 tracks over   884                  not reached
-derived, 64x256 straps at 8.1 um    5,110 tracks over   686                  -154.9 ps
-==================================  ==================  ===================  ===============
+Sign-off's whole run on the base layout of commit a913fee read, with the
+workload's power at TT:
 
-Most markers lay between x = 150 and 180 um and y = 200 and 240 um, above
-the 64x256 and beside the 64x21, on M6. Redrawn on the first pass's routed
-top, three lighter variants missed the limit: band straps at 10.8 um
-throughout (2.37%), M8 pairs every 12 um (2.91%) and two rows of cuts in
-every SRAM stack (2.24%).
+=====  ===============================  ===============================  ==========
+rail   top, worst point                 partition's own (its own run)    sum
+=====  ===============================  ===============================  ==========
+VDD    1.65% (11.6 mV), at the          0.31% (2.2 mV)                   1.96%
+       descriptor tag SRAM
+       ``u_desc_cache.u_desc_tag``
+VSS    1.56% (10.9 mV), at a cell of    0.59% (4.1 mV)                   2.14%
+       the band's north edge
+       (x = 65.9, y = 235.4 um)
+=====  ===============================  ===============================  ==========
 
-The base revision therefore keeps the first pass's grid: M5 band straps
-0.12 um wide every 10.8 um, M8 straps 1.6 um wide every 10.8 um, M9 straps
-1.6 um wide every 21.6 um, fed every 50 um along each M9 strap. Its M5 to
-M8 stacks now take two rows of cuts, so that no M6 landing reaches the
-0.64 um limit. Its drop stays over the limit, and a grid that both routes
-and meets 2% is open.
+The top's figure is its worst point anywhere, not at a partition pin, so
+each sum is an upper bound, within the 3% that the two levels share. The
+deck found no marker of a judged rule on the 168 windows that sign-off
+drew, so the grid's stacks keep to the rules (138,928 markers lie in the 14
+rules that stock blocks break too).
 
 Late change
 -----------

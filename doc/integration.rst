@@ -28,20 +28,22 @@ revision gives the exact pin positions.
      - place
    * - ``op_*``, ``clk``, ``rst_n``
      - 2,858
-     - west edge, in the spine band on M4 and M6, the rest on M6 over the two
-       west partitions below the upper third
+     - west edge, y = 126.5 to 235.9 um: in the spine band on M4 and M6, the
+       rest on M6 over ``u_slice_sw``
    * - ``ret_out``
      - 540
-     - west edge, in the spine band on M4 and M6 (base revision), on M6 in
-       the upper third of the edge, y = 267.7 to 316.0 um (late change)
+     - west edge, y = 235.9 to 264.6 um, on M4 and M6 in the spine band and
+       on M6 over ``u_slice_nw`` below the upper third (base revision); on
+       M6 in the upper third of the edge, y = 267.7 to 316.0 um (late
+       change)
    * - ``l1req_*``, ``desc_*``
      - 816
      - east edge, in the spine band on M6, and on M4 clear of the
        descriptor data SRAM
    * - ``ret_in``
      - 540
-     - east edge, over ``u_slice_ne`` on every second M6 track above the
-       corridor's M6 band
+     - east edge, over ``u_slice_ne`` on every second M6 track, in bit order
+       from y = 266.2 to 335.2 um
    * - ``ring_*``, ``scan_*``, ``test_mode``
      - 147
      - north edge, in the column channel on M3, M5 and M7
@@ -183,23 +185,32 @@ stitched the scan outputs are tied low.
 Power
 -----
 
-The block takes VDD and VSS on its M9 straps, at feed points at the pitch of
-the chip's grid rather than along whole straps. Give that pitch before the
-top's grid is drawn, since the block's M9 straps follow it. From the feed
-points to any cell the block keeps its static IR drop within 3% of the supply,
-2% in the top and 1% in each partition. The drop up to the feed points is the
-chip's. The analysis takes 4 mW for each 64x256, 3 mW for each 64x64 and 1 mW
+The block takes VDD and VSS on its M9 straps (2 um wide, a VSS and VDD pair
+every 6 um), fed at the chip's bumps. The grid assumes 16 um bumps on a
+50 um grid for each rail, the first VDD bump centred at x = 15.75, y =
+11.35 um from the block's lower left corner and the VSS grid offset from it
+by 25 um in x and y (``POWER_BUMP_*`` in the top's layout settings). The
+feed points are the points along each M9 strap under a bump of its net:
+704 on VDD and 640 on VSS, listed in ``signoff/wigtown_lsu.power.toml``.
+If the chip's bumps stand elsewhere, give their grid before the top's grid
+is drawn again. From the feed points to any cell the block keeps its static
+IR drop within 3% of the supply, 2% in the top and 1% in each partition.
+The drop up to the feed points is the chip's. On the base revision's layout
+(commit a913fee) sign-off read 1.65% on VDD and 1.56% on VSS in the top, and
+0.31% and 0.59% in the partition's own run, so 1.96% and 2.14% at most from
+a bump to a partition's cell. The analysis takes 4 mW for each 64x256, 3 mW for each 64x64 and 1 mW
 for the 64x21, with the activity of the workload run.
 
 Hand-off views
 --------------
 
-The Makefile builds these views of the base revision from its routed
-database. ``make final-top`` writes the GDS, netlist and SPEF into
-``build/wigtown_lsu`` (``final.gds``, ``final.v``, ``final.spef``), and
-``make abstract-top`` the LEF and Liberty (``wigtown_lsu.lef``,
-``wigtown_lsu_slow.lib``, ``_typical.lib`` and ``_fast.lib``). The
-partition's views are in ``build/lsu_slice``, written the same way.
+``make views`` builds the views of the partition, of the base revision and
+of the late change from their final databases, one folder each under
+``build/views`` (``lsu_slice``, ``wigtown_lsu``, ``wigtown_lsu_eco``), and
+``make check-views`` checks that each folder holds its eleven files, none
+empty, each naming its design. Use the base revision's folder for the
+chip's first full-chip timing run, and the late change's once the operand
+collector and the L1 have fixed their floorplans.
 
 ==========  ================================================================
 view        contents
@@ -213,8 +224,11 @@ Liberty     timing model of the ports at SS, TT and FF, one view a corner
             without their driving cell and case analysis
 netlist     Verilog of the top with its four ``lsu_slice`` instances, and of
             the partition
-SPEF        extracted parasitics of the top and of the partition
-SDC         constraints of the block by mode (``constraints/``)
+SPEF        extracted parasitics, one file for each of SS, TT and FF; the
+            kit has one set of extraction rules, so the three hold the same
+            parasitics
+SDC         constraints by mode, ``_func.sdc`` and ``_shift.sdc`` (the late
+            change's with its 50% budgets)
 ==========  ================================================================
 
 The SRAMs' Liberty views are typical only and carry a 10% derate at every

@@ -347,16 +347,16 @@ the partitions that the top places as macros.
 ==========================  ========  ===============  ===============
 level                       estimate  synthesis        placed
 ==========================  ========  ===============  ===============
-``lsu_slice``, each         22,000    24,439 (+11%)    31,705 (+44%)
-``wigtown_lsu`` own logic   18,000    47,530 (+164%)   72,789 (+304%)
-whole block                 106,000   145,286 (+37%)   199,609 (+88%)
+``lsu_slice``, each         22,000    24,439 (+11%)    30,394 (+38%)
+``wigtown_lsu`` own logic   18,000    47,388 (+163%)   70,442 (+291%)
+whole block                 106,000   145,144 (+37%)   192,018 (+81%)
 ==========================  ========  ===============  ===============
 
-These are the netlists and layouts of commit cee075b. The RTL freeze table
-counts the same netlists with their SRAMs and partition boxes (24,441 and
-47,541). The top's synthesis at commit 011fe8a, whose reset synchronizer
-gates its bypass in a cell of its own, gives 47,399 cells with the same
-12,783 registers.
+These are the netlists and layouts of commit a913fee (the partition's layout
+is that of commit 981cffb, built again). Counted with their SRAMs and
+partition boxes, the netlists hold 24,441 and 47,399 cells. The first full
+pass (commit cee075b) had placed 31,705 cells a partition and 72,789 at the
+top.
 
 Synthesis by unit
 ~~~~~~~~~~~~~~~~~
@@ -468,37 +468,37 @@ Scan does not show as cells of its own. The layout swaps each flip-flop for
 its scan twin in place, under the same name, and stitches the chains through
 the twin's scan input. Scan therefore shows as the ``SDF*`` cells, as many
 as the registers of synthesis, and as area (0.3645 against 0.2916 um2 at
-drive strength x1). The return inputs have no buffers of their own at
-cee075b. Their pins drive the return register, most of them through hold
-delay cells, which count as such.
+drive strength x1). Each return input meets a held buffer of its own
+(``ret_in_buffer``), which counts as a port buffer.
 
-The figures below are those of the layouts of commit cee075b:
+The figures below are those of the layouts of commit a913fee (``make
+cell-count-slice`` and ``make cell-count-top``):
 
 ============================================  ===========  ============  ===========
 kind                                          lsu_slice    wigtown_lsu   whole block
 ============================================  ===========  ============  ===========
-logic from synthesis                          16,248       33,928        98,920
+logic from synthesis                          15,887       33,903        97,451
 scan flip-flops                               8,040        12,783        44,943
 ties                                          0            64            64
-clock tree                                    446          690           2,474
-hold delay cells                              4,622        14,431        32,919
-port buffers                                  960          2,360         6,200
-timing and slew repair                        1,389        8,533         14,089
-placed cells                                  31,705       72,789        199,609
-synthesized cells the layout removed          151          818           1,422
+clock tree                                    451          718           2,522
+hold delay cells                              3,190        11,458        24,218
+port buffers                                  959          2,959         6,795
+timing and slew repair                        1,867        8,557         16,025
+placed cells                                  30,394       70,442        192,018
+synthesized cells the layout removed          512          701           2,749
 taps and end caps (not counted as placed)     1,744        2,899         9,875
-fill and decaps (not counted as placed)       42,944       53,404        225,180
+fill and decaps (not counted as placed)       41,916       52,652        220,316
 ============================================  ===========  ============  ===========
 
-Each partition places 7,266 cells more than it synthesized (30%), and the top
-25,259 (53%). Hold delay cells are the largest part at both levels, and at
-the top they are a fifth of the placed cells. ``make hold-cells-top`` sorts
-them by class. Timing and slew repair comes next (1,292 and 7,500
-``rebuffer``, 95 and 324 ``remap``, 2 and 709 ``load_slew`` cells), then
-the port buffers (at the top 1,820 ``port_buffer`` and 540
-``ret_out_buffer``) and the clock tree. Of the synthesized cells that the
-layout removed, 98 of 151 in the partition and 587 of 818 at the top are
-inverters and buffers.
+Each partition places 5,955 cells more than it synthesized (24%), and the
+top 23,054 (49%). Hold delay cells are the largest part at both levels, and
+at the top they are a sixth of the placed cells (16.3%); ``make
+hold-cells-top`` sorts them by class (9,369 at ports, 905 on paths across
+the partition boundary, 402 on scan hops and 782 internal, 629 of those
+feeding SRAM pins). Timing and slew repair comes next (1,364 and 7,616
+``rebuffer``, 501 and 199 ``remap``, 2 and 739 ``load_slew`` cells), then
+the port buffers (at the top 1,879 ``port_buffer``, 540 ``ret_in_buffer``
+and 540 ``ret_out_buffer``) and the clock tree.
 
 Verification plan
 -----------------

@@ -271,3 +271,65 @@ power 24.2 mW, clock latency 280 ps and skew 20.4 ps at SS, port registers
 57.8% placed utilization, 30,394 placed cells, SLVT 10.38% (3,156 cells).
 Its 3,190 hold cells split into 1,847 at ports, 682 on scan hops and 661
 internal, 607 of those feeding SRAM pins.
+
+The partition's layout of commit a913fee is that of 981cffb, built again
+from the committed files; its sign-off run in the whole run below gave the
+same figures and ``SIGNOFF PASS lsu_slice: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults``.
+
+Top sign-off on the layout of a913fee
+-------------------------------------
+
+A whole ``make signoff`` was started from a clean checkout of commit
+a913fee. Its top run judged every check on the base layout, the deck
+included, and ended::
+
+    SIGNOFF FAIL wigtown_lsu (not signed off): 21 passed; failed: routing, ir,
+    drc, slack, clocks, sdc, constrained, exceptions, record; open: electrical;
+    not applicable: frozen, antenna, faults
+
+Four of the failures were the pending list's: routing, IR drop, slack and
+the deck passed, and their rows (written for cee075b) had to go::
+
+    fail pending/*: nothing fails under the pending row wigtown_lsu:drc: remove the row
+    note: the deck ran on 168 of the die's 840 windows; --seed draws others
+    note: 138928 markers lie in 14 rules that stock blocks break too, and are not judged
+    drop/VDD  1.6506 % (at most 2), 11.6 mV at u_desc_cache.u_desc_tag.u_macro (159.411, 189.12)
+    drop/VSS  1.5553 % (at most 2), 10.9 mV at _053810_ (65.88, 235.44)
+
+The constraint audit of the functional mode at SS (which the sdc, clocks,
+constrained and exceptions checks share) had not finished after the 60
+minutes that a patience of 3 allows, while trial layouts and the deck ran
+beside it on the same machine::
+
+    error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
+
+The record check failed on the first pass's recorded figures (setup -8.8
+ps, wire length 1.41e6 um). The top's configurations now take a patience of
+6, the stale rows are gone, and the release run renews the record. The run
+was stopped after the top's checks, since its pending list was wrong for
+the late change too: a row named after the late change's configuration must
+name one of its checks, and ``wigtown_lsu_eco:corridor`` did not, which
+fails a run before it starts (``SIGNOFF ERROR``).
+
+Figures of that run, all from the same layout as this revision's base:
+
+=========================  =========  =========  =========
+figure                     SS         TT         FF
+=========================  =========  =========  =========
+setup WNS, func            +26.2 ps   +150.6 ps  +203.2 ps
+hold WNS, func             +21.5 ps   +16.6 ps   +5.8 ps
+setup WNS, shift           +5,254 ps  +5,480 ps  +5,605 ps
+hold WNS, shift            +21.5 ps   +16.6 ps   +5.8 ps
+slew, pins over 0.32 ns    6          3          1
+=========================  =========  =========  =========
+
+TNS is 0 in every mode and corner. Power 183.3 mW (152.2 mW in the
+macros), placed cells 70,442, cell area 10,018 um2, wire 1.379e6 um, 0
+router violations, SLVT 4.86%. Flat timing on that layout
+(``make flat-timing``): func SS setup +9.6 ps, hold +4.1 ps; FF setup +196.2
+ps, hold +1.4 ps; clock insertion 571 ps and skew 68.3 ps at SS (302 and
+35.2 ps at FF); boundary clock difference 58.87 ps at SS, over the 50 ps
+budget, and 20.68 ps at FF. Hold cells at the top: 11,458 (9,369 port, 905
+boundary, 402 scan hop, 782 internal) against 14,431 on cee075b, with
+placed utilization 62.7% against 63.1%.

@@ -35,6 +35,12 @@ run                         level         stage reached          WNS, ps      TN
 :doc:`closure`              wigtown_lsu   route, all ports held  n/a          n/a         n/a     4,572 tracks     416    n/a
 :doc:`closure`              wigtown_lsu   route, gate buffers    n/a          n/a         n/a     3,232 tracks     559    n/a
 :doc:`closure`              wigtown_lsu   route, free partition  -206.0       -3,431.0    -1.0    2,921 tracks     3,945  n/a
+:doc:`closure`              wigtown_lsu   routed repair, C       +9.6         0           +4.7    2,570 tracks     0      n/a
+:doc:`closure`              wigtown_lsu   routed repair, F2      +18.1        0           +5.8    1,688 tracks     0      n/a
+:doc:`closure`              lsu_slice     sign-off, a913fee      +34.4        0           +9.3    none             0      5,230
+:doc:`closure`              wigtown_lsu   sign-off, a913fee      +26.2        0           +5.8    n/a              0      10,018
+:doc:`closure`              wigtown_lsu   routed repair, K       +6.7         0           +6.0    n/a              0      n/a
+:doc:`closure`              wigtown_lsu   sign-off, L (partial)  +2.7         0           +7.2    n/a              0      n/a
 ==========================  ============  =====================  ===========  ==========  ======  ===============  =====  ==========
 
 Synthesis slack is the synthesis report's, with wires estimated by fan-out and
