@@ -4,10 +4,11 @@
 include = ["signoff/wigtown_lsu.limits.toml", "signoff/wigtown_lsu.power.toml"]
 design = "designs/wigtown_lsu.json"
 
-# The constraint audit of a mode walks every one of the top's 4,300 ports,
-# and on a loaded machine it passed the time-outs that a patience of 3 gives
-# (60 minutes, on the layout of a913fee)
-patience = 6
+# The constraint audit of a mode, which the clocks, constrained and
+# exceptions checks share, searches from each of the top's 5,031 ports twice:
+# 119 minutes on the layout of a913fee, against the 60 that a patience of 3
+# gives and the 120 of 6
+patience = 12
 
 [files]
 synth = "build/synth/wigtown_lsu/wigtown_lsu.v"
