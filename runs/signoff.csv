@@ -21,16 +21,16 @@ wigtown_lsu,bench_first_request_latency,11
 wigtown_lsu,bench_lanes_per_cycle,16
 wigtown_lsu,bench_requests_per_cycle,1
 wigtown_lsu,bench_store_bytes_per_cycle,32
-wigtown_lsu,cell_area_um2,10105.2
+wigtown_lsu,cell_area_um2,10018.4
 wigtown_lsu,core_area_um2,18482.2
 wigtown_lsu,die_area_um2,82125.5
-wigtown_lsu,excepted_endpoints,2332
+wigtown_lsu,excepted_endpoints,1188
 wigtown_lsu,exceptions,18
-wigtown_lsu,hold_slack_ns,-0.003468
+wigtown_lsu,hold_slack_ns,0.005767
 wigtown_lsu,max_delays_ns,14.943
 wigtown_lsu,period_ns,0.943
-wigtown_lsu,power_mw,182.574
-wigtown_lsu,setup_slack_ns,-0.008776
-wigtown_lsu,synth_cells,47530
+wigtown_lsu,power_mw,183.313
+wigtown_lsu,setup_slack_ns,0.026249
+wigtown_lsu,synth_cells,47388
 wigtown_lsu,timed_endpoints,61990
-wigtown_lsu,wire_length_um,1.41189e+06
+wigtown_lsu,wire_length_um,1.37878e+06
