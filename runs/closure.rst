@@ -333,3 +333,42 @@ ps, hold +1.4 ps; clock insertion 571 ps and skew 68.3 ps at SS (302 and
 budget, and 20.68 ps at FF. Hold cells at the top: 11,458 (9,369 port, 905
 boundary, 402 scan hop, 782 internal) against 14,431 on cee075b, with
 placed utilization 62.7% against 63.1%.
+
+The clean run of 48246ec
+------------------------
+
+``make signoff THREADS=8 SIGNOFF_THREADS=8 SIGNOFF_FLAGS=--record`` from a
+clean checkout of commit 48246ec (the layout scripts of a913fee, the top's
+deck left out, patience 6), with an empty ``build/``. Its verdict
+lines::
+
+    SIGNOFF PASS lsu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PARTIAL wigtown_lsu (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, faults, record; not run: drc
+
+Excerpts of the top's report::
+
+    OPEN  electrical   7 of 13 items passed
+          fail slew/func/SS: 6 pins over; worst ret_in_buffer1007/A 0.4347 ns (at most 0.32), ret_in_buffer922/A 0.3902 ns
+          fail slew/func/TT: 3 pins over; worst ret_in_buffer1007/A 0.3876 ns
+          fail slew/func/FF: 1 pins over; worst ret_in_buffer1007/A 0.3646 ns
+    PASS  slack        36 of 36 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  exceptions   3 of 3 items passed, 8293 s
+    PASS  clocks       16 of 16 items passed, 8294 s
+    PASS  constrained  19 of 19 items passed, 8295 s
+    PASS  levels       1 of 1 items passed
+    figures: synth_cells=47388 die_area_um2=82126 core_area_um2=18482 cell_area_um2=10018
+             wire_length_um=1.3788e+06 power_mw=183.31 setup_slack_ns=0.026249 hold_slack_ns=0.005767
+
+The top's constraint audit, which the clocks, constrained and exceptions
+checks share, took 119 of the 120 minutes that a patience of 6 allows
+(13:43 to 15:42 by the audit's files), so the top's configurations now take
+a patience of 12. Clock figures of the top at SS: insertion 500 ps, skew
+36.7 ps, port registers 19.2 ps from the mean (limit 47 ps). The
+partition's figures equal those of its run on 981cffb above. The project's
+checks that the run reached: scan shift, floorplan, hold cells and cell
+count at both levels, SLVT share, and flat timing, which fails on the
+boundary clock difference alone (58.87 ps at SS against 50 ps). The run
+went on to the late change after these figures were taken; its late
+change's sign-off, about two hours, is not part of this record.

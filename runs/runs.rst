@@ -41,6 +41,8 @@ run                         level         stage reached          WNS, ps      TN
 :doc:`closure`              wigtown_lsu   sign-off, a913fee      +26.2        0           +5.8    n/a              0      10,018
 :doc:`closure`              wigtown_lsu   routed repair, K       +6.7         0           +6.0    n/a              0      n/a
 :doc:`closure`              wigtown_lsu   sign-off, L (partial)  +2.7         0           +7.2    n/a              0      n/a
+:doc:`closure`              lsu_slice     sign-off, 48246ec      +34.4        0           +9.3    none             0      5,230
+:doc:`closure`              wigtown_lsu   sign-off, 48246ec      +26.2        0           +5.8    n/a              n/a    10,018
 ==========================  ============  =====================  ===========  ==========  ======  ===============  =====  ==========
 
 Synthesis slack is the synthesis report's, with wires estimated by fan-out and
