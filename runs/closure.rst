@@ -372,3 +372,22 @@ count at both levels, SLVT share, and flat timing, which fails on the
 boundary clock difference alone (58.87 ps at SS against 50 ps). The run
 went on to the late change after these figures were taken; its late
 change's sign-off, about two hours, is not part of this record.
+
+A run of ``make signoff-eco`` on the late change built from the same base
+layout (``make eco-top``, patience 6) ran beside the clean run and had not
+finished its constraint audit when this record was written. By then 22
+checks had passed (lock, rebuilt, placement, design, size, grid, structure,
+crossings, equiv, frozen, rtl, bench, parasitics, corners, coverage, power,
+lvs, routing, gatesim, macros, ir, mutants) and two were open::
+
+    OPEN  electrical   7 of 13 items passed
+          fail slew/func/SS: 8 pins over; worst ret_in_buffer1007/A 0.4345 ns (at most 0.32), ret_in_buffer922/A 0.4047 ns
+    OPEN  slack        35 of 36 items passed
+          fail setup/func/SS: -0.042286 ns (at least 0), op_valid to u_op_in.g_column[1].u_gate_first.u_icg/ENA;
+          11 of 29787 endpoints miss, by 0.196 ns in all
+
+The late change's own script reported -46.0 ps on ``op_*`` and +16.5 ps on
+``l1req_*`` at SS after its 30 SLVT swaps; ``make eco-share`` moved 540 of
+the top's 70,449 cells (0.77%) and none of a partition's, and ``make
+check-corridor-eco`` found three other nets on M7 inside the corridor
+(``_013323_``, ``net2360``, ``scan_out[1]``).
