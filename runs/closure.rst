@@ -368,10 +368,12 @@ a patience of 12. Clock figures of the top at SS: insertion 500 ps, skew
 36.7 ps, port registers 19.2 ps from the mean (limit 47 ps). The
 partition's figures equal those of its run on 981cffb above. The project's
 checks that the run reached: scan shift, floorplan, hold cells and cell
-count at both levels, SLVT share, and flat timing, which fails on the
-boundary clock difference alone (58.87 ps at SS against 50 ps). The run
-went on to the late change after these figures were taken; its late
-change's sign-off, about two hours, is not part of this record.
+count at both levels, SLVT share, the top's feed points and corridor, and
+flat timing, which fails on the boundary clock difference alone (58.87 ps
+at SS against 50 ps); all but flat timing pass. The run then built the late
+change (0 cells added, 540 moved, op_* -46.0 ps and l1req_* +16.5 ps at SS
+by its script) and was in the late change's sign-off, about two hours,
+when this record was written.
 
 A run of ``make signoff-eco`` on the late change built from the same base
 layout (``make eco-top``, patience 6) ran beside the clean run and had not
