@@ -767,7 +767,22 @@ own registers.
 
 The partition's tree is built first. Its timing views carry its insertion
 delay, and the top balances to that latency, so that the port registers on
-the two sides of a boundary are within 50 ps. The limits are:
+the two sides of a boundary are within 50 ps. On the routed layout of commit
+a913fee they were not: flat timing at SS put the top's boundary registers
+at 540.1 ps on the mean (529.2 to 571.3 ps) and the partitions' port
+registers at 509.5 ps (302 ps behind each clock pin at 207 to 210 ps), so
+that every boundary pair had the top's register later, by 15.5 to 58.9 ps.
+The tree had left 18 ps of that offset already on placement estimates, and
+routing the top's longer branches added the rest. The top's clock tree
+stage therefore delays each partition's clock pin after the tree is built
+(``flow/wigtown_lsu/partition_clock.tcl``): a ``BUFx12f``, a buffer of the
+kind that the tree is made of, stands in the band's edge row by each
+partition's clock pin and adds 23 to 32 ps at SS on placement estimates
+(``PARTITION_CLOCK_DELAY`` aims at 25 ps), which centres the span. A buffer
+scales across corners as the tree's own do, so the difference shrinks at
+FF with the rest of the tree. The cost falls on paths from a partition to
+the top, which the repairs after the tree then time on the delayed pins.
+The limits are:
 
 * insertion at most 595 ps from ``clk`` to every register, flat
 * skew at most 100 ps

@@ -105,7 +105,8 @@ SLICE_FLOORPLAN_HOOKS := $(addprefix $(LAYOUT_FLOW)/lsu_slice/,outline.tcl pins.
 SLICE_CTS_HOOKS := $(LAYOUT_ROOT)/constraints/lsu_slice_shift.sdc
 TOP_FLOORPLAN_HOOKS := $(addprefix $(LAYOUT_FLOW)/wigtown_lsu/,geometry.tcl outline.tcl pins.tcl macros.tcl keepouts.tcl \
 	pdn.tcl power_sources.tcl fastroute.tcl) $(LAYOUT_ROOT)/tools/return_routing.tcl
-TOP_CTS_HOOKS := $(LAYOUT_ROOT)/constraints/wigtown_lsu_shift.sdc $(LAYOUT_FLOW)/wigtown_lsu/post_cts.tcl
+TOP_CTS_HOOKS := $(LAYOUT_ROOT)/constraints/wigtown_lsu_shift.sdc $(LAYOUT_FLOW)/wigtown_lsu/post_cts.tcl \
+	$(LAYOUT_FLOW)/wigtown_lsu/partition_clock.tcl
 TOP_FINAL_HOOKS := $(LAYOUT_FLOW)/wigtown_lsu/layer_rc.tcl
 
 # Hooks of a level's stage and of the stages before it: $(call stage_hooks,LEVEL,STAGE)

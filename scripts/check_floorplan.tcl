@@ -221,7 +221,7 @@ foreach inst [$block getInsts] {
     set macro_area [expr { $macro_area + [master_area $master] }]
   } elseif { ![$master isFiller] } {
     set cell_area [expr { $cell_area + [master_area $master] }]
-    if { [regexp {^(rebuffer|split|clone|wire|hold|gate_buffer|load_slew|max_cap|port_buffer|ret_in_buffer|ret_out_buffer|sram_clock_buffer|clkbuf|clkload)} [$inst getName]] } {
+    if { [regexp {^(rebuffer|split|clone|wire|hold|gate_buffer|load_slew|max_cap|port_buffer|ret_in_buffer|ret_out_buffer|sram_clock_buffer|partition_clock_buffer|clkbuf|clkload)} [$inst getName]] } {
       set added_area [expr { $added_area + [master_area $master] }]
     }
   }

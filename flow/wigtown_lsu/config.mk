@@ -153,6 +153,17 @@ export POST_CTS_TCL = $(LAYOUT_DIR)/wigtown_lsu/post_cts.tcl
 export LAYOUT_FUNC_SDC = $(LAYOUT_DIR)/../constraints/wigtown_lsu_func.sdc
 export LAYOUT_SHIFT_SDC = $(LAYOUT_DIR)/../constraints/wigtown_lsu_shift.sdc
 
+# Partition clock delay, in ps at the slow corner, and its buffer
+# partition_clock.tcl delays each partition's clock pin by about this much
+# after the tree is built. On the layout of commit a913fee the top's boundary
+# registers were 15.5 to 58.9 ps later than the partition registers that
+# they exchange data with (flat timing, slow corner, 30.6 ps on the mean),
+# against the 50 ps that the port budgets assume: 25 ps brings that span to
+# about -10 to +34 ps. One BUFx12f by the pin adds 23 to 31 ps on placement
+# estimates, a BUFx4 42 ps.
+export PARTITION_CLOCK_DELAY = 25
+export PARTITION_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
+
 # Hold repair margin, in ps
 # The hold uncertainty (8 ps) is the specification's margin. The routed
 # repair settles the last ps on extracted parasitics, so the tree's and the

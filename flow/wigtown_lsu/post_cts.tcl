@@ -1,5 +1,7 @@
-# Timing repair on the built tree, then the ports' first cells held
+# Partition clock delay, timing repair on the built tree, then the ports'
+# first cells held
 
+source [file join $::env(LAYOUT_DIR) wigtown_lsu partition_clock.tcl]
 source [file join $::env(LAYOUT_DIR) common post_cts.tcl]
 
 # Hold each port whose net meets only buffers or delay cells, with them
