@@ -342,10 +342,31 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_co
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 source_step_tcl POST DETAIL_ROUTE
 
-# Name the other nets that the router moved into the corridor
+# Lead the other nets out of the corridor
 # The router moves neighbours of the changed nets, and with the blockages
-# gone it may lead some into the corridor. The corridor check fails on them.
+# gone it may lead some into the corridor. Each such net loses its wires and
+# is routed again with no global routing capacity left in the corridor's
+# bands, so that its new path runs outside them; the return outputs keep
+# theirs. The corridor check fails on what remains after the last round.
 set intruders [corridor_intruders $block $bands]
+set dbu [$block getDbUnitsPerMicron]
+for { set round 1 } { [llength $intruders] > 0 && $round <= 3 } { incr round } {
+  puts "ECO: corridor round $round, [llength $intruders] other nets inside:\
+    [lrange [lmap net $intruders { $net getName }] 0 9]"
+  global_route -start_incremental
+  dict for {layer band} $bands {
+    lassign $band left bottom right top
+    set_global_routing_region_adjustment [list [expr { $left / double($dbu) }] [expr { $bottom / double($dbu) }] \
+      [expr { $right / double($dbu) }] [expr { $top / double($dbu) }]] -layer $layer -adjustment 1.0
+  }
+  foreach net $intruders {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc_$round.rpt -verbose 1
+  source_step_tcl POST DETAIL_ROUTE
+  set intruders [corridor_intruders $block $bands]
+}
 if { [llength $intruders] > 0 } {
   utl::warn FLW 909 "eco: [llength $intruders] other nets inside the corridor:\
     [lrange [lmap net $intruders { $net getName }] 0 9]"
