@@ -216,46 +216,34 @@ ci-floorplan:
 # Whole build and sign-off
 # Every level from synthesis to GDS, the partition's abstract from its final
 # database, then the sign-off command on each level and the project's own
-# checks. Each step runs even when one before it failed, unless it needs that
-# step's result, and the summary lists every failure.
+# checks, with independent steps side by side (scripts/signoff_all, which
+# logs each step under $(BUILD)/signoff_steps). Each step runs even when one
+# before it failed, unless it needs that step's result, and the summary
+# lists every failure.
 SIGNOFF_THREADS ?= 8
 
 signoff: check-tools
-	@passed=0; failed=0; failures=; \
-	step() { echo "signoff: $$1"; if $(MAKE) --no-print-directory $$1; then passed=$$((passed + 1)); \
-		else failed=$$((failed + 1)); failures="$$failures $$1"; echo "signoff: $$1 failed"; fi; }; \
-	if $(MAKE) --no-print-directory synth final-slice abstract-slice; then \
-		passed=$$((passed + 1)); step signoff-slice; step scan-shift-slice; step check-floorplan-final-slice; \
-		step hold-cells-slice; step cell-count-slice; \
-		if $(MAKE) --no-print-directory final-top abstract-top; then \
-			passed=$$((passed + 1)); step signoff-top; step scan-shift-top; step flat-timing; step slvt-share; \
-			step check-floorplan-final-top; step check-power-sources; step check-corridor; \
-			step hold-cells-top; step cell-count-top; \
-			if $(MAKE) --no-print-directory eco-top; then \
-				passed=$$((passed + 1)); step signoff-eco; step eco-share; step check-corridor-eco; \
-				step check-views; \
-			else failed=$$((failed + 1)); failures="$$failures eco-top"; fi; \
-		else failed=$$((failed + 1)); failures="$$failures final-top"; fi; \
-	else failed=$$((failed + 1)); failures="$$failures final-slice"; fi; \
-	step reset-check; step synth-units; \
-	for bad in reset-check-bad scan-shift-bad check-power-sources-bad flat-timing-bad slvt-share-bad check-corridor-bad \
-		check-floorplan-bad-input check-floorplan-bad-top eco-share-bad check-corridor-eco-bad hold-cells-bad \
-		cell-count-bad synth-units-bad check-views-bad; do step $$bad; done; \
-	echo "signoff: $$passed passed, $$failed failed:$$failures"; \
-	[ $$failed -eq 0 ]
+	MAKE="$(MAKE)" scripts/signoff_all $(BUILD)/signoff_steps
+
+# The steps that scripts/signoff_all runs besides the checks' own targets
+build-slice:
+	$(MAKE) synth final-slice abstract-slice
+
+build-top:
+	$(MAKE) final-top abstract-top
 
 # The sign-off command on each level, one whole run at a time
-# At the top the deck takes most of a run (about 100 minutes on 8 threads),
-# so the top's runs leave it out while other groups are still open
-# (TOP_DECK = 0), which makes them partial; signoff-top-drc and
-# signoff-eco-drc run the deck alone. TOP_DECK = 1 runs every check.
-TOP_DECK ?= 0
+# At the top the deck takes 60 to 100 minutes on 8 threads, beside the
+# constraint audit's two hours on one. TOP_DECK = 0 leaves it out, which
+# makes a run partial, for runs while other groups are open; signoff-top-drc
+# and signoff-eco-drc then run the deck alone.
+TOP_DECK ?= 1
 # Extra words for every run, such as --record to renew runs/signoff.csv
 SIGNOFF_FLAGS ?=
 TOP_CHECKS := lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,rebuilt,levels,goals,faults,record
 top_only = $(if $(filter 1,$(TOP_DECK)),,--only $(TOP_CHECKS))
 
-.PHONY: signoff-top-drc signoff-eco-drc
+.PHONY: signoff-top-drc signoff-eco-drc build-slice build-top
 
 signoff-slice:
 	signoff run -j $(SIGNOFF_THREADS) signoff/lsu_slice.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/lsu_slice
