@@ -18,6 +18,17 @@ remove_fillers
 repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
+# Repair the slew of the scan enable and test mode trees on the routed wires
+# Case analysis holds both ports constant in functional mode, so the rounds
+# above leave their nets alone, while sign-off checks their slew in every
+# mode. Time the ports as ordinary inputs with no path from them, so that
+# only their slew and load count, then go back to the functional constraints.
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_false_path -from [get_ports {scan_en test_mode}]
+repair_routed_timing -rounds 1 -skip_hold -setup_margin $::env(ROUTED_SETUP_MARGIN) \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)]
+read_sdc $::env(LAYOUT_FUNC_SDC)
+
 # Mend what markers the rounds left, then fill the rows again
 set left [finish_route]
 puts "Routed repair: $left route markers left"
