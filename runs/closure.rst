@@ -393,3 +393,166 @@ The late change's own script reported -46.0 ps on ``op_*`` and +16.5 ps on
 the top's 70,449 cells (0.77%) and none of a partition's, and ``make
 check-corridor-eco`` found three other nets on M7 inside the corridor
 (``_013323_``, ``net2360``, ``scan_out[1]``).
+
+Boundary clock, return inputs and the corridor
+----------------------------------------------
+
+Flat timing of a913fee's layout failed on the boundary clock difference
+alone: 58.87 ps at SS against the 50 ps that the port budgets assume
+(20.68 ps at FF). A session that wrote out every one of the 33,436
+register pairs across a partition boundary at SS showed that the top's
+register was the later one in every pair:
+
+==============================  ======  =========================
+pairs                           count   launch less capture, ps
+==============================  ======  =========================
+top to a partition              4,812   +17.6 to +58.9
+a partition to the top          28,604  -48.9 to -15.5
+==============================  ======  =========================
+
+The partitions' port registers arrive 302 ps behind their clock pins
+(207 to 210 ps), at 509.5 ps on the mean, and the top's boundary registers
+at 540.1 ps (529.2 to 571.3 ps). The offset was 18 ps already in the
+clock tree stage's own timing on placement estimates (top registers 532.7
+ps on the mean, partition pins 211 to 215 ps) and grew to 31 ps on the
+routed tree. The top's clock tree stage now puts a ``BUFx12f`` by each
+partition's clock pin (``flow/wigtown_lsu/partition_clock.tcl``), which
+adds 23 to 32 ps at SS on placement estimates. A ``BUFx4`` at the leaf
+that drives two partitions, the first try, added 60 ps, and setup after
+the tree's repair fell to -74 ps; a ``BUFx4`` by the pin added 42 ps.
+
+For the late change's operand budget, trial Q built the base's tree with
+the tree builder's clock gate copies allowed (``-clone_clock_gates``), so
+that a copy near its registers would take its clock later than the
+operand clock gates, which stand about 230 ps ahead of the registers'
+mean. The tree builder made no copy (44 gates before and after), and the
+trial was stopped after the clock tree stage.
+
+Return inputs, on this revision's netlist:
+
+=====  ======================================  ============  ===============  =========================================
+trial  change                                  global route  detailed route   result
+=====  ======================================  ============  ===============  =========================================
+M      F2 with the return input buffers in a   5,528 tracks  stopped at       the buffers' wires to the registers
+       region of their own between the         over          10,260 markers   crowded the band's north edge, as in I
+       return register's strip and the east                  in the fifth
+       crossbar (x = 138.2 to 153.9 um)                      iteration
+P      F2 with wires twice the layers' width   1,476         0 (1,760 s)      sign-off: 69 pins over the slew limit at
+       (non-default rule) and a 230 um bound                                  SS (0.420 ns), 17 at TT, 4 at FF
+       on their length; partition clock
+       buffers
+R      P with wires of the layers' width       2,188         0 (630 s)        commit 68c0aeb, the clean run below:
+                                                                              2 return inputs over the slew limit at
+                                                                              SS (0.373 ns), 1 at TT (0.326 ns)
+U      R with the routed repair's round for    1,825         0                sign-off: no return input over the
+       the scan enable trees, and the pins                                    limit; 6 of ``u_slice_ne``'s
+       handed out by the buffers' places                                      ``lane_data`` pins over theirs at SS
+       after global placement (as L)                                          (0.384 ns against 0.319 ns); setup
+                                                                              +39.6 ps, hold +1.8 ps
+=====  ======================================  ============  ===============  =========================================
+
+The wide wires of trial P took more room over ``u_slice_ne``: 144 of the
+540 ran more than 30% round (19 on F2), the mean length grew from 187 to
+209 um, the longest to 350 um, and 166 wires exceeded the bound (50 on
+F2). Its flat timing passed (boundary clock difference 28.08 ps at SS and
+16.79 ps at FF; setup +4.4 ps, hold +21.9 ps at SS; hold +8.5 ps at FF),
+which the partition clock buffers gave, and its own level's slack passed
+(setup +24.9 ps, hold +8.0 ps).
+
+Trial R is this revision (commit 68c0aeb). The bound on the return inputs'
+length kept their wires straight: on its routed layout the 540 wires are
+179 um long on the mean (187 on F2), one runs more than 30% round (19 on
+F2), the longest is 258 um (303), and 28 exceed the bound (50), all of them
+straight runs of 230 to 245 um from a pin to a buffer at the strip's west
+end. Its detailed route took 630 s. The wires of trial U are 180 um long on
+the mean, the longest 229 um, the longest straight run 184 um, and none
+runs more than 30% round; it was not taken, for the partition input pins
+that it left slow.
+
+Partition release run
+---------------------
+
+``signoff run -j 4 signoff/lsu_slice.toml --release`` ran on the
+partition's layout at commit 37e4429 (the layout of 981cffb, built again,
+which the clean run below rebuilt unchanged). A release runs every check,
+counts no extra bench and compares the figures with ``runs/signoff.csv``
+(``record``: 19 of 19 items within 2%)::
+
+    SIGNOFF PASS lsu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's and the late change's release runs were not made: with items
+open they cannot pass, and the record has to be renewed by a run of its own
+before a release compares with it.
+
+The clean run of 68c0aeb
+------------------------
+
+``make signoff`` ran on a clean checkout of commit 68c0aeb with an empty
+``build/``, in one go, the steps side by side (``scripts/signoff_all``),
+the deck included at the top, and ``SIGNOFF_FLAGS=--record``.
+It began at 18:07 and the partition's sign-off ended 23 minutes in, the
+top's build 27 minutes in, the late change's build 8 minutes after that;
+the top's sign-off took 130 minutes beside the late change's, most of it
+in the constraint audit.
+
+Verdicts::
+
+    SIGNOFF PASS lsu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN wigtown_lsu (not signed off): 29 passed; open: electrical; not applicable: frozen, antenna, faults, record
+    SIGNOFF OPEN wigtown_lsu_eco (not signed off): 29 passed; open: slack, electrical; not applicable: antenna, faults, record
+
+Excerpts of the top's report::
+
+    OPEN  electrical   9 of 13 items passed, 891 s
+          fail slew/func/SS: 68 pins over; worst u_coalescer.ir_line[8][22]$_DFF_P_/SE 0.4261 ns (at most 0.32),
+               rebuffer1644/A 0.4261 ns (at most 0.32)
+          fail slew/func/TT: 1 pins over; worst ret_in_buffer925/A 0.3262 ns (at most 0.32)
+    PASS  slack        36 of 36 items passed, 904 s
+          setup/func/SS 0.031185 ns, u_slice_ne/tag_lane[40] to u_coalescer.ir_match[12]$_DFF_P_/D
+          hold/func/FF 0.010078 ns, u_coalescer.skid_entry[181]$_DFF_P_/QN to u_coalescer.head_entry[181]$_DFF_P_/SI
+    PASS  ir           2 of 2 items passed, 1908 s
+          drop/VDD 1.6899 % (at most 2), drop/VSS 1.4464 % (at most 2)
+    PASS  drc          3 of 3 items passed, 6230 s
+    PASS  clocks       16 of 16 items passed, 7786 s
+          port_skew/func/SS/clk 0.020783 ns (at most 0.04715), mean 0.4293
+    figures: synth_cells=47388 die_area_um2=82126 core_area_um2=18482 cell_area_um2=9683.6
+             wire_length_um=1.3591e+06 power_mw=182.61 setup_slack_ns=0.031185
+
+The 68 pins over the slew limit at SS are 60 scan enable pins and 4
+buffer inputs and 2 buffer outputs on two scan enable nets (net1622, a ``BUFx2`` driving 47
+``SE`` pins and 3 buffers, 0.426 ns; net1839, 0.326 ns) and two return
+inputs (``ret_in_buffer925/A`` 0.373 ns, ``ret_in_buffer922/A`` 0.337 ns).
+Case analysis holds ``scan_en`` constant in functional mode, so no repair
+after placement, where the scan enable tree is built, saw those nets on
+routed wires. The routed repair stage now gives them a round of their own
+with ``scan_en`` and ``test_mode`` timed as plain inputs with no path from
+them (commit cb01509). Run again from the routed repair stage on the clean
+run's routed database, it split net1622 (24 and 29 loads) and moved its
+drivers to SLVT, and sign-off's electrical and slack checks on the result
+(``--only electrical,slack``) found only the two return inputs over the
+limit at SS (the same 0.373 and 0.337 ns) and one at TT (0.326 ns), with
+slack passing. The whole sign-off of that layout has not run.
+
+Figures of the clean run by level and corner (ps; TNS is 0 everywhere):
+
+==================  ===========  ===========  ===========  ===========  ===========  ===========
+figure              slice SS     slice FF     top SS       top FF       flat SS      flat FF
+==================  ===========  ===========  ===========  ===========  ===========  ===========
+setup, func         +34.4        +180.8       +31.2        +203.8       +10.4        +203.9
+hold, func          +24.2        +9.3         +30.2        +10.1        +28.3        +9.8
+setup, shift        +5,671       +5,818       +5,254       +5,603       +5,268       +5,628
+hold, shift         +24.2        +9.3         +30.2        +10.1        +28.3        +9.8
+==================  ===========  ===========  ===========  ===========  ===========  ===========
+
+Flat timing: clock insertion 455.7 to 490.8 ps at SS (skew 35.1 ps) and
+242.8 to 274.9 ps at FF (32.1 ps), boundary clock difference 22.24 ps at
+SS and 27.27 ps at FF against 50 ps (9.44 and 11.52 ps on the mean). The
+top alone: clock latency 429 ps on the mean at SS, skew 31.0 ps, port
+registers 20.8 ps from the mean; IR drop 1.69% VDD and 1.45% VSS, which
+with the partition's 0.31% and 0.59% gives 2.00% and 2.04% against 3%;
+power 182.6 mW (152.2 mW in the SRAMs and partitions); 0 judged DRC
+markers (136,528 stock); utilization 53.3% planned and 61.1% placed; SLVT
+5.60%; 66,466 placed cells, 7,481 of them hold cells (5,749 at ports, 77
+on paths across the partition boundary, 717 on scan hops and 938 internal,
+593 of those feeding SRAM pins), against 11,458 on a913fee's layout; die
+82,125.5 um2.

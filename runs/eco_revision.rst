@@ -210,3 +210,61 @@ Open
   sign-off run; sdc, clocks, constrained and exceptions were stopped before a
   verdict.
   ``record`` has no row for ``wigtown_lsu_eco`` in ``runs/signoff.csv``.
+
+On the clean run of 68c0aeb
+---------------------------
+
+The clean run of commit 68c0aeb built the late change on that run's routed
+base (``make eco-top`` inside ``make signoff``, 8 minutes) and signed it
+off beside the base. The script moved the 540 return output buffers (5.52
+um on the mean, 11.56 um at most) and resized 594 cells (540 buffers to
+``BUFx6f``, 54 threshold swaps), added none, and routed 1,080 nets again.
+Its reroute led three other nets (``_017436_``, ``_017957_``,
+``_017987_``) into the corridor; one round of routing them again with no
+global routing capacity in the corridor's bands (commit c80ec20) led them
+out, and ``make check-corridor-eco`` passed (540 return nets on M6 and 484
+on M7 inside, 0 other nets). ``make eco-share``: 540 of the top's 66,473
+cells moved (0.81% against 5%), none in any partition (3%).
+
+Port timing by ``make eco-timing`` and ``make eco-timing-base`` on that
+run's final databases:
+
+===========================================  ==============  =============  ==========
+figure (SS)                                  base, 40%       base, 50%      ECO, 50%
+===========================================  ==============  =============  ==========
+``op_*`` inputs, worst setup slack           +39.4 ps        -54.9 ps       -25.5 ps
+``l1req_*`` outputs, worst setup slack       +95.6 ps        +1.3 ps        +10.1 ps
+``ret_out`` outputs, worst setup slack       +60.5 ps        +60.5 ps       +72.7 ps
+``ret_out`` slew at the pin, worst           429.7 ps        429.7 ps       455.9 ps
+``ret_out`` slew at the pin, median          183.3 ps        183.3 ps       160.8 ps
+``ret_out`` pins over 320 ps                 40 of 540       40 of 540      44 of 540
+===========================================  ==============  =============  ==========
+
+Sign-off of the late change in that run::
+
+    SIGNOFF OPEN wigtown_lsu_eco (not signed off): 29 passed; open: slack, electrical; not applicable: antenna, faults, record
+    PASS  frozen       8 of 8 items passed
+    OPEN  slack        35 of 36 items passed
+          fail setup/func/SS: -0.02249 ns (at least 0), op_valid to u_op_in.g_column[1].u_gate_second.u_icg/ENA;
+          4 of 29787 endpoints miss, by 0.0646 ns in all
+    OPEN  electrical   11 of 13 items passed
+          fail slew/func/SS: 68 pins over; worst u_coalescer.ir_line[8][22]$_DFF_P_/SE 0.4261 ns (at most 0.32)
+
+By sign-off's own timing: setup -22.5 ps at SS (TNS -64.6 ps) and +186.9
+ps at FF, hold +30.1 ps at SS and +10.1 ps at FF, shift setup +5,255 ps
+at SS and +5,603 ps at FF; IR drop 1.69% VDD and 1.44% VSS; 0 judged DRC
+markers; power 182.7 mW. The electrical misses are the base's (its scan
+enable nets and two return inputs at SS; none at TT or FF). Sign-off's
+electrical check does not limit slew at the block's output pins, so the 44
+return outputs over 320 ps at their pins stand as a figure, as they did at
+the late change's first run.
+
+The operand budget stays open. Tried on the late change: the script's
+threshold swaps (54 cells), which took the operand path from -54.6 to
+-25.5 ps by the script's timer. Tried on the base: copies of the clock
+gates lower in the tree, so that each takes its clock later
+(``-clone_clock_gates`` of the tree builder, trial Q of the closure); the
+tree builder made none (44 gates before and after). The gates take their
+clock about 230 ps before the registers' mean, so the enable path from the
+pin has about 150 ps of the 444 ps inside the block.
+

@@ -43,6 +43,13 @@ run                         level         stage reached          WNS, ps      TN
 :doc:`closure`              wigtown_lsu   sign-off, L (partial)  +2.7         0           +7.2    n/a              0      n/a
 :doc:`closure`              lsu_slice     sign-off, 48246ec      +34.4        0           +9.3    none             0      5,230
 :doc:`closure`              wigtown_lsu   sign-off, 48246ec      +26.2        0           +5.8    n/a              n/a    10,018
+:doc:`closure`              lsu_slice     release, 37e4429       +34.4        0           +9.3    none             0      5,230
+:doc:`closure`              wigtown_lsu   sign-off, P (partial)  +24.9        0           +8.0    1,476 tracks     0      n/a
+:doc:`closure`              lsu_slice     sign-off, 68c0aeb      +34.4        0           +9.3    none             0      5,230
+:doc:`closure`              wigtown_lsu   sign-off, 68c0aeb      +31.2        0           +10.1   2,188 tracks     0      9,684
+:doc:`closure`              wigtown_lsu   late change, 68c0aeb   -22.5        -64.6       +10.1   n/a              0      9,707
+:doc:`closure`              wigtown_lsu   scan enable round      +31.2        0           +10.1   n/a              0      n/a
+:doc:`closure`              wigtown_lsu   sign-off, U (partial)  +39.6        0           +1.8    1,825 tracks     0      n/a
 ==========================  ============  =====================  ===========  ==========  ======  ===============  =====  ==========
 
 Synthesis slack is the synthesis report's, with wires estimated by fan-out and
