@@ -108,10 +108,13 @@ in :doc:`spec`.
      - 500 ps in the spine, 335 ps in the partition, 50 ps of skew between
        the port registers and 30 ps of derate.
      - ``scripts/flat_timing.tcl`` at SS and FF, the clocks check of
-       sign-off at each level. On the layout of commit a913fee flat setup
-       and hold are met (+9.6 and +4.1 ps at SS, +1.4 ps hold at FF), and
-       the boundary clock difference, 58.87 ps at SS, is over the 50 ps
-       (open, in ``signoff/pending``)
+       sign-off at each level. On the layout of commit a913fee the
+       boundary clock difference, 58.87 ps at SS, was over the 50 ps, the
+       top's boundary registers being later in every pair; a buffer by
+       each partition's clock pin (``flow/wigtown_lsu/partition_clock.tcl``)
+       brought it to 22.24 ps at SS and 27.27 ps at FF on the clean run of
+       commit 68c0aeb, where flat timing passes (setup +10.4 ps, hold
+       +28.3 ps at SS; hold +9.8 ps at FF)
    * - second review 1
      - A one-beat store to a line, then a load of that line in the next
        cycle. The load met the line before any sector was written, and an
@@ -178,6 +181,7 @@ in :doc:`spec`.
        the top's IR drop open at first; the derived grid of the closure
        (band straps every 5.4 um east of x = 96 um, SRAM strap pairs, M8
        and M9 pairs every 6 um) routes with no router violation and drops
-       1.65% (VDD) and 1.56% (VSS) on the layout of commit a913fee.
+       1.65% (VDD) and 1.56% (VSS) on the layout of commit a913fee, 1.69%
+       and 1.45% on the clean run of commit 68c0aeb.
      - the M7 tally in ``doc/floorplan.rst``,
        ``scripts/check_floorplan.tcl``, the top's global route

@@ -628,8 +628,8 @@ straight is room on M6:
   buffers' places, the westmost buffer taking the lowest pin (trial L: y =
   266.2 to 353.4 um), cut the longest straight run to 191 um and the pins
   over the limit to 3 at SS (worst 0.336 ns, none at TT or FF), with setup
-  +2.7 ps and hold +7.2 ps at SS. It is the next candidate, once its setup
-  margin is back.
+  +2.7 ps and hold +7.2 ps at SS. It stays a candidate; it was not laid
+  out again on this revision.
 * Handing the pins out by the buffers' places after global placement, so
   that the buffer farthest west takes the lowest pin, cut the longest
   straight length from about 246 to 183 um, but the low pins' wires then
@@ -638,6 +638,27 @@ straight is room on M6:
   end took the return wires out of the band, but their wires to the
   registers crowded the strip (7,960 tracks over at global route, trial I).
   Neither was taken.
+
+Commit 68c0aeb keeps F2's pins and buffers and bounds each return input's
+route to 230 um (``tools/return_routing.tcl``), so that the router routes
+these nets first and lets them give way last. On its routed layout the
+wires are 179 um long on the mean, one runs more than 30% round and the
+longest is 258 um; the two left over the limit at SS (0.373 and 0.337 ns)
+are straight runs of about 240 um from pins high on the edge to buffers at
+the strip's west end. Handing the pins out by the buffers' places after
+global placement as well, as trial L did (trial U: the buffer farthest west
+takes the lowest pin), brought the longest wire to 229 um and the longest
+straight run to 184 um, none round, and no return input over the limit;
+but six of ``u_slice_ne``'s ``lane_data`` input pins then read 0.384 ns at
+SS against their 0.319 ns limit and hold fell to +1.8 ps, so it was not
+taken (run record of the closure, Boundary clock, return inputs and the
+corridor). Two more arrangements were laid out on this revision's netlist
+and not taken: the buffers in a region of their own between the return
+register's strip and the east crossbar (trial M) stopped in detailed
+routing at 10,260 markers, as trial I had; wires twice the layers' width
+(trial P) took more room over ``u_slice_ne``, ran longer (mean 209 um, 144
+more than 30% round, the longest 350 um) and left 69 pins over the limit
+at SS (worst 0.420 ns).
 
 Arrangements laid out before the closure, each with its result:
 

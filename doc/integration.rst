@@ -196,9 +196,9 @@ If the chip's bumps stand elsewhere, give their grid before the top's grid
 is drawn again. From the feed points to any cell the block keeps its static
 IR drop within 3% of the supply, 2% in the top and 1% in each partition.
 The drop up to the feed points is the chip's. On the base revision's layout
-(commit a913fee) sign-off read 1.65% on VDD and 1.56% on VSS in the top, and
-0.31% and 0.59% in the partition's own run, so 1.96% and 2.14% at most from
-a bump to a partition's cell. The analysis takes 4 mW for each 64x256, 3 mW for each 64x64 and 1 mW
+(the clean run of commit 68c0aeb) sign-off read 1.69% on VDD and 1.45% on
+VSS in the top, and 0.31% and 0.59% in the partition's own run, so 2.00% and
+2.04% at most from a bump to a partition's cell. The analysis takes 4 mW for each 64x256, 3 mW for each 64x64 and 1 mW
 for the 64x21, with the activity of the workload run.
 
 Hand-off views

@@ -348,15 +348,15 @@ the partitions that the top places as macros.
 level                       estimate  synthesis        placed
 ==========================  ========  ===============  ===============
 ``lsu_slice``, each         22,000    24,439 (+11%)    30,394 (+38%)
-``wigtown_lsu`` own logic   18,000    47,388 (+163%)   70,442 (+291%)
-whole block                 106,000   145,144 (+37%)   192,018 (+81%)
+``wigtown_lsu`` own logic   18,000    47,388 (+163%)   66,466 (+269%)
+whole block                 106,000   145,144 (+37%)   188,042 (+77%)
 ==========================  ========  ===============  ===============
 
-These are the netlists and layouts of commit a913fee (the partition's layout
-is that of commit 981cffb, built again). Counted with their SRAMs and
-partition boxes, the netlists hold 24,441 and 47,399 cells. The first full
-pass (commit cee075b) had placed 31,705 cells a partition and 72,789 at the
-top.
+These are the netlists and layouts of the clean run of commit 68c0aeb (the
+partition's layout is that of commit 981cffb, built again). Counted with
+their SRAMs and partition boxes, the netlists hold 24,441 and 47,399 cells.
+The first full pass (commit cee075b) had placed 31,705 cells a partition
+and 72,789 at the top, and the layout of commit a913fee 70,442 at the top.
 
 Synthesis by unit
 ~~~~~~~~~~~~~~~~~
@@ -471,34 +471,38 @@ as the registers of synthesis, and as area (0.3645 against 0.2916 um2 at
 drive strength x1). Each return input meets a held buffer of its own
 (``ret_in_buffer``), which counts as a port buffer.
 
-The figures below are those of the layouts of commit a913fee (``make
-cell-count-slice`` and ``make cell-count-top``):
+The figures below are those of the layouts of the clean run of commit
+68c0aeb (``make cell-count-slice`` and ``make cell-count-top``):
 
 ============================================  ===========  ============  ===========
 kind                                          lsu_slice    wigtown_lsu   whole block
 ============================================  ===========  ============  ===========
-logic from synthesis                          15,887       33,903        97,451
+logic from synthesis                          15,887       33,745        97,293
 scan flip-flops                               8,040        12,783        44,943
 ties                                          0            64            64
-clock tree                                    451          718           2,522
-hold delay cells                              3,190        11,458        24,218
+clock tree                                    451          696           2,500
+hold delay cells                              3,190        7,481         20,241
 port buffers                                  959          2,959         6,795
-timing and slew repair                        1,867        8,557         16,025
-placed cells                                  30,394       70,442        192,018
-synthesized cells the layout removed          512          701           2,749
+timing and slew repair                        1,867        8,738         16,206
+placed cells                                  30,394       66,466        188,042
+synthesized cells the layout removed          512          859           2,907
 taps and end caps (not counted as placed)     1,744        2,899         9,875
-fill and decaps (not counted as placed)       41,916       52,652        220,316
+fill and decaps (not counted as placed)       41,916       52,806        220,470
 ============================================  ===========  ============  ===========
 
 Each partition places 5,955 cells more than it synthesized (24%), and the
-top 23,054 (49%). Hold delay cells are the largest part at both levels, and
-at the top they are a sixth of the placed cells (16.3%); ``make
-hold-cells-top`` sorts them by class (9,369 at ports, 905 on paths across
-the partition boundary, 402 on scan hops and 782 internal, 629 of those
-feeding SRAM pins). Timing and slew repair comes next (1,364 and 7,616
-``rebuffer``, 501 and 199 ``remap``, 2 and 739 ``load_slew`` cells), then
-the port buffers (at the top 1,879 ``port_buffer``, 540 ``ret_in_buffer``
-and 540 ``ret_out_buffer``) and the clock tree.
+top 19,078 (40%). Hold delay cells are the largest part in the partition
+and, after timing and slew repair, at the top, where they are 11.3% of the
+placed cells; ``make hold-cells-top`` sorts them by class (5,749 at ports,
+77 on paths across the partition boundary, 717 on scan hops and 938
+internal, 593 of those feeding SRAM pins). At the top they fell from
+11,458 on the layout of commit a913fee once the partitions' clock pins
+were delayed to meet the top's registers (floorplan document, Clocks).
+Timing and slew repair (1,364 and 7,674 ``rebuffer``, 501 and 338
+``remap``, 2 and 726 ``load_slew`` cells), the port buffers (at the top
+1,879 ``port_buffer``, 540 ``ret_in_buffer`` and 540 ``ret_out_buffer``)
+and the clock tree (at the top 685 tree buffers, 4 partition clock buffers
+and 7 SRAM clock buffers) make up the rest.
 
 Verification plan
 -----------------
