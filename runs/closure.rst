@@ -467,7 +467,13 @@ straight runs of 230 to 245 um from a pin to a buffer at the strip's west
 end. Its detailed route took 630 s. The wires of trial U are 180 um long on
 the mean, the longest 229 um, the longest straight run 184 um, and none
 runs more than 30% round; it was not taken, for the partition input pins
-that it left slow.
+that it left slow. Those are band-to-partition nets that went round: on
+trial U's layout ``lane_data[36]`` of ``u_slice_ne`` runs 192 um from its
+driver at (105.5, 234.9) um to its pin at (170.0, 246.2) um, 76 um apart
+(96 um on R's layout), and ``lane_data[354]`` 168 um for 55 um. The
+likely cause, not traced wire by wire: the return inputs, which the bound
+routes first, come down on M7 across that stretch of the spine edge once
+their pins follow their buffers.
 
 Partition release run
 ---------------------
