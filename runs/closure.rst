@@ -479,8 +479,8 @@ Partition release run
 ---------------------
 
 ``signoff run -j 4 signoff/lsu_slice.toml --release`` ran on the
-partition's layout at commit 37e4429 (the layout of 981cffb, built again,
-which the clean run below rebuilt unchanged). A release runs every check,
+partition's layout at commit 37e4429 (the layout of 981cffb, built again;
+the clean run below rebuilt its DEF byte for byte). A release runs every check,
 counts no extra bench and compares the figures with ``runs/signoff.csv``
 (``record``: 19 of 19 items within 2%)::
 
