@@ -116,7 +116,10 @@ stage_hooks = $(foreach stage,$(wordlist 1,$(call stage_number,$(2)),$(LAYOUT_ST
 
 # Digest of a level's settings for a stage: config.mk up to the next stage's
 # heading. $(call stage_settings,LEVEL,STAGE)
-stage_settings = $(shell awk -v stop='$(call next_heading,$(2))' '$$0 == "\#\# " stop { exit } { print }' \
+# (make passes a \# inside a function on to the shell, so the heading's
+# marks come from a variable)
+HEADING_MARK := \#\#
+stage_settings = $(shell awk -v stop='$(HEADING_MARK) $(call next_heading,$(2))' '$$0 == stop { exit } { print }' \
 	$(LAYOUT_FLOW)/$(1)/config.mk | md5sum | cut -d' ' -f1)
 
 LAYOUT_SETTINGS := threads=$(LAYOUT_THREADS) dont_use=$(LAYOUT_DONT_USE)
