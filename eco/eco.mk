@@ -8,6 +8,8 @@ ECO_REPORTS := $(ECO_BUILD)/work/reports/asap7/wigtown_lsu/base
 # Start from the base's routed and repaired database, whatever layout it holds
 ECO_START ?= $(TOP_BUILD)/repair.odb
 ECO_START_DEF ?= $(TOP_BUILD)/repair.def
+# The base's extracted wires, for the timing of the late change's first edits
+ECO_START_SPEF ?= $(TOP_BUILD)/final.spef
 ECO_FUNC_SDC := $(ECO_BUILD)/wigtown_lsu_func.sdc
 ECO_SHIFT_SDC := $(ECO_BUILD)/wigtown_lsu_shift.sdc
 
@@ -15,7 +17,13 @@ ECO_SHIFT_SDC := $(ECO_BUILD)/wigtown_lsu_shift.sdc
 # the cell that drives the corridor run (derived in the floorplan document)
 ECO_BUFFER_STEP := 5
 ECO_BUFFER_CELL := BUFx6f_ASAP7_75t_R
-ECO_SETTINGS := $(LAYOUT_SETTINGS) buffer_step=$(ECO_BUFFER_STEP) buffer_cell=$(ECO_BUFFER_CELL)
+# Rounds of timing repair on the routed late change (tools/eco_repair.tcl)
+ECO_REPAIR_ROUNDS := 2
+# How near its endpoint, in um, a late operand path's cell may stand before
+# the cells after it are copied to the endpoint
+ECO_CLONE_REACH := 20
+ECO_SETTINGS := $(LAYOUT_SETTINGS) buffer_step=$(ECO_BUFFER_STEP) buffer_cell=$(ECO_BUFFER_CELL) \
+	repair_rounds=$(ECO_REPAIR_ROUNDS) clone_reach=$(ECO_CLONE_REACH)
 
 # Run the stock flow in the late change's own work folder
 eco_flow = $(call layout_flow,wigtown_lsu,WORK_HOME=$(ECO_BUILD)/work WIGTOWN_LSU_SDC=$(ECO_FUNC_SDC) $(1))
@@ -42,13 +50,13 @@ $(ECO_SHIFT_SDC): $(LAYOUT_ROOT)/constraints/wigtown_lsu_shift.sdc
 # Pins, port buffers, incremental route, threshold repair and fill on the
 # base's database
 $(ECO_BUILD)/route.inputs: layout-force $(ECO_FUNC_SDC) $(ECO_SHIFT_SDC)
-	$(call content_stamp,$(ECO_START) $(ECO_FUNC_SDC) $(ECO_ROOT)/eco/wigtown_lsu_eco.tcl $(call stage_hooks,wigtown_lsu,final),$(ECO_SETTINGS))
+	$(call content_stamp,$(ECO_START) $(ECO_START_SPEF) $(ECO_FUNC_SDC) $(ECO_ROOT)/eco/wigtown_lsu_eco.tcl $(ECO_ROOT)/tools/eco_repair.tcl $(call stage_hooks,wigtown_lsu,final),$(ECO_SETTINGS))
 
 $(ECO_BUILD)/route.done: $(ECO_BUILD)/route.inputs
 	rm -rf $(ECO_BUILD)/work
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	$(call eco_flow,run RUN_SCRIPT=$(ECO_ROOT)/eco/wigtown_lsu_eco.tcl RUN_LOG_NAME_STEM=eco \
-		ECO_START_ODB=$(ECO_START) ECO_FUNC_SDC=$(ECO_FUNC_SDC) ECO_BUFFER_STEP=$(ECO_BUFFER_STEP) ECO_BUFFER_CELL=$(ECO_BUFFER_CELL) \
+		ECO_START_ODB=$(ECO_START) ECO_START_SPEF=$(ECO_START_SPEF) ECO_FUNC_SDC=$(ECO_FUNC_SDC) ECO_BUFFER_STEP=$(ECO_BUFFER_STEP) ECO_BUFFER_CELL=$(ECO_BUFFER_CELL) ECO_REPAIR_ROUNDS=$(ECO_REPAIR_ROUNDS) ECO_CLONE_REACH=$(ECO_CLONE_REACH) \
 		ECO_ODB=$(ECO_RESULTS)/5_route.odb ECO_SDC=$(ECO_RESULTS)/5_route.sdc ECO_REPORT=$(ECO_BUILD)/eco.rpt)
 	cp $(ECO_RESULTS)/5_route.odb $(ECO_BUILD)/route.odb
 	cp $(ECO_RESULTS)/5_route.sdc $(ECO_BUILD)/route.sdc

@@ -185,6 +185,137 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Copy the far part of each late operand path to its endpoint
+# On the base's extracted wires, a path from an op_* input that misses the
+# late change's budget by under SETUP_SLACK_MARGIN ps may run far from its
+# endpoint and back: the operand columns' clock gates stand by the west
+# edge, beside the gate that first takes op_valid, while the gates between
+# stand about 50 um east among the logic of their other inputs. Each cell of
+# such a path from the last one within ECO_CLONE_REACH um of the endpoint
+# onward gets a copy placed at the endpoint, wired as the original, its
+# other inputs on the original nets, and the endpoint moves to the last
+# copy. Cells of the original chain that then drive nothing go. The logic
+# that the late change may change allows cloned gates, buffers and inverter
+# pairs; the copies' nets are routed with the return outputs'.
+read_spef $::env(ECO_START_SPEF)
+set reach [expr { $::env(ECO_CLONE_REACH) * $dbu }]
+set edited_nets [dict create]
+set copies {}
+set copied_ends 0
+proc pin_place { pin } {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  return [$inst getLocation]
+}
+# The late paths, all found before any edit, with the names of their cells;
+# a path whose cells an earlier copy took off is passed over
+set late_paths {}
+foreach path [find_timing_paths -path_delay max -corner slow -from [get_ports op_* -filter "direction == input"] \
+  -group_path_count 100 -endpoint_path_count 1 -slack_max $::env(SETUP_SLACK_MARGIN)] {
+  set pins [lmap point [get_property $path points] { get_property $point pin }]
+  if { [get_property [lindex $pins end] is_port] } {
+    continue
+  }
+  set owners [lmap pin [lrange $pins 1 end] { [sta::sta_to_db_inst [get_cells -of_objects $pin]] getName }]
+  lappend late_paths [list $pins $owners]
+}
+foreach late $late_paths {
+  lassign $late pins owners
+  if { [llength [lsearch -all -inline -not [lmap name $owners { expr { [$block findInst $name] != "NULL" } }] 1]] > 0 } {
+    puts "ECO: a late path to [lindex $owners end] lost a cell to an earlier copy and is passed over"
+    continue
+  }
+  set end_pin [lindex $pins end]
+  lassign [pin_place $end_pin] end_x end_y
+  # The cells of the path as {input output}, from the start
+  set cells {}
+  for { set index 1 } { $index + 1 < [llength $pins] - 1 } { incr index 2 } {
+    lappend cells [lrange $pins $index [expr { $index + 1 }]]
+  }
+  # The last cell within reach of the endpoint, and whether any cell after it
+  # may be copied
+  set first -1
+  for { set index 0 } { $index < [llength $cells] } { incr index } {
+    lassign [pin_place [lindex $cells $index 1]] x y
+    if { abs($x - $end_x) + abs($y - $end_y) <= $reach } {
+      set first $index
+    }
+  }
+  set chain [lrange $cells [expr { $first + 1 }] end]
+  if { $first < 0 || [llength $chain] == 0 } {
+    continue
+  }
+  set far 0
+  set movable 1
+  foreach cell $chain {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [lindex $cell 1]]]
+    lassign [$inst getLocation] x y
+    set far [expr { max($far, abs($x - $end_x) + abs($y - $end_y)) }]
+    if { [$inst isDoNotTouch] || [clock_cell $inst] || [[$inst getMaster] isSequential] \
+      || [[$inst getMaster] isBlock] } {
+      set movable 0
+    }
+  }
+  if { !$movable || $far <= $reach } {
+    continue
+  }
+  # Copy the chain, the first copy taking the near cell's output
+  set driven [get_nets -of_objects [lindex $cells $first 1]]
+  foreach cell $chain {
+    lassign $cell in_pin out_pin
+    set original [get_cells -of_objects $out_pin]
+    set inst [sta::sta_to_db_inst $original]
+    set name "eco_copy_[llength $copies]"
+    make_instance $name [get_lib_cells -of_objects $original]
+    set copy [$block findInst $name]
+    $copy setLocation $end_x $end_y
+    $copy setPlacementStatus PLACED
+    lappend copies $name
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      set term [[$iterm getMTerm] getName]
+      if { $net == "NULL" || [$iterm isOutputSignal] || [$net getSigType] != "SIGNAL" } {
+        continue
+      }
+      if { "[$inst getName]/$term" == [get_full_name $in_pin] } {
+        connect_pin $driven [get_pins $name/$term]
+        dict set edited_nets [get_full_name $driven] 1
+      } else {
+        connect_pin [get_nets [$net getName]] [get_pins $name/$term]
+        dict set edited_nets [$net getName] 1
+      }
+    }
+    set out_term [lindex [split [get_full_name $out_pin] /] end]
+    set driven [make_net "${name}_out"]
+    connect_pin [get_nets ${name}_out] [get_pins $name/$out_term]
+    set driven [get_nets ${name}_out]
+    dict set edited_nets ${name}_out 1
+  }
+  # Move the endpoint to the last copy, and take off what then drives nothing
+  set old [get_nets -of_objects $end_pin]
+  disconnect_pin $old $end_pin
+  connect_pin $driven $end_pin
+  dict set edited_nets [get_full_name $old] 1
+  foreach cell [lreverse $chain] {
+    set out_pin [lindex $cell 1]
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $out_pin] -filter "direction == input"]
+    if { [llength $loads] > 0 || [llength [get_ports -quiet -of_objects [get_nets -of_objects $out_pin]]] > 0 } {
+      break
+    }
+    delete_instance [get_cells -of_objects $out_pin]
+  }
+  incr copied_ends
+  puts [format "ECO: %d cells copied to %s, the farthest %.1f um from it" [llength $chain] \
+    [get_full_name $end_pin] [expr { $far / double($dbu) }]]
+}
+foreach name [dict keys $edited_nets] {
+  set net [$block findNet $name]
+  if { $net != "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 } {
+    odb::dbNet_destroy $net
+    dict unset edited_nets $name
+  }
+}
+puts "ECO: [llength $copies] cells copied for $copied_ends late operand endpoints"
+
 # Keep the return outputs off the spine edge over the return register
 # The return inputs come down onto the register on M7 there, and the detailed
 # route found no room for both. With the M7 capacity of that edge cut, the
@@ -270,7 +401,11 @@ foreach inst $buffers {
   $inst setDoNotTouch $held_buffer
 }
 
-# Legalize the moved buffers with every other cell held where it stands
+# Legalize the moved buffers and the copies with every other cell held where
+# it stands
+foreach name $copies {
+  dict set buffer_names $name 1
+}
 set held {}
 foreach inst [$block getInsts] {
   if { ![dict exists $buffer_names [$inst getName]] && [$inst getPlacementStatus] == "PLACED" } {
@@ -285,36 +420,44 @@ foreach inst $held {
 check_placement
 
 # Find the cells that were added, moved or resized
-set changed {}
-set added 0
-set moved 0
-set resized 0
-set travel {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if { ![dict exists $cells_before $name] } {
-    incr added
+proc changed_cells { block cells_before } {
+  set dbu [$block getDbUnitsPerMicron]
+  set changed {}
+  set added 0
+  set moved 0
+  set resized 0
+  set travel {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isFiller] } {
+      continue
+    }
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if { ![dict exists $cells_before $name] } {
+      incr added
+      lappend changed $inst
+      continue
+    }
+    set was [dict get $cells_before $name]
+    if { $now == $was } {
+      continue
+    }
+    if { [lindex $now 0] != [lindex $was 0] } {
+      incr resized
+    }
     lappend changed $inst
-    continue
+    if { [lrange $now 1 end] != [lrange $was 1 end] } {
+      incr moved
+      lappend travel [expr { (abs([lindex $now 1] - [lindex $was 1]) + abs([lindex $now 2] - [lindex $was 2])) / double($dbu) }]
+    }
   }
-  set was [dict get $cells_before $name]
-  if { $now == $was } {
-    continue
-  }
-  if { [lindex $now 0] != [lindex $was 0] } {
-    incr resized
-  }
-  lappend changed $inst
-  if { [lrange $now 1 end] != [lrange $was 1 end] } {
-    incr moved
-    lappend travel [expr { (abs([lindex $now 1] - [lindex $was 1]) + abs([lindex $now 2] - [lindex $was 2])) / double($dbu) }]
-  }
+  set travel [lsort -real $travel]
+  puts [format "ECO: %d cells added, %d moved (%.2f um mean, %.2f um most), %d resized" $added $moved \
+    [expr { [llength $travel] ? [tcl::mathop::+ 0.0 {*}$travel] / [llength $travel] : 0 }] \
+    [expr { [llength $travel] ? [lindex $travel end] : 0 }] $resized]
+  return [list $changed $added $moved $resized]
 }
-set travel [lsort -real $travel]
-puts [format "ECO: %d cells added, %d moved (%.2f um mean, %.2f um most), %d resized" $added $moved \
-  [expr { [llength $travel] ? [tcl::mathop::+ 0.0 {*}$travel] / [llength $travel] : 0 }] \
-  [expr { [llength $travel] ? [lindex $travel end] : 0 }] $resized]
+lassign [changed_cells $block $cells_before] changed added moved resized
 
 # Clear the wires of every net that meets a changed cell or a moved pin
 set rerouted [dict create]
@@ -329,6 +472,12 @@ foreach inst $changed {
 foreach name $names {
   dict set rerouted $name [[$block findBTerm $name] getNet]
 }
+foreach name [dict keys $edited_nets] {
+  set net [$block findNet $name]
+  if { $net != "NULL" } {
+    dict set rerouted $name $net
+  }
+}
 dict for {name net} $rerouted {
   set wire [$net getWire]
   if { $wire != "NULL" } {
@@ -341,6 +490,14 @@ puts "ECO: [dict size $rerouted] nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 source_step_tcl POST DETAIL_ROUTE
+
+# Repair timing on the new budgets with the tree and registers held
+# The operand inputs' 50% budget leaves the enables of the operand columns'
+# clock gates, whose clock comes about 230 ps ahead of the registers' mean,
+# too little for the base's paths from op_valid (-22.5 ps at SS on the clean
+# run of commit 68c0aeb). Sizes, buffers and gate copies on those paths are
+# within what the late change may change.
+source [file join $::env(LAYOUT_DIR) .. tools eco_repair.tcl]
 
 # Lead the other nets out of the corridor
 # The router moves neighbours of the changed nets, and with the blockages
@@ -396,7 +553,8 @@ puts [format "ECO: slack at SS on the new budgets, op_* inputs %.1f ps, l1req_* 
 # A cell and its SLVT twin share one layout, so the swap moves no cell and
 # needs no new wire, and clock cells are left out. A swap stands only if the
 # hold slack through the cell stays at 0 or above, or no worse than it was,
-# at the fast corner.
+# at the fast corner. A port's held buffer may take its twin too: it stays
+# the port's buffer and is held again.
 set swapped {}
 set margin $::env(SETUP_SLACK_MARGIN)
 for { set round 0 } { $round < 10 } { incr round } {
@@ -413,16 +571,20 @@ for { set round 0 } { $round < 10 } { incr round } {
       set inst [sta::sta_to_db_inst $cell]
       set master [$inst getMaster]
       set twin [regsub {_(R|L)$} [$master getName] {_SL}]
-      if { $twin == [$master getName] || [$inst isDoNotTouch] || [$master isSequential] \
+      set port_buffer [string match "port_buffer*" [$inst getName]]
+      if { $twin == [$master getName] || ([$inst isDoNotTouch] && !$port_buffer) || [$master isSequential] \
         || [[ord::get_db] findMaster $twin] == "NULL" || [clock_cell $inst] } {
         continue
       }
       set hold_before [hold_through $cell]
+      $inst setDoNotTouch 0
       replace_cell $cell [get_lib_cells */$twin]
       if { [hold_through $cell] < min(0.0, $hold_before) } {
         replace_cell $cell [get_lib_cells */[$master getName]]
+        $inst setDoNotTouch $port_buffer
         continue
       }
+      $inst setDoNotTouch $port_buffer
       lappend swapped [list [$inst getName] [$master getName] $twin]
       set gained 1
     }
@@ -451,6 +613,9 @@ if { $tree_after != $tree_before } {
 }
 puts "ECO: clock tree unchanged, [llength $tree_after] clock nets"
 
+# Count the changes of every step
+lassign [changed_cells $block $cells_before] changed added moved resized
+
 # Save for the final stage
 write_db $::env(ECO_ODB)
 write_sdc $::env(ECO_SDC)
@@ -460,7 +625,7 @@ puts $report [format "slack_routed_ps op %.1f l1req %.1f" $operand_slack $reques
 puts $report [format "slack_swapped_ps op %.1f l1req %.1f" $operand_after $request_after]
 puts $report "added $added"
 puts $report "moved $moved"
-puts $report "resized [expr { $resized + [llength $swapped] }]"
+puts $report "resized $resized"
 foreach entry $swapped {
   puts $report "swapped [join $entry { }]"
 }

@@ -268,3 +268,58 @@ tree builder made none (44 gates before and after). The gates take their
 clock about 230 ps before the registers' mean, so the enable path from the
 pin has about 150 ps of the 444 ps inside the block.
 
+
+Operand budget: copies at the endpoints and a routed repair
+-----------------------------------------------------------
+
+The late change's script now does three more things, tried on the routed
+base of commit cb01509 (the clean run's layout of 68c0aeb with the scan
+enable round of the routed repair; ``make eco-top`` with ``ECO_START`` on
+that base, 6 or 7 threads) and judged by ``signoff run --only`` on each
+result:
+
+* Before the route, on the base's extracted wires, it copies the far part
+  of each late operand path to its endpoint (``ECO_CLONE_REACH`` = 20 um).
+  The worst path ran from ``op_valid``'s port buffer at (8.0, 191.4) um to
+  ``_054594_`` (``AND2x6``) at (25.2, 196.8) um, beside the clock gate of
+  ``u_op_in.g_column[1].u_gate_second`` at (24.1, 192.0) um, then east to
+  ``_055303_`` (``AND2x4``) at (75.3, 219.8) um among the logic of its other
+  input, and back west through an inverter pair at (78.2, 213.3) and (62.8,
+  199.3) um to the gate's enable: about 100 um of wire out and back. The
+  copies stand at the endpoint, take the near gate's output and the
+  original side inputs, and the originals that then drive nothing go.
+* After the route, a repair on extracted wires
+  (``tools/eco_repair.tcl``, two rounds) with every clock cell, register
+  and clock net held, and setup moves limited to sizes, buffers, gate
+  copies and pin swaps: no cone rebuilt and no clock tree change, as the
+  frozen logic and tree require.
+* The threshold swaps may take a port's held buffer too (``op_valid``'s
+  ``BUFx4`` went from 51 to 30 ps at SS); it stays the port's buffer and is
+  held again.
+
+==========  ================================================  ===========================================
+trial       change                                            result (SS unless named)
+==========  ================================================  ===========================================
+E1          routed repair (2 rounds) and the swaps with the   repair -54.6 to -21.0 ps (17 cells sized, 6
+            port buffers                                      pins swapped, 9 buffers); script after the
+                                                              swaps -3.6 ps; sign-off -1.15 ps, one end
+                                                              (``op_valid`` to ``g_column[1].u_gate_second``
+                                                              ENA), electrical clean
+E2          E1 with cell moves allowed and three rounds       the same figures as E1
+E3          E1 with the inverter pairs on late operand        repair ended at -33.8 ps: the pairs had been
+            paths taken off before the route (4 pairs)        the repeaters of the run back west; stopped
+E4          E1 with the copies (15 cells for 4 ends)          script +1.6 ps; sign-off setup +2.0 ps, hold
+                                                              +10.1 ps at FF, electrical clean; equiv PASS
+                                                              (6 of 6), frozen PASS (7 of 7)
+==========  ================================================  ===========================================
+
+In E4 the copies went to the clock gate enables of ``g_column[1].u_gate_second``
+(3 cells, the farthest 78.9 um away) and ``g_column[0].u_gate_first`` (2
+cells, 58.3 um) and to ``take_second[1]`` and ``take_second[0]`` (5 cells
+each, 115.9 and 71.0 um). The script counted 35 cells added, 584 moved and
+587 resized, fill left out (the count had taken the new fill for added
+cells). The frozen table now keeps ``logic``, ``clock_tree``, ``outline``,
+``ports``, ``pins`` and ``pin_order``, not ``placement``: the repair's sizes
+and buffers move neighbours at legalization (44 cells beside the 540 return
+buffers in E4), which the late change's 5% allows and ``make eco-share``
+holds it to; its except list names only the return outputs' pins.

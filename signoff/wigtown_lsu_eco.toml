@@ -41,11 +41,18 @@ modes = ["func"]
 output_pct = [0, 50]
 
 # Start of the late change: the base's routed layout
+# Placement is not kept: the late change may add or move up to 5% of the
+# top's cells and 3% of a partition's, which make eco-share holds it to. It
+# moves the return outputs' port buffers toward the corridor and sizes them,
+# and its setup repair on the 50% budgets copies the far cells of late
+# operand paths to their endpoints, sizes and buffers cells, whose
+# legalization moves neighbours, and swaps cells to their SLVT twins in
+# place; logic allows all of these.
 [frozen]
 start = "build/wigtown_lsu/repair.def"
-keep = ["logic", "clock_tree", "outline", "ports", "placement", "pins", "pin_order"]
-except = ["ret_out[*]", "ret_out_buffer*"]
-reason = "ret_out[*]: the 540 return outputs move from the spine band to the corridor's M6 band in the upper third of the west edge; ret_out_buffer*: their port buffers move up to 5 um toward the foot of the corridor's M7 band, beside the return register, and are sized to BUFx6f for the corridor run. The netlist is not kept, since setup repair on the 50% budgets swaps cells to their SLVT twins in place, which logic allows"
+keep = ["logic", "clock_tree", "outline", "ports", "pins", "pin_order"]
+except = ["ret_out[*]"]
+reason = "ret_out[*]: the 540 return outputs move from the spine band to the corridor's M6 band in the upper third of the west edge"
 
 # Memories, with the project's own models
 [[macro]]
