@@ -560,9 +560,16 @@ if { $level == "partition" } {
 
   # Return input over u_slice_ne, so that the bus runs over the north row,
   # each bit meeting a lone buffer first
+  # Each buffer stands within the reach that placement gave it of its pin
+  # (RETURN_INPUT_REACH, Manhattan, from the pin's centre to the buffer's
+  # origin), with 2 um for legalization
   set returns 0
   set off_row 0
   set unbuffered 0
+  set beyond 0
+  set farthest 0.0
+  set farthest_name ""
+  set reach [expr { [info exists ::env(RETURN_INPUT_REACH)] ? $::env(RETURN_INPUT_REACH) : -1 }]
   foreach pin $east {
     lassign $pin name layer position
     if { ![string match "ret_in*" $name] } {
@@ -579,12 +586,25 @@ if { $level == "partition" } {
     }
     if { [llength $loads] != 1 || ![regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]] } {
       incr unbuffered
+      continue
+    }
+    lassign [box_um [$bterm getBBox]] left bottom right top
+    lassign [[[lindex $loads 0] getInst] getLocation] x y
+    set distance [expr { abs(($left + $right) / 2.0 - [um $x]) + abs(($bottom + $top) / 2.0 - [um $y]) }]
+    if { $distance > $farthest } {
+      set farthest $distance
+      set farthest_name $name
+    }
+    if { $distance > $reach + 2.0 } {
+      incr beyond
     }
   }
   check "return input over north row" [expr { $returns == 540 && $off_row == 0 }] \
     "$returns ret_in pins, $off_row not over u_slice_ne"
   check "return input buffers" [expr { $returns > 0 && $unbuffered == 0 }] \
     "$unbuffered ret_in nets without a lone buffer"
+  check "return input reach" [expr { $reach > 0 && $returns > 0 && $beyond == 0 }] \
+    [format "%d buffers beyond %.1f um of their pins, farthest %.1f um (%s)" $beyond $reach $farthest $farthest_name]
 
   # Every port that switches meets a buffer first, or at a registered input
   # the delay cells that hold repair put there, held with the port net as the

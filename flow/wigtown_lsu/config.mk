@@ -127,7 +127,18 @@ export PLACE_DENSITY_LB_ADDON = 0.05
 
 # Scan chains, stitched by location after global placement
 # A chain is named by its clock port and the range of its scan_in indices.
-export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/common/scan_stitch.tcl
+# The same hook then moves each return input's buffer east along the return
+# register's strip until it stands within RETURN_INPUT_REACH um of its pin
+# (Manhattan), so that the port's wire holds its slew at SS. On the routed
+# layout of commit cb01509 the two wires over 0.32 ns (0.373 and 0.337 ns)
+# ran 257 um from straight runs of 229 and 216 um; the router's detours on
+# the runs over 170 um were 2% on the mean and 19% at most, so a straight
+# run of 190 um stays near 226 um routed. A reach of 170 um with a 200 um
+# bound (311 buffers moved, up to 76 um) crowded the strip's east end: the
+# detailed route took 35 minutes instead of 10 and setup on the routed
+# wires fell to -74 ps before repair.
+export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/wigtown_lsu/post_global_place.tcl
+export RETURN_INPUT_REACH = 190
 export SCAN_CHAINS = clk:0-18 ring_clk:19
 export SCAN_FIRST_STAGES = *u_sync_*.meta* *_reset.stage1*
 

@@ -37,12 +37,20 @@ def main():
             text, count = re.subn(pattern, r"\g<1>%s\g<2>" % master, text, count=1)
             swapped += count
 
-    if shifted != 2 or moved != 3 or swapped != 2:
-        sys.exit(f"check_floorplan_bad_top_def.py: shifted {shifted} partitions, moved {moved} pins and swapped"
-                 f" {swapped} buffers, expected 2, 3 and 2")
+    # Take the buffer of ret_in[4] to the die's west edge, out of its pin's reach
+    far = 0
+    net = re.search(r"\n    - ret_in\[4\] \( PIN ret_in\[4\] \) \( (\S+) A \)", text)
+    if net:
+        pattern = r"(\n    - %s BUFx4_ASAP7_75t_R .*?\+ PLACED \( )\d+( \d+ \) \w+ ;)" % re.escape(net.group(1))
+        text, far = re.subn(pattern, r"\g<1>2000\g<2>", text, count=1)
+
+    if shifted != 2 or moved != 3 or swapped != 2 or far != 1:
+        sys.exit(f"check_floorplan_bad_top_def.py: shifted {shifted} partitions, moved {moved} pins, swapped"
+                 f" {swapped} buffers and took {far} buffer west, expected 2, 3, 2 and 1")
     open(sys.argv[2], "w").write(text)
     print("check_floorplan_bad_top_def.py: u_slice_ne and u_slice_se 6 nm east, ret_in[0:2] into the band,"
-          f" the buffers of op_valid and ret_in[3] made a delay cell and an inverter, wrote {sys.argv[2]}")
+          " the buffers of op_valid and ret_in[3] made a delay cell and an inverter, the buffer of ret_in[4]"
+          f" at x = 2 um, wrote {sys.argv[2]}")
 
 
 if __name__ == "__main__":
