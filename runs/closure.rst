@@ -562,3 +562,64 @@ markers (136,528 stock); utilization 53.3% planned and 61.1% placed; SLVT
 on paths across the partition boundary, 717 on scan hops and 938 internal,
 593 of those feeding SRAM pins), against 11,458 on a913fee's layout; die
 82,125.5 um2.
+
+Return input reach, the late change's operand paths, and the stage stamps
+-------------------------------------------------------------------------
+
+After the clean run of 68c0aeb, three things changed, each tried on a
+layout and judged by ``signoff run --only`` before the next clean run.
+
+Stage stamps. Each layout stage's stamp was meant to take ``config.mk`` up
+to the next stage's heading, but make handed the shell the escaped heading
+marks, so the match never held and every stage took the whole file: any
+setting restarted the level at its floorplan. The heading marks now come
+from a variable (commit cfba51c), and a placement setting restarts the top
+at placement.
+
+Return inputs. On the routed layout of cb01509 the two wires over the slew
+limit ran 257 um from straight runs of 229 and 216 um: the pins stand in
+bit order high on the east edge, and global placement puts each buffer by
+the register bit that it feeds, up to the strip's west end. The top's hook
+after global placement (``flow/wigtown_lsu/post_global_place.tcl``) now
+moves each buffer east along its row in the strip until its pin is within
+``RETURN_INPUT_REACH`` um, Manhattan; the rest of the run to the register
+becomes the buffer's own wire.
+
+=====  ==============================================  ===============  ===========================================
+trial  change                                          detailed route   result (sign-off ``--only
+                                                                        electrical,slack``, SS)
+=====  ==============================================  ===============  ===========================================
+V1     reach 190 um, 230 um bound (this revision):     about 10 min,    2 return inputs over 0.32 ns:
+       184 buffers moved, up to 55.7 um                0 markers        ``ret_in_buffer795/A`` 0.340 ns
+                                                                        (``ret_in[320]``, 259 um for a straight
+                                                                        run of 188 um, 49 um more on M6 and 23
+                                                                        more on M7) and
+                                                                        ``ret_in_buffer1059/A`` 0.327 ns
+                                                                        (``ret_in[72]``, 222 um); none at TT or
+                                                                        FF; setup +18.5 ps, hold +9.7 ps
+V2     reach 170 um, 200 um bound: 311 buffers         35 min, to 0     routed setup -74.1 ps and 79 pins at
+       moved, up to 75.7 um                            markers after    their limits before repair; stopped in
+                                                       ``finish_route`` the repair's eighteenth round
+R      cb01509's routed layout, the return inputs      two rounds of    23 wires, then 20; the longest 257.8, then
+       over 200 um and 5% over their straight run      the whole        258.9 um; dropped
+       routed again after the repair rounds            detailed route
+=====  ==============================================  ===============  ===========================================
+
+On V1's layout the 540 wires are 175 um long on the mean, the longest
+straight run is 193 um, and one wire runs more than 30% round. Slew near
+the limit does not follow length alone: ``ret_in[191]`` runs 220 um with
+the same split of M6 and M7 as ``ret_in[72]`` and passes, and in the late
+change of cb01509 ``ret_in[438]``, routed again at 238 um, passed where
+its 257 um in the base had read 0.373 ns. Wires of about 220 um sit at the
+limit, so the two that stay over it are the ones that the detailed route
+led round.
+
+Late change. The operand budget's worst path ran about 100 um of wire out
+and back between the operand clock gates by the west edge and the gates
+of their enables' other inputs. The late change now copies the far cells
+of each late operand path to its endpoint, repairs on its routed wires
+with the tree and registers held, and lets the threshold swaps take a
+port's held buffer; the run record of the late change gives trials E1 to
+E4. On the routed base of cb01509 (E4) sign-off read setup +2.0 ps at SS
+against -22.5 ps on the clean run of 68c0aeb, with electrical, equiv and
+frozen passing.
