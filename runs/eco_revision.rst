@@ -323,3 +323,18 @@ cells). The frozen table now keeps ``logic``, ``clock_tree``, ``outline``,
 and buffers move neighbours at legalization (44 cells beside the 540 return
 buffers in E4), which the late change's 5% allows and ``make eco-share``
 holds it to; its except list names only the return outputs' pins.
+
+The same script on a trial of this revision's base (trial V1 of the
+closure, 8 threads, as ``make signoff`` builds it) copied 3 cells for 2
+ends (``g_column[0].u_gate_first``, 52.8 um, and
+``g_column[1].u_gate_second``, 29.7 um); the routed repair took the
+operand budget from -50.9 to -14.0 ps and the swaps (5 cells) to +1.9 ps
+by the router's timer. Sign-off (``--only electrical,slack,frozen``) read
+setup -1.0 ps at SS on one end, ``op_valid`` to the enable of
+``g_column[1].u_gate_first``, which got no copy, hold +9.2 ps at FF,
+electrical clean and frozen passing (7 of 7). ``make eco-share``: 17
+cells added (11 repair buffers, 3 copies, 3 slew buffers), 665 moved (540
+return buffers, 34 hold cells, 11 repair buffers, 2 port buffers and
+others) and 2 removed of 66,825, 1.02% against 5%, none in any partition;
+``make check-corridor-eco`` passed (540 return nets on M6 and 486 on M7
+inside, no other net). The operand budget stays open there at -1.0 ps.
