@@ -29,6 +29,74 @@ repair_routed_timing -rounds 1 -skip_hold -setup_margin $::env(ROUTED_SETUP_MARG
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
 read_sdc $::env(LAYOUT_FUNC_SDC)
 
+# Bring the buffers of the longest return inputs nearer their pins
+# Each return input's port net is held, and its slew at the buffer, driven
+# by the port's assumed BUFx4, grows with the square of its routed length.
+# Placement holds each buffer within RETURN_INPUT_REACH um of its pin, but
+# the detailed route leads some wires round: of 540, 11 ran over 210 um on
+# a trial of commit 7e3d98c, and two of those were over the slew limit at
+# SS. A buffer whose port wire is longer than RETURN_INPUT_ROUTED um moves
+# east along its row by the excess and 10 um more, within the return
+# register's strip, with every other cell held; its two nets are routed
+# again, the rest of the run to the register becoming the buffer's own
+# wire.
+if { [info exists ::env(RETURN_INPUT_ROUTED)] } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr { round($::env(RETURN_INPUT_ROUTED) * $dbu) }]
+  set strip_right 0
+  foreach box [[$block findRegion return_register] getBoundaries] {
+    set strip_right [expr { max($strip_right, [$box xMax]) }]
+  }
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+  set moved {}
+  foreach bterm [$block getBTerms] {
+    if { ![string match "ret_in*" [$bterm getName]] } {
+      continue
+    }
+    set wire [[$bterm getNet] getWire]
+    if { $wire == "NULL" || [$wire getLength] <= $limit } {
+      continue
+    }
+    set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+    lassign [$buffer getLocation] x y
+    set to_x [expr { min($x + [$wire getLength] - $limit + 10 * $dbu, $strip_right - [[$buffer getMaster] getWidth]) }]
+    if { $to_x > $x } {
+      puts [format "Return inputs: %s, %.1f um routed, buffer %s moved %.1f um east" [$bterm getName] \
+        [expr { [$wire getLength] / double($dbu) }] [$buffer getName] [expr { ($to_x - $x) / double($dbu) }]]
+      $buffer setLocation $to_x $y
+      lappend moved $buffer
+    }
+  }
+  if { [llength $moved] > 0 } {
+    set held {}
+    foreach inst [$block getInsts] {
+      if { [lsearch -exact $moved $inst] < 0 && [$inst getPlacementStatus] == "PLACED" } {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
+    }
+    detailed_placement
+    foreach inst $held {
+      $inst setPlacementStatus PLACED
+    }
+    foreach buffer $moved {
+      foreach iterm [$buffer getITerms] {
+        set net [$iterm getNet]
+        if { $net != "NULL" && [$net getSigType] == "SIGNAL" && [$net getWire] != "NULL" } {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+  }
+  global_route -end_incremental
+  if { [llength $moved] > 0 } {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_return_drc.rpt -verbose 1
+  }
+  puts "Return inputs: [llength $moved] buffers moved nearer their pins"
+}
+
 # Mend what markers the rounds left, then fill the rows again
 set left [finish_route]
 puts "Routed repair: $left route markers left"
