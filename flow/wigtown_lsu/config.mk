@@ -200,6 +200,12 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export ROUTED_SETUP_MARGIN = 5
 export ROUTED_HOLD_MARGIN = 3
 
+# Return inputs whose port wire is routed longer than this, in um, get
+# their buffer moved nearer their pin and the wire routed again (see
+# tools/routed_repair.tcl): wires of about 220 um sit at the slew limit at
+# SS
+export RETURN_INPUT_ROUTED = 205
+
 ## Final
 
 # Upper grid layers' resistance for the final report
