@@ -19,8 +19,9 @@ ECO_BUFFER_STEP := 5
 ECO_BUFFER_CELL := BUFx6f_ASAP7_75t_R
 # Rounds of timing repair on the routed late change (tools/eco_repair.tcl)
 ECO_REPAIR_ROUNDS := 2
-# How near its endpoint, in um, a late operand path's cell may stand before
-# the cells after it are copied to the endpoint
+# How much farther from its endpoint, in um, a late operand path may run
+# than the nearest cell before it, before the cells after that one are
+# copied to the endpoint
 ECO_CLONE_REACH := 20
 ECO_SETTINGS := $(LAYOUT_SETTINGS) buffer_step=$(ECO_BUFFER_STEP) buffer_cell=$(ECO_BUFFER_CELL) \
 	repair_rounds=$(ECO_REPAIR_ROUNDS) clone_reach=$(ECO_CLONE_REACH)

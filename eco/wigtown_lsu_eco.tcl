@@ -189,12 +189,12 @@ foreach inst [$block getInsts] {
 # On the base's extracted wires, a path from an op_* input that misses the
 # late change's budget by under SETUP_SLACK_MARGIN ps may run far from its
 # endpoint and back: the operand columns' clock gates stand by the west
-# edge, beside the gate that first takes op_valid, while the gates between
-# stand about 50 um east among the logic of their other inputs. Each cell of
-# such a path from the last one within ECO_CLONE_REACH um of the endpoint
-# onward gets a copy placed at the endpoint, wired as the original, its
-# other inputs on the original nets, and the endpoint moves to the last
-# copy. Cells of the original chain that then drive nothing go. The logic
+# edge, near the gate that first takes op_valid, while the gates between
+# stand about 50 um east among the logic of their other inputs. Where the
+# path runs more than ECO_CLONE_REACH um farther from the endpoint than the
+# nearest cell before that excursion, each cell after the nearest one gets
+# a copy placed at the endpoint, wired as the original, its other inputs on
+# the original nets, and the endpoint moves to the last copy. Cells of the original chain that then drive nothing go. The logic
 # that the late change may change allows cloned gates, buffers and inverter
 # pairs; the copies' nets are routed with the return outputs'.
 read_spef $::env(ECO_START_SPEF)
@@ -231,31 +231,39 @@ foreach late $late_paths {
   for { set index 1 } { $index + 1 < [llength $pins] - 1 } { incr index 2 } {
     lappend cells [lrange $pins $index [expr { $index + 1 }]]
   }
-  # The last cell within reach of the endpoint, and whether any cell after it
-  # may be copied
-  set first -1
+  # The cell farthest from the endpoint, the nearest cell before it, and
+  # whether the cells after the nearest one may be copied: the path must run
+  # more than the reach farther out than that cell stands
+  set distances [lmap cell $cells {
+    lassign [pin_place [lindex $cell 1]] x y
+    expr { abs($x - $end_x) + abs($y - $end_y) }
+  }]
+  set peak 0
   for { set index 0 } { $index < [llength $cells] } { incr index } {
-    lassign [pin_place [lindex $cells $index 1]] x y
-    if { abs($x - $end_x) + abs($y - $end_y) <= $reach } {
+    if { [lindex $distances $index] > [lindex $distances $peak] } {
+      set peak $index
+    }
+  }
+  set first -1
+  for { set index 0 } { $index < $peak } { incr index } {
+    if { $first < 0 || [lindex $distances $index] < [lindex $distances $first] } {
       set first $index
     }
   }
-  set chain [lrange $cells [expr { $first + 1 }] end]
-  if { $first < 0 || [llength $chain] == 0 } {
+  if { $first < 0 || [lindex $distances $peak] - [lindex $distances $first] <= $reach } {
     continue
   }
-  set far 0
+  set chain [lrange $cells [expr { $first + 1 }] end]
+  set far [lindex $distances $peak]
   set movable 1
   foreach cell $chain {
     set inst [sta::sta_to_db_inst [get_cells -of_objects [lindex $cell 1]]]
-    lassign [$inst getLocation] x y
-    set far [expr { max($far, abs($x - $end_x) + abs($y - $end_y)) }]
     if { [$inst isDoNotTouch] || [clock_cell $inst] || [[$inst getMaster] isSequential] \
       || [[$inst getMaster] isBlock] } {
       set movable 0
     }
   }
-  if { !$movable || $far <= $reach } {
+  if { !$movable } {
     continue
   }
   # Copy the chain, the first copy taking the near cell's output
