@@ -599,10 +599,15 @@ V1     reach 190 um, 230 um bound (this revision):     about 10 min,    2 return
                                                                         FF; setup +18.5 ps, hold +9.7 ps
 V2     reach 170 um, 200 um bound: 311 buffers         35 min, to 0     routed setup -74.1 ps and 79 pins at
        moved, up to 75.7 um                            markers after    their limits before repair; stopped in
-                                                       ``finish_route`` the repair's eighteenth round
+                                                       the last mend    the repair's eighteenth round
 R      cb01509's routed layout, the return inputs      two rounds of    23 wires, then 20; the longest 257.8, then
        over 200 um and 5% over their straight run      the whole        258.9 um; dropped
        routed again after the repair rounds            detailed route
+W      V1's placement, and the routed repair           about 10 min,    every electrical item passes at SS, TT
+       stage's step for the wires routed over          0 markers        and FF; setup +17.9 ps, hold +9.7 ps;
+       205 um: 19 buffers moved east by 11.8                            the longest return input wire 204.3 um
+       to 50.0 um with every other cell held,                           (259.3 on V1), ``ret_in[320]`` 140 um,
+       their nets routed again (commit daa6f4b)                         ``ret_in[72]`` 174 um
 =====  ==============================================  ===============  ===========================================
 
 On V1's layout the 540 wires are 175 um long on the mean, the longest

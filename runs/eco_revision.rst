@@ -337,4 +337,20 @@ cells added (11 repair buffers, 3 copies, 3 slew buffers), 665 moved (540
 return buffers, 34 hold cells, 11 repair buffers, 2 port buffers and
 others) and 2 removed of 66,825, 1.02% against 5%, none in any partition;
 ``make check-corridor-eco`` passed (540 return nets on M6 and 486 on M7
-inside, no other net). The operand budget stays open there at -1.0 ps.
+inside, no other net). The operand budget stayed open there at -1.0 ps.
+
+The end that missed got no copy because no cell of its path stood within
+20 um of its clock gate: ``_054594_``, the gate that first takes
+``op_valid``, stands 23.4 um from ``g_column[1].u_gate_first``'s gate, and
+the path ran on to about 49 um away and back. The copy step now starts
+each chain after the nearest cell before the path's farthest one, where
+the path runs more than ``ECO_CLONE_REACH`` um farther out than that cell
+(commit 8aa896b). On the same base it copied 6 cells for 3 clock gate
+enables (``g_column[0].u_gate_first``, ``g_column[1].u_gate_first`` and
+``g_column[1].u_gate_second``); the routed repair took the budget from
+-20.4 to -5.3 ps and the swaps (11 cells) to +10.4 ps by the router's
+timer, and sign-off read setup +9.3 ps at SS and hold +9.2 ps at FF, with
+electrical clean and frozen passing. ``make eco-share``: 18 cells added,
+659 moved and 3 removed of 66,825 (1.01%), none in any partition; ``make
+check-corridor-eco`` passed (540 return nets on M6 and 479 on M7 inside,
+no other net), after three rounds of leading other nets out.

@@ -50,11 +50,13 @@ run                         level         stage reached          WNS, ps      TN
 :doc:`closure`              wigtown_lsu   late change, 68c0aeb   -22.5        -64.6       +10.1   n/a              0      9,707
 :doc:`closure`              wigtown_lsu   scan enable round      +31.2        0           +10.1   n/a              0      n/a
 :doc:`closure`              wigtown_lsu   sign-off, U (partial)  +39.6        0           +1.8    1,825 tracks     0      n/a
-:doc:`closure`              wigtown_lsu   sign-off, V1 (partial) +18.5        0           +9.7    n/a              0      n/a
+:doc:`closure`              wigtown_lsu   V1, partial sign-off   +18.5        0           +9.7    n/a              0      n/a
 :doc:`closure`              wigtown_lsu   routed repair, V2      -74.1        -1,562.4    +0.3    n/a              0      n/a
 :doc:`eco_revision`         wigtown_lsu   late change, E1        -1.2         -1.2        +10.1   n/a              0      n/a
 :doc:`eco_revision`         wigtown_lsu   late change, E4        +2.0         0           +10.1   n/a              0      n/a
 :doc:`eco_revision`         wigtown_lsu   late change, on V1     -1.0         -1.0        +9.2    n/a              0      n/a
+:doc:`closure`              wigtown_lsu   W, partial sign-off    +17.9        0           +9.7    n/a              0      n/a
+:doc:`eco_revision`         wigtown_lsu   late change, V1, new   +9.3         0           +9.2    n/a              0      n/a
 ==========================  ============  =====================  ===========  ==========  ======  ===============  =====  ==========
 
 Synthesis slack is the synthesis report's, with wires estimated by fan-out and
