@@ -353,4 +353,4 @@ timer, and sign-off read setup +9.3 ps at SS and hold +9.2 ps at FF, with
 electrical clean and frozen passing. ``make eco-share``: 18 cells added,
 659 moved and 3 removed of 66,825 (1.01%), none in any partition; ``make
 check-corridor-eco`` passed (540 return nets on M6 and 479 on M7 inside,
-no other net), after three rounds of leading other nets out.
+no other net), after two rounds of leading other nets out.
