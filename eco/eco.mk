@@ -51,7 +51,7 @@ $(ECO_SHIFT_SDC): $(LAYOUT_ROOT)/constraints/wigtown_lsu_shift.sdc
 # Pins, port buffers, incremental route, threshold repair and fill on the
 # base's database
 $(ECO_BUILD)/route.inputs: layout-force $(ECO_FUNC_SDC) $(ECO_SHIFT_SDC)
-	$(call content_stamp,$(ECO_START) $(ECO_START_SPEF) $(ECO_FUNC_SDC) $(ECO_ROOT)/eco/wigtown_lsu_eco.tcl $(ECO_ROOT)/tools/eco_repair.tcl $(call stage_hooks,wigtown_lsu,final),$(ECO_SETTINGS))
+	$(call content_stamp,$(ECO_START) $(ECO_START_SPEF) $(ECO_FUNC_SDC) $(ECO_ROOT)/eco/wigtown_lsu_eco.tcl $(ECO_ROOT)/tools/eco_repair.tcl $(ECO_ROOT)/tools/eco_corridor.tcl $(call stage_hooks,wigtown_lsu,final),$(ECO_SETTINGS))
 
 $(ECO_BUILD)/route.done: $(ECO_BUILD)/route.inputs
 	rm -rf $(ECO_BUILD)/work

@@ -513,11 +513,25 @@ source [file join $::env(LAYOUT_DIR) .. tools eco_repair.tcl]
 # is routed again with no global routing capacity left in the corridor's
 # bands, so that its new path runs outside them; the return outputs keep
 # theirs. The corridor check fails on what remains after the last round.
+# A net still inside after a round is held below M6 for the next
+# (tools/eco_corridor.tcl).
+source [file join $::env(LAYOUT_DIR) .. tools eco_corridor.tcl]
 set intruders [corridor_intruders $block $bands]
 set dbu [$block getDbUnitsPerMicron]
+set seen [dict create]
 for { set round 1 } { [llength $intruders] > 0 && $round <= 3 } { incr round } {
   puts "ECO: corridor round $round, [llength $intruders] other nets inside:\
     [lrange [lmap net $intruders { $net getName }] 0 9]"
+  set held {}
+  foreach net $intruders {
+    if { [dict exists $seen [$net getName]] } {
+      lappend held $net
+    }
+    dict set seen [$net getName] 1
+  }
+  if { [llength $held] > 0 } {
+    eco_keep_below_corridor $held
+  }
   global_route -start_incremental
   dict for {layer band} $bands {
     lassign $band left bottom right top
