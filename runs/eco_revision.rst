@@ -354,3 +354,14 @@ electrical clean and frozen passing. ``make eco-share``: 18 cells added,
 659 moved and 3 removed of 66,825 (1.01%), none in any partition; ``make
 check-corridor-eco`` passed (540 return nets on M6 and 479 on M7 inside,
 no other net), after two rounds of leading other nets out.
+
+On the base of trial W (the routed repair's buffer moves, commit daa6f4b)
+the script gave +11.4 ps on ``op_*`` by the router's timer, 23 cells added
+and 661 moved, but ``net2355``, a repair buffer's net to
+``u_slice_nw/lane_data[192]``, whose pin stands on the corridor's lower
+edge, came down M7 along the corridor and touched its M7 band by 0.05 um
+after each of the three corridor rounds, and ``make check-corridor-eco``
+failed on it. A net that a round leaves inside is now held below M6 for
+the next round (``tools/eco_corridor.tcl``, commit 2f37e8d): on the same
+base it left in the second round, and the check passed (540 return nets
+on M6 and 473 on M7 inside, no other net).
