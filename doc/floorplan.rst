@@ -1108,7 +1108,7 @@ The floorplan check (``scripts/check_floorplan.tcl``) compares a placed
 design with this page: utilization, keep-outs, pin sides and layers, macro
 orientations and routing layers. At the top it also checks that every
 ``ret_in`` pin stands over ``u_slice_ne`` behind a lone buffer within
-``RETURN_INPUT_REACH`` (plus 2 um) of its pin, and that every port that
+``RETURN_INPUT_REACH`` (plus 5 um for legalization) of its pin, and that every port that
 switches meets a buffer first, never a register, a gate or a delay cell. The tallies on this page are hand counts.
 They are confirmed only by the top's global route with no overflow at the
 spine edges and the partition edges. When you change a placement or a port
