@@ -660,6 +660,23 @@ routing at 10,260 markers, as trial I had; wires twice the layers' width
 more than 30% round, the longest 350 um) and left 69 pins over the limit
 at SS (worst 0.420 ns).
 
+The buffers now stand within reach of their pins instead of by their
+register bits. After global placement the top's hook moves each return
+input's buffer east along its row in the strip until its pin is at most
+``RETURN_INPUT_REACH`` = 190 um away, Manhattan (184 buffers, up to 55.7
+um); the rest of the run to the register becomes the buffer's own wire,
+which its ``BUFx4`` drives easily. A straight run of 190 um routes to about
+200 to 226 um, and wires of about 220 um sit at the slew limit at SS,
+where coupling decides between two wires of the same length. So the routed
+repair stage then moves the buffer of every wire routed over
+``RETURN_INPUT_ROUTED`` = 205 um east by the excess and 10 um more, with
+every other cell held, and routes its two nets again: on the trial layout
+19 buffers moved, the longest wire fell from 259 to 204 um, and no return
+input was over the limit at any corner (run record of the closure, Return
+input reach). A reach of 170 um at placement instead crowded the strip's
+east end (311 buffers moved), doubled the detailed route's time and left
+setup at -74 ps on the routed wires before repair.
+
 Arrangements laid out before the closure, each with its result:
 
 =================================  ================  =====================
