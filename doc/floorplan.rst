@@ -674,8 +674,8 @@ every other cell held, and routes its two nets again: on the trial layout
 19 buffers moved, the longest wire fell from 259 to 204 um, and no return
 input was over the limit at any corner (run record of the closure, Return
 input reach). A reach of 170 um at placement instead crowded the strip's
-east end (311 buffers moved), doubled the detailed route's time and left
-setup at -74 ps on the routed wires before repair.
+east end (311 buffers moved), took the detailed route from about 10 to 35
+minutes and left setup at -74 ps on the routed wires before repair.
 
 Arrangements laid out before the closure, each with its result:
 
