@@ -21,34 +21,34 @@ wigtown_lsu,bench_first_request_latency,11
 wigtown_lsu,bench_lanes_per_cycle,16
 wigtown_lsu,bench_requests_per_cycle,1
 wigtown_lsu,bench_store_bytes_per_cycle,32
-wigtown_lsu,cell_area_um2,9683.6
+wigtown_lsu,cell_area_um2,9724.73
 wigtown_lsu,core_area_um2,18482.2
 wigtown_lsu,die_area_um2,82125.5
 wigtown_lsu,excepted_endpoints,1188
 wigtown_lsu,exceptions,18
-wigtown_lsu,hold_slack_ns,0.010078
+wigtown_lsu,hold_slack_ns,0.009732
 wigtown_lsu,max_delays_ns,14.943
 wigtown_lsu,period_ns,0.943
-wigtown_lsu,power_mw,182.608
-wigtown_lsu,setup_slack_ns,0.031185
+wigtown_lsu,power_mw,183.014
+wigtown_lsu,setup_slack_ns,0.017886
 wigtown_lsu,synth_cells,47388
 wigtown_lsu,timed_endpoints,61990
-wigtown_lsu,wire_length_um,1.35913e+06
+wigtown_lsu,wire_length_um,1.36935e+06
 wigtown_lsu_eco,bench_cycles,4736
 wigtown_lsu_eco,bench_first_request_latency,11
 wigtown_lsu_eco,bench_lanes_per_cycle,16
 wigtown_lsu_eco,bench_requests_per_cycle,1
 wigtown_lsu_eco,bench_store_bytes_per_cycle,32
-wigtown_lsu_eco,cell_area_um2,9707.22
+wigtown_lsu_eco,cell_area_um2,9750.24
 wigtown_lsu_eco,core_area_um2,18482.2
 wigtown_lsu_eco,die_area_um2,82125.5
 wigtown_lsu_eco,excepted_endpoints,1188
 wigtown_lsu_eco,exceptions,18
-wigtown_lsu_eco,hold_slack_ns,0.010116
+wigtown_lsu_eco,hold_slack_ns,0.009163
 wigtown_lsu_eco,max_delays_ns,14.943
 wigtown_lsu_eco,period_ns,0.943
-wigtown_lsu_eco,power_mw,182.737
-wigtown_lsu_eco,setup_slack_ns,-0.02249
+wigtown_lsu_eco,power_mw,183.132
+wigtown_lsu_eco,setup_slack_ns,0.01005
 wigtown_lsu_eco,synth_cells,47388
 wigtown_lsu_eco,timed_endpoints,61990
-wigtown_lsu_eco,wire_length_um,1.37808e+06
+wigtown_lsu_eco,wire_length_um,1.38796e+06
