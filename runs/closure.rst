@@ -628,3 +628,78 @@ port's held buffer; the run record of the late change gives trials E1 to
 E4. On the routed base of cb01509 (E4) sign-off read setup +2.0 ps at SS
 against -22.5 ps on the clean run of 68c0aeb, with electrical, equiv and
 frozen passing.
+
+The clean run of 2f37e8d
+------------------------
+
+``make signoff THREADS=8 SIGNOFF_THREADS=8 SIGNOFF_FLAGS=--record`` on a
+clean checkout of commit 2f37e8d with an empty ``build/``, in one go, from
+01:03 to 03:23 by its log (140 minutes). The partition's final DEF equals
+that of the clean run of 68c0aeb, and the top's that of trial W, byte for
+byte. Verdicts::
+
+    SIGNOFF PASS lsu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS wigtown_lsu: 30 passed; not applicable: frozen, antenna, faults, record
+    SIGNOFF PASS wigtown_lsu_eco: 31 passed; not applicable: antenna, faults, record
+    signoff: 36 passed, 1 failed: check-floorplan-final-top
+
+Excerpts of the top's report::
+
+    PASS  electrical   13 of 13 items passed, 906 s
+          slew/func/SS 0 pins over; worst u_slice_ne/lane_data[382] 0.3126 ns (at most 0.3195)
+    PASS  slack        36 of 36 items passed, 922 s
+          setup/func/SS 0.017886 ns, u_slice_ne/tag_lane[182] to u_coalescer.ir_match[16]$_DFF_P_/D
+    PASS  ir           2 of 2 items passed, 1579 s
+          drop/VDD 1.7233 % (at most 2), drop/VSS 1.5766 % (at most 2)
+    PASS  drc          3 of 3 items passed, 4943 s
+    figures: synth_cells=47388 placed_cells=66818 die_area_um2=82126 cell_area_um2=9724.7
+             power_mw=183.01 setup_slack_ns=0.017886 hold_slack_ns=0.009732
+
+and of the late change's::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  slack        36 of 36 items passed
+          setup/func/SS 0.01005 ns, op_valid to u_op_in.g_column[0].u_gate_second.u_icg/ENA
+    PASS  electrical   13 of 13 items passed
+          slew/func/SS 0 pins over; worst wire29030/A 0.3145 ns (at most 0.32)
+    figures: cells_added=23 cells_removed=3 cells_resized=568 cells_moved=661
+
+The one failure of the project's own checks: the top's floorplan check on
+the final database failed its return input reach item (3 buffers beyond
+190 + 2 um, the farthest 193.2 um, ``ret_in[504]``), since the clock tree
+stage's detailed placement moved buffers up to 3.2 um after the placement
+hook had put each within 190 um. Commit 011bd3e gives the item 5 um for
+legalization; run by hand on this run's final database it passes. Every
+other own check passed, with each bad-input case.
+
+Figures of the clean run by level and corner (ps; TNS is 0 everywhere):
+
+==================  ===========  ===========  ===========  ===========  ===========  ===========
+figure              slice SS     slice FF     top SS       top FF       flat SS      flat FF
+==================  ===========  ===========  ===========  ===========  ===========  ===========
+setup, func         +34.4        +180.8       +17.9        +214.3       +8.5         +210.6
+hold, func          +24.2        +9.3         +27.2        +9.7         +28.3        +9.8
+setup, shift        +5,671       +5,818       +5,249       +5,599       +5,262       +5,625
+hold, shift         +24.2        +9.3         +27.2        +9.7         +28.3        +9.8
+==================  ===========  ===========  ===========  ===========  ===========  ===========
+
+The late change: setup +10.1 ps at SS and +168.4 ps at FF, hold +27.5 ps
+at SS and +9.2 ps at FF, shift setup +5,252 and +5,601 ps; IR drop 1.73%
+VDD, 1.57% VSS; power 183.1 mW; 0 judged DRC markers (136,698 stock).
+``make eco-share``: 23 cells added (10 repair buffers, 7 slew buffers, 6
+copies), 661 moved (540 return output buffers, 34 hold cells, 12 repair
+buffers, 2 slew buffers, 2 port buffers) and 3 removed, of 66,825: 1.02%
+against 5%, none in any partition; the corridor held 540 return nets on
+M6 and 473 on M7 and no other net.
+
+Flat timing: clock insertion 458.9 to 507.5 ps at SS (skew 48.6 ps) and
+248.6 to 275.4 ps at FF (26.8 ps), boundary clock difference 24.92 ps at
+SS and 19.52 ps at FF against 50 ps. The top alone: clock latency 435 ps
+on the mean at SS, skew 42.8 ps, port registers 31.6 ps from the mean
+(limit 47 ps); IR drop 1.72% VDD and 1.58% VSS, with the partition's
+0.31% and 0.59% 2.03% and 2.17% against 3%; power 183.0 mW; 0 judged DRC
+markers (136,448 stock); utilization 53.3% planned and 61.3% placed; SLVT
+7.02%; 66,818 placed cells, 8,202 of them hold cells (6,801 at ports, 33
+on paths across the partition boundary, 646 on scan hops and 722
+internal, 578 of those feeding SRAM pins), against 7,481 on 68c0aeb's
+layout; die 82,125.5 um2.

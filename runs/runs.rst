@@ -57,6 +57,9 @@ run                         level         stage reached          WNS, ps      TN
 :doc:`eco_revision`         wigtown_lsu   late change, on V1     -1.0         -1.0        +9.2    n/a              0      n/a
 :doc:`closure`              wigtown_lsu   W, partial sign-off    +17.9        0           +9.7    n/a              0      n/a
 :doc:`eco_revision`         wigtown_lsu   late change, V1, new   +9.3         0           +9.2    n/a              0      n/a
+:doc:`closure`              lsu_slice     sign-off, 2f37e8d      +34.4        0           +9.3    none             0      5,230
+:doc:`closure`              wigtown_lsu   sign-off, 2f37e8d      +17.9        0           +9.7    n/a              0      9,725
+:doc:`closure`              wigtown_lsu   late change, 2f37e8d   +10.1        0           +9.2    n/a              0      9,750
 ==========================  ============  =====================  ===========  ==========  ======  ===============  =====  ==========
 
 Synthesis slack is the synthesis report's, with wires estimated by fan-out and
