@@ -1052,25 +1052,26 @@ repair had put about 330 buffers into the band's north-east corner
 (``runs/closure.rst``). With each return input buffered and held, the same
 grid routes to no marker.
 
-Sign-off's whole run on the base layout of commit a913fee read, with the
-workload's power at TT:
+Sign-off's whole run on the base layout of the clean run of commit 2f37e8d
+read, with the workload's power at TT:
 
 =====  ===============================  ===============================  ==========
 rail   top, worst point                 partition's own (its own run)    sum
 =====  ===============================  ===============================  ==========
-VDD    1.65% (11.6 mV), at the          0.31% (2.2 mV)                   1.96%
-       descriptor tag SRAM
-       ``u_desc_cache.u_desc_tag``
-VSS    1.56% (10.9 mV), at a cell of    0.59% (4.1 mV)                   2.14%
+VDD    1.72% (12.1 mV), at a cell in    0.31% (2.2 mV)                   2.03%
+       the band's east half
+       (x = 134.0, y = 185.5 um)
+VSS    1.58% (11.0 mV), at a cell of    0.59% (4.1 mV)                   2.17%
        the band's north edge
-       (x = 65.9, y = 235.4 um)
+       (x = 66.2, y = 235.4 um)
 =====  ===============================  ===============================  ==========
 
 The top's figure is its worst point anywhere, not at a partition pin, so
 each sum is an upper bound, within the 3% that the two levels share. The
 deck found no marker of a judged rule on the 168 windows that sign-off
-drew, so the grid's stacks keep to the rules (138,928 markers lie in the 14
-rules that stock blocks break too).
+drew, so the grid's stacks keep to the rules (136,448 markers lie in the 15
+rules that stock blocks break too). The layout of commit a913fee had read
+1.65% and 1.56% with the same grid.
 
 Late change
 -----------

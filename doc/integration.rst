@@ -171,6 +171,15 @@ The timing assumes a ``BUFx4_ASAP7_75t_R`` driving every input and 4 fF on
 every output. Hold is checked with no delay outside the block. Chain 19 of the
 scan ports belongs to the ring domain and takes its budget from ``ring_clk``.
 
+The return outputs leave the block slowly. With 4 fF on each pin, the
+transition at a ``ret_out`` pin reaches 555 ps at SS on the base revision
+(47 of 540 pins over 320 ps, median 188 ps) and 482 ps on the late change
+(30 over, median 166 ps), by ``make eco-timing-base`` and ``make
+eco-timing`` on the clean run of commit 2f37e8d. Sign-off limits slew at
+cell pins, not at the block's output pins, so these stand as figures.
+Time the neighbour's input with this transition, or buffer it at the
+edge.
+
 Scan and test
 -------------
 
@@ -196,9 +205,11 @@ If the chip's bumps stand elsewhere, give their grid before the top's grid
 is drawn again. From the feed points to any cell the block keeps its static
 IR drop within 3% of the supply, 2% in the top and 1% in each partition.
 The drop up to the feed points is the chip's. On the base revision's layout
-(the clean run of commit 68c0aeb) sign-off read 1.69% on VDD and 1.45% on
-VSS in the top, and 0.31% and 0.59% in the partition's own run, so 2.00% and
-2.04% at most from a bump to a partition's cell. The analysis takes 4 mW for each 64x256, 3 mW for each 64x64 and 1 mW
+(the clean run of commit 2f37e8d) sign-off read 1.72% on VDD and 1.58% on
+VSS in the top, and 0.31% and 0.59% in the partition's own run, so 2.03% and
+2.17% at most from a bump to a partition's cell; on the late change's
+layout 1.73% and 1.57% in the top, 2.04% and 2.16% with the partition.
+The analysis takes 4 mW for each 64x256, 3 mW for each 64x64 and 1 mW
 for the 64x21, with the activity of the workload run.
 
 Hand-off views

@@ -365,3 +365,69 @@ failed on it. A net that a round leaves inside is now held below M6 for
 the next round (``tools/eco_corridor.tcl``, commit 2f37e8d): on the same
 base it left in the second round, and the check passed (540 return nets
 on M6 and 473 on M7 inside, no other net).
+
+On the clean run of 2f37e8d
+---------------------------
+
+``make signoff THREADS=8 SIGNOFF_THREADS=8 SIGNOFF_FLAGS=--record`` on a
+clean checkout of commit 2f37e8d built the late change on that run's base
+(the return inputs' buffers within reach, trial W's layout). Its script
+(``build/signoff_steps/eco-top.log``) copied 6 cells for 3 clock gate
+enables (``g_column[0].u_gate_first`` 2 cells, 52.8 um;
+``g_column[1].u_gate_first`` 3 cells, 49.0 um; ``g_column[1].u_gate_second``
+1 cell, 29.7 um), moved the 540 return buffers (5.37 um mean, 9.94 um at
+most) and resized them, and routed 1,092 nets again; detailed routing
+ended with no violation. The routed repair added 7 slew buffers, 42 nets
+were routed again after it, and two corridor rounds led three other nets
+out (``_017819_``, ``_017895_``, ``net2355``; the last held below M6 in the
+second round). The threshold swaps took 10 cells to SLVT.
+
+``make eco-share``::
+
+      PASS  top: 23 added, 661 moved, 3 removed of 66825 cells, 1.02% against 5.0%
+            added by name: rebuffer* 10, load_slew* 7, eco_copy_* 6
+            moved by name: ret_out_buffer* 540, hold* 34, rebuffer* 12, load_slew* 2, port_buffer_* 2
+      PASS  u_slice_ne: 0 added, 0 moved, 0 removed of 30396 cells, 0.00% against 3.0%
+      (the same for u_slice_nw, u_slice_se and u_slice_sw)
+
+``make check-corridor-eco``: 540 return nets on M6 and 473 on M7 inside
+the corridor, no other net. Sign-off counts 5,099 nets whose wires differ
+from the base's and 568 resized cells.
+
+Port timing by ``make eco-timing`` and ``make eco-timing-base``, run
+afterwards on that run's final databases (the same layout scripts as the
+later commits):
+
+===========================================  ==============  =============  ==========
+figure (SS)                                  base, 40%       base, 50%      ECO, 50%
+===========================================  ==============  =============  ==========
+``op_*`` inputs, worst setup slack           +48.3 ps        -46.0 ps       +11.4 ps
+``l1req_*`` outputs, worst setup slack       +83.5 ps        -10.8 ps       +15.2 ps
+``ret_out`` outputs, worst setup slack       +73.3 ps        +73.3 ps       +87.4 ps
+``ret_out`` slew at the pin, worst           555.0 ps        555.0 ps       481.7 ps
+``ret_out`` slew at the pin, median          187.9 ps        187.9 ps       165.9 ps
+``ret_out`` pins over 320 ps                 47 of 540       47 of 540      30 of 540
+===========================================  ==============  =============  ==========
+
+The worst ends: at 40% in the base ``op_valid`` to ``u_op_in.op_ready`` and
+``u_l1_req.sd_out_entry[288]`` to ``l1req_sd_last``; in the late change
+``op_valid`` to the enable of ``g_column[0].u_gate_second``'s clock gate
+and ``u_l1_req.out_entry[146]`` to ``l1req_line[7]``. Sign-off's own timing
+of the late change::
+
+    SIGNOFF PASS wigtown_lsu_eco: 31 passed; not applicable: antenna, faults, record
+
+setup +10.1 ps at SS (``op_valid`` to ``u_op_in.g_column[0].u_gate_second``
+ENA), +111.3 ps at TT and +168.4 ps at FF; hold +27.5 ps at SS, +17.2 ps at
+TT and +9.2 ps at FF; shift setup +5,252 ps at SS and +5,601 ps at FF,
+hold as in functional mode; TNS 0 at every corner and mode. Slew 0 pins
+over (worst 0.3145 ns at a partition pin). DRC 0 judged markers (136,698
+stock). IR drop 1.73% VDD and 1.57% VSS. Power 183.1 mW. Clock latency 435
+ps mean, skew 42.9 ps, as the base's tree, which the frozen check keeps.
+
+The return outputs' slew at their pins (47 of 540 over 320 ps in the base,
+30 in the late change, worst 555.0 and 481.7 ps) is a figure, not a limit:
+sign-off's electrical check does not limit slew at the block's output
+pins, and the interface gives the load that the pins drive. The slew at
+the receiving cell inside the neighbour is the chip's to time with the
+neighbour's input.
