@@ -12,11 +12,11 @@ channel.
 As specified, with the descriptor SRAMs at the centre and 12 um column
 channels, the die is about 200.0 um wide and 345.6 um tall. That floorplan
 keeps every layer under 70% at every vertical cut, but the wires that it sends
-over the partitions need 108% of the M7 tracks along the spine edges. The next
-revision moves the descriptor SRAMs to the east end of the spine band and
+over the partitions need 108% of the M7 tracks along the spine edges. The revised
+floorplan moves the descriptor SRAMs to the east end of the spine band and
 narrows the column channels to 4 um. The band then grows from 64.26 um to
 78.84 um at the same 54% utilization, and M7 at the spine edges falls to 50%.
-See `Next revision`_.
+See `Revised floorplan`_.
 
 Every size and count in the derivation below is an estimate. The sizes come
 from the kit's LEF files and the planned cell areas, and the wire counts from
@@ -24,7 +24,7 @@ the port widths of the RTL and the placement described here. The outline is
 set from measured areas at RTL freeze, and the top's global route then checks
 the tallies.
 
-The layout scripts take that next revision, with the outline computed from
+The layout scripts take that revised floorplan, with the outline computed from
 the synthesized netlists. At RTL freeze (see the specification) the partition
 is 100.170 by 150.390 um and the die 206.496 by 397.710 um, with a 94.73 um
 band and 3.906 um column channels at 54% utilization. The top's own cells are
@@ -128,28 +128,36 @@ which leaves a column channel of 3.906 um.
 Partition pins
 --------------
 
-The partition has 1,894 pins. The widths come from the partition interface
-table in :doc:`spec`.
+The partition has 1,766 pins, every one on its spine edge. The widths come
+from the partition interface table in :doc:`spec`. From the die-edge end of
+the spine edge to its inner end the groups stand in this order:
 
 ================  ===========================================  =====  ==========================  =======
 group             ports                                        pins   place                       layers
 ================  ===========================================  =====  ==========================  =======
-lanes             ``lane_valid`` to ``lane_beat``              720    spine edge, outer end       M5, M3
-staging read      ``stage_rd_valid`` to ``stage_rd_done``      520    spine edge, middle          M5, M3
-clock and reset   ``clk``, ``rst_n``                           2      middle of the spine edge    M5
-tags              ``tag_valid`` to ``tag_beat``, ``tag_pop``   426    spine edge, inner end       M5, M3
-test              ``scan_en``, ``test_mode``, ``scan_in``,     34     spine edge, inner end       M5, M3
+staging read      ``stage_rd_valid`` to ``stage_rd_done``      520    die-edge end, under the     M5, M3
+                                                                      column's crossbar
+lanes             ``lane_valid`` to ``lane_beat``              592    after the staging read      M5, M3
+descriptor        ``desc_*``, ``cfg_oob_clamp``                192    after the lanes             M5, M3
+tags              ``tag_valid`` to ``tag_beat``, ``tag_pop``   426    towards the inner end       M5, M3
+test              ``scan_en``, ``test_mode``, ``scan_in``,     34     inner end                   M5, M3
                   ``scan_out``
-descriptor        ``desc_*``, ``cfg_oob_clamp``                192    inner side, lower 40 um     M4
+clock and reset   ``clk``, ``rst_n``                           2      middle of the spine edge    M5
 ================  ===========================================  =====  ==========================  =======
 
-Along the 90.774 um of the spine edge there are 1,729 M5 tracks clear of the
-supply straps and 1,261 places on every second M3 track, 2,990 places for
-1,702 pins (57%). The partition's pin script spreads them over every second
-M5 track, which gives 2,126 places (80%) and leaves the other M5 tracks to the
-router. The lower 40 um of the inner side has 790 M4 tracks for the 192
-descriptor pins (24%, within the limit of 250). The outer side and the far
-edge have no pins, because both lie on the die edge of the top.
+The inner end meets the column channel, at the die's centre line in every
+copy whatever its mirroring, so the tags and the descriptor fields, which
+the spine serves from its centre, lie there. The pin script
+(``flow/lsu_slice/pins.tcl``) spreads the pins over every M5 track clear of
+the supply straps and every second M3 track, 3,233 places for 1,766 pins
+(55%) on the layout of the clean run of commit 2f37e8d. The outer side, the
+far edge and the inner side have no pins, because the first two lie on the
+die edge of the top and the column channel is too narrow to route to.
+
+The plan had 1,894 pins with 128 bits of store data a lane and the
+descriptor on the inner side. The lanes now carry 96 bits, and the
+descriptor moved to the spine edge with the 3.906 um column channels (see
+`Revised floorplan`_).
 
 Top outline
 -----------
@@ -296,8 +304,8 @@ track of each row. A macro removes M2 and M4 over its height. Where an M8
 strap crosses an M5 strap pair, the stacked vias take M6 and M7 tracks. The
 floorplan as specified took about two of each, 5% of M6 and M7. The grid as
 drawn (see `Power grid`_) takes 8% of M6 in the band, 13% through a register
-file and 18% over the partitions, and 2.4% of M7, and the next revision's
-tally counts that. Each layer must stay under 70% of
+file and 18% over the partitions, and 2.4% of M7, and the revised
+floorplan's tally counts that. Each layer must stay under 70% of
 its tracks. The corridor and the operand wires that enter over the partitions
 are set aside first, and what the band cannot carry goes over the partitions
 on M6.
@@ -462,20 +470,21 @@ for a taller band, because the top area that the 12 um channels held moves
 into the band. The column channels then lose their use as a route to the
 inner sides, so the descriptor pins move to the spine edge.
 
-The design takes the last pair next, the descriptor SRAMs at the east end
+The design takes the last pair, the descriptor SRAMs at the east end
 with column channels of 4 um. Each alone misses, and together they leave a
 wide margin. The pair changes no RTL and no interface, keeps 54%, and leaves
-M7 at half its tracks. Lane data of 96 bits (the upper halves of c2 and c3
-are never used by any format) stays in reserve as a further margin.
+M7 at half its tracks. The RTL then also cut the lane data to 96 bits (the
+upper halves of c2 and c3 are never used by any format), as a further
+margin.
 
-Next revision
--------------
+Revised floorplan
+-----------------
 
-These are the figures of the floorplan that the layout scripts implement next,
+These are the figures of the floorplan that the layout scripts implement,
 each an estimate.
 
 ==========================  ==========================  ==========================
-item                        as specified                next revision
+item                        as specified                revised
 ==========================  ==========================  ==========================
 die                         200.028 x 345.600 um        192.028 x 360.180 um
 spine band                  64.26 um (238 rows)         78.84 um (292 rows)
@@ -497,12 +506,17 @@ north pins in the channel   147 on 770 places           147 on 256 places
 M7 at the spine edges       108.5%                      49.9%
 ==========================  ==========================  ==========================
 
+These tallies keep 128 bits of store data a lane. With 96 bits, as built,
+the partition has 1,766 pins (see `Partition pins`_) and the east column
+lanes are 1,184 wires rather than 1,440, so every cut below and the M7
+crossings carry fewer wires than the tables give.
+
 With the descriptor on the spine edge, the partition's pin script must use
 every M5 track clear of the straps, since every second track would give 89%.
 The east pins lose the M4 tracks that the 64x256 covers at the east edge and
 use M4 above and below it.
 
-Four cuts carry the most in the next revision.
+Four cuts carry the most in the revised floorplan.
 
 * Cut 1 lies in the west column at x = 43 and carries the same 2,040 wires
   as before.
@@ -550,7 +564,7 @@ laid out is 94.73 um tall (1,480 M6 tracks), where they stand at 59% and
 60%.
 
 =========================================  ==========  ==========  ==========
-crossings on M7, next revision             north edge  south edge  both
+crossings on M7, revised floorplan         north edge  south edge  both
 =========================================  ==========  ==========  ==========
 wires over the partitions (2 x 873)        873         873         1,746
 west pins over the partitions              225         300         525
@@ -628,8 +642,8 @@ straight is room on M6:
   buffers' places, the westmost buffer taking the lowest pin (trial L: y =
   266.2 to 353.4 um), cut the longest straight run to 191 um and the pins
   over the limit to 3 at SS (worst 0.336 ns, none at TT or FF), with setup
-  +2.7 ps and hold +7.2 ps at SS. It stays a candidate; it was not laid
-  out again on this revision.
+  +2.7 ps and hold +7.2 ps at SS. Trial U below laid it out again with
+  the route bound.
 * Handing the pins out by the buffers' places after global placement, so
   that the buffer farthest west takes the lowest pin, cut the longest
   straight length from about 246 to 183 um, but the low pins' wires then
@@ -663,17 +677,18 @@ at SS (worst 0.420 ns).
 The buffers now stand within reach of their pins instead of by their
 register bits. After global placement the top's hook moves each return
 input's buffer east along its row in the strip until its pin is at most
-``RETURN_INPUT_REACH`` = 190 um away, Manhattan (184 buffers, up to 55.7
+``RETURN_INPUT_REACH`` = 190 um away, Manhattan (on trial W, whose top DEF
+the clean run of commit 2f37e8d rebuilt unchanged, 184 buffers, up to 55.7
 um); the rest of the run to the register becomes the buffer's own wire,
-which its ``BUFx4`` drives easily. A straight run of 190 um routes to about
-200 to 226 um, and wires of about 220 um sit at the slew limit at SS,
+which its ``BUFx4`` drives easily. On trial V1 a straight run of 190 um
+routed to about 200 to 226 um, and wires of about 220 um sit at the slew limit at SS,
 where coupling decides between two wires of the same length. So the routed
 repair stage then moves the buffer of every wire routed over
 ``RETURN_INPUT_ROUTED`` = 205 um east by the excess and 10 um more, with
-every other cell held, and routes its two nets again: on the trial layout
+every other cell held, and routes its two nets again: on trial W
 19 buffers moved, the longest wire fell from 259 to 204 um, and no return
 input was over the limit at any corner (run record of the closure, Return
-input reach). A reach of 170 um at placement instead crowded the strip's
+input reach). A reach of 170 um at placement instead (trial V2) crowded the strip's
 east end (311 buffers moved), took the detailed route from about 10 to 35
 minutes and left setup at -74 ps on the routed wires before repair.
 
@@ -799,7 +814,8 @@ on data paths at the top and hold repair then ran out of cells. Afterwards
 each SRAM gets a ``BUFx12f`` of its own beside its clock pins, fed from the
 net above the nearest register leaf (``flow/common/clock_attach.tcl``), so
 that it is clocked with those registers and loads no leaf of theirs. The
-partition's timing views carry its clock-tree path (226 to 350 ps at SS), and
+partition's timing views carry its clock-tree path (226 to 350 ps at SS on
+the first full pass), and
 the top's tree reaches each partition's clock pin that much earlier than its
 own registers.
 
@@ -815,8 +831,10 @@ routing the top's longer branches added the rest. The top's clock tree
 stage therefore delays each partition's clock pin after the tree is built
 (``flow/wigtown_lsu/partition_clock.tcl``): a ``BUFx12f``, a buffer of the
 kind that the tree is made of, stands in the band's edge row by each
-partition's clock pin and adds 23 to 32 ps at SS on placement estimates
-(``PARTITION_CLOCK_DELAY`` aims at 25 ps), which centres the span. A buffer
+partition's clock pin and added 23 to 32 ps at SS on placement estimates
+of the first layout that had it (run record of the closure, Boundary
+clock, return inputs and the corridor; ``PARTITION_CLOCK_DELAY`` aims at
+25 ps), which centres the span. A buffer
 scales across corners as the tree's own do, so the difference shrinks at
 FF with the rest of the tree. The cost falls on paths from a partition to
 the top, which the repairs after the tree then time on the delayed pins.
@@ -880,7 +898,10 @@ M9     0.401
 =====  ============  =====  ============
 
 M8 and M9 are as thin as M7, so the mesh must be wide, and an M1 rail 18 nm
-wide has 70 ohm/um. The currents that the grid carries are these.
+wide has 70 ohm/um. The currents that the grid carries are these, from the
+power that sign-off measured on the first full pass (layouts of commit
+cee075b). The clean run of commit 2f37e8d measured 24.2 mW a partition and
+183.0 mW in all.
 
 ========================  ===========  ==========  ===================================
 load                      power (mW)   mA a rail   where it enters the grid
@@ -1078,9 +1099,14 @@ Late change
 
 The late change starts from the base revision's routed top
 (``eco/wigtown_lsu_eco.tcl``, run by ``make eco-top``). It moves the 540
-``ret_out`` pins into the corridor and their port buffers toward it, routes
-again only the nets that these moves touch, and leaves every other cell and
-wire where it was.
+``ret_out`` pins into the corridor and their port buffers toward it, copies
+the far cells of the late operand paths to their clock gate enables, routes
+again the nets that these changes touch, and repairs the routed timing with
+every clock cell and register held. The routing repair's rounds lead any
+other net out of the corridor. Every other cell keeps its place unless
+legalization moves it beside a changed one. On the clean run of commit
+2f37e8d that added 23 cells and moved 661 (540 of them return buffers) of
+66,825, 1.02% against the 5% allowed.
 
 The layout scripts build the corridor from the corridor's wire count and track
 share (``CORRIDOR_WIRES`` and ``CORRIDOR_TRACK_SHARE``), not from the hand
@@ -1096,16 +1122,22 @@ item                        late change
 ``ret_out`` pins            on M6 at the west edge, in bit order from the
                             bottom, spread over the M6 tracks of the band
                             less 0.5 um at each end (756 tracks, 71%)
-port buffers                each moved at most 5 um toward the foot of the M7
-                            band, beside the return register, and sized to
-                            ``BUFx6f``
+port buffers                each moved toward the foot of the M7 band, beside
+                            the return register (5.37 um mean and 9.94 um at
+                            most after legalization, clean run of commit
+                            2f37e8d), and sized to ``BUFx6f``
 blockages                   taken out of the database, since a blockage cannot
                             admit some nets only; the corridor check then shows
                             that only return outputs use the corridor
-nets routed again           those of the moved pins and buffers, and of any
-                            cell that repair changes
-timing repair               threshold swaps to SLVT in place on the extracted
-                            route, which move no cell and need no new wire
+operand paths               the far cells of each late ``op_*`` path copied to
+                            its endpoint (``ECO_CLONE_REACH`` = 20 um)
+nets routed again           those of the moved pins and buffers, of the copies,
+                            and of any cell that repair changes, then any
+                            other net that the route leads into the corridor
+timing repair               repair on the extracted route with every clock
+                            cell, register and clock net held (sizes, buffers,
+                            gate copies, pin swaps), then threshold swaps to
+                            SLVT in place
 ==========================  ==================================================
 
 A return output's wire runs from its buffer west along the band to the M7

@@ -16,7 +16,7 @@ Outline and pins
 ----------------
 
 The outline fixed at RTL freeze gives a die of 206.496 by 397.710 um (192.0
-by 360.2 um as estimated in the plan's next revision). The LEF of each
+by 360.2 um as estimated in the revised floorplan). The LEF of each
 revision gives the exact pin positions.
 
 .. list-table::
@@ -209,8 +209,9 @@ The drop up to the feed points is the chip's. On the base revision's layout
 VSS in the top, and 0.31% and 0.59% in the partition's own run, so 2.03% and
 2.17% at most from a bump to a partition's cell; on the late change's
 layout 1.73% and 1.57% in the top, 2.04% and 2.16% with the partition.
-The analysis takes 4 mW for each 64x256, 3 mW for each 64x64 and 1 mW
-for the 64x21, with the activity of the workload run.
+The analysis takes each SRAM's Liberty power plus 4 mW for each 64x256,
+3 mW for each 64x64 and 1 mW for the 64x21, with the activity of the
+workload run.
 
 Hand-off views
 --------------
@@ -263,8 +264,8 @@ The late change makes three changes:
   upper third of the west edge, over ``u_slice_nw``, on M6
 
 In the base revision the upper third of the west edge carries no pins, and
-routing blockages keep a corridor on M6 and M7 over ``u_slice_nw`` clear, so
-the late change routes its wires without moving any other. Connect
+routing blockages keep a corridor on M6 and M7 over ``u_slice_nw`` clear for
+the return outputs' wires. Connect
 ``ret_out`` at the spine band for the base revision and at the upper third
 after the late change.
 
@@ -274,9 +275,10 @@ The late change keeps these frozen:
 * the clock tree, with no clock cell added, moved or resized, and every flop
   on the leaf it had
 * the partitions and their pins, and every top pin other than ``ret_out``
-* all but 5% of the top's instances and 3% of each partition's (the 540
-  port buffers of the return bus, about 3% of the top, are the cells that
-  move)
+* all but 5% of the top's instances and 3% of each partition's (on the
+  clean run of commit 2f37e8d, 23 cells added and 661 moved at the top,
+  1.02%, 540 of them the return bus's port buffers, and none in any
+  partition)
 
 It is signed off again with the same limits and the 50% budgets. ``make
 eco-top`` builds it from the base revision's routed database into

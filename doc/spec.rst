@@ -7,7 +7,7 @@ shader core. It takes operations from the operand collector on its west edge,
 address through a cached image descriptor, and sends 128-byte line requests
 and 32-byte store sectors to the L1 on its east edge. It also carries the
 L1's 540-bit return bus from east to west through one register stage. It runs
-at 1.06 GHz in ASAP7 and holds about 200,000 placed cells and 15 SRAMs.
+at 1.06 GHz in ASAP7 and holds about 188,000 placed cells and 15 SRAMs.
 
 What the ports and registers do is given in :doc:`interface`. This page gives
 the structure behind them: levels, units, pipeline, memories, clocks and the
@@ -331,7 +331,8 @@ partition                  100.170 x 150.390 um (15,064.6 um2), 1.501 tall to
 top die                    206.496 x 397.710 um (82,125.5 um2)
 spine band                 94.73 um between the partition rows
 column channels            3.906 um
-utilization as planned     55.4% partition, 53.7% top (floorplan check, final databases)
+utilization as planned     54.0% partition, 53.3% top (floorplan check of
+                           the final databases, clean run of commit 2f37e8d)
 =========================  ===================================================
 
 Size as built

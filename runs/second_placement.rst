@@ -1,5 +1,5 @@
 Second placement: pins on the spine edge and the descriptor SRAMs at the east end
-================================================================================
+=================================================================================
 
 This run took both levels through global placement and buffering
 (``repair_design``) on the floorplan of commit bd3bef6, with the netlists of

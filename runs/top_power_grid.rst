@@ -40,8 +40,8 @@ figure                                    first pass      this grid
 ========================================  ==============  ==============
 IR drop, VDD                              8.09%           1.82%
 IR drop, VSS                              6.98%           1.44%
-worst VDD point                           u_merge_data0   sram_clock_
-                                                          buffer_5
+worst VDD point                           u_merge_data0   ``sram_clock_``
+                                                          ``buffer_5``
 top's drop at the partition pins, VSS     4.96%           1.21%
 feed points a rail                        80              704 and 640
 DRC markers of judged rules               405             see below
@@ -62,16 +62,16 @@ The trials between were judged by a replay of the IR script that sign-off had
 written for the first pass, pointed at each trial's database and feed points.
 On the first pass's grid it gave sign-off's 8.09% and 6.98% exactly.
 
-=================================================  ======  ======
-trial                                              VDD     VSS
-=================================================  ======  ======
-SRAM grids, narrow M8 (0.48 um every 5.45 um)      5.41%   3.91%
-M8 of 2 um every 6 um                              2.29%   2.28%
-band straps every 5.4 um                           1.74%   2.28%
-narrow M8 pairs at the partitions' mid-height      1.83%   1.78%
-those pairs 0.12 um apart                          1.82%   1.36%
-straps every 10.8 um west of x = 96 um (this grid) 1.83%   1.44%
-=================================================  ======  ======
+==================================================  ======  ======
+trial                                               VDD     VSS
+==================================================  ======  ======
+SRAM grids, narrow M8 (0.48 um every 5.45 um)       5.41%   3.91%
+M8 of 2 um every 6 um                               2.29%   2.28%
+band straps every 5.4 um                            1.74%   2.28%
+narrow M8 pairs at the partitions' mid-height       1.83%   1.78%
+those pairs 0.12 um apart                           1.82%   1.36%
+straps every 10.8 um west of x = 96 um (this grid)  1.83%   1.44%
+==================================================  ======  ======
 
 DRC
 ---
