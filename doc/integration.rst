@@ -224,6 +224,11 @@ empty, each naming its design. Use the base revision's folder for the
 chip's first full-chip timing run, and the late change's once the operand
 collector and the L1 have fixed their floorplans.
 
+Take the views of release 1.0 from a checkout of commit 80389a9. ``make
+signoff`` on a clean checkout of that commit builds every level and the
+views and signs them off (``make views`` alone builds the views). The
+README gives its verdicts and figures.
+
 ==========  ================================================================
 view        contents
 ==========  ================================================================

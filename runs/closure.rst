@@ -703,3 +703,56 @@ markers (136,448 stock); utilization 53.3% planned and 61.3% placed; SLVT
 on paths across the partition boundary, 646 on scan hops and 722
 internal, 578 of those feeding SRAM pins), against 7,481 on 68c0aeb's
 layout; die 82,125.5 um2.
+
+Release 1.0: the clean run of 80389a9 and the release runs
+-----------------------------------------------------------
+
+A clean run of commit cd074a2 (``make signoff THREADS=8 SIGNOFF_THREADS=8
+SIGNOFF_FLAGS=--record``, from 03:42) rebuilt the final DEFs and netlists of
+the partition, the top and the late change byte for byte equal to those of
+the clean run of 2f37e8d, and each of the project's own checks that ran in
+it passed, the top's floorplan check included. Its top-level sign-off did
+not finish. A release run of the partition had been started beside the
+two top-level sign-offs, and 48 minutes in the machine ran out of memory
+and the kernel killed the top's sign-off process (10 GB resident). The run
+was stopped and is not counted. The partition's release run on that
+checkout passed::
+
+    SIGNOFF PASS lsu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+A second clean run, of commit 80389a9 (documents changed since cd074a2, no
+input of any build), ran from 04:54 to 07:17 by its log (143 minutes),
+with the partition's release run beside it only while the top was being
+built. Its final DEFs and netlists equal those of the clean run of
+2f37e8d, and so does every figure of its three sign-off reports, so the
+tables above stand for it too, and ``runs/signoff.csv`` did not change::
+
+    SIGNOFF PASS lsu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS wigtown_lsu: 30 passed; not applicable: frozen, antenna, faults, record
+    SIGNOFF PASS wigtown_lsu_eco: 31 passed; not applicable: antenna, faults, record
+    signoff: 37 passed, 0 failed
+
+Excerpts of the top's report::
+
+    PASS  electrical   13 of 13 items passed
+          slew/func/SS 0 pins over; worst u_slice_ne/lane_data[382] 0.3126 ns (at most 0.3195)
+    PASS  slack        36 of 36 items passed
+          setup/func/SS 0.017886 ns, u_slice_ne/tag_lane[182] to u_coalescer.ir_match[16]$_DFF_P_/D
+    PASS  drc          3 of 3 items passed, 5201 s
+          note: 136448 markers lie in 15 rules that stock blocks break too, and are not judged
+
+``signoff run -j N signoff/NAME.toml --release --out build/release/NAME``
+on that checkout, with the run's databases (``-j 4`` for the partition,
+``-j 7`` for the top and the late change, the two side by side after the
+clean run, 07:14 to 09:02):
+::
+
+    SIGNOFF PASS lsu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS wigtown_lsu: 31 passed; not applicable: frozen, antenna, faults
+    SIGNOFF PASS wigtown_lsu_eco: 32 passed; not applicable: antenna, faults
+
+The record check passed 19 of 19 items at the partition and 20 of 20 at
+the top and at the late change.
+
+A release run counts no extra bench and compares the run's main figures
+with ``runs/signoff.csv`` (``record``).

@@ -431,3 +431,13 @@ sign-off's electrical check does not limit slew at the block's output
 pins, and the interface gives the load that the pins drive. The slew at
 the receiving cell inside the neighbour is the chip's to time with the
 neighbour's input.
+
+The clean run of 80389a9 rebuilt the late change's final DEF and netlist
+byte for byte as above, and its sign-off gave the same figures::
+
+    SIGNOFF PASS wigtown_lsu_eco: 31 passed; not applicable: antenna, faults, record
+
+Its release run, ``signoff run -j 7 signoff/wigtown_lsu_eco.toml --release``
+on that checkout, gave::
+
+    SIGNOFF PASS wigtown_lsu_eco: 32 passed; not applicable: antenna, faults

@@ -60,6 +60,13 @@ run                         level         stage reached          WNS, ps      TN
 :doc:`closure`              lsu_slice     sign-off, 2f37e8d      +34.4        0           +9.3    none             0      5,230
 :doc:`closure`              wigtown_lsu   sign-off, 2f37e8d      +17.9        0           +9.7    n/a              0      9,725
 :doc:`closure`              wigtown_lsu   late change, 2f37e8d   +10.1        0           +9.2    n/a              0      9,750
+:doc:`closure`              lsu_slice     release, cd074a2       +34.4        0           +9.3    none             0      5,230
+:doc:`closure`              lsu_slice     sign-off, 80389a9      +34.4        0           +9.3    none             0      5,230
+:doc:`closure`              wigtown_lsu   sign-off, 80389a9      +17.9        0           +9.7    n/a              0      9,725
+:doc:`closure`              wigtown_lsu   late change, 80389a9   +10.1        0           +9.2    n/a              0      9,750
+:doc:`closure`              lsu_slice     release, 80389a9       +34.4        0           +9.3    none             0      5,230
+:doc:`closure`              wigtown_lsu   release, 80389a9       +17.9        0           +9.7    n/a              0      9,725
+:doc:`closure`              wigtown_lsu   release ECO, 80389a9   +10.1        0           +9.2    n/a              0      9,750
 ==========================  ============  =====================  ===========  ==========  ======  ===============  =====  ==========
 
 Synthesis slack is the synthesis report's, with wires estimated by fan-out and
