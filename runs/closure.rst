@@ -756,3 +756,21 @@ the top and at the late change.
 
 A release run counts no extra bench and compares the run's main figures
 with ``runs/signoff.csv`` (``record``).
+
+The same on another machine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the machine was replaced, a clean run of commit 552baa8 (records and
+documents changed since 80389a9, no input of any build) was made the same
+way on a fresh clone with an empty ``build/``: 14:16 to 15:25 by its log (69
+minutes). It gave the same verdicts and "signoff: 37 passed, 0 failed",
+and ``--record`` left ``runs/signoff.csv`` unchanged, so every recorded
+figure of the three levels came out the same. The release runs on its
+databases (``-j 7``; the top and the late change side by side, then the
+partition, 15:25 to 16:38) passed at all three, with the record check at
+19 of 19 items at the partition and 20 of 20 at the top and the late
+change::
+
+    SIGNOFF PASS lsu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS wigtown_lsu: 31 passed; not applicable: frozen, antenna, faults
+    SIGNOFF PASS wigtown_lsu_eco: 32 passed; not applicable: antenna, faults
