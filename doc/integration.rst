@@ -88,9 +88,10 @@ restarts the beat number at 0 and holds ``ret_out[539]`` at 0. While the core
 is in reset the block offers nothing on any port and ``op_ready`` is low. After
 it, ``op_ready`` stays low until the core has fetched the configuration over
 the ring, which needs ``ring_clk`` running and the ring domain out of reset.
-Reset the operand collector's beat tracking and the L1's load tracking with
-``rst_n``, or drain them first, because loads in flight are lost and beat
-numbers start again at 0.
+Reset the operand collector's beat tracking and the L1's load and store
+tracking with ``rst_n``, or drain them first, because loads in flight are
+lost, store line requests still open get no more data and beat numbers start
+again at 0.
 
 A ring reset alone returns the ring registers to their reset values and holds
 ``ring_out`` at zero until it ends. The core keeps the configuration that it

@@ -301,7 +301,7 @@ These rules hold at the ports and are what the L1 may rely on:
   later value where two wrote the same byte.
 * The store data channel never waits for the request channel.
 * The L1 may hold ``l1req_ready`` low until it has the data of the store
-  line requests that it accepted.
+  line requests that it accepted since ``rst_n`` last rose.
 * Requests of two load beats to one line may be sent in any order relative to
   sectors of other lines; the order of load requests among themselves is beat
   order.
@@ -329,14 +329,20 @@ set one cycle later and marks the set valid, replacing what the set held.
 ``op_ready`` is low in the cycle of that write, so a lookup never meets a fill
 on the memory port. A lookup of a set in the cycle after its fill is written
 sees the new descriptor. A replay of a waiting beat also waits out every cycle
-in which a fill is written, and ``op_ready`` stays low until each waiting beat
-has been looked up again, so a new beat never meets a replay on the port.
+in which a fill is written, and ``op_ready`` stays low until the edge at which
+the descriptor memories are read for the last waiting beat, so a new beat
+never meets a replay on the port. A beat accepted in the cycle after a replay
+that misses again waits too.
 
 The L1 answers each accepted miss request with exactly one fill of that
-handle, and keeps ``desc_miss_ready`` low while it still owes a fill. It may
-also send fills that nobody asked for. A fill taken before the edge at which
-its miss request is accepted does not serve that request, so the block does
-not offer its next miss request before the L1 has answered the one it took.
+handle, without waiting for the data of store line requests, and keeps
+``desc_miss_ready`` low while it still owes a fill. A line need not leave the
+buffer while a beat waits for a fill, so an L1 that held a fill for store
+data could hang the block. The L1 may also send fills that nobody asked for.
+A fill taken before the edge at which its miss request is accepted does not
+serve that request, and one taken at that edge does. The block can therefore
+offer its next miss request while the L1 still owes a fill, and the L1 holds
+that request off with ``desc_miss_ready`` until it has sent the fill.
 
 .. _config-update:
 
@@ -369,10 +375,11 @@ lost, the descriptor cache is empty (the valid bits are cleared; the memories
 keep their contents but are not used), the write-combining buffer is empty and
 its data is lost, an outstanding miss is forgotten, the beat number restarts at
 0, and ``ret_out[539]`` is 0. While in reset the block offers nothing on any
-port and ``op_ready`` is low. After reset ends, the core fetches CONFIG from
-the ring through the handshake before ``op_ready`` can rise. The ring domain
-goes on and answers flits; ``STATUS.core_in_reset`` reads 1 while the core is
-in reset.
+port and ``op_ready`` is low. Store line requests whose last sector the L1
+has not taken get no more data, so the L1 must drop them at a core reset.
+After reset ends, the core fetches CONFIG from the ring through the handshake
+before ``op_ready`` can rise. The ring domain goes on and answers flits;
+``STATUS.core_in_reset`` reads 1 while the core is in reset.
 
 Ring reset alone
 ~~~~~~~~~~~~~~~~
@@ -403,7 +410,7 @@ store to a line that is still leaving           waits for its last sector to be 
 lane merged into a line in the cycle that it    cannot happen: a line that takes a lane in a
 would start to leave                            cycle does not start to leave in that cycle
 fill arriving before its miss request is        written; the miss stays outstanding until a
-accepted                                        fill comes after it
+accepted                                        fill at or after the edge that accepts it
 fill of a set while a beat looks it up          the fill is written first; ``op_ready`` is low
                                                 in that cycle, so no lookup meets it
 fill for a handle other than the missed one     written; the miss stays outstanding

@@ -249,9 +249,10 @@ is not made in a cycle in which a fill is written, and follows a cycle later.
 2 the serving fill is written, no miss is outstanding, and no fill was taken,
 so ``op_ready`` rises, and at edge 3 a new beat is accepted while the replay of
 the waiting beat is due. The rule (``READY_LOW_UNTIL_REPLAYED``): ``op_ready``
-stays low until the last waiting beat has been looked up again and has hit.
-The new beat would otherwise have to wait behind the waiting beats or take the
-port from them, and neither is stated.
+stays low until the edge at which the descriptor memories are read for the
+last waiting beat. A new beat can be accepted at the next edge, and when that
+replay misses again the new beat waits behind it, as behind a first miss. The
+model keeps ``op_ready`` low for one more cycle, until the replay has hit.
 
 Each trace becomes a testbench case:
 
@@ -302,9 +303,6 @@ specification:
 * A miss is served when its fill is written. Replays go one at a time, and a
   beat that misses again goes back to the head of the waiting beats.
 * The empty load request carries no line that the L1 checks.
-* The L1 answers a miss without waiting for store data. An L1 that held a fill
-  until it saw data could hang the block, because no cause makes a line leave
-  while a beat waits for a fill.
 
 What the models leave out
 -------------------------
@@ -319,6 +317,9 @@ What the models leave out
 * Partial sectors, byte masks and the priority of lanes within a beat, since a
   sector has one byte. The stale byte mask on slot reuse is a testbench case
   (test=r5_slot_reuse).
+* A new beat accepted in the cycle after the last replay's read. The model
+  takes none there, so it does not check a new beat that waits behind a
+  replay that misses again.
 * Resets, configuration updates, tag parity and the ring.
 * A livelock in which the L1 keeps refilling a set with other handles, because
   unasked fills stop when the collector stops.
