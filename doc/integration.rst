@@ -68,6 +68,12 @@ In scan shift both clocks run at 100 MHz. Both clocks must run while their
 reset is asserted, because every functional flop of the block resets
 synchronously.
 
+``ring_clk`` may stop while the ring domain is out of reset. The core keeps
+its configuration and traffic goes on, but a wanted update or the fetch after
+a core reset waits until the clock runs again, and the core takes no new
+operation meanwhile. A tag parity error that the core sees while ``ring_clk``
+is stopped does not reach ``STATUS.parity_error``.
+
 Resets
 ------
 

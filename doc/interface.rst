@@ -129,8 +129,9 @@ A flit is {valid[47], write[46], response[45], node[44:38], register[37:32],
 data[31:0]}. The station registers every flit for one ``ring_clk`` cycle. A
 valid request flit (response 0) whose node equals ``ring_id`` is answered in
 place: the outgoing flit has response 1, the same node, register and write
-bits, and as data the register's value after the access (for a write, the
-value written as the register holds it). Every other flit passes unchanged.
+bits, and as data the register's value after the access (for a write to
+CONFIG, the value written as the register holds it, and for a write to
+STATUS, its value after the clear). Every other flit passes unchanged.
 A flit with valid 0 leaves as all zeros. While the ring domain is in reset,
 ``ring_out`` is all zeros and incoming flits are dropped.
 
@@ -176,6 +177,11 @@ The core does not read CONFIG directly. It keeps its own copy and takes a new
 one through a four-phase handshake between operations (see
 :ref:`config-update`). A write to CONFIG therefore takes effect in the core
 only after ``STATUS.config_current`` reads 1.
+
+The core keeps its own ``core_in_reset`` and ``parity_error`` flags, which
+reach STATUS through a two-flop synchronizer in ``ring_clk``. A change of
+either shows in STATUS up to three ``ring_clk`` cycles after the core makes
+it, and ``config_current`` falls when ``core_in_reset`` rises.
 
 Address generation
 ------------------
@@ -250,8 +256,8 @@ The block sends one load request for each line, in the order of the lowest
 lane that each line holds. The request's mask names the lanes in that line,
 and its offsets give each lane's address bits 6 to 0. The last request of the
 beat has ``l1req_beat_last`` set. A load beat with no lane left sends exactly
-one request, with a zero mask and line, and ``l1req_beat_last`` set, so that
-the operand collector can close the beat.
+one request, with a zero mask and line, the beat's size, and
+``l1req_beat_last`` set, so that the operand collector can close the beat.
 
 Stores
 ~~~~~~
@@ -278,6 +284,9 @@ one at a time, so the sectors of two lines never interleave. A line leaves:
 5. while any request waits for ``l1req_ready``: lines whose store line
    requests have been accepted leave, oldest first, so that store data never
    waits for the request channel.
+
+A line with a cause leaves at no fixed cycle, and a line that keeps taking
+lanes can stay in the buffer until they stop.
 
 A line never leaves, and its slot is never reused, while a lane that was
 assigned to it has not yet written its bytes. A line that takes a lane in a
@@ -388,8 +397,10 @@ The ring registers return to their reset values and ``ring_out`` is zero
 until the reset ends. The ring makes no new update request, so the core keeps
 the configuration that it holds and traffic goes on. A handshake that was under
 way completes with the holding register's value, which the reset does not
-change. A flit that arrives in the first cycle after the reset ends is handled
-normally.
+change. ``STATUS.config_current`` reads 0 from the reset until the next
+configuration handshake ends (after a CONFIG write, or the fetch after a core
+reset), even when the core holds 0x5. A flit that arrives in the first cycle
+after the reset ends is handled normally.
 
 Races and their outcomes
 ------------------------
