@@ -95,9 +95,11 @@ edge    where       what is captured
 ======  ==========  ==========================================================
 
 The first request of an operation, load or store, leaves at edge 11, two
-cycles inside the bound of 13. The sustained rate is one beat, one line
-request and one 32-byte sector a cycle, when each beat's lanes fall in one line
-and its descriptor hits.
+cycles inside the bound of 13. With five pipes the first group waits for
+lane 4 and enters the pipes at edge 3, so it and every later row of the table
+stand one edge later for every beat, and the first request leaves at edge 12.
+The sustained rate is one beat, one line request and one 32-byte sector a
+cycle, when each beat's lanes fall in one line and its descriptor hits.
 
 Partition interface
 -------------------
@@ -138,7 +140,8 @@ tag_beat            out   8      beat number
 tag_pop             in    1      the top takes the head beat
 stage_rd_valid      in    1      read a staging slot
 stage_rd_slot       in    6      slot to read
-stage_rd_data       out   512    8 lanes of 64-bit texels, low bytes first
+stage_rd_data       out   512    8 lanes of 64-bit texels, low bytes first; bytes
+                                 above a texel narrower than 64 bits are free
 stage_rd_done       out   1      stage_rd_data holds the slot that was asked for
 clk, rst_n          in    1      core clock and reset (already synchronized by the top)
 scan_en, test_mode  in    1
