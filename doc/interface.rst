@@ -129,8 +129,9 @@ A flit is {valid[47], write[46], response[45], node[44:38], register[37:32],
 data[31:0]}. The station registers every flit for one ``ring_clk`` cycle. A
 valid request flit (response 0) whose node equals ``ring_id`` is answered in
 place: the outgoing flit has response 1, the same node, register and write
-bits, and as data the register's value after the access (for a write, the
-value written as the register holds it). Every other flit passes unchanged.
+bits, and as data the register's value after the access (for a write to
+CONFIG, the value written as the register holds it, and for a write to
+STATUS, its value after the clear). Every other flit passes unchanged.
 A flit with valid 0 leaves as all zeros. While the ring domain is in reset,
 ``ring_out`` is all zeros and incoming flits are dropped.
 
@@ -176,6 +177,11 @@ The core does not read CONFIG directly. It keeps its own copy and takes a new
 one through a four-phase handshake between operations (see
 :ref:`config-update`). A write to CONFIG therefore takes effect in the core
 only after ``STATUS.config_current`` reads 1.
+
+The core keeps its own ``core_in_reset`` and ``parity_error`` flags, which
+reach STATUS through a two-flop synchronizer in ``ring_clk``. A change of
+either shows in STATUS up to three ``ring_clk`` cycles after the core makes
+it, and ``config_current`` falls when ``core_in_reset`` rises.
 
 Address generation
 ------------------
@@ -250,8 +256,8 @@ The block sends one load request for each line, in the order of the lowest
 lane that each line holds. The request's mask names the lanes in that line,
 and its offsets give each lane's address bits 6 to 0. The last request of the
 beat has ``l1req_beat_last`` set. A load beat with no lane left sends exactly
-one request, with a zero mask and line, and ``l1req_beat_last`` set, so that
-the operand collector can close the beat.
+one request, with a zero mask and line, the beat's size, and
+``l1req_beat_last`` set, so that the operand collector can close the beat.
 
 Stores
 ~~~~~~
@@ -279,6 +285,9 @@ one at a time, so the sectors of two lines never interleave. A line leaves:
    requests have been accepted leave, oldest first, so that store data never
    waits for the request channel.
 
+A line with a cause leaves at no fixed cycle, and a line that keeps taking
+lanes can stay in the buffer until they stop.
+
 A line never leaves, and its slot is never reused, while a lane that was
 assigned to it has not yet written its bytes. A line that takes a lane in a
 cycle does not start to leave in that cycle. A store to a line that is leaving,
@@ -301,7 +310,7 @@ These rules hold at the ports and are what the L1 may rely on:
   later value where two wrote the same byte.
 * The store data channel never waits for the request channel.
 * The L1 may hold ``l1req_ready`` low until it has the data of the store
-  line requests that it accepted.
+  line requests that it accepted since ``rst_n`` last rose.
 * Requests of two load beats to one line may be sent in any order relative to
   sectors of other lines; the order of load requests among themselves is beat
   order.
@@ -329,14 +338,20 @@ set one cycle later and marks the set valid, replacing what the set held.
 ``op_ready`` is low in the cycle of that write, so a lookup never meets a fill
 on the memory port. A lookup of a set in the cycle after its fill is written
 sees the new descriptor. A replay of a waiting beat also waits out every cycle
-in which a fill is written, and ``op_ready`` stays low until each waiting beat
-has been looked up again, so a new beat never meets a replay on the port.
+in which a fill is written, and ``op_ready`` stays low until the edge at which
+the descriptor memories are read for the last waiting beat, so a new beat
+never meets a replay on the port. A beat accepted in the cycle after a replay
+that misses again waits too.
 
 The L1 answers each accepted miss request with exactly one fill of that
-handle, and keeps ``desc_miss_ready`` low while it still owes a fill. It may
-also send fills that nobody asked for. A fill taken before the edge at which
-its miss request is accepted does not serve that request, so the block does
-not offer its next miss request before the L1 has answered the one it took.
+handle, without waiting for the data of store line requests, and keeps
+``desc_miss_ready`` low while it still owes a fill. A line need not leave the
+buffer while a beat waits for a fill, so an L1 that held a fill for store
+data could hang the block. The L1 may also send fills that nobody asked for.
+A fill taken before the edge at which its miss request is accepted does not
+serve that request, and one taken at that edge does. The block can therefore
+offer its next miss request while the L1 still owes a fill, and the L1 holds
+that request off with ``desc_miss_ready`` until it has sent the fill.
 
 .. _config-update:
 
@@ -369,10 +384,11 @@ lost, the descriptor cache is empty (the valid bits are cleared; the memories
 keep their contents but are not used), the write-combining buffer is empty and
 its data is lost, an outstanding miss is forgotten, the beat number restarts at
 0, and ``ret_out[539]`` is 0. While in reset the block offers nothing on any
-port and ``op_ready`` is low. After reset ends, the core fetches CONFIG from
-the ring through the handshake before ``op_ready`` can rise. The ring domain
-goes on and answers flits; ``STATUS.core_in_reset`` reads 1 while the core is
-in reset.
+port and ``op_ready`` is low. Store line requests whose last sector the L1
+has not taken get no more data, so the L1 must drop them at a core reset.
+After reset ends, the core fetches CONFIG from the ring through the handshake
+before ``op_ready`` can rise. The ring domain goes on and answers flits;
+``STATUS.core_in_reset`` reads 1 while the core is in reset.
 
 Ring reset alone
 ~~~~~~~~~~~~~~~~
@@ -381,8 +397,10 @@ The ring registers return to their reset values and ``ring_out`` is zero
 until the reset ends. The ring makes no new update request, so the core keeps
 the configuration that it holds and traffic goes on. A handshake that was under
 way completes with the holding register's value, which the reset does not
-change. A flit that arrives in the first cycle after the reset ends is handled
-normally.
+change. ``STATUS.config_current`` reads 0 from the reset until the next
+configuration handshake ends (after a CONFIG write, or the fetch after a core
+reset), even when the core holds 0x5. A flit that arrives in the first cycle
+after the reset ends is handled normally.
 
 Races and their outcomes
 ------------------------
@@ -403,7 +421,7 @@ store to a line that is still leaving           waits for its last sector to be 
 lane merged into a line in the cycle that it    cannot happen: a line that takes a lane in a
 would start to leave                            cycle does not start to leave in that cycle
 fill arriving before its miss request is        written; the miss stays outstanding until a
-accepted                                        fill comes after it
+accepted                                        fill at or after the edge that accepts it
 fill of a set while a beat looks it up          the fill is written first; ``op_ready`` is low
                                                 in that cycle, so no lookup meets it
 fill for a handle other than the missed one     written; the miss stays outstanding
