@@ -26,6 +26,7 @@ module lsu_coalescer (
     output logic          req_beat_last,
     output logic          req_op_last,
     output logic          req_column,
+    output logic          store_flush,
     output logic          preview_load,
     output logic          preview_from_skid,
     output logic [40:0]   preview_line,
@@ -162,6 +163,9 @@ module lsu_coalescer (
     logic [LANES-1:0] leader_row;
     logic [40:0]      leader_line;
     logic             beat_empty;
+    logic             empty_store;
+    logic             empty_hold;
+    logic             head_valid;
     logic             skid_valid;
     logic             request_make;
     logic             request_last;
@@ -223,9 +227,16 @@ module lsu_coalescer (
     end
 
     assign beat_empty   = ~|ir_lanes;
+    assign empty_store  = ir_store & beat_empty;
     assign request_last = ~|leaders_after;
-    assign request_make = ir_valid & ~(ir_store & beat_empty) & ~skid_valid;
-    assign beat_done    = ir_valid & ((ir_store & beat_empty) | (~skid_valid & request_last));
+    assign request_make = ir_valid & ~empty_store & ~skid_valid;
+    assign beat_done    = ir_valid & ~empty_hold & (empty_store | (~skid_valid & request_last));
+
+    // A store beat with no valid lane makes no request. With op_last it waits
+    // until the merge buffer has taken every earlier request and then flushes
+    // the buffer directly, so that the flush keeps its place in beat order.
+    assign empty_hold  = empty_store & ir_last & head_valid;
+    assign store_flush = ir_valid & empty_store & ir_last & ~head_valid;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -270,7 +281,6 @@ module lsu_coalescer (
                         ir_beat, request_last, ir_last & request_last, ir_column};
 
     // Output queue with one skid entry
-    logic                  head_valid;
     logic                  head_load;
     logic                  skid_load;
     logic                  head_clock;

@@ -16,6 +16,7 @@ module lsu_merge_buffer (
     input  logic         req_op_last,
     input  logic         req_column,
     output logic         req_take,
+    input  logic         store_flush,
     input  logic         preview_load,
     input  logic         preview_from_skid,
     input  logic [40:0]  preview_line,
@@ -223,7 +224,7 @@ module lsu_merge_buffer (
     assign req_take   = store_take | load_take;
     assign allocate   = store_take & ~store_hit;
     assign allocated  = {LINES{allocate}} & free_pick;
-    assign flush_all  = store_take & req_op_last & req_beat_last;
+    assign flush_all  = (store_take & req_op_last & req_beat_last) | store_flush;
     assign job_lines  = store_hit ? store_hits : free_pick;
     assign job_slot   = encode(job_lines);
 
@@ -649,7 +650,8 @@ module lsu_merge_buffer (
     // accepted, so that a new line starts from clear flags without waiting for
     // the late allocation. The lines that a store closing its operation finds,
     // its own included, are marked a cycle after it is taken, when they are the
-    // valid lines.
+    // valid lines. A closing store beat with no lane sends no request, and the
+    // coalescer flushes for it once the buffer has taken every earlier request.
     logic flush_last;
 
     always_ff @(posedge clk) begin

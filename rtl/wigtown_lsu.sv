@@ -458,6 +458,7 @@ module wigtown_lsu (
     logic          req_beat_last;
     logic          req_op_last;
     logic          req_column;
+    logic          store_flush;
     logic          preview_load;
     logic          preview_from_skid;
     logic [40:0]   preview_line;
@@ -485,6 +486,7 @@ module wigtown_lsu (
         .req_beat_last     (req_beat_last),
         .req_op_last       (req_op_last),
         .req_column        (req_column),
+        .store_flush       (store_flush),
         .preview_load      (preview_load),
         .preview_from_skid (preview_from_skid),
         .preview_line      (preview_line),
@@ -617,6 +619,7 @@ module wigtown_lsu (
         .req_op_last       (req_op_last),
         .req_column        (req_column),
         .req_take          (req_take),
+        .store_flush       (store_flush),
         .preview_load      (preview_load),
         .preview_from_skid (preview_from_skid),
         .preview_line      (preview_line),

@@ -52,6 +52,7 @@ module lsu_coalescer_tb;
     logic          req_beat_last;
     logic          req_op_last;
     logic          req_column;
+    logic          store_flush;
     logic          preview_load;
     logic          preview_from_skid;
     logic [40:0]   preview_line;
@@ -81,6 +82,7 @@ module lsu_coalescer_tb;
         .req_beat_last     (req_beat_last),
         .req_op_last       (req_op_last),
         .req_column        (req_column),
+        .store_flush       (store_flush),
         .preview_load      (preview_load),
         .preview_from_skid (preview_from_skid),
         .preview_line      (preview_line),

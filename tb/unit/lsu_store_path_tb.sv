@@ -58,6 +58,7 @@ module lsu_store_path_tb;
     logic         req_beat_last;
     logic         req_op_last;
     logic         req_column;
+    logic         store_flush;
     logic         preview_load;
     logic         preview_from_skid;
     logic [40:0]  preview_line;
@@ -140,6 +141,7 @@ module lsu_store_path_tb;
         .req_beat_last     (req_beat_last),
         .req_op_last       (req_op_last),
         .req_column        (req_column),
+        .store_flush       (store_flush),
         .preview_load      (preview_load),
         .preview_from_skid (preview_from_skid),
         .preview_line      (preview_line),
@@ -232,6 +234,7 @@ module lsu_store_path_tb;
         .req_op_last       (req_op_last),
         .req_column        (req_column),
         .req_take          (req_take),
+        .store_flush       (store_flush),
         .preview_load      (preview_load),
         .preview_from_skid (preview_from_skid),
         .preview_line      (preview_line),
