@@ -215,6 +215,7 @@ module wigtown_lsu_tb;
   int unsigned beats_accepted;
   int unsigned lanes_accepted;
   int unsigned completion_bound;
+  int unsigned last_accept_edge;
   logic        op_ready_seen;
   int unsigned first_latency[int unsigned];
   beat_t       release_queue[$];
@@ -476,6 +477,7 @@ module wigtown_lsu_tb;
                x.lines.size(), x.requests.size());
     op_open = !b.last;
     beats_accepted++;
+    last_accept_edge = edge_number;
     lanes_accepted += $countones(b.lane_mask);
     if (log_enable) begin
       log_accept_edge.push_back(edge_number);
@@ -2575,6 +2577,175 @@ module wigtown_lsu_tb;
     case_line_full_before_request_taken();
   endtask
 
+  // ------------------------------------------------------------------
+  // A store operation closed by a beat with no lane left
+  // ------------------------------------------------------------------
+
+  // Wait until the beat numbered count (from 1) has been taken, and give its edge
+  task automatic wait_beat_taken(int unsigned count, output int unsigned edge_number);
+    int unsigned start;
+    start = cycle;
+    while (beats_accepted < count && cycle - start < 2000)
+      @(posedge clk);
+    if (beats_accepted < count) begin
+      fail($sformatf("bench: beat %0d was never taken", count));
+      edge_number = cycle;
+    end else
+      edge_number = last_accept_edge;
+  endtask
+
+  // Count the lines that have not sent their last sector since an edge, or
+  // that sent it later than a bound after another edge; give the latest sector
+  function automatic int late_lines(logic [40:0] lines[$], int unsigned since, int unsigned closing,
+                                    int unsigned bound, inout int unsigned latest);
+    int late;
+    late = 0;
+    foreach (lines[i]) begin
+      if (!closed_since(lines[i], since + 1) || close_edge[lines[i]] > closing + bound)
+        late++;
+      else if (close_edge[lines[i]] > closing && close_edge[lines[i]] - closing > latest)
+        latest = close_edge[lines[i]] - closing;
+    end
+    return late;
+  endfunction
+
+  // A closing store beat with no lane: an empty lane mask, or every lane
+  // beyond the image with oob_clamp clear
+  function automatic beat_t empty_closing_store(int kind, int y);
+    beat_t b;
+    if (kind == 0)
+      return beats.blank(1'b1, 1'b1, H_R8, 16'h0000);
+    b = beats.blank(1'b1, 1'b1, H_R8, 16'hFFFF);
+    for (int lane = 0; lane < 16; lane++)
+      b = beats.place(b, lane, 128 + 37 * lane, y, 0);
+    return b;
+  endfunction
+
+  // One store operation of n one-byte beats, each in a line of its own, closed
+  // by a beat with no lane left. Every line must send its sector within the
+  // bound after the closing beat is taken: the last byte reaches the buffer
+  // about 16 cycles after its beat, and the n one-sector lines then leave one
+  // sector a cycle. Behind the closing beat comes nothing, a one-lane store
+  // that opens the next operation and must stay in the buffer until that
+  // operation closes, or a load of two stored bytes and a load beat with no
+  // lane. Each n and kind of closing beat gives one error at most, so that a
+  // buffer that never flushes still runs the whole case.
+  task automatic case_empty_last_store();
+    localparam int unsigned BOUND = 48;
+    string         kind_name;
+    string         follow_name;
+    string         late_report;
+    logic [40:0]   lines[$];
+    logic [40:0]   follow_line;
+    logic [47:0]   address;
+    logic [127:0]  mask;
+    int            lane;
+    int            x;
+    int            y0;
+    int            round;
+    int            late;
+    int            failed_rounds;
+    int unsigned   start_edge;
+    int unsigned   closing_edge;
+    int unsigned   closing_beat;
+    int unsigned   latest;
+    phase("empty_last_store: store operations closed by a beat with no lane left, R8, descriptor hit, L1 ready");
+    prefill(H_R8);
+
+    // Start from an empty buffer, with a closing store that has a lane
+    send(beats.spots(1'b1, 1'b1, H_R8, '{0}, '{0}, '{500}));
+    wait_quiet();
+    strict_mask.delete();
+    round = 0;
+    failed_rounds = 0;
+    latest = 0;
+    for (int n = 1; n <= 15; n++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        kind_name = (kind == 0) ? "lane mask 0" : "16 lanes out of bounds";
+        late_report = "";
+        for (int follow = 0; follow < 3; follow++) begin
+          follow_name = (follow == 0) ? "nothing behind" : (follow == 1) ? "a store behind" : "loads behind";
+          y0 = 20 * (round % 20);
+          round++;
+          start_edge = cycle;
+          closing_beat = beats_accepted + n + 1;
+          lines.delete();
+
+          // Send n one-lane beats, the closing beat and what follows, back to back
+          for (int k = 0; k < n; k++) begin
+            lane = (3 * k + n) % 16;
+            x = (11 * k + 7 * n + kind) % 128;
+            address = address_at(H_R8, x, y0 + k);
+            mask = '0;
+            mask[address[6:0]] = 1'b1;
+            strict_mask[address[47:7]] = mask;
+            lines.push_back(address[47:7]);
+            send(beats.spots(1'b1, 1'b0, H_R8, '{lane}, '{x}, '{y0 + k}));
+          end
+          send(empty_closing_store(kind, y0));
+          if (follow == 1) begin
+            address = address_at(H_R8, 3 + n, y0 + 16);
+            mask = '0;
+            mask[address[6:0]] = 1'b1;
+            strict_mask[address[47:7]] = mask;
+            follow_line = address[47:7];
+            send(beats.spots(1'b1, 1'b0, H_R8, '{15 - n}, '{3 + n}, '{y0 + 16}));
+          end else if (follow == 2) begin
+            send(beats.spots(1'b0, 1'b1, H_R8, '{0, 5}, '{(7 * n + kind) % 128, (11 * (n - 1) + 7 * n + kind) % 128},
+                             '{y0, y0 + n - 1}));
+            if (kind == 0)
+              send(beats.blank(1'b0, 1'b1, H_R8, 16'h0000));
+            else
+              send(beats.probe(H_R8, y0));
+          end
+
+          // Check that every stored line leaves within the bound
+          wait_beat_taken(closing_beat, closing_edge);
+          while (cycle <= closing_edge + BOUND + 1)
+            @(posedge clk);
+          late = late_lines(lines, start_edge, closing_edge, BOUND, latest);
+          if (late > 0)
+            late_report = {late_report, $sformatf(", %0d of %0d with %s", late, n, follow_name)};
+
+          // Check that the following store stays until its own operation closes
+          if (follow == 1) begin
+            if (closed_since(follow_line, start_edge + 1))
+              fail($sformatf("empty_last_store n=%0d, %s: line %011h of the next operation left before that operation closed",
+                             n, kind_name, follow_line));
+            else if (open_count(follow_line) == 0)
+              fail($sformatf("empty_last_store n=%0d, %s: the store line request of line %011h was not accepted",
+                             n, kind_name, follow_line));
+            start_edge = cycle;
+            send(empty_closing_store(kind, y0 + 16));
+            wait_beat_taken(closing_beat + 2, closing_edge);
+            while (cycle <= closing_edge + BOUND + 1)
+              @(posedge clk);
+            lines.delete();
+            lines.push_back(follow_line);
+            if (late_lines(lines, start_edge, closing_edge, BOUND, latest) > 0) begin
+              late_report = {late_report, ", the next operation's line"};
+              late++;
+            end
+          end
+
+          // Flush what stayed with a closing store that has a lane
+          wait_quiet();
+          if (late > 0) begin
+            failed_rounds++;
+            send(beats.spots(1'b1, 1'b1, H_R8, '{0}, '{round % 128}, '{500}));
+            wait_quiet();
+          end
+          strict_mask.delete();
+        end
+        if (late_report != "")
+          fail($sformatf("empty_last_store n=%0d, %s: lines not written back within %0d cycles of the op_last beat: %s",
+                         n, kind_name, BOUND, late_report.substr(2, late_report.len() - 1)));
+      end
+    end
+    $display("[%0d] empty_last_store: %0d rounds, %0d failed, latest sector %0d cycles after the op_last beat (bound %0d)",
+             cycle, round, failed_rounds, latest, BOUND);
+  endtask
+
   // Images with every format and swizzle, bounds cases and beat-number wrap
   task automatic run_bounds();
     logic [19:0] handles[16];
@@ -2665,6 +2836,8 @@ module wigtown_lsu_tb;
     end
     wait_quiet();
     $display("[%0d] %0d beats, beat number now %0d", cycle, beats_accepted, model.beat_count % 256);
+
+    case_empty_last_store();
   endtask
 
   task automatic run_ring_access();
@@ -3017,6 +3190,7 @@ module wigtown_lsu_tb;
     ring_noise = 1'b0;
     log_enable = 1'b0;
     completion_bound = 0;
+    last_accept_edge = 0;
     open_total = 0;
     for (int s = 0; s < 64; s++) begin
       cache_valid[s] = 1'b0;
