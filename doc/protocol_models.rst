@@ -289,8 +289,9 @@ These choices were needed to write the models and are not stated in the
 specification:
 
 * An operation may mix load and store beats. Cause 3 acts on an ``op_last``
-  store beat, when the coalescer has issued its last line (at once for a store
-  beat with no lane). Lines with unwritten sectors still wait for them.
+  store beat, when the coalescer has issued its last line (for a store beat
+  with no lane, once the merge buffer has taken every earlier request). Lines
+  with unwritten sectors still wait for them.
 * Among lines with a cause, the oldest leaves first. A chosen line sends its
   first sector in the next cycle.
 * A store that hits needs no room in the request register. A load, and a store

@@ -184,8 +184,11 @@ by 16 equality matrix of the lanes' line addresses, with valid lanes only. Its
 loop then holds only a priority pick of the lowest pending lane, the row of the
 matrix for that lane, and the update of the pending mask, so that it issues one
 line request a cycle. A beat with no valid lane produces one request with an
-empty mask (a load) or none (a store). The loop waits while the next stage
-cannot take a request.
+empty mask (a load) or none (a store). A store beat with no valid lane that
+carries ``op_last`` waits until the merge buffer has taken every earlier
+request, then raises ``store_flush``, which flushes the buffer as a closing
+store request would. The loop waits while the next stage cannot take a
+request.
 
 Merge buffer and crossbar
 -------------------------
@@ -539,7 +542,8 @@ test=miss_fill           misses, fills racing lookups, fills of other handles, a
 test=backpressure        back-pressure on each output channel, and an L1 that holds its
                          request channel until store data arrives
 test=bounds              out-of-bounds lanes (drop and clamp), empty lane masks, each
-                         swizzle and format, beat numbers and empty load requests
+                         swizzle and format, beat numbers, empty load requests, and store
+                         operations closed by a beat with no lane left
 test=ring_access         ring reads and writes of every register, flits for other nodes,
                          a configuration update during traffic
 test=random              a random mix of all of the above
