@@ -300,7 +300,10 @@ module wigtown_lsu_tb;
   logic [19:0] fill_after_reset_handle;
   logic        fill_during_reset_valid;
   logic [19:0] fill_during_reset_handle;
+  logic        fill_last_edge_valid;
+  logic [19:0] fill_last_edge_handle;
   int unsigned core_resets;
+  int unsigned last_offers[string];
 
   // Ring model
   int          ring_fall;
@@ -316,6 +319,9 @@ module wigtown_lsu_tb;
   logic [47:0] after_ring_reset_flit;
   int unsigned after_ring_reset_seq;
   logic        ring_noise;
+  logic        ring_busy;
+  int unsigned ring_flits_passed;
+  int unsigned ring_flits_dropped;
   int          status_current_expect;
   int unsigned flits_checked;
   int unsigned answers_checked;
@@ -324,20 +330,46 @@ module wigtown_lsu_tb;
   // Reset windows
   // ------------------------------------------------------------------
 
-  // The flip-flops of a domain take their reset values at edges fall+3 to
-  // rise+2, where the pin falls after edge fall and rises after edge rise
-  // (two synchronizer flip-flops, then a synchronous reset).
+  // Count the edges of a domain's clock after its reset pin falls as 1, 2, 3.
+  // The port registers take their idle values from edge 3 and every other
+  // flip-flop its reset value from edge 4, so the last transfer at a port is at
+  // edge 3. Both hold until edge 3 after the pin rises. The pin falls after
+  // edge fall and rises after edge rise.
+  localparam int PORTS_IDLE_EDGE = 3;
+  localparam int LOGIC_RESET_EDGE = 4;
+  localparam int LAST_RESET_EDGE = 3;
+
+  function automatic bit core_ports_idle_at(int unsigned edge_number);
+    return int'(edge_number) >= core_fall + PORTS_IDLE_EDGE &&
+           (core_rise < 0 || int'(edge_number) <= core_rise + LAST_RESET_EDGE);
+  endfunction
+
   function automatic bit core_reset_at(int unsigned edge_number);
-    return int'(edge_number) >= core_fall + 3 && (core_rise < 0 || int'(edge_number) <= core_rise + 2);
+    return int'(edge_number) >= core_fall + LOGIC_RESET_EDGE &&
+           (core_rise < 0 || int'(edge_number) <= core_rise + LAST_RESET_EDGE);
+  endfunction
+
+  function automatic bit ring_ports_idle_at(int unsigned edge_number);
+    return int'(edge_number) >= ring_fall + PORTS_IDLE_EDGE &&
+           (ring_rise < 0 || int'(edge_number) <= ring_rise + LAST_RESET_EDGE);
   endfunction
 
   function automatic bit ring_reset_at(int unsigned edge_number);
-    return int'(edge_number) >= ring_fall + 3 && (ring_rise < 0 || int'(edge_number) <= ring_rise + 2);
+    return int'(edge_number) >= ring_fall + LOGIC_RESET_EDGE &&
+           (ring_rise < 0 || int'(edge_number) <= ring_rise + LAST_RESET_EDGE);
   endfunction
 
-  // A fill at one of these edges is lost, being written at an edge that resets the valid bits
+  // A fill at one of these edges is lost, being taken or written at an edge that resets the logic
   function automatic bit fill_lost_at(int unsigned edge_number);
-    return int'(edge_number) >= core_fall + 2 && (core_rise < 0 || int'(edge_number) <= core_rise + 2);
+    return int'(edge_number) >= core_fall + LOGIC_RESET_EDGE - 1 &&
+           (core_rise < 0 || int'(edge_number) <= core_rise + LAST_RESET_EDGE);
+  endfunction
+
+  // Name an edge by its count after the fall, or after the rise once the pin is up
+  function automatic string reset_edge(int unsigned edge_number, int fall, int rise, string pin);
+    if (rise >= 0 && int'(edge_number) > rise)
+      return $sformatf("edge %0d after %s rose", int'(edge_number) - rise, pin);
+    return $sformatf("edge %0d after %s fell", int'(edge_number) - fall, pin);
   endfunction
 
   // ------------------------------------------------------------------
@@ -723,29 +755,73 @@ module wigtown_lsu_tb;
     core_flushed = 1'b1;
   endfunction
 
-  function automatic void check_reset_outputs(int unsigned e, bit in_reset);
-    if (in_reset) begin
+  // Every output that offers or accepts a transfer is idle after each edge of the window
+  function automatic void check_reset_outputs(int unsigned e, bit ports_idle);
+    string busy;
+    if (ports_idle) begin
+      busy = "";
       if (op_ready !== 1'b0)
-        fail("op_ready is not low while the core domain is in reset");
+        busy = {busy, " op_ready"};
       if (l1req_valid !== 1'b0)
-        fail("l1req_valid offered while the core domain is in reset");
+        busy = {busy, " l1req_valid"};
       if (l1req_sd_valid !== 1'b0)
-        fail("l1req_sd_valid offered while the core domain is in reset");
+        busy = {busy, " l1req_sd_valid"};
       if (desc_miss_valid !== 1'b0)
-        fail("desc_miss_valid offered while the core domain is in reset");
+        busy = {busy, " desc_miss_valid"};
+      if (ret_out[539] !== 1'b0)
+        busy = {busy, " ret_out[539]"};
+      if (busy != "")
+        fail($sformatf("core reset: not idle after %s:%s", reset_edge(e, core_fall, core_rise, "rst_n"), busy));
     end
-    if (int'(e) == core_rise + 3 && op_ready !== 1'b0)
+    if (int'(e) == core_rise + LAST_RESET_EDGE + 1 && op_ready !== 1'b0)
       fail("op_ready high in the first cycle after the core reset ends");
   endfunction
 
-  function automatic void check_return(int unsigned e, bit in_reset);
+  // No port takes or offers a transfer at an edge at which the logic behind it resets
+  function automatic void check_reset_transfers(int unsigned e);
+    string late;
+    if (!core_reset_at(e + 1))
+      return;
+    late = "";
+    if (op_valid && op_ready === 1'b1)
+      late = {late, " operand beat"};
+    if (l1req_valid === 1'b1 && l1req_ready)
+      late = {late, " L1 request"};
+    if (l1req_sd_valid === 1'b1 && l1req_sd_ready)
+      late = {late, " store data sector"};
+    if (desc_miss_valid === 1'b1 && desc_miss_ready)
+      late = {late, " miss request"};
+    if (ret_out[539] === 1'b1)
+      late = {late, " return beat"};
+    if (late != "")
+      fail($sformatf("core reset: transfer at %s, at which the core logic resets:%s",
+                     reset_edge(e + 1, core_fall, core_rise, "rst_n"), late));
+  endfunction
+
+  // Note what each port offers after the edge before the ports go idle
+  function automatic void note_last_offers(int unsigned e);
+    if (core_fall <= 0 || int'(e) != core_fall + PORTS_IDLE_EDGE - 1)
+      return;
+    if (op_valid && op_ready === 1'b1)
+      last_offers["op_ready"]++;
+    if (l1req_valid === 1'b1)
+      last_offers["l1req_valid"]++;
+    if (l1req_sd_valid === 1'b1)
+      last_offers["l1req_sd_valid"]++;
+    if (desc_miss_valid === 1'b1)
+      last_offers["desc_miss_valid"]++;
+    if (ret_out[539] === 1'b1)
+      last_offers["ret_out[539]"]++;
+  endfunction
+
+  function automatic void check_return(int unsigned e, bit ports_idle);
     logic want_valid;
-    want_valid = in_reset ? 1'b0 : ret_in[539];
+    want_valid = ret_in[539];
     if (ret_in[539]) begin
       ret_payload = ret_in[538:0];
       ret_known = 1'b1;
     end
-    if (ret_out[539] !== want_valid)
+    if (!ports_idle && ret_out[539] !== want_valid)
       fail($sformatf("ret_out valid is %b, expected %b", ret_out[539], want_valid));
     if (ret_known && ret_out[538:0] !== ret_payload)
       fail("ret_out payload differs from the last valid ret_in payload");
@@ -947,9 +1023,13 @@ module wigtown_lsu_tb;
     logic [19:0] handle;
     bit          send;
     send = 1'b0;
-    if (fill_after_reset_valid && core_rise >= 0 && int'(e) == core_rise + 2) begin
+    if (fill_after_reset_valid && core_rise >= 0 && int'(e) == core_rise + LAST_RESET_EDGE) begin
       handle = fill_after_reset_handle;
       fill_after_reset_valid = 1'b0;
+      send = 1'b1;
+    end else if (fill_last_edge_valid && core_rise >= 0 && int'(e) == core_rise + LAST_RESET_EDGE - 1) begin
+      handle = fill_last_edge_handle;
+      fill_last_edge_valid = 1'b0;
       send = 1'b1;
     end else if (fill_during_reset_valid && core_reset_left > 0 && core_reset_left < 8 && core_rise < 0) begin
       handle = fill_during_reset_handle;
@@ -1093,6 +1173,7 @@ module wigtown_lsu_tb;
   function automatic void core_cycle();
     int unsigned e;
     bit          in_reset;
+    bit          ports_idle;
     e = cycle;
     drive_core_reset(e);
     if (e < 3) begin
@@ -1100,6 +1181,7 @@ module wigtown_lsu_tb;
       return;
     end
     in_reset = core_reset_at(e);
+    ports_idle = core_ports_idle_at(e);
     if (in_reset != core_domain_reset) begin
       core_domain_reset = in_reset;
       core_domain_since = $realtime;
@@ -1108,13 +1190,14 @@ module wigtown_lsu_tb;
       core_flush();
     if (!in_reset)
       core_flushed = 1'b0;
-    check_reset_outputs(e, in_reset);
-    check_return(e, in_reset);
+    check_reset_outputs(e, ports_idle);
+    check_return(e, ports_idle);
     apply_fill(e);
 
-    // From the second cycle of a miss request until a fill of its handle, op_ready stays low
-    miss_busy = !in_reset && miss_waiting;
-    if (!in_reset) begin
+    // From the second cycle of a miss request until a fill of its handle, op_ready stays low.
+    // The L1 channels are idle from the edge before the logic resets, so they are not followed then.
+    miss_busy = !ports_idle && miss_waiting;
+    if (!ports_idle) begin
       miss_channel(e);
       l1_channels(e);
     end else begin
@@ -1125,6 +1208,8 @@ module wigtown_lsu_tb;
     drive_fill(e);
     drive_operand(e);
     drive_return(e);
+    note_last_offers(e);
+    check_reset_transfers(e);
     watchdog(e);
   endfunction
 
@@ -1188,6 +1273,7 @@ module wigtown_lsu_tb;
   function automatic void ring_cycle();
     int unsigned e;
     bit          in_reset;
+    bit          ports_idle;
     logic [47:0] want;
     logic [47:0] care;
     int unsigned kind;
@@ -1214,33 +1300,60 @@ module wigtown_lsu_tb;
 
     if (e >= 3) begin
       in_reset = ring_reset_at(e);
+      ports_idle = ring_ports_idle_at(e);
       if (in_reset) begin
         ring_config = 3'h5;
         status_current_expect = -1;
+      end
+      if (ports_idle) begin
         want = '0;
         care = '1;
       end else
         ring_expect(ring_in, want, care);
       if (((ring_out ^ want) & care) != 0 || $isunknown(ring_out & care))
         fail($sformatf("ring_out %012h, expected %012h (compare mask %012h) for flit %012h%s",
-                       ring_out, want, care, ring_in, in_reset ? " in ring reset" : ""));
+                       ring_out, want, care, ring_in,
+                       ports_idle ? {" taken at ", reset_edge(e, ring_fall, ring_rise, "ring_rst_n")} : ""));
       flits_checked++;
-      if (ring_in[47] && !ring_in[45] && ring_in[44:38] == RING_ID && !in_reset)
+      if (ring_in[47] && !ring_in[45] && ring_in[44:38] == RING_ID && !ports_idle)
         answers_checked++;
       if (flit_driven_seq != 0) begin
-        flit_result[flit_driven_seq] = (in_reset || !ring_in[47]) ? DROPPED : ring_out[31:0];
+        flit_result[flit_driven_seq] = (ports_idle || !ring_in[47]) ? DROPPED : ring_out[31:0];
+      end
+
+      // No flit leaves at an edge at which the ring logic resets
+      if (ring_reset_at(e + 1) && ring_out[47] !== 1'b0)
+        fail($sformatf("ring reset: ring_out offers flit %012h at %s, at which the ring logic resets",
+                       ring_out, reset_edge(e + 1, ring_fall, ring_rise, "ring_rst_n")));
+
+      // Count the flits taken just before and in a reset that left or were dropped as they should
+      if (ring_fall > 0 && ring_in[47] && int'(e) > ring_fall && (ring_rise < 0 || int'(e) <= ring_rise + LAST_RESET_EDGE)) begin
+        if (ports_idle && ring_out === '0)
+          ring_flits_dropped++;
+        else if (!ports_idle && ring_out[47] === 1'b1)
+          ring_flits_passed++;
       end
     end
 
     // Next flit
     flit_driven_seq = 0;
-    if (after_ring_reset_valid && ring_rise >= 0 && int'(e) == ring_rise + 2) begin
+    if (after_ring_reset_valid && ring_rise >= 0 && int'(e) == ring_rise + LAST_RESET_EDGE) begin
       ring_in = after_ring_reset_flit;
       flit_driven_seq = after_ring_reset_seq;
       after_ring_reset_valid = 1'b0;
     end else if (flit_queue.size() > 0) begin
       ring_in = flit_queue.pop_front();
       flit_driven_seq = flit_seq_queue.pop_front();
+    end else if (ring_busy) begin
+      kind = next_random(rng_ring) % 4;
+      head = next_random(rng_ring);
+      data = next_random(rng_ring);
+      case (kind)
+        0: ring_in = flit(1'b0, 1'b0, RING_ID, 6'h00, data);
+        1: ring_in = flit(head[0], 1'b0, RING_ID ^ 7'(1 + head[15:8] % 127), head[21:16], data);
+        2: ring_in = flit(head[0], 1'b1, RING_ID, head[21:16], data);
+        default: ring_in = flit(1'b0, 1'b0, RING_ID, 6'h01, data);
+      endcase
     end else if (ring_noise) begin
       kind = next_random(rng_ring) % 4;
       head = next_random(rng_ring);
@@ -1959,11 +2072,14 @@ module wigtown_lsu_tb;
     logic [40:0] partial;
     logic [19:0] late_handle;
     logic [19:0] lost_handle;
+    logic [19:0] edge_handle;
     logic [31:0] answer;
     late_handle = 20'h00606;
     lost_handle = 20'h00707;
+    edge_handle = 20'h00909;
     define_handle(late_handle, image(48'h0000_6000_0000, 32'h0, 256, 16, 1, 1024, 0, 2, 0));
     define_handle(lost_handle, image(48'h0000_6800_0000, 32'h0, 256, 16, 1, 1024, 0, 2, 1));
+    define_handle(edge_handle, image(48'h0000_6C00_0000, 32'h0, 256, 16, 1, 1024, 0, 2, 2));
     prefill(H_RGBA8);
     prefill(H_R16);
 
@@ -1980,6 +2096,8 @@ module wigtown_lsu_tb;
     fill_after_reset_handle = late_handle;
     fill_during_reset_valid = 1'b1;
     fill_during_reset_handle = lost_handle;
+    fill_last_edge_valid = 1'b1;
+    fill_last_edge_handle = edge_handle;
     core_reset_request = 48;
     wait_cycles(24);
     ring_access(1'b0, 6'h01, 32'd0, answer);
@@ -1990,12 +2108,14 @@ module wigtown_lsu_tb;
       @(posedge clk);
     phase("after the core reset");
     wait_quiet();
-    if (fill_after_reset_valid)
-      fail("bench: the fill for the first cycle after the reset was not sent");
+    if (fill_after_reset_valid || fill_last_edge_valid)
+      fail("bench: a fill for the edges around the end of the reset was not sent");
 
+    // The fill taken at edge 3 after the rise is lost and the one at edge 4 is kept
     phase("lookups after the reset");
     send(beats.row(1'b0, 1'b1, late_handle, 0, 1));
     send(beats.row(1'b0, 1'b1, lost_handle, 0, 2));
+    send(beats.row(1'b0, 1'b1, edge_handle, 0, 3));
     send(beats.row(1'b0, 1'b1, H_RGBA8, 0, 5));
     wait_quiet();
     ring_access(1'b0, 6'h01, 32'd0, answer);
@@ -2041,11 +2161,51 @@ module wigtown_lsu_tb;
     end
     send(beats.spots(1'b1, 1'b1, H_RGBA16, '{0}, '{8}, '{220}));
     wait_quiet();
+
+    // Reset with every channel busy and count the edges after each fall of rst_n.
+    // The monitor fails any output that is not idle from edge 3 and any transfer
+    // at edge 4 or later. Odd rounds hold a miss request, even rounds stream beats.
+    phase("core resets counted edge by edge");
+    ret_valid_percent = 100;
+    last_offers.delete();
+    for (int round = 0; round < 12; round++) begin
+      bit          hold_miss;
+      int unsigned start;
+      hold_miss = (round % 2) == 1;
+      prefill(H_RGBA8);
+      prefill(H_R16);
+      request_ready_percent = 50;
+      data_ready_percent = 50;
+      miss_ready_percent = hold_miss ? 0 : 100;
+      if (hold_miss)
+        send(beats.row(1'b0, 1'b1, fresh_handle(round % 8, round), 0, 0));
+      traffic_burst(32, H_RGBA8, H_R16, 600 + 8 * round);
+      start = cycle;
+      while (cycle - start < 600 &&
+             !(hold_miss ? miss_pending : (op_valid && op_ready === 1'b1 && l1req_sd_valid === 1'b1)))
+        @(posedge clk);
+      core_reset_request = 3 + test_random(6);
+      while (core_reset_request > 0 || core_reset_left > 0)
+        @(posedge clk);
+      request_ready_percent = 100;
+      data_ready_percent = 100;
+      miss_ready_percent = 100;
+      wait_quiet();
+      if (round >= 3 && last_offers.size() == 5)
+        break;
+    end
+    ret_valid_percent = 30;
+    $display("[%0d] counted core resets: offered after edge 2, so taken at edge 3 at the latest: op_ready %0d, l1req_valid %0d, l1req_sd_valid %0d, desc_miss_valid %0d, ret_out[539] %0d",
+             cycle, last_offers["op_ready"], last_offers["l1req_valid"], last_offers["l1req_sd_valid"],
+             last_offers["desc_miss_valid"], last_offers["ret_out[539]"]);
+    if (last_offers.size() != 5)
+      fail("bench: some port was never busy at edge 2 of a counted core reset");
   endtask
 
   task automatic run_ring_reset();
     logic [31:0] answer;
     int unsigned order;
+    int unsigned ring_dropped_want;
     prefill(H_RGBA8);
     prefill(H_R16);
     write_config_idle(32'h7);
@@ -2108,6 +2268,38 @@ module wigtown_lsu_tb;
       send(beats.probe(H_RGBA8, 52 + i));
     traffic_burst(32, H_RGBA8, H_R16, 70);
     wait_quiet();
+
+    // A flit arrives in every ring cycle. Counting the ring edges after each fall
+    // of ring_rst_n, the flits taken at edges 1 and 2 leave on ring_out, those
+    // from edge 3 to edge 3 after the rise are dropped, and the flit taken at
+    // edge 4 after the rise is answered from the reset CONFIG.
+    phase("ring resets counted edge by edge");
+    ring_busy = 1'b1;
+    ring_flits_passed = 0;
+    ring_flits_dropped = 0;
+    ring_dropped_want = 0;
+    traffic_burst(64, H_RGBA8, H_R16, 90);
+    for (int round = 0; round < 4; round++) begin
+      int unsigned length;
+      wait_ring_cycles(6 + test_random(6));
+      after_ring_reset_valid = 1'b1;
+      flit_next_seq++;
+      after_ring_reset_seq = flit_next_seq;
+      after_ring_reset_flit = flit(1'b0, 1'b0, RING_ID, 6'h00, 32'h0);
+      length = 2 + test_random(5);
+      ring_reset_request = length;
+      ring_wait(after_ring_reset_seq, answer);
+      if (answer !== 32'h5)
+        fail($sformatf("CONFIG read at edge 4 after ring_rst_n rose gave %08h, expected 5", answer));
+      ring_dropped_want += length + LAST_RESET_EDGE - PORTS_IDLE_EDGE + 1;
+    end
+    ring_busy = 1'b0;
+    wait_quiet();
+    $display("[%0d] counted ring resets: %0d flits taken at edges 1 and 2 left, %0d taken from edge 3 on were dropped",
+             cycle, ring_flits_passed, ring_flits_dropped);
+    if (ring_flits_passed != 4 * (PORTS_IDLE_EDGE - 1) || ring_flits_dropped != ring_dropped_want)
+      fail($sformatf("ring reset: %0d flits left from edges 1 and 2 and %0d were dropped from edge 3, expected %0d and %0d",
+                     ring_flits_passed, ring_flits_dropped, 4 * (PORTS_IDLE_EDGE - 1), ring_dropped_want));
   endtask
 
   // ------------------------------------------------------------------
@@ -2964,7 +3156,10 @@ module wigtown_lsu_tb;
     fill_after_reset_handle = '0;
     fill_during_reset_valid = 1'b0;
     fill_during_reset_handle = '0;
+    fill_last_edge_valid = 1'b0;
+    fill_last_edge_handle = '0;
     core_resets = 0;
+    last_offers.delete();
     flit_driven_seq = 0;
     flit_next_seq = 0;
     after_ring_reset_valid = 1'b0;
@@ -3015,6 +3210,9 @@ module wigtown_lsu_tb;
     probe_choice = -1;
     status_current_expect = -1;
     ring_noise = 1'b0;
+    ring_busy = 1'b0;
+    ring_flits_passed = 0;
+    ring_flits_dropped = 0;
     log_enable = 1'b0;
     completion_bound = 0;
     open_total = 0;
