@@ -3,6 +3,7 @@
 module lsu_desc_cache (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         port_rst_n,
     input  logic         scan_en,
     input  logic         cfg_parity_check,
 
@@ -148,23 +149,29 @@ module lsu_desc_cache (
         end
     end
 
-    // Request the missing descriptor and wait for its fill
+    // Request the missing descriptor, and withdraw the request one edge before the logic resets
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!port_rst_n) begin
             desc_miss_valid <= 1'b0;
-            miss_open <= 1'b0;
         end
         else if (lookup_miss) begin
             desc_miss_valid <= 1'b1;
+        end
+        else if (desc_miss_ready) begin
+            desc_miss_valid <= 1'b0;
+        end
+    end
+
+    // Wait for the fill
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            miss_open <= 1'b0;
+        end
+        else if (lookup_miss) begin
             miss_open <= 1'b1;
         end
-        else begin
-            if (desc_miss_ready) begin
-                desc_miss_valid <= 1'b0;
-            end
-            if (fill_serves) begin
-                miss_open <= 1'b0;
-            end
+        else if (fill_serves) begin
+            miss_open <= 1'b0;
         end
     end
 

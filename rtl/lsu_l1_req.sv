@@ -3,6 +3,7 @@
 module lsu_l1_req (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         port_rst_n,
     input  logic         scan_en,
 
     input  logic         push,
@@ -101,14 +102,23 @@ module lsu_l1_req (
         skid_entry <= push_entry;
     end
 
+    // Withdraw the request one edge before the logic resets. The skid entry
+    // resets with the logic, so that the merge buffer's view of it holds until then.
+    always_ff @(posedge clk) begin
+        if (!port_rst_n) begin
+            l1req_valid <= 1'b0;
+        end
+        else begin
+            l1req_valid <= (l1req_valid & ~l1req_ready) | skid_valid | push;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            l1req_valid     <= 1'b0;
             skid_valid      <= 1'b0;
             request_stalled <= 1'b0;
         end
         else begin
-            l1req_valid     <= (l1req_valid & ~l1req_ready) | skid_valid | push;
             skid_valid      <= (skid_valid & ~accept) | skid_load;
             request_stalled <= l1req_valid & ~l1req_ready;
         end
@@ -166,13 +176,20 @@ module lsu_l1_req (
     end
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!port_rst_n) begin
             l1req_sd_valid <= 1'b0;
-            sd_skid_valid  <= 1'b0;
         end
         else begin
             l1req_sd_valid <= (l1req_sd_valid & ~l1req_sd_ready) | sd_skid_valid | sd_in_take;
-            sd_skid_valid  <= (sd_skid_valid & ~sd_accept) | sd_skid_load;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            sd_skid_valid <= 1'b0;
+        end
+        else begin
+            sd_skid_valid <= (sd_skid_valid & ~sd_accept) | sd_skid_load;
         end
     end
 

@@ -3,6 +3,7 @@
 module lsu_op_in (
     input  logic          clk,
     input  logic          rst_n,
+    input  logic          port_rst_n,
     input  logic          scan_en,
 
     input  logic          op_valid,
@@ -224,9 +225,18 @@ module lsu_op_in (
                       & !held_next[1]
                       & (accept ? ready_accept : ready_idle);
 
+    // Drop op_ready one edge before the logic behind it resets
+    always_ff @(posedge clk) begin
+        if (!port_rst_n) begin
+            op_ready <= 1'b0;
+        end
+        else begin
+            op_ready <= ready_next;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            op_ready <= 1'b0;
             next_column <= 1'b0;
             replay_column <= 1'b0;
             oldest_column <= 1'b0;
@@ -234,7 +244,6 @@ module lsu_op_in (
             op_open <= 1'b0;
         end
         else begin
-            op_ready <= ready_next;
             next_column <= next_column_next;
             beat_number <= beat_number + {7'd0, accept};
             op_open <= op_open_next;

@@ -3,6 +3,7 @@
 module lsu_ring_station (
     input  logic        ring_clk,
     input  logic        ring_rst_n,
+    input  logic        ring_port_rst_n,
     input  logic        scan_en,
     input  logic [6:0]  ring_id,
     input  logic [47:0] ring_in,
@@ -93,9 +94,11 @@ module lsu_ring_station (
         end
     end
 
-    // Answer flits for this node in place and pass the rest
+    // Answer flits for this node in place and pass the rest.
+    // ring_out goes to zero one edge before the station's registers reset, so
+    // that no flit leaves at the edge at which they take their reset values.
     always_ff @(posedge ring_clk) begin
-        if (!ring_rst_n) begin
+        if (!ring_port_rst_n) begin
             ring_out <= 48'd0;
         end
         else if (!flit_valid) begin

@@ -61,22 +61,26 @@ module wigtown_lsu (
     output logic [83:0]    scan_out
 );
 
-    // Resets
+    // Resets, each domain's port registers apart from the rest
+    logic core_port_rst_n;
     logic core_rst_n;
+    logic ring_port_rst_n;
     logic ring_core_rst_n;
 
     lsu_reset_sync u_core_reset (
-        .clk       (clk),
-        .rst_n_pin (rst_n),
-        .test_mode (test_mode),
-        .rst_n     (core_rst_n)
+        .clk        (clk),
+        .rst_n_pin  (rst_n),
+        .test_mode  (test_mode),
+        .port_rst_n (core_port_rst_n),
+        .rst_n      (core_rst_n)
     );
 
     lsu_reset_sync u_ring_reset (
-        .clk       (ring_clk),
-        .rst_n_pin (ring_rst_n),
-        .test_mode (test_mode),
-        .rst_n     (ring_core_rst_n)
+        .clk        (ring_clk),
+        .rst_n_pin  (ring_rst_n),
+        .test_mode  (test_mode),
+        .port_rst_n (ring_port_rst_n),
+        .rst_n      (ring_core_rst_n)
     );
 
     // Configuration
@@ -118,6 +122,7 @@ module wigtown_lsu (
     lsu_ring_station u_ring_station (
         .ring_clk             (ring_clk),
         .ring_rst_n           (ring_core_rst_n),
+        .ring_port_rst_n      (ring_port_rst_n),
         .scan_en              (scan_en),
         .ring_id              (ring_id),
         .ring_in              (ring_in),
@@ -155,6 +160,7 @@ module wigtown_lsu (
     lsu_op_in u_op_in (
         .clk             (clk),
         .rst_n           (core_rst_n),
+        .port_rst_n      (core_port_rst_n),
         .scan_en         (scan_en),
         .op_valid        (op_valid),
         .op_ready        (op_ready),
@@ -191,6 +197,7 @@ module wigtown_lsu (
     lsu_desc_cache u_desc_cache (
         .clk              (clk),
         .rst_n            (core_rst_n),
+        .port_rst_n       (core_port_rst_n),
         .scan_en          (scan_en),
         .cfg_parity_check (cfg_parity_check),
         .op_valid         (op_valid),
@@ -657,6 +664,7 @@ module wigtown_lsu (
     lsu_l1_req u_l1_req (
         .clk              (clk),
         .rst_n            (core_rst_n),
+        .port_rst_n       (core_port_rst_n),
         .scan_en          (scan_en),
         .push             (l1_push),
         .push_store       (l1_push_store),
@@ -699,10 +707,10 @@ module wigtown_lsu (
         .l1req_sd_mask    (l1req_sd_mask)
     );
 
-    // Return bus
+    // Return bus, whose only reset register is the port's valid bit
     lsu_return_stage u_return_stage (
         .clk     (clk),
-        .rst_n   (core_rst_n),
+        .rst_n   (core_port_rst_n),
         .scan_en (scan_en),
         .ret_in  (ret_in),
         .ret_out (ret_out)

@@ -40,6 +40,8 @@ module front_tb;
 
     logic rst_n;
     logic ring_rst_n;
+    logic port_rst_n;
+    logic ring_port_rst_n;
 
     logic          lookup_valid;
     logic          lookup_blocked;
@@ -93,11 +95,13 @@ module front_tb;
     logic          part_oob_clamp;
 
     // Units under test, connected as in the top
-    lsu_reset_sync u_core_reset (.clk(clk), .rst_n_pin(rst_n_pin), .test_mode(test_mode), .rst_n(rst_n));
-    lsu_reset_sync u_ring_reset (.clk(ring_clk), .rst_n_pin(ring_rst_n_pin), .test_mode(test_mode), .rst_n(ring_rst_n));
+    lsu_reset_sync u_core_reset (.clk(clk), .rst_n_pin(rst_n_pin), .test_mode(test_mode), .port_rst_n(port_rst_n),
+                                 .rst_n(rst_n));
+    lsu_reset_sync u_ring_reset (.clk(ring_clk), .rst_n_pin(ring_rst_n_pin), .test_mode(test_mode),
+                                 .port_rst_n(ring_port_rst_n), .rst_n(ring_rst_n));
 
     lsu_op_in u_op_in (
-        .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
+        .clk(clk), .rst_n(rst_n), .port_rst_n(port_rst_n), .scan_en(scan_en),
         .op_valid(op_valid), .op_ready(op_ready), .op_last(op_last), .op_store(op_store),
         .op_handle(op_handle), .op_lane_mask(op_lane_mask), .op_coord(op_coord), .op_data(op_data),
         .cfg_enable(cfg_enable), .cfg_hold(cfg_hold), .desc_fill_valid(desc_fill_valid),
@@ -111,7 +115,7 @@ module front_tb;
     );
 
     lsu_desc_cache u_desc_cache (
-        .clk(clk), .rst_n(rst_n), .scan_en(scan_en), .cfg_parity_check(cfg_parity_check),
+        .clk(clk), .rst_n(rst_n), .port_rst_n(port_rst_n), .scan_en(scan_en), .cfg_parity_check(cfg_parity_check),
         .op_valid(op_valid), .op_ready(op_ready), .op_handle(op_handle[5:0]),
         .lookup_valid(lookup_valid), .lookup_blocked(lookup_blocked), .lookup_handle(lookup_handle),
         .lookup_hit(lookup_hit), .lookup_desc(lookup_desc), .parity_error(parity_error),
@@ -144,7 +148,8 @@ module front_tb;
     );
 
     lsu_ring_station u_ring (
-        .ring_clk(ring_clk), .ring_rst_n(ring_rst_n), .scan_en(scan_en), .ring_id(ring_id),
+        .ring_clk(ring_clk), .ring_rst_n(ring_rst_n), .ring_port_rst_n(ring_port_rst_n), .scan_en(scan_en),
+        .ring_id(ring_id),
         .ring_in(ring_in), .ring_out(ring_out), .cfg_request(cfg_request), .cfg_ack(cfg_ack),
         .cfg_holding(cfg_holding), .cfg_update_wanted(cfg_update_wanted),
         .status_parity_error(status_parity_error), .status_core_in_reset(status_core_in_reset)

@@ -272,6 +272,7 @@ module lsu_store_path_tb;
     lsu_l1_req u_l1_req (
         .clk              (clk),
         .rst_n            (rst_n),
+        .port_rst_n       (rst_n),
         .scan_en          (1'b0),
         .push             (l1_push),
         .push_store       (l1_push_store),
