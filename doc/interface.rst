@@ -356,10 +356,15 @@ Resets
 ------
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous at the pins. Each is
-synchronized into its own clock domain by two flip-flops, for assertion and
-release alike. A domain is in reset from the second edge of its clock after
-its reset pin falls until the second edge after the pin rises. In test mode
-the pin drives the domain's reset directly.
+synchronized into its own clock domain by three flip-flops, for assertion and
+release alike. Count the edges of the domain's clock after its reset pin falls
+as 1, 2, 3. At the third edge the port registers take their idle values, and
+the rest of the domain takes its reset values at the fourth. A transfer at the
+third edge is therefore the last one, and the logic behind the port still runs
+when it is made. A domain is in reset, with every output idle, from the third
+edge after its reset pin falls until the third edge after the pin rises. Ports
+and logic run again from the fourth edge after the rise. In test mode the pin
+drives the domain's resets directly.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
