@@ -154,7 +154,7 @@ stage = "layout"
 reason = "the layout swaps every flop for its scan twin and stitches the chains after global placement, so the RTL ties scan_out low and reads no scan_in"
 
 # Clock-domain crossings
-# Each reset pin enters its domain through two flip-flops of lsu_reset_sync
+# Each reset pin enters its domain through three flip-flops of lsu_reset_sync
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
@@ -165,7 +165,7 @@ reason = "asynchronous reset pins, synchronized in their own domains for asserti
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_config.cfg_request", "u_config.status_parity_error", "u_config.status_core_in_reset", "u_ring_station.cfg_ack", "u_ring_station.cfg_update_wanted"]
-gated_by = ["u_core_reset.stage2", "u_ring_reset.stage2"]
+gated_by = ["u_core_reset.stage3", "u_ring_reset.stage3"]
 reason = "single-bit request, acknowledge, update-wanted, parity_error and core_in_reset, each into a two-flop lsu_sync, which the synchronized reset of its domain clears"
 
 # Holding register, read by the core only while the synchronized acknowledge is high
