@@ -10,16 +10,20 @@ mkdir -p "$out"
 out=$(cd "$out" && pwd)
 cd "$root" || exit 1
 
-# Take the kit's clock gate model from the installed platform
-cell_model=${FLOW_HOME:?set FLOW_HOME to the flow installation}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-if [ ! -f "$cell_model" ]; then
-    echo "FAIL front: missing the kit's cell model $cell_model"
-    exit 1
-fi
+# Take the kit's clock gate and the reset bypass gate from the installed platform
+cells=${FLOW_HOME:?set FLOW_HOME to the flow installation}/platforms/asap7/verilog/stdcell
+cell_models="$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v $cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
+for cell_model in $cell_models; do
+    if [ ! -f "$cell_model" ]; then
+        echo "FAIL front: missing the kit's cell model $cell_model"
+        exit 1
+    fi
+done
 
 echo "front: building in $out"
+# shellcheck disable=SC2086
 if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
-        --top-module front_tb "$cell_model" -f tb/unit/front.f -Mdir "$out/obj" -o front_tb > "$out/build.log" 2>&1; then
+        --top-module front_tb $cell_models -f tb/unit/front.f -Mdir "$out/obj" -o front_tb > "$out/build.log" 2>&1; then
     echo "FAIL front: build failed, see $out/build.log"
     exit 1
 fi
