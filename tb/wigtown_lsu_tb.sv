@@ -320,6 +320,7 @@ module wigtown_lsu_tb;
   int unsigned after_ring_reset_seq;
   logic        ring_noise;
   logic        ring_busy;
+  int unsigned ring_write_edge;
   int unsigned ring_flits_passed;
   int unsigned ring_flits_dropped;
   int          status_current_expect;
@@ -1335,9 +1336,12 @@ module wigtown_lsu_tb;
       end
     end
 
-    // Next flit
+    // Next flit; a test may place a CONFIG write at one edge after the fall
     flit_driven_seq = 0;
-    if (after_ring_reset_valid && ring_rise >= 0 && int'(e) == ring_rise + LAST_RESET_EDGE) begin
+    if (ring_write_edge > 0 && ring_rise < 0 && int'(e) == ring_fall + int'(ring_write_edge) - 1) begin
+      ring_in = flit(1'b1, 1'b0, RING_ID, 6'h00, 32'h1);
+      ring_write_edge = 0;
+    end else if (after_ring_reset_valid && ring_rise >= 0 && int'(e) == ring_rise + LAST_RESET_EDGE) begin
       ring_in = after_ring_reset_flit;
       flit_driven_seq = after_ring_reset_seq;
       after_ring_reset_valid = 1'b0;
@@ -2272,15 +2276,22 @@ module wigtown_lsu_tb;
     // A flit arrives in every ring cycle. Counting the ring edges after each fall
     // of ring_rst_n, the flits taken at edges 1 and 2 leave on ring_out, those
     // from edge 3 to edge 3 after the rise are dropped, and the flit taken at
-    // edge 4 after the rise is answered from the reset CONFIG.
+    // edge 4 after the rise is answered from the reset CONFIG. In the last round
+    // the flit at edge 3 writes CONFIG while the core is idle. Being dropped, it
+    // must not make the core fetch CONFIG again, so the probes after it are
+    // still clamped as the core's own copy says.
     phase("ring resets counted edge by edge");
     ring_busy = 1'b1;
     ring_flits_passed = 0;
     ring_flits_dropped = 0;
     ring_dropped_want = 0;
     traffic_burst(64, H_RGBA8, H_R16, 90);
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < 5; round++) begin
       int unsigned length;
+      if (round == 4) begin
+        wait_quiet();
+        ring_write_edge = PORTS_IDLE_EDGE;
+      end
       wait_ring_cycles(6 + test_random(6));
       after_ring_reset_valid = 1'b1;
       flit_next_seq++;
@@ -2297,9 +2308,12 @@ module wigtown_lsu_tb;
     wait_quiet();
     $display("[%0d] counted ring resets: %0d flits taken at edges 1 and 2 left, %0d taken from edge 3 on were dropped",
              cycle, ring_flits_passed, ring_flits_dropped);
-    if (ring_flits_passed != 4 * (PORTS_IDLE_EDGE - 1) || ring_flits_dropped != ring_dropped_want)
+    if (ring_flits_passed != 5 * (PORTS_IDLE_EDGE - 1) || ring_flits_dropped != ring_dropped_want)
       fail($sformatf("ring reset: %0d flits left from edges 1 and 2 and %0d were dropped from edge 3, expected %0d and %0d",
-                     ring_flits_passed, ring_flits_dropped, 4 * (PORTS_IDLE_EDGE - 1), ring_dropped_want));
+                     ring_flits_passed, ring_flits_dropped, 5 * (PORTS_IDLE_EDGE - 1), ring_dropped_want));
+    for (int i = 0; i < 16; i++)
+      send(beats.probe(H_RGBA8, 52 + i));
+    wait_quiet();
   endtask
 
   // ------------------------------------------------------------------
@@ -3211,6 +3225,7 @@ module wigtown_lsu_tb;
     status_current_expect = -1;
     ring_noise = 1'b0;
     ring_busy = 1'b0;
+    ring_write_edge = 0;
     ring_flits_passed = 0;
     ring_flits_dropped = 0;
     log_enable = 1'b0;
