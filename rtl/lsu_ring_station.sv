@@ -141,16 +141,26 @@ module lsu_ring_station (
         cfg_holding <= config_value;
     end
 
-    // Acknowledge the request, and mark an update wanted after each CONFIG write
+    // Acknowledge the request
     always_ff @(posedge ring_clk) begin
         if (!ring_rst_n) begin
             cfg_ack <= 1'b0;
             handshake_ending <= 1'b0;
-            cfg_update_wanted <= 1'b0;
         end
         else begin
             cfg_ack <= request;
             handshake_ending <= cfg_ack & !request;
+        end
+    end
+
+    // Mark an update wanted after each CONFIG write. The flag leaves the ring
+    // domain, so it clears with ring_out: a write taken at the edge at which
+    // ring_out goes idle is dropped, and must not ask the core for a new copy.
+    always_ff @(posedge ring_clk) begin
+        if (!ring_port_rst_n) begin
+            cfg_update_wanted <= 1'b0;
+        end
+        else begin
             cfg_update_wanted <= config_write | (cfg_update_wanted & !load_holding);
         end
     end
