@@ -44,6 +44,10 @@ export SETUP_SLACK_MARGIN = 10
 # pin on the spine edge the column channel only carries the north pins'
 # wires down to the spine, and a 4 um channel holds no rows.
 export OUTLINE_UTILIZATION = 54
+# Keep the core as tall as the first RTL freeze made it (die 206.496 x
+# 397.710 um), so that RTL mends after it do not move the chip's floorplan;
+# the outline script still reports the height that 54% would give.
+export OUTLINE_CORE_HEIGHT = 395.55
 export OUTLINE_MARGIN = 1.08
 export OUTLINE_CHANNEL = 4
 export OUTLINE_SPINE_LEAST = 50

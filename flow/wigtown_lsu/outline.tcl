@@ -34,12 +34,20 @@ for { set pass 0 } { $pass < 4 } { incr pass } {
   set core_height [nm [expr { ($own + $partition_area) / [um_of $core_width] }]]
   set least [expr { 2 * ($y_south - $margin) + 2 * $height + $spine_least }]
   set core_height [snap_nm [expr { max($core_height, $least) }] 270]
+  set derived_height $core_height
+  if { [info exists ::env(OUTLINE_CORE_HEIGHT)] && $::env(OUTLINE_CORE_HEIGHT) != "" } {
+    set core_height [snap_nm [expr { max([nm $::env(OUTLINE_CORE_HEIGHT)], $least) }] 270]
+  }
   set spine [expr { (($margin + $core_height - $height) / 48) * 48 - $y_south - $height }]
   set spine_rows [expr { [um_of [expr { $spine + 2 * ($y_south - $margin) }]] / 0.27 }]
   set channel_rows [expr { 2 * [um_of $height] / 0.27 }]
   set row_length [expr { $spine_rows * [um_of $core_width] + $channel_rows * [um_of $channel] }]
   set taps [tap_area [expr { $spine_rows + $channel_rows }] $row_length \
     [expr { $spine_rows + $channel_rows + $macro_rows }]]
+}
+if { $derived_height != $core_height } {
+  puts [format "Outline: core height %.3f um kept, %.3f um for %.0f%%" \
+    [um_of $core_height] [um_of $derived_height] $::env(OUTLINE_UTILIZATION)]
 }
 set die_width [expr { $core_width + 2 * $margin }]
 set die_height [expr { $core_height + 2 * $margin }]
