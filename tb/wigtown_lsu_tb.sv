@@ -312,6 +312,7 @@ module wigtown_lsu_tb;
   int unsigned flit_driven_seq;
   int unsigned flit_next_seq;
   int unsigned flit_result[int unsigned];
+  realtime     flit_taken[int unsigned];
   logic        after_ring_reset_valid;
   logic [47:0] after_ring_reset_flit;
   int unsigned after_ring_reset_seq;
@@ -1229,6 +1230,7 @@ module wigtown_lsu_tb;
         answers_checked++;
       if (flit_driven_seq != 0) begin
         flit_result[flit_driven_seq] = (in_reset || !ring_in[47]) ? DROPPED : ring_out[31:0];
+        flit_taken[flit_driven_seq] = $realtime - 2.0ns;
       end
     end
 
@@ -1955,6 +1957,200 @@ module wigtown_lsu_tb;
     end
   endtask
 
+  // ------------------------------------------------------------------
+  // Core reset against a configuration fetch
+  // ------------------------------------------------------------------
+
+  // Bounds in ring cycles of 4 ns. The ring learns of a core reset through
+  // two flops, so STATUS may show the old config_current for a few cycles
+  // after the pin falls. Once the core has loaded CONFIG, the ring takes the
+  // falling request through two flops and sets config_current at the next
+  // edge. The rest of the bound covers the polling interval.
+  localparam int unsigned CURRENT_LAG = 5;
+  localparam int unsigned CURRENT_BOUND = 12;
+  localparam int unsigned CURRENT_PATIENCE = 500;
+  localparam real         RING_PERIOD_NS = 4.0;
+
+  int unsigned fetch_trials;
+  int unsigned fetch_failures;
+  int unsigned fetch_ready_min;
+  int unsigned fetch_ready_max;
+  real         fetch_current_max;
+
+  // CONFIG 7 and, in the next ring cycle, 5 with the core idle, then a core
+  // reset of length cycles from start cycles after the second answer, or
+  // after the ring edge that takes the first write
+  task automatic fetch_reset_trial(int unsigned start, int unsigned length, bit from_write = 1'b0);
+    int unsigned order;
+    logic [31:0] answer;
+    int          errors_before;
+    realtime     fall_time;
+    realtime     ready_time;
+    realtime     current_time;
+    realtime     stale_time;
+    realtime     taken;
+    int unsigned rise_cycle;
+    int unsigned ready_cycles;
+    int unsigned ring_mark;
+    int unsigned core_mark;
+    bit          ring_counted;
+    bit          ready;
+    bit          early;
+    string       faults;
+
+    wait_quiet();
+    wait_ring_cycles(8);
+    errors_before = errors;
+    ring_send(flit(1'b1, 1'b0, RING_ID, 6'h00, 32'h7), order);
+    ring_send(flit(1'b1, 1'b0, RING_ID, 6'h00, 32'h5), order);
+    if (from_write) begin
+      // The queue is driven at the next falling ring edge and taken at the rising one after it
+      @(negedge ring_clk);
+      @(posedge ring_clk);
+      wait_cycles(start);
+      core_reset_request = length;
+    end else begin
+      ring_wait(order, answer);
+      wait_cycles(start);
+      core_reset_request = length;
+    end
+    wait (rst_n === 1'b0);
+    fall_time = $realtime;
+    wait (rst_n === 1'b1);
+    rise_cycle = cycle;
+    if (from_write)
+      ring_wait(order, answer);
+
+    // The reset may start before the writes are answered, so take the core's expected copy here
+    core_enable = ring_config[0];
+    core_clamp = ring_config[1];
+
+    ready = 1'b0;
+    early = 1'b0;
+    ready_time = 0.0;
+    ready_cycles = 0;
+    current_time = -1.0;
+    stale_time = -1.0;
+    fork
+      // Watch op_ready against the fastest fetch begun after the reset: the
+      // ring acknowledges at its third edge after the pin rises at the
+      // earliest, and the core needs three more edges to load and a fourth
+      // to raise op_ready
+      begin
+        ring_mark = ring_edges;
+        ring_counted = 1'b0;
+        core_mark = 0;
+        while (!ready && cycle - rise_cycle < 3000) begin
+          @(negedge clk);
+          if (!ring_counted && ring_edges - ring_mark >= 3) begin
+            ring_counted = 1'b1;
+            core_mark = cycle;
+          end
+          if (op_ready === 1'b1) begin
+            ready = 1'b1;
+            ready_time = $realtime;
+            ready_cycles = cycle - rise_cycle;
+            early = !ring_counted || cycle - core_mark < 3;
+          end
+        end
+      end
+
+      // Read STATUS until config_current reads 1 after op_ready has risen
+      begin
+        forever begin
+          ring_send(flit(1'b0, 1'b0, RING_ID, 6'h01, 32'd0), order);
+          ring_wait(order, answer);
+          if (answer !== DROPPED && answer[0] === 1'b1) begin
+            taken = flit_taken[order];
+            if (ready && taken >= ready_time) begin
+              current_time = taken;
+              break;
+            end
+            if (taken - fall_time > CURRENT_LAG * RING_PERIOD_NS && stale_time < 0.0)
+              stale_time = taken;
+          end
+          if (ready && $realtime - ready_time > CURRENT_PATIENCE * RING_PERIOD_NS)
+            break;
+          if (!ready && cycle - rise_cycle >= 3000)
+            break;
+        end
+      end
+    join
+
+    faults = "";
+    if (!ready)
+      faults = "op_ready never rose; ";
+    else begin
+      if (early)
+        faults = $sformatf("op_ready rose %0d cycles after the pin, sooner than a fetch begun after the reset can end; ",
+                           ready_cycles);
+      if (stale_time >= 0.0)
+        faults = {faults, $sformatf("config_current read 1 %0.1f ns after the pin fell, before op_ready rose; ",
+                                    stale_time - fall_time)};
+      if (current_time < 0.0)
+        faults = {faults, $sformatf("config_current still 0 %0d ring cycles after op_ready rose; ", CURRENT_PATIENCE)};
+      else if (current_time - ready_time > CURRENT_BOUND * RING_PERIOD_NS)
+        faults = {faults, $sformatf("config_current read 1 only %0.1f ns after op_ready rose, bound %0d ring cycles; ",
+                                    current_time - ready_time, CURRENT_BOUND)};
+
+      // Check that the core holds the ring's CONFIG: a probe tells clamp from drop
+      ring_access(1'b0, 6'h00, 32'd0, answer);
+      if (answer !== 32'h5)
+        faults = {faults, $sformatf("CONFIG reads %08h, expected 5; ", answer)};
+      send(beats.probe(H_RGBA8, 120 + int'(fetch_trials % 64)));
+      wait_quiet();
+    end
+    if (current_time >= 0.0)
+      status_current_expect = 1;
+    if (errors > errors_before)
+      faults = {faults, "the port checks failed; "};
+
+    // Report a failing trial, keep the figures of a passing one
+    fetch_trials++;
+    if (faults != "") begin
+      fetch_failures++;
+      fail($sformatf("core reset of %0d cycles from %0d cycles after the %s: %s", length, start,
+                     from_write ? "first write" : "CONFIG answer", faults.substr(0, faults.len() - 3)));
+    end else begin
+      if (ready_cycles < fetch_ready_min)
+        fetch_ready_min = ready_cycles;
+      if (ready_cycles > fetch_ready_max)
+        fetch_ready_max = ready_cycles;
+      if (current_time - ready_time > fetch_current_max)
+        fetch_current_max = current_time - ready_time;
+    end
+  endtask
+
+  // Sweep the reset over every phase of the handshake that the two writes start
+  task automatic case_reset_meets_fetch();
+    fetch_trials = 0;
+    fetch_failures = 0;
+    fetch_ready_min = 32'hFFFF_FFFF;
+    fetch_ready_max = 0;
+    fetch_current_max = 0.0;
+    phase("CONFIG 7 then 5, and a core reset of 5 cycles from 0 to 14 cycles after the answer");
+    for (int start = 0; start <= 14; start++)
+      fetch_reset_trial(start, 5);
+    for (int length = 3; length <= 6; length++) begin
+      phase($sformatf("core reset of %0d cycles from 0 to 40 cycles after the CONFIG answer", length));
+      for (int start = 0; start <= 40; start++)
+        fetch_reset_trial(start, length);
+    end
+
+    // Reach the phases that come before the answer: the request raised and
+    // not yet taken by the ring, or taken and not yet acknowledged
+    for (int length = 3; length <= 6; length += 3) begin
+      phase($sformatf("core reset of %0d cycles from 0 to 14 cycles after the first write is taken", length));
+      for (int round = 0; round < 4; round++)
+        for (int start = 0; start <= 14; start++)
+          fetch_reset_trial(start, length, 1'b1);
+    end
+    $display("[%0d] reset against a fetch: %0d of %0d trials failed", cycle, fetch_failures, fetch_trials);
+    if (fetch_failures < fetch_trials)
+      $display("[%0d] op_ready %0d to %0d cycles after the pin rose; config_current 1 at most %0.1f ns after op_ready",
+               cycle, fetch_ready_min, fetch_ready_max, fetch_current_max);
+  endtask
+
   task automatic run_core_reset();
     logic [40:0] partial;
     logic [19:0] late_handle;
@@ -2041,6 +2237,8 @@ module wigtown_lsu_tb;
     end
     send(beats.spots(1'b1, 1'b1, H_RGBA16, '{0}, '{8}, '{220}));
     wait_quiet();
+
+    case_reset_meets_fetch();
   endtask
 
   task automatic run_ring_reset();
@@ -2908,7 +3106,7 @@ module wigtown_lsu_tb;
       void'(next_random(rng_core));
       void'(next_random(rng_ring));
     end
-    max_cycles = (test_name == "random") ? 40000 : 30000;
+    max_cycles = (test_name == "random") ? 40000 : (test_name == "r6_core_reset") ? 400000 : 30000;
 
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
