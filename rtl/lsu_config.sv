@@ -8,6 +8,7 @@ module lsu_config (
     input  logic       ring_ack,
     input  logic       ring_update_wanted,
     input  logic [2:0] ring_holding,
+    input  logic       ring_reset_seen,
 
     input  logic       op_open,
     input  logic       op_ready,
@@ -24,6 +25,7 @@ module lsu_config (
 );
 
     logic       ack;
+    logic       reset_seen;
     logic       update_wanted;
     logic       fetched;
     logic       releasing;
@@ -44,11 +46,22 @@ module lsu_config (
         .q     (update_wanted)
     );
 
+    lsu_sync u_sync_seen (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (ring_reset_seen),
+        .q     (reset_seen)
+    );
+
     // Request a copy after reset or when one is wanted, with no operation open and nothing inside.
     // op_ready must already be low, so that no beat can slip in at the edge that raises the request.
+    // After a core reset the request also waits until the ring has seen the reset flag rise and
+    // fall, because only then has the ring cleared the handshake that the reset cut short.
     assign start = !cfg_request
                  & !releasing
                  & !ack
+                 & !status_core_in_reset
+                 & !reset_seen
                  & (!fetched | update_wanted)
                  & !op_open
                  & !op_ready
@@ -101,12 +114,13 @@ module lsu_config (
         end
     end
 
-    // Flag core reset to the ring from a register, not from the reset net
+    // Flag core reset to the ring from a register, not from the reset net.
+    // Hold the flag until the ring returns it, so that a reset of any length is seen there.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             status_core_in_reset <= 1'b1;
         end
-        else begin
+        else if (reset_seen) begin
             status_core_in_reset <= 1'b0;
         end
     end

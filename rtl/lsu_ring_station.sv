@@ -12,6 +12,7 @@ module lsu_ring_station (
     output logic        cfg_ack,
     output logic [2:0]  cfg_holding,
     output logic        cfg_update_wanted,
+    output logic        cfg_reset_seen,
     input  logic        status_parity_error,
     input  logic        status_core_in_reset
 );
@@ -125,7 +126,7 @@ module lsu_ring_station (
 
     // Copy CONFIG into the holding register while the core asks and before acknowledging.
     // Ring reset leaves the holding register alone, so that a handshake under way completes.
-    assign load_holding = request & !cfg_ack;
+    assign load_holding = request & !cfg_ack & !core_in_reset;
 
     lsu_clock_gate u_gate_holding (
         .clk         (ring_clk),
@@ -138,17 +139,22 @@ module lsu_ring_station (
         cfg_holding <= config_value;
     end
 
-    // Acknowledge the request, and mark an update wanted after each CONFIG write
+    // Acknowledge the request, mark an update wanted after each CONFIG write,
+    // and return the core's reset flag, which ends the core's wait after its reset.
+    // While the flag is seen, hold the acknowledge low and ignore the request,
+    // which may still carry a request that the core reset cut short.
     always_ff @(posedge ring_clk) begin
         if (!ring_rst_n) begin
             cfg_ack <= 1'b0;
             handshake_ending <= 1'b0;
             cfg_update_wanted <= 1'b0;
+            cfg_reset_seen <= 1'b0;
         end
         else begin
-            cfg_ack <= request;
+            cfg_ack <= request & !core_in_reset;
             handshake_ending <= cfg_ack & !request;
             cfg_update_wanted <= config_write | (cfg_update_wanted & !load_holding);
+            cfg_reset_seen <= core_in_reset;
         end
     end
 

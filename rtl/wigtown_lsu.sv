@@ -88,6 +88,7 @@ module wigtown_lsu (
     logic        cfg_ack;
     logic [2:0]  cfg_holding;
     logic        cfg_update_wanted;
+    logic        cfg_reset_seen;
     logic        status_parity_error;
     logic        status_core_in_reset;
     logic        parity_error;
@@ -102,6 +103,7 @@ module wigtown_lsu (
         .ring_ack             (cfg_ack),
         .ring_update_wanted   (cfg_update_wanted),
         .ring_holding         (cfg_holding),
+        .ring_reset_seen      (cfg_reset_seen),
         .op_open              (op_open),
         .op_ready             (op_ready),
         .beats_inside         (beats_inside),
@@ -126,6 +128,7 @@ module wigtown_lsu (
         .cfg_ack              (cfg_ack),
         .cfg_holding          (cfg_holding),
         .cfg_update_wanted    (cfg_update_wanted),
+        .cfg_reset_seen       (cfg_reset_seen),
         .status_parity_error  (status_parity_error),
         .status_core_in_reset (status_core_in_reset)
     );

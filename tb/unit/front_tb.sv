@@ -68,6 +68,7 @@ module front_tb;
     logic          cfg_ack;
     logic [2:0]    cfg_holding;
     logic          cfg_update_wanted;
+    logic          cfg_reset_seen;
     logic          status_parity_error;
     logic          status_core_in_reset;
 
@@ -136,7 +137,7 @@ module front_tb;
 
     lsu_config u_config (
         .clk(clk), .rst_n(rst_n), .cfg_request(cfg_request), .ring_ack(cfg_ack),
-        .ring_update_wanted(cfg_update_wanted), .ring_holding(cfg_holding),
+        .ring_update_wanted(cfg_update_wanted), .ring_holding(cfg_holding), .ring_reset_seen(cfg_reset_seen),
         .op_open(op_open), .op_ready(op_ready), .beats_inside(beats_inside), .coal_busy(coal_busy),
         .parity_error(parity_error), .cfg_enable(cfg_enable), .cfg_oob_clamp(cfg_oob_clamp),
         .cfg_parity_check(cfg_parity_check), .cfg_hold(cfg_hold),
@@ -146,7 +147,7 @@ module front_tb;
     lsu_ring_station u_ring (
         .ring_clk(ring_clk), .ring_rst_n(ring_rst_n), .scan_en(scan_en), .ring_id(ring_id),
         .ring_in(ring_in), .ring_out(ring_out), .cfg_request(cfg_request), .cfg_ack(cfg_ack),
-        .cfg_holding(cfg_holding), .cfg_update_wanted(cfg_update_wanted),
+        .cfg_holding(cfg_holding), .cfg_update_wanted(cfg_update_wanted), .cfg_reset_seen(cfg_reset_seen),
         .status_parity_error(status_parity_error), .status_core_in_reset(status_core_in_reset)
     );
 
