@@ -81,9 +81,10 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # stage of an lsu_sync (configuration request, parity_error, core_in_reset).
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # Bound every ring-to-core path to one core period. Each ends at an lsu_sync
-# (acknowledge, update wanted) or comes from the holding register, which the
-# core loads only while the synchronized acknowledge is high, so its bits
-# arrive together well before the acknowledge has passed two stages.
+# (acknowledge, update wanted, core reset seen) or comes from the holding
+# register, which the core loads only while the synchronized acknowledge is
+# high, so its bits arrive together well before the acknowledge has passed
+# two stages.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # Drop hold between the two asynchronous clocks, core to ring
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

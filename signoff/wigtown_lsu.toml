@@ -138,9 +138,9 @@ reason = "asynchronous reset pins, synchronized in their own domains for asserti
 # Configuration handshake and status flags, each through an lsu_sync
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config.cfg_request", "u_config.status_parity_error", "u_config.status_core_in_reset", "u_ring_station.cfg_ack", "u_ring_station.cfg_update_wanted"]
+from = ["u_config.cfg_request", "u_config.status_parity_error", "u_config.status_core_in_reset", "u_ring_station.cfg_ack", "u_ring_station.cfg_update_wanted", "u_ring_station.cfg_reset_seen"]
 gated_by = ["u_core_reset.stage2", "u_ring_reset.stage2"]
-reason = "single-bit request, acknowledge, update-wanted, parity_error and core_in_reset, each into a two-flop lsu_sync, which the synchronized reset of its domain clears"
+reason = "single-bit request, acknowledge, update-wanted, parity_error, core_in_reset and its return from the ring, each into a two-flop lsu_sync, which the synchronized reset of its domain clears"
 
 # Holding register, read by the core only while the synchronized acknowledge is high
 [[crossing]]
