@@ -278,6 +278,7 @@ module wigtown_lsu_tb;
   int unsigned log_accept_edge[$];
   int unsigned log_accept_lanes[$];
   int unsigned log_request_edge[$];
+  int unsigned log_line_edge[$];
   int unsigned log_data_edge[$];
   int unsigned log_data_bytes[$];
 
@@ -933,6 +934,8 @@ module wigtown_lsu_tb;
         open_lines[r.line]++;
         open_total++;
         store_requests_accepted++;
+        if (log_enable)
+          log_line_edge.push_back(e + 1);
       end else begin
         load_requests_accepted++;
         if (log_enable)
@@ -1503,6 +1506,8 @@ module wigtown_lsu_tb;
   localparam logic [19:0] H_RGBA16 = 20'h00404;
   localparam logic [19:0] H_R8     = 20'h00505;
   localparam logic [19:0] H_R8_PAIRS = 20'h00808;
+  localparam logic [19:0] H_RG8_LINES = 20'h00606;
+  localparam logic [19:0] H_RGBA8_LINES = 20'h00707;
 
   function automatic void define_common();
     define_handle(H_RGBA8, image(48'h0000_1000_0000, 32'h0, 4096, 64, 1, 16384, 32'h0010_0000, 2, 0));
@@ -1552,6 +1557,42 @@ module wigtown_lsu_tb;
       fail($sformatf("%s first-request latency %0d edges; the pipeline gives 11", kind, latency));
   endtask
 
+  // Store stream whose every beat opens a line: beat k holds x = 64j to
+  // 64j+15 of row 1 + k/32, with j = k mod 32, in one long operation.
+  // Beats, store line requests and sector bytes are counted over a window
+  // that starts once the buffer has filled.
+  localparam int unsigned NEW_LINE_BEATS = 1024;
+  localparam int unsigned NEW_LINE_SKIP = 64;
+  localparam int unsigned NEW_LINE_WINDOW = 640;
+
+  task automatic new_line_stream(logic [19:0] handle, string name, output real beat_rate,
+                                 output real request_rate, output real byte_rate);
+    int unsigned empty[$];
+    phase($sformatf("%s stores that open a new line with every beat", name));
+    prefill(handle);
+    wait_quiet();
+    log_accept_edge.delete();
+    log_accept_lanes.delete();
+    log_line_edge.delete();
+    log_data_edge.delete();
+    log_data_bytes.delete();
+    log_enable = 1'b1;
+    for (int k = 0; k < NEW_LINE_BEATS; k++)
+      send(beats.row(1'b1, k == NEW_LINE_BEATS - 1, handle, 64 * (k % 32), 1 + k / 32));
+    wait_quiet(20000);
+    log_enable = 1'b0;
+    beat_rate = window_rate(log_accept_edge, empty, NEW_LINE_SKIP, NEW_LINE_WINDOW);
+    request_rate = window_rate(log_line_edge, empty, NEW_LINE_SKIP, NEW_LINE_WINDOW);
+    byte_rate = window_rate(log_data_edge, log_data_bytes, NEW_LINE_SKIP, NEW_LINE_WINDOW);
+    log_accept_edge.delete();
+    log_accept_lanes.delete();
+    log_line_edge.delete();
+    log_data_edge.delete();
+    log_data_bytes.delete();
+    $display("[%0d] %s new-line stores: %0.3f beats, %0.3f line requests and %0.2f sector bytes a cycle",
+             cycle, name, beat_rate, request_rate, byte_rate);
+  endtask
+
   task automatic run_workload();
     int unsigned load_latency;
     int unsigned store_latency;
@@ -1559,6 +1600,13 @@ module wigtown_lsu_tb;
     real request_rate;
     real byte_rate;
     real sector_rate;
+    real rg8_beats;
+    real rg8_requests;
+    real rg8_bytes;
+    real rgba8_beats;
+    real rgba8_requests;
+    real rgba8_bytes;
+    real window_floor;
     int unsigned empty[$];
 
     phase("warm-up");
@@ -1628,9 +1676,28 @@ module wigtown_lsu_tb;
     if (sector_rate < 0.98)
       fail($sformatf("two-sector store beats leave at %0.2f sectors a cycle, not one", sector_rate));
 
+    // Every beat opens a line, so lines must leave as fast as beats come.
+    // One event may fall outside each end of the window.
+    define_handle(H_RG8_LINES, image(48'h0000_4C00_0000, 32'h0, 2048, 64, 1, 4096, 32'h40000, 1, 0));
+    define_handle(H_RGBA8_LINES, image(48'h0000_4E00_0000, 32'h0, 2048, 64, 1, 8192, 32'h80000, 2, 0));
+    window_floor = real'(NEW_LINE_WINDOW - 1) / real'(NEW_LINE_WINDOW);
+    new_line_stream(H_RG8_LINES, "RG8", rg8_beats, rg8_requests, rg8_bytes);
+    if (rg8_beats < window_floor || rg8_requests < window_floor || rg8_bytes < 32.0 * window_floor)
+      fail($sformatf("RG8 new-line stores: %0.3f beats, %0.3f line requests, %0.2f bytes a cycle; not 1, 1, 32",
+                     rg8_beats, rg8_requests, rg8_bytes));
+    new_line_stream(H_RGBA8_LINES, "RGBA8", rgba8_beats, rgba8_requests, rgba8_bytes);
+    if (rgba8_bytes < 32.0 * window_floor)
+      fail($sformatf("RGBA8 new-line stores: %0.2f bytes a cycle, not 32", rgba8_bytes));
+
     $display("FIGURE lanes_per_cycle %0.2f", lanes_rate);
     $display("FIGURE requests_per_cycle %0.2f", request_rate);
     $display("FIGURE store_bytes_per_cycle %0.2f", byte_rate);
+    $display("FIGURE new_line_rg8_beats_per_cycle %0.2f", rg8_beats);
+    $display("FIGURE new_line_rg8_requests_per_cycle %0.2f", rg8_requests);
+    $display("FIGURE new_line_rg8_store_bytes_per_cycle %0.2f", rg8_bytes);
+    $display("FIGURE new_line_rgba8_beats_per_cycle %0.2f", rgba8_beats);
+    $display("FIGURE new_line_rgba8_requests_per_cycle %0.2f", rgba8_requests);
+    $display("FIGURE new_line_rgba8_store_bytes_per_cycle %0.2f", rgba8_bytes);
     $display("FIGURE cycles %0d", cycle);
   endtask
 
