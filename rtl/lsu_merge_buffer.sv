@@ -514,10 +514,7 @@ module lsu_merge_buffer (
     logic [LINES-1:0] eligible;
     logic [LINES-1:0] matched;
     logic [LINES-1:0] leave_pick;
-    logic [LINES-1:0] victim;
     logic [LINES-1:0] allocated_last;
-    logic             need_slot;
-    logic             departing;
 
     always_comb begin
         for (int slot = 0; slot < LINES; slot++) begin
@@ -530,9 +527,43 @@ module lsu_merge_buffer (
 
     assign matched    = {LINES{req_valid & req_store}} & store_hits;
     assign leave_pick = oldest(eligible, line_older) & ~matched;
-    assign victim     = oldest(line_valid & ~line_leaving & ~allocated_last, line_older);
-    assign need_slot  = req_valid & req_store & ~store_hit & ~store_wait & ~free_any;
-    assign departing  = |(line_valid & (line_leaving | line_flush | line_full));
+
+    // Choose the next victim from flops. While stores open new lines, the
+    // oldest line with no other cause to leave is marked in each cycle in which
+    // STAYING_LIMIT or more such lines stay, so that slots are free before new
+    // lines need them. Nine leaves seven slots: five for the lines on their way
+    // out, one free for the new line, and one for the line allocated in the
+    // cycle of the count, which the count does not see.
+    localparam int STAYING_LIMIT = 9;
+
+    logic [LINES-1:0] staying;
+    logic [LINES-1:0] victim_lines;
+    logic             victim_due;
+    logic             crowded;
+    logic             opening;
+    logic [4:0]       staying_count;
+
+    assign victim_due = crowded & opening;
+    assign staying    = line_valid & ~line_leaving & ~line_flush & ~line_full
+                      & ~({LINES{victim_due}} & victim_lines);
+
+    assign staying_count = ({2'd0, count_of(staying[3:0])} + {2'd0, count_of(staying[7:4])})
+                         + ({2'd0, count_of(staying[11:8])} + {2'd0, count_of(staying[15:12])});
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            crowded <= 1'b0;
+            opening <= 1'b0;
+        end
+        else begin
+            crowded <= (staying_count >= 5'(STAYING_LIMIT));
+            opening <= req_valid & req_store & ~store_hit;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        victim_lines <= oldest(staying & ~allocated_last, line_older);
+    end
 
     // Queue of up to two picked lines in front of the line being read. A pick needs
     // only a free second entry, so it never waits for the store data channel. A
@@ -671,7 +702,7 @@ module lsu_merge_buffer (
     assign pick_lines    = {LINES{pick}} & leave_pick;
     assign flush_lines   = ({LINES{flush_last}} & line_valid)
                          | ({LINES{req_valid & ~req_store & |req_mask}} & line_here)
-                         | ({LINES{need_slot & ~departing}} & victim);
+                         | ({LINES{victim_due}} & victim_lines);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
