@@ -528,12 +528,14 @@ module lsu_merge_buffer (
     assign matched    = {LINES{req_valid & req_store}} & store_hits;
     assign leave_pick = oldest(eligible, line_older) & ~matched;
 
-    // Choose the next victim from flops. While stores open new lines, the
-    // oldest line with no other cause to leave is marked in each cycle in which
-    // STAYING_LIMIT or more such lines stay, so that slots are free before new
-    // lines need them. Nine leaves seven slots: five for the lines on their way
-    // out, one free for the new line, and one for the line allocated in the
-    // cycle of the count, which the count does not see.
+    // Choose the next victim from flops. While stores open new lines and at
+    // most one slot is free, the oldest line with no other cause to leave is
+    // marked in each cycle in which STAYING_LIMIT or more such lines stay, so
+    // that slots are free before new lines need them. Nine leaves seven slots:
+    // five for the lines on their way out, one free for the new line, and one
+    // for the line allocated in the cycle of the count, which the count does
+    // not see. Waiting for the last free slot keeps up to 15 lines held while
+    // stores revisit them.
     localparam int STAYING_LIMIT = 9;
 
     logic [LINES-1:0] staying;
@@ -541,9 +543,11 @@ module lsu_merge_buffer (
     logic             victim_due;
     logic             crowded;
     logic             opening;
+    logic             free_last;
     logic [4:0]       staying_count;
 
     assign victim_due = crowded & opening;
+    assign free_last  = ~|(free_lines & ~free_pick);
     assign staying    = line_valid & ~line_leaving & ~line_flush & ~line_full
                       & ~({LINES{victim_due}} & victim_lines);
 
@@ -556,7 +560,7 @@ module lsu_merge_buffer (
             opening <= 1'b0;
         end
         else begin
-            crowded <= (staying_count >= 5'(STAYING_LIMIT));
+            crowded <= free_last & (staying_count >= 5'(STAYING_LIMIT));
             opening <= req_valid & req_store & ~store_hit;
         end
     end
