@@ -1892,7 +1892,9 @@ module wigtown_lsu_tb;
     end
 
     // A slot that a full line has left takes a one-texel line, which has no
-    // cause to leave while its operation is open; slots below it stay held
+    // cause to leave while its operation is open; slots below it stay held.
+    // With 15 held lines the full line takes the last free slot, so it sends
+    // the oldest held line on its way, and the one-texel line takes that slot.
     phase("one-texel line in the slot that a full line has left");
     for (int held = 0; held < 16; held++) begin
       for (int i = 0; i < held; i++)
