@@ -271,7 +271,10 @@ one at a time, so the sectors of two lines never interleave. A line leaves:
 1. when each of its four sectors has taken a write that covers all 32 bytes
    (a line filled a few bytes at a time is not seen as full, and waits for one
    of the other causes);
-2. when its slot is needed for a new line, the oldest line first;
+2. when a store needs a new line while at most one slot is free and nine or
+   more lines are neither full nor already due to leave: the oldest of them,
+   and one more each cycle while this holds, so that slots are free before the
+   new lines need them;
 3. after the last beat (``op_last``) of a store operation has been merged,
    every line that the buffer holds;
 4. before a load request to the same line is sent;

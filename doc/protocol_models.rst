@@ -313,6 +313,9 @@ What the models leave out
   lines with descriptor misses in the channel model.
 * Cause 2 with a new line in the pipeline, which has only two lines for two
   slots. The channel model checks it with three lines.
+* Victims chosen ahead of need. In both models cause 2 sends the oldest line
+  only when a store finds no free slot, while the block marks lines once only
+  one slot is free.
 * The partitions' latency, the columns, half beats, staging slots and credits,
   which are a queue of two beats here. The line match and the load of the
   request register happen at one edge.

@@ -191,10 +191,24 @@ Merge buffer and crossbar
 -------------------------
 
 A store line request goes to the merge buffer, which matches its line against
-the 16 lines that it holds, in flops. On a miss it allocates a free slot, or
-the oldest slot once that slot's line has left, and the request channel sends
-the store line request. The request and its lane mask then go to the crossbar's
-job queue.
+the 16 lines that it holds, in flops. On a miss it allocates the lowest free
+slot, and the request channel sends the store line request. The request and
+its lane mask then go to the crossbar's job queue.
+
+Slots are freed ahead of need. While stores need new lines, at most one slot
+is free and nine or more lines are neither full nor already due to leave, the
+oldest of those lines is marked to leave, one a cycle. The counts and the
+choice are made from flops a cycle earlier, so they add no logic to the line
+match or to the take of a request. Waiting for the last free slot keeps up to
+15 lines in the buffer while stores return to them.
+
+A line marked in one cycle has its one sector accepted five cycles later, and
+its slot can be allocated in the sixth. At one new line a cycle, five marked
+lines are therefore on their way out at any time. The limit of nine leaves
+seven slots for those five, for the free slot that the arriving line takes,
+and for the line allocated in the cycle of the count, which the count does not
+yet see. With a limit of ten, stores that open a new line with every beat run
+at 0.88 beats a cycle.
 
 Each column has its own crossbar (``u_crossbar_w``, ``u_crossbar_e``),
 placed beside that column so that only a gathered sector crosses the die.
@@ -523,7 +537,10 @@ run                      what it shows
 test=workload            sustained rate: lanes, requests and store bytes a cycle
                          (``FIGURE lanes_per_cycle``, ``requests_per_cycle``,
                          ``store_bytes_per_cycle``); store phase long enough to fill the
-                         merge buffer; first-request latency
+                         merge buffer; first-request latency; RG8 and RGBA8 stores that
+                         open a new line with every beat (``FIGURE new_line_*``), held
+                         to one beat, one line request and 32 bytes a cycle (RG8) and
+                         to 32 bytes a cycle (RGBA8)
 test=r2_store_load       a one-sector store then a load of the same line, also in the next
                          cycle; order and a completion bound
 test=r3_return_beat      a single return beat followed by idle cycles
