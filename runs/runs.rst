@@ -73,6 +73,7 @@ run                         level         stage reached          WNS, ps      TN
 :doc:`closure`              lsu_slice     release, 552baa8       +34.4        0           +9.3    none             0      5,230
 :doc:`closure`              wigtown_lsu   release, 552baa8       +17.9        0           +9.7    n/a              0      9,725
 :doc:`closure`              wigtown_lsu   release ECO, 552baa8   +10.1        0           +9.2    n/a              0      9,750
+:doc:`new_line_stores`      wigtown_lsu   testbench, c57b125     n/a          n/a         n/a     n/a              n/a    n/a
 ==========================  ============  =====================  ===========  ==========  ======  ===============  =====  ==========
 
 Synthesis slack is the synthesis report's, with wires estimated by fan-out and
