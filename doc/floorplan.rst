@@ -680,7 +680,10 @@ input's buffer east along its row in the strip until its pin is at most
 ``RETURN_INPUT_REACH`` = 190 um away, Manhattan (on trial W, whose top DEF
 the clean run of commit 2f37e8d rebuilt unchanged, 184 buffers, up to 55.7
 um); the rest of the run to the register becomes the buffer's own wire,
-which its ``BUFx4`` drives easily. On trial V1 a straight run of 190 um
+which its ``BUFx4`` drives easily. The clock tree stage's hook moves any
+buffer that hold repair's legalization pushed beyond the reach back to 1 um
+inside it and legalizes again (on the layout of commit ec31421, without that
+step, one buffer stood 201.6 um from its pin). On trial V1 a straight run of 190 um
 routed to about 200 to 226 um, and wires of about 220 um sit at the slew limit at SS,
 where coupling decides between two wires of the same length. So the routed
 repair stage then moves the buffer of every wire routed over

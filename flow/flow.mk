@@ -107,7 +107,7 @@ TOP_FLOORPLAN_HOOKS := $(addprefix $(LAYOUT_FLOW)/wigtown_lsu/,geometry.tcl outl
 	pdn.tcl power_sources.tcl fastroute.tcl) $(LAYOUT_ROOT)/tools/return_routing.tcl
 TOP_CTS_HOOKS := $(LAYOUT_ROOT)/constraints/wigtown_lsu_shift.sdc $(LAYOUT_FLOW)/wigtown_lsu/post_cts.tcl \
 	$(LAYOUT_FLOW)/wigtown_lsu/partition_clock.tcl
-TOP_PLACE_HOOKS := $(LAYOUT_FLOW)/wigtown_lsu/post_global_place.tcl
+TOP_PLACE_HOOKS := $(addprefix $(LAYOUT_FLOW)/wigtown_lsu/,post_global_place.tcl return_inputs.tcl)
 TOP_FINAL_HOOKS := $(LAYOUT_FLOW)/wigtown_lsu/layer_rc.tcl
 
 # Hooks of a level's stage and of the stages before it: $(call stage_hooks,LEVEL,STAGE)

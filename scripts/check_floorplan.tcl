@@ -562,8 +562,8 @@ if { $level == "partition" } {
   # each bit meeting a lone buffer first
   # Each buffer stands within the reach that placement gave it of its pin
   # (RETURN_INPUT_REACH, Manhattan, from the pin's centre to the buffer's
-  # origin), with 5 um for legalization: the clock tree stage's detailed
-  # placement moved three buffers 3.2 um farther on the layout of 2f37e8d
+  # origin), with 5 um for the legalization that follows the clock tree
+  # stage's last move of them
   set returns 0
   set off_row 0
   set unbuffered 0
