@@ -79,14 +79,13 @@ Resets
 
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are
 active low and asynchronous at the pins, and you may assert either alone, or
-both in any order. Inside the block each passes two flops in its own domain's
-clock, for assertion and release alike, and the resulting reset is timed as an
-ordinary synchronous path. Counting the edges of its clock after the pin
-falls, a domain's outputs are idle from the third edge and its logic takes its
-reset values at the fourth. Both stay in reset until the third edge after the
-pin rises. Hold each
-reset low across at least three edges of its running clock so that the first
-flop samples it cleanly. The wire from each reset pin to its first flop is
+both in any order. Inside the block each passes three flops in its own
+domain's clock, for assertion and release alike, and the resulting resets are
+timed as ordinary synchronous paths. Counting the edges of its clock after the
+pin falls, a domain's outputs are idle from the third edge and its logic takes
+its reset values at the fourth. Both stay in reset until the third edge after
+the pin rises. Hold each reset low across at least three edges of its running
+clock so that the first flop samples it cleanly. The wire from each reset pin to its first flop is
 bounded to one period of its clock. In test mode the pins drive the resets
 directly, so the tester controls them.
 

@@ -394,9 +394,16 @@ its data is lost, an outstanding miss is forgotten, the beat number restarts at
 0, and ``ret_out[539]`` is 0. While in reset the block offers nothing on any
 port and ``op_ready`` is low. Store line requests whose last sector the L1
 has not taken get no more data, so the L1 must drop them at a core reset.
-After reset ends, the core fetches CONFIG from the ring through the handshake
-before ``op_ready`` can rise. The ring domain goes on and answers flits;
-``STATUS.core_in_reset`` reads 1 while the core is in reset.
+The ring domain goes on and answers flits. ``STATUS.core_in_reset`` reads 1
+from when the ring sees the core's reset until the ring has handed that flag
+back to the core, so a reset of any length shows, and after a short reset it
+can stay 1 for a few ``ring_clk`` cycles after the core leaves reset. While
+the ring sees the flag it holds its acknowledge low and ignores the core's
+request, so a handshake that the reset cut short is dropped. After reset ends,
+the core waits until the ring has seen the flag fall, then fetches CONFIG
+through a whole handshake that starts after the reset. ``op_ready`` stays low
+until that fetch ends, and its end sets ``STATUS.config_current``, within 12
+``ring_clk`` cycles after ``op_ready`` rises.
 
 Ring reset alone
 ~~~~~~~~~~~~~~~~
@@ -404,8 +411,13 @@ Ring reset alone
 The ring registers return to their reset values and ``ring_out`` is zero
 until the reset ends. The ring makes no new update request, so the core keeps
 the configuration that it holds and traffic goes on. A handshake that was under
-way completes with the holding register's value, which the reset does not
-change. ``STATUS.config_current`` reads 0 from the reset until the next
+way completes. If the ring had already acknowledged it, the core takes the
+holding register as it stood, which the reset does not change; otherwise the
+ring loads the holding register after the reset and the core takes CONFIG's
+reset value, 0x5. A CONFIG write that the ring answers at the first or second edge
+after ``ring_rst_n`` falls can still start an update, which then gives the
+core 0x5. A core that waits after its own reset to fetch CONFIG
+goes on waiting until the ring is out of reset. ``STATUS.config_current`` reads 0 from the reset until the next
 configuration handshake ends (after a CONFIG write, or the fetch after a core
 reset), even when the core holds 0x5. A flit that arrives in the first cycle
 after the reset ends is handled normally.

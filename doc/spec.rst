@@ -294,16 +294,19 @@ ring          ``ring_clk``  4.0 ns, async     10 ns
 
 The modes are ``func`` (``scan_en`` and ``test_mode`` low) and ``shift``
 (both high). Every functional flip-flop is a scan flip-flop with a synchronous
-reset. Each reset pin goes through ``lsu_reset_sync``: two flip-flops in the
+reset. Each reset pin goes through ``lsu_reset_sync``: three flip-flops in the
 domain's clock for assertion and release alike, and in test mode the pin
-itself. The synchronized core reset goes to the partitions through their
-``rst_n`` port.
+itself. The port registers take their reset from the second flip-flop, held
+until the third releases, and the rest of the domain from the third, so a port
+goes idle one edge before the logic behind it resets. The synchronized core
+reset goes to the partitions through their ``rst_n`` port.
 
 The clock crossings are the configuration handshake (request from core to
 ring, acknowledge from ring to core, each through ``lsu_sync``), the holding
 register read by the core only while the synchronized acknowledge is high, the
-update-wanted flag (ring to core) and the STATUS flags parity_error and
-core_in_reset (core to ring), each through ``lsu_sync``.
+update-wanted flag (ring to core), the STATUS flags parity_error and
+core_in_reset (core to ring) and the ring's return of core_in_reset (ring to
+core), each through ``lsu_sync``.
 
 Clock gates (``lsu_clock_gate``) stand in front of wide registers that load
 on an enable, such as the column operand registers, the tag queue, the
@@ -325,23 +328,27 @@ partition's outputs low.
 RTL freeze
 ----------
 
-The RTL is frozen at commit b32e73c. A later change to ``rtl/`` needs a reason
+The RTL is frozen at commit ec31421. A later change to ``rtl/`` needs a reason
 from a report, a review or a failing test, and its run record names that
-reason. From freeze on, CI measures line and branch coverage too.
+reason. From freeze on, CI measures line and branch coverage too. The
+partition's RTL is unchanged since the first freeze (commit b32e73c).
 
 At freeze the two levels measure as follows (synthesis at SS of commit
-b32e73c, with ``ADDRESS_PIPES`` at 4):
+ec31421, with ``ADDRESS_PIPES`` at 4):
 
 ===================  ========  ==========  ================
 level                cells     registers   cell area, um2
 ===================  ========  ==========  ================
 ``lsu_slice``        24,441    8,040       7,116.0
-``wigtown_lsu`` own  47,541    12,783      9,883.8
+``wigtown_lsu`` own  47,244    12,806      9,876.1
 ===================  ========  ==========  ================
 
-Both are over the plan's estimates (22,000 and 18,000 cells). The outline
-that 54% utilization gives, as the layout scripts compute it from these
-netlists:
+Both are over the plan's estimates (22,000 and 18,000 cells). The layout
+scripts computed the outline at 54% utilization from the netlists of the first
+freeze. The top keeps that core height (``OUTLINE_CORE_HEIGHT``) so that the
+die does not move when the RTL is mended. The outline script reports the
+height that 54% would give when it differs, and for the netlist of commit
+ec31421 it gives the same one (53.9% planned by its own count).
 
 =========================  ===================================================
 item                       value
@@ -396,7 +403,8 @@ out of the partition's kept netlist and passes only when the comparison fails
 on it.
 
 The figures below come from ``make synth-units`` on the RTL of commit
-011fe8a. Areas include the SRAMs.
+011fe8a for the partition and of commit ec31421 for the top. Areas include the
+SRAMs.
 
 ======================  ========  ==========  ===============
 ``lsu_slice`` unit      cells     registers   cell area, um2
@@ -416,26 +424,26 @@ flat netlist            24,441    8,040       7,116.0
 =============================  ========  ==========  ===============
 ``wigtown_lsu`` unit           cells     registers   cell area, um2
 =============================  ========  ==========  ===============
-u_op_in                        11,963    4,743       1,885.3
-u_coalescer                    10,546    1,370       1,434.7
-u_merge_buffer                 7,632     1,908       2,332.6
-u_crossbar_w                   6,219     1,359       946.9
-u_crossbar_e                   6,276     1,359       942.3
-u_l1_req                       2,783     1,047       428.9
+u_op_in                        11,955    4,743       1,885.0
+u_coalescer                    10,542    1,370       1,433.6
+u_merge_buffer                 7,623     1,926       2,337.6
+u_crossbar_w                   6,239     1,359       940.6
+u_crossbar_e                   6,266     1,359       942.7
+u_l1_req                       2,782     1,047       428.8
 u_return_stage                 1,082     540         181.4
-u_desc_cache                   1,046     372         1,736.1
-u_ring_station                 217       65          30.5
-u_config                       52        16          7.7
-u_core_reset, u_ring_reset     14        4           1.8
+u_desc_cache                   1,047     372         1,736.0
+u_ring_station                 222       66          31.1
+u_config                       59        18          8.7
+u_core_reset, u_ring_reset     18        6           2.6
 u_dispatch                     2         0           0.2
-the level's own logic          25        0           1.8
+the level's own logic          27        0           1.8
 partition boxes                4         0           0
-sum of the units               47,861    12,783      9,930.2
-flat netlist                   47,399    12,783      9,867.1
+sum of the units               47,868    12,806      9,930.1
+flat netlist                   47,244    12,806      9,876.1
 =============================  ========  ==========  ===============
 
 The units exceed the flat partition by 4.7% of its cells and 0.6% of its
-area, and the flat top by 1.0% and 0.6%. Each address pipe is built for its
+area, and the flat top by 1.3% and 0.5%. Each address pipe is built for its
 own place, which is why the four differ by up to 71 cells.
 
 The partition is over its estimate because of its four address pipes (15,827
