@@ -1132,8 +1132,12 @@ port buffers                each moved toward the foot of the M7 band, beside
 blockages                   taken out of the database, since a blockage cannot
                             admit some nets only; the corridor check then shows
                             that only return outputs use the corridor
-operand paths               the far cells of each late ``op_*`` path copied to
-                            its endpoint (``ECO_CLONE_REACH`` = 20 um)
+operand paths               each late ``op_*`` path to an operand clock gate
+                            copied without its buffers and inverter pairs:
+                            its first gate once for all such gates, at their
+                            centre where that lies more than
+                            ``ECO_CLONE_REACH`` (20 um) from it, and its
+                            later gates beside each clock gate
 nets routed again           those of the moved pins and buffers, of the copies,
                             and of any cell that repair changes, then any
                             other net that the route leads into the corridor

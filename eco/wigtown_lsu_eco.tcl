@@ -185,18 +185,24 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Copy the far part of each late operand path to its endpoint
-# On the base's extracted wires, a path from an op_* input that misses the
-# late change's budget by under SETUP_SLACK_MARGIN ps may run far from its
-# endpoint and back: the operand columns' clock gates stand by the west
-# edge, near the gate that first takes op_valid, while the gates between
-# stand about 50 um east among the logic of their other inputs. Where the
-# path runs more than ECO_CLONE_REACH um farther from the endpoint than the
-# nearest cell before that excursion, each cell after the nearest one gets
-# a copy placed at the endpoint, wired as the original, its other inputs on
-# the original nets, and the endpoint moves to the last copy. Cells of the original chain that then drive nothing go. The logic
-# that the late change may change allows cloned gates, buffers and inverter
-# pairs; the copies' nets are routed with the return outputs'.
+# Give each late operand path to a clock gate a short copy of its logic
+# The operand columns' clock gates take their clock about 200 ps ahead of
+# the registers' mean, and the frozen tree keeps them there, so the paths
+# from op_* inputs to their enables are the ones that the late change's 50%
+# budget leaves short (on the base's extracted wires, by under
+# SETUP_SLACK_MARGIN ps). Such a path runs from its port buffer through the
+# gate that first takes the input (for op_valid, the accept gate by the west
+# edge), then through the buffers and inverters that carry that gate's
+# output to all its loads, some of them 60 um east, and back west to the
+# gates. Each such path's logic is copied without its buffers and inverter
+# pairs: the first gate gets one copy for all its late clock gates, placed
+# at their centre where it stands more than ECO_CLONE_REACH um from it, and
+# each clock gate gets copies of the path's later gates placed beside it,
+# wired as the originals, their other inputs on the original nets, and its
+# enable moves to the last copy. Cells of the original path that then drive
+# nothing go. Registers' ends are left to timing repair. The logic that the
+# late change may change allows cloned gates, buffers and inverter pairs;
+# the copies' nets are routed with the return outputs'.
 read_spef $::env(ECO_START_SPEF)
 set reach [expr { $::env(ECO_CLONE_REACH) * $dbu }]
 set edited_nets [dict create]
@@ -206,114 +212,179 @@ proc pin_place { pin } {
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   return [$inst getLocation]
 }
-# The late paths, all found before any edit, with the names of their cells;
-# a path whose cells an earlier copy took off is passed over
+proc cell_kind { inst } {
+  set master [[$inst getMaster] getName]
+  if { [regexp {^(BUF|HB)} $master] } {
+    return buffer
+  }
+  if { [regexp {^INV} $master] } {
+    return inverter
+  }
+  return gate
+}
+# Copy one cell under a new name to a place, its path input on the given net
+# (or on the original's, where none is given) and its other inputs on the
+# original nets; return the copy's output net
+proc copy_cell { block name in_pin out_pin driven x y } {
+  set original [get_cells -of_objects $out_pin]
+  set inst [sta::sta_to_db_inst $original]
+  make_instance $name [get_lib_cells -of_objects $original]
+  set copy [$block findInst $name]
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set term [[$iterm getMTerm] getName]
+    if { $net == "NULL" || [$iterm isOutputSignal] || [$net getSigType] != "SIGNAL" } {
+      continue
+    }
+    if { $driven != "" && "[$inst getName]/$term" == [get_full_name $in_pin] } {
+      connect_pin $driven [get_pins $name/$term]
+    } else {
+      connect_pin [get_nets [$net getName]] [get_pins $name/$term]
+    }
+  }
+  set out_term [lindex [split [get_full_name $out_pin] /] end]
+  make_net "${name}_out"
+  connect_pin [get_nets ${name}_out] [get_pins $name/$out_term]
+  return [get_nets ${name}_out]
+}
+# Note every net of a copy as edited
+proc note_nets { block name nets_name } {
+  upvar $nets_name nets
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && [$net getSigType] == "SIGNAL" } {
+      dict set nets [$net getName] 1
+    }
+  }
+}
+# Return the net that a cell drives
+proc output_net { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+# The late paths, all found before any edit: the endpoint pin, the path's
+# cells as {input output} pins without buffers and inverter pairs, and the
+# names of all its cells
 set late_paths {}
 foreach path [find_timing_paths -path_delay max -corner slow -from [get_ports op_* -filter "direction == input"] \
   -group_path_count 100 -endpoint_path_count 1 -slack_max $::env(SETUP_SLACK_MARGIN)] {
   set pins [lmap point [get_property $path points] { get_property $point pin }]
-  if { [get_property [lindex $pins end] is_port] } {
-    continue
-  }
-  set owners [lmap pin [lrange $pins 1 end] { [sta::sta_to_db_inst [get_cells -of_objects $pin]] getName }]
-  lappend late_paths [list $pins $owners]
-}
-foreach late $late_paths {
-  lassign $late pins owners
-  if { [llength [lsearch -all -inline -not [lmap name $owners { expr { [$block findInst $name] != "NULL" } }] 1]] > 0 } {
-    puts "ECO: a late path to [lindex $owners end] lost a cell to an earlier copy and is passed over"
-    continue
-  }
   set end_pin [lindex $pins end]
-  lassign [pin_place $end_pin] end_x end_y
-  # The cells of the path as {input output}, from the start
-  set cells {}
-  for { set index 1 } { $index + 1 < [llength $pins] - 1 } { incr index 2 } {
-    lappend cells [lrange $pins $index [expr { $index + 1 }]]
-  }
-  # The cell farthest from the endpoint, the nearest cell before it, and
-  # whether the cells after the nearest one may be copied: the path must run
-  # more than the reach farther out than that cell stands
-  set distances [lmap cell $cells {
-    lassign [pin_place [lindex $cell 1]] x y
-    expr { abs($x - $end_x) + abs($y - $end_y) }
-  }]
-  set peak 0
-  for { set index 0 } { $index < [llength $cells] } { incr index } {
-    if { [lindex $distances $index] > [lindex $distances $peak] } {
-      set peak $index
-    }
-  }
-  set first -1
-  for { set index 0 } { $index < $peak } { incr index } {
-    if { $first < 0 || [lindex $distances $index] < [lindex $distances $first] } {
-      set first $index
-    }
-  }
-  if { $first < 0 || [lindex $distances $peak] - [lindex $distances $first] <= $reach } {
+  if { [get_property $end_pin is_port] || ![clock_cell [sta::sta_to_db_inst [get_cells -of_objects $end_pin]]] } {
     continue
   }
-  set chain [lrange $cells [expr { $first + 1 }] end]
-  set far [lindex $distances $peak]
+  set owners {}
+  set logic {}
   set movable 1
-  foreach cell $chain {
-    set inst [sta::sta_to_db_inst [get_cells -of_objects [lindex $cell 1]]]
+  for { set index 1 } { $index + 1 < [llength $pins] - 1 } { incr index 2 } {
+    set in_pin [lindex $pins $index]
+    set out_pin [lindex $pins [expr { $index + 1 }]]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $out_pin]]
+    lappend owners [$inst getName]
     if { [$inst isDoNotTouch] || [clock_cell $inst] || [[$inst getMaster] isSequential] \
       || [[$inst getMaster] isBlock] } {
-      set movable 0
+      if { [cell_kind $inst] == "gate" || [llength $logic] > 0 } {
+        set movable 0
+      }
+      continue
     }
+    set kind [cell_kind $inst]
+    if { $kind == "buffer" } {
+      continue
+    }
+    if { $kind == "inverter" && [llength $logic] > 0 && [lindex $logic end 2] == "inverter" } {
+      set logic [lrange $logic 0 end-1]
+      continue
+    }
+    lappend logic [list $in_pin $out_pin $kind]
   }
-  if { !$movable } {
+  if { !$movable || [llength $logic] == 0 } {
     continue
   }
-  # Copy the chain, the first copy taking the near cell's output
-  set driven [get_nets -of_objects [lindex $cells $first 1]]
-  foreach cell $chain {
-    lassign $cell in_pin out_pin
-    set original [get_cells -of_objects $out_pin]
-    set inst [sta::sta_to_db_inst $original]
-    set name "eco_copy_[llength $copies]"
-    make_instance $name [get_lib_cells -of_objects $original]
-    set copy [$block findInst $name]
-    $copy setLocation $end_x $end_y
-    $copy setPlacementStatus PLACED
-    lappend copies $name
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      set term [[$iterm getMTerm] getName]
-      if { $net == "NULL" || [$iterm isOutputSignal] || [$net getSigType] != "SIGNAL" } {
-        continue
-      }
-      if { "[$inst getName]/$term" == [get_full_name $in_pin] } {
-        connect_pin $driven [get_pins $name/$term]
-        dict set edited_nets [get_full_name $driven] 1
-      } else {
-        connect_pin [get_nets [$net getName]] [get_pins $name/$term]
-        dict set edited_nets [$net getName] 1
-      }
+  lappend late_paths [list $end_pin $logic $owners]
+}
+# One copy of each first gate that stands far from its late clock gates
+set first_copies [dict create]
+foreach late $late_paths {
+  lassign $late end_pin logic
+  dict lappend first_copies [get_full_name [lindex $logic 0 1]] $end_pin
+}
+dict for {first_out ends} $first_copies {
+  set sum_x 0
+  set sum_y 0
+  foreach end_pin $ends {
+    lassign [pin_place $end_pin] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set centre_x [expr { $sum_x / [llength $ends] }]
+  set centre_y [expr { $sum_y / [llength $ends] }]
+  lassign [pin_place [get_pins $first_out]] first_x first_y
+  if { abs($first_x - $centre_x) + abs($first_y - $centre_y) <= $reach } {
+    dict set first_copies $first_out [get_nets -of_objects [get_pins $first_out]]
+    continue
+  }
+  set first_in ""
+  foreach late $late_paths {
+    if { [get_full_name [lindex $late 1 0 1]] == $first_out } {
+      set first_in [lindex $late 1 0 0]
     }
-    set out_term [lindex [split [get_full_name $out_pin] /] end]
-    set driven [make_net "${name}_out"]
-    connect_pin [get_nets ${name}_out] [get_pins $name/$out_term]
-    set driven [get_nets ${name}_out]
-    dict set edited_nets ${name}_out 1
+  }
+  set name "eco_copy_[llength $copies]"
+  lappend copies $name
+  dict set first_copies $first_out [copy_cell $block $name $first_in [get_pins $first_out] "" $centre_x $centre_y]
+  note_nets $block $name edited_nets
+  puts [format "ECO: %s copied for %d late clock gates, %.1f um from the first gate" [lindex $copies end] \
+    [llength $ends] [expr { (abs($first_x - $centre_x) + abs($first_y - $centre_y)) / double($dbu) }]]
+}
+# Copies of each path's later gates at its endpoint
+foreach late $late_paths {
+  lassign $late end_pin logic owners
+  if { [llength [lsearch -all -inline -not [lmap name $owners { expr { [$block findInst $name] != "NULL" } }] 1]] > 0 } {
+    puts "ECO: a late path to [get_full_name $end_pin] lost a cell to an earlier copy and is passed over"
+    continue
+  }
+  lassign [pin_place $end_pin] end_x end_y
+  set driven [dict get $first_copies [get_full_name [lindex $logic 0 1]]]
+  if { [llength $logic] == 1 && [get_full_name $driven] == [get_full_name [get_nets -of_objects $end_pin]] } {
+    continue
+  }
+  foreach cell [lrange $logic 1 end] {
+    lassign $cell in_pin out_pin
+    set name "eco_copy_[llength $copies]"
+    lappend copies $name
+    set driven [copy_cell $block $name $in_pin $out_pin $driven $end_x $end_y]
+    note_nets $block $name edited_nets
   }
   # Move the endpoint to the last copy, and take off what then drives nothing
   set old [get_nets -of_objects $end_pin]
   disconnect_pin $old $end_pin
   connect_pin $driven $end_pin
   dict set edited_nets [get_full_name $old] 1
-  foreach cell [lreverse $chain] {
-    set out_pin [lindex $cell 1]
-    set loads [get_pins -quiet -of_objects [get_nets -of_objects $out_pin] -filter "direction == input"]
-    if { [llength $loads] > 0 || [llength [get_ports -quiet -of_objects [get_nets -of_objects $out_pin]]] > 0 } {
+  foreach name [lreverse $owners] {
+    set inst [$block findInst $name]
+    if { $inst == "NULL" || [$inst isDoNotTouch] } {
       break
     }
-    delete_instance [get_cells -of_objects $out_pin]
+    set out_net [output_net $inst]
+    if { $out_net == "NULL" || [llength [$out_net getITerms]] > 1 || [llength [$out_net getBTerms]] > 0 } {
+      break
+    }
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] == "SIGNAL" } {
+        dict set edited_nets [[$iterm getNet] getName] 1
+      }
+    }
+    delete_instance [get_cells $name]
   }
   incr copied_ends
-  puts [format "ECO: %d cells copied to %s, the farthest %.1f um from it" [llength $chain] \
-    [get_full_name $end_pin] [expr { $far / double($dbu) }]]
+  puts [format "ECO: %d gates copied to %s" [expr { [llength $logic] - 1 }] [get_full_name $end_pin]]
 }
 foreach name [dict keys $edited_nets] {
   set net [$block findNet $name]
@@ -322,7 +393,7 @@ foreach name [dict keys $edited_nets] {
     dict unset edited_nets $name
   }
 }
-puts "ECO: [llength $copies] cells copied for $copied_ends late operand endpoints"
+puts "ECO: [llength $copies] cells copied for $copied_ends late clock gate enables"
 
 # Keep the return outputs off the spine edge over the return register
 # The return inputs come down onto the register on M7 there, and the detailed
