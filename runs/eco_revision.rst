@@ -441,3 +441,58 @@ Its release run, ``signoff run -j 7 signoff/wigtown_lsu_eco.toml --release``
 on that checkout, gave::
 
     SIGNOFF PASS wigtown_lsu_eco: 32 passed; not applicable: antenna, faults
+
+On the mended RTL
+-----------------
+
+The mended RTL (freeze at commit ec31421, :doc:`rtl_mends`) changes the
+top's logic, so the base was laid out again and the late change made again
+on it with the same script. On the clean run of ec31421 the late change
+missed setup at SS by 52.3 ps (TNS -176 ps over 9 ends), ``op_valid`` to
+the enable of ``g_column[0].u_gate_first``'s clock gate. Its path ran from
+the port buffer through ``_054553_``, the accept gate by the west edge, and
+then through copies (an inverter pair, the enable's AND-OR gate and a
+buffer) of cells that the copy step had taken only from the part of the
+path that ran out and back.
+
+On a build of commit 0a49b08 (the same RTL, the clock tree stage bringing
+the return inputs' buffers within reach; 8 threads) sign-off's ``--only
+slack`` read the base at +6.4 ps setup and +4.3 ps hold, and the late change
+at -18.5 ps, 4 ends, 33.0 ps in all: ``op_valid`` to the enables of
+``g_column[1].u_gate_second``, ``g_column[0].u_gate_second`` and
+``g_column[1].u_gate_first``, and ``staged[0][5]``. The copy step had
+copied 3 cells for each ``u_gate_first`` and none for the
+``u_gate_second`` gates. The worst path, by the router's timer on the
+final database:
+
+===============================  ===================  ========  ==========
+cell                             kind                 x, um     arrival
+===============================  ===================  ========  ==========
+``port_buffer_1733``             ``BUFx4`` (SLVT)     3.3       976.1 ps
+``_054553_``, accept             ``AND2x6``           5.6       1004.1
+``rebuffer12087``                ``INVx11``           25.1      1022.1
+``rebuffer4969``                 ``INVx8``            59.4      1044.6
+``rebuffer28962``                ``BUFx12f``          59.5      1065.4
+``remap28912``, column 1         ``AND2x4``           69.7      1090.2
+clock gate ``ENA``               ``ICGx1``            48.2      1092.3
+===============================  ===================  ========  ==========
+
+The accept gate's output runs 60 um east to its loads in the operand
+columns and the counters, and the clock gates' enables take it from there
+and come back west. The gates take their clock 195 ps before the
+registers behind them (0.279 ns against 0.475 ns), and the frozen tree
+keeps them there, so these are the paths that the 50% budget leaves short.
+
+The copy step now takes only the late ``op_*`` paths that end at a clock
+gate, and copies their logic without the buffers and inverter pairs that
+carry the accept gate's output east: the accept gate once for the four
+clock gates, at their centre (40.1 um from the original), and the later
+gates of each path beside its clock gate (1 to 3 gates). The registers'
+ends are left to the routed repair. On the same base the script copied 7
+cells for 4 enables, the routed repair and the threshold swaps (40 cells)
+took the operand budget from -22.1 to -1.3 ps by the router's timer, and
+sign-off's ``--only slack`` read setup +4.2 ps (``op_valid`` to the enable
+of ``g_column[1].u_gate_first``) and hold +4.3 ps, 36 of 36 items passing.
+The worst path now runs port buffer (35.1 ps with its two loads), the
+accept gate's copy 44.7 um east (31.8 ps), the column's AND gate, and the
+OR of the enable as a NOR and an inverter.
