@@ -494,5 +494,5 @@ took the operand budget from -22.1 to -1.3 ps by the router's timer, and
 sign-off's ``--only slack`` read setup +4.2 ps (``op_valid`` to the enable
 of ``g_column[1].u_gate_first``) and hold +4.3 ps, 36 of 36 items passing.
 The worst path now runs port buffer (35.1 ps with its two loads), the
-accept gate's copy 44.7 um east (31.8 ps), the column's AND gate, and the
+accept gate's copy at x 48.0 um (31.8 ps), the column's AND gate, and the
 OR of the enable as a NOR and an inverter.
