@@ -29,6 +29,90 @@ repair_routed_timing -rounds 1 -skip_hold -setup_margin $::env(ROUTED_SETUP_MARG
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
 read_sdc $::env(LAYOUT_FUNC_SDC)
 
+# Drive harder the wires that the rounds left over a slew limit
+# The scan enable round's routing can lead a neighbour's wire round, and
+# the repair's own rounds may then find no place for a repeater that gains:
+# on the top of commit 14ffdfc a partition input, u_slice_ne/lane_coord[134],
+# came out with 201 um of wire over the partition from a BUFx3 50 um west
+# of it, 8% over its limit at SS by this timer, and two rounds of repair
+# did not bring it under. Each buffer or inverter that drives a pin past its
+# limit here takes the strongest size of its kind in its threshold voltage
+# (BUFx12f, INVx13), whose drive takes such a wire under the limit; with
+# every other cell held, the grown cell is legalized and its nets routed
+# again. A pin behind any other driver, or on a held net, is listed.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+proc slew_violators { } {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if { [string trim $line] == "" || [string trim $line] == "max slew" || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line]
+      || [regexp {^-+$} $line] } {
+      continue
+    }
+    if { ![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin] } {
+      utl::error FLW 921 "routed repair: unread line in the slew report: $line"
+    }
+    lappend pins $pin
+  }
+  return [lsort -unique $pins]
+}
+set block [ord::get_db_block]
+set grown {}
+foreach pin_name [slew_violators] {
+  set net [get_nets -of_objects [get_pins $pin_name]]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  set db_net [$block findNet [get_full_name $net]]
+  if { [llength $driver] != 1 || [$db_net isDoNotTouch] } {
+    puts "Routed repair: $pin_name past its slew limit, on a held net or without one driving cell"
+    continue
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  set master [[$inst getMaster] getName]
+  if { ![regexp {^(BUF|INV)x[0-9]+[a-z]*_ASAP7_75t_([A-Z]+)$} $master -> kind vt] || [$inst isDoNotTouch] } {
+    puts "Routed repair: $pin_name past its slew limit, driven by [$inst getName] ($master), left"
+    continue
+  }
+  set strong [expr { $kind == "BUF" ? "BUFx12f" : "INVx13" }]_ASAP7_75t_$vt
+  if { $strong == $master || [lsearch -exact $grown $inst] >= 0 } {
+    continue
+  }
+  if { ![$inst swapMaster [[ord::get_db] findMaster $strong]] } {
+    utl::error FLW 922 "routed repair: [$inst getName] cannot take $strong"
+  }
+  puts "Routed repair: $pin_name past its slew limit, [$inst getName] from $master to $strong"
+  lappend grown $inst
+}
+if { [llength $grown] > 0 } {
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+  set held {}
+  foreach inst [$block getInsts] {
+    if { [lsearch -exact $grown $inst] < 0 && [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $grown {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && [$net getSigType] == "SIGNAL" && [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_slew_drc.rpt -verbose 1
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set left [slew_violators]
+  puts "Routed repair: [llength $grown] drivers grown, [llength $left] pins past their slew limit after: $left"
+}
+
 # Bring the buffers of the longest return inputs nearer their pins
 # Each return input's port net is held, and its slew at the buffer, driven
 # by the port's assumed BUFx4, grows with the square of its routed length.
