@@ -232,10 +232,11 @@ empty, each naming its design. Use the base revision's folder for the
 chip's first full-chip timing run, and the late change's once the operand
 collector and the L1 have fixed their floorplans.
 
-Take the views of release 1.0 from a checkout of commit 80389a9. ``make
-signoff`` on a clean checkout of that commit builds every level and the
-views and signs them off (``make views`` alone builds the views). The
-README gives its verdicts and figures.
+Take the views from a checkout of commit 65c4d0b, whose clean run signed
+off the layouts of the mended RTL (freeze at commit ec31421); those of
+release 1.0 come from commit 80389a9. ``make signoff`` on a clean checkout
+builds every level and the views and signs them off (``make views`` alone
+builds the views). The README gives the verdicts and figures.
 
 ==========  ================================================================
 view        contents

@@ -774,3 +774,52 @@ change::
     SIGNOFF PASS lsu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS wigtown_lsu: 31 passed; not applicable: frozen, antenna, faults
     SIGNOFF PASS wigtown_lsu_eco: 32 passed; not applicable: antenna, faults
+
+The mended RTL
+--------------
+
+The four RTL mends (:doc:`rtl_mends`, freeze at commit ec31421) change the
+top's logic and leave the partition's RTL as it was, so the top was laid out
+again and the partition's layout, rebuilt, gave the figures of release 1.0
+at sign-off (setup +34.4 ps, hold +9.3 ps, cell area 5,230.4 um2).
+
+A clean run of commit ec31421 (``make signoff THREADS=8 SIGNOFF_THREADS=8
+SIGNOFF_FLAGS=--record`` on a fresh clone with an empty ``build/``, on the
+machine before this one) ended when that machine was shut down, with the
+top's deck still running. By then the partition had SIGNOFF PASS (28
+passed), every item of the top's sign-off that had ended had passed, and two
+steps had failed:
+
+* ``check-floorplan-final-top``, return input reach: the buffer of
+  ``ret_in[537]`` stood 201.6 um from its pin, against 190. Placement had
+  held it within reach, and the clock tree stage's legalization had moved
+  ``ret_in_buffer1057`` 11.7 um west. The clock tree stage now runs the
+  same reach step as global placement (``flow/wigtown_lsu/return_inputs.tcl``,
+  commit 0a49b08): up to three rounds, each moving every buffer beyond
+  ``RETURN_INPUT_REACH`` to 1 um inside it, then legalizing and checking the
+  placement. On the layout of commit 0a49b08 the check passed with the
+  farthest buffer 189.9 um from its pin (``ret_in[469]``).
+* The late change's sign-off, setup at SS (:doc:`eco_revision`, On the
+  mended RTL), mended in commit 14ffdfc.
+
+On the top laid out from commit 14ffdfc, sign-off's ``--only
+frozen,equiv,rtl,electrical,routing,placement,structure`` on the late change
+failed one item: slew at SS, ``u_slice_ne/lane_coord[134]`` at 0.3318 ns
+against 0.3146. The base had the same pin at 0.3399 ns by the router's
+timer. Its net ran 201 um from a ``BUFx3`` 50 um west of the pin, up over the
+partition on M6 and M7 and back down, round the crowded spine band (140% of
+the tracks asked for near x 113, y 223). The flow's routed repair had left
+it 8% over its limit after the round that times ``scan_en`` and
+``test_mode`` as plain inputs, whose routing had led the wire round; its
+warning named the pin. Two more rounds of ``repair_routed_timing`` with a
+3% margin, tried on that layout, found no repeater that gained and were
+undone. With the same wire, the router's timer gave 287 ps at the pin
+behind a ``BUFx6f``, 276 ps behind a ``BUFx8`` and 264 ps behind a
+``BUFx12f``. The routed repair stage now grows each buffer or inverter that
+drives a pin past its slew limit to ``BUFx12f`` or ``INVx13``, legalizes it
+with every other cell held and routes its nets again (commit 65c4d0b). On
+the same top it grew that driver alone; no pin but the two held return
+inputs that the stage's next step mends was left past its limit, the
+partition came out unchanged, and sign-off's ``--only slack,electrical``
+passed on the base (setup +13.0 ps, hold +4.3 ps) and on the late change
+(setup +11.4 ps, hold +4.3 ps).

@@ -74,6 +74,13 @@ run                         level         stage reached          WNS, ps      TN
 :doc:`closure`              wigtown_lsu   release, 552baa8       +17.9        0           +9.7    n/a              0      9,725
 :doc:`closure`              wigtown_lsu   release ECO, 552baa8   +10.1        0           +9.2    n/a              0      9,750
 :doc:`new_line_stores`      wigtown_lsu   testbench, c57b125     n/a          n/a         n/a     n/a              n/a    n/a
+:doc:`rtl_mends`            wigtown_lsu   testbench, ec31421     n/a          n/a         n/a     n/a              n/a    n/a
+:doc:`eco_revision`         wigtown_lsu   late change, ec31421   -52.3        -176.0      n/a     n/a              n/a    n/a
+:doc:`closure`              wigtown_lsu   slack only, 0a49b08    +6.4         0           +4.3    n/a              n/a    n/a
+:doc:`eco_revision`         wigtown_lsu   late change, 0a49b08   -18.5        -33.0       +4.3    n/a              n/a    n/a
+:doc:`eco_revision`         wigtown_lsu   late change, 14ffdfc   +4.2         0           +4.3    n/a              n/a    n/a
+:doc:`closure`              wigtown_lsu   slack, slew, 65c4d0b   +13.0        0           +4.3    n/a              n/a    n/a
+:doc:`closure`              wigtown_lsu   late change, 65c4d0b   +11.4        0           +4.3    n/a              n/a    n/a
 ==========================  ============  =====================  ===========  ==========  ======  ===============  =====  ==========
 
 Synthesis slack is the synthesis report's, with wires estimated by fan-out and
