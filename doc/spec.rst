@@ -7,7 +7,7 @@ shader core. It takes operations from the operand collector on its west edge,
 address through a cached image descriptor, and sends 128-byte line requests
 and 32-byte store sectors to the L1 on its east edge. It also carries the
 L1's 540-bit return bus from east to west through one register stage. It runs
-at 1.06 GHz in ASAP7 and holds about 188,000 placed cells and 15 SRAMs.
+at 1.06 GHz in ASAP7 and holds about 192,000 placed cells and 15 SRAMs.
 
 What the ports and registers do is given in :doc:`interface`. This page gives
 the structure behind them: levels, units, pipeline, memories, clocks and the
@@ -376,16 +376,17 @@ the partitions that the top places as macros.
 level                       estimate  synthesis        placed
 ==========================  ========  ===============  ===============
 ``lsu_slice``, each         22,000    24,439 (+11%)    30,394 (+38%)
-``wigtown_lsu`` own logic   18,000    47,388 (+163%)   66,818 (+271%)
-whole block                 106,000   145,144 (+37%)   188,394 (+78%)
+``wigtown_lsu`` own logic   18,000    47,233 (+162%)   70,353 (+291%)
+whole block                 106,000   144,989 (+37%)   191,929 (+81%)
 ==========================  ========  ===============  ===============
 
-These are the netlists and layouts of the clean run of commit 2f37e8d (the
-partition's layout is that of commit 981cffb, built again). Counted with
-their SRAMs and partition boxes, the netlists hold 24,441 and 47,399 cells.
-The first full pass (commit cee075b) had placed 31,705 cells a partition
-and 72,789 at the top, the layout of commit a913fee 70,442 at the top and
-the clean run of commit 68c0aeb 66,466.
+These are the netlists and layouts of the clean run of commit 65c4d0b, from
+the RTL of commit ec31421 (the partition's layout is that of commit 981cffb,
+built again). Counted with their SRAMs and partition boxes, the netlists hold
+24,441 and 47,244 cells. The first full pass (commit cee075b) had placed
+31,705 cells a partition and 72,789 at the top, the layout of commit a913fee
+70,442 at the top, the clean run of commit 68c0aeb 66,466 and that of
+release 1.0 (commit 80389a9) 66,818.
 
 Synthesis by unit
 ~~~~~~~~~~~~~~~~~
@@ -502,41 +503,40 @@ drive strength x1). Each return input meets a held buffer of its own
 (``ret_in_buffer``), which counts as a port buffer.
 
 The figures below are those of the layouts of the clean run of commit
-2f37e8d (``make cell-count-slice`` and ``make cell-count-top``):
+65c4d0b (``make cell-count-slice`` and ``make cell-count-top``):
 
 ============================================  ===========  ============  ===========
 kind                                          lsu_slice    wigtown_lsu   whole block
 ============================================  ===========  ============  ===========
-logic from synthesis                          15,887       33,882        97,430
-scan flip-flops                               8,040        12,783        44,943
+logic from synthesis                          15,887       33,707        97,255
+scan flip-flops                               8,040        12,806        44,966
 ties                                          0            64            64
-clock tree                                    451          689           2,493
-hold delay cells                              3,190        8,202         20,962
-port buffers                                  959          2,959         6,795
-timing and slew repair                        1,867        8,239         15,707
-placed cells                                  30,394       66,818        188,394
-synthesized cells the layout removed          512          722           2,770
+clock tree                                    451          1,121         2,925
+hold delay cells                              3,190        10,739        23,499
+port buffers                                  959          2,960         6,796
+timing and slew repair                        1,867        8,956         16,424
+placed cells                                  30,394       70,353        191,929
+synthesized cells the layout removed          512          719           2,767
 taps and end caps (not counted as placed)     1,744        2,899         9,875
-fill and decaps (not counted as placed)       41,916       53,073        220,737
+fill and decaps (not counted as placed)       41,916       54,291        221,955
 ============================================  ===========  ============  ===========
 
 Each partition places 5,955 cells more than it synthesized (24%), and the
-top 19,430 (41%). Hold delay cells are the largest part in the partition
-and, after timing and slew repair, at the top, where they are 12.3% of the
-placed cells; ``make hold-cells-top`` sorts them by class (6,801 at ports,
-33 on paths across the partition boundary, 646 on scan hops and 722
-internal, 578 of those feeding SRAM pins). At the top they fell from
-11,458 on the layout of commit a913fee once the partitions' clock pins
-were delayed to meet the top's registers (floorplan document, Clocks), to
-7,481 in the clean run of commit 68c0aeb (5,749 at ports, 77 boundary,
-717 scan, 938 internal). Of the 721 more on this layout, 1,052 more are at
-ports while the other classes have fewer; which ports take them was not
-counted.
-Timing and slew repair (1,364 and 7,168 ``rebuffer``, 501 and 269
-``remap``, 2 and 801 ``load_slew`` cells, 1 ``wire`` cell at the top), the
-port buffers (at the top 1,879 ``port_buffer``, 540 ``ret_in_buffer`` and
-540 ``ret_out_buffer``) and the clock tree (at the top 678 tree buffers, 4
-partition clock buffers and 7 SRAM clock buffers) make up the rest.
+top 23,120 (49%). Hold delay cells are the largest part at both levels; at
+the top they are 15.3% of the placed cells, and ``make hold-cells-top`` sorts
+them by class (9,329 at ports, 31 on paths across the partition boundary, 785
+on scan hops and 594 internal, 480 of those feeding SRAM pins). At the top
+they fell from 11,458 on the layout of commit a913fee once the partitions'
+clock pins were delayed to meet the top's registers (floorplan document,
+Clocks), to 7,481 in the clean run of commit 68c0aeb and 8,202 in that of
+release 1.0; of the 2,537 more on this layout than on release 1.0's, 2,528
+are at ports, and which ports take them was not counted.
+Timing and slew repair (1,364 and 7,898 ``rebuffer``, 501 and 219
+``remap``, 2 and 838 ``load_slew`` cells, 1 ``wire`` cell at the top), the
+port buffers (at the top 1,880 ``port_buffer``, 540 ``ret_in_buffer`` and
+540 ``ret_out_buffer``) and the clock tree (at the top 1,110 tree buffers, 4
+partition clock buffers and 7 SRAM clock buffers) make up the rest. The top's
+tree has 432 more buffers than release 1.0's (678).
 
 Verification plan
 -----------------
