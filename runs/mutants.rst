@@ -110,3 +110,24 @@ of the RTL. The two partition reasons were confirmed by the hand runs above.
 No test was written for either, because the only inputs that show them break
 the partition interface. The reasons given on fa2ea75 for the ``first_take``
 and ``in_desc_valid`` survivors were wrong and are replaced here.
+
+Survivors on the mended RTL
+---------------------------
+
+The top's mutant check in the clean run of commit 65c4d0b (RTL of commit
+ec31421) caught 93.3% of the default draw and 95% of the control draw, as
+on release 1.0, and left three survivors. No test has been written for them
+yet; they stand here as open items, and the design was not changed for any.
+
+=====================================================  ==========================================================
+survivor                                               what is known
+=====================================================  ==========================================================
+12 (all): ``rtl/lsu_reset_sync.sv`` line 26, the       the gate passes the pin only with ``test_mode`` at 1, and
+core reset pin inverted at pin A of                    no run of the testbench resets the block in test mode;
+``u_core_reset.u_bypass_gate``                         a run that does would catch it (not written)
+24 (all): ``rtl/lsu_merge_buffer.sv`` line 124, bit    the choice of the oldest victim then never lets line 12
+12 of ``staying & ~allocated_last`` stuck at 0 in      stand in another candidate's way; which stream makes that
+``~candidates[other]`` (``victim_lines``)              visible at the ports was not worked out
+98 (control): ``rtl/lsu_merge_buffer.sv`` line 397,    as on release 1.0 (the table above): it moves a staging
+``head_soon_gather`` compare inverted                  read-ahead by a cycle
+=====================================================  ==========================================================

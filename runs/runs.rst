@@ -79,8 +79,12 @@ run                         level         stage reached          WNS, ps      TN
 :doc:`closure`              wigtown_lsu   slack only, 0a49b08    +6.4         0           +4.3    n/a              n/a    n/a
 :doc:`eco_revision`         wigtown_lsu   late change, 0a49b08   -18.5        -33.0       +4.3    n/a              n/a    n/a
 :doc:`eco_revision`         wigtown_lsu   late change, 14ffdfc   +4.2         0           +4.3    n/a              n/a    n/a
-:doc:`closure`              wigtown_lsu   slack, slew, 65c4d0b   +13.0        0           +4.3    n/a              n/a    n/a
-:doc:`closure`              wigtown_lsu   late change, 65c4d0b   +11.4        0           +4.3    n/a              n/a    n/a
+:doc:`closure`              wigtown_lsu   slack, slew, trial     +13.0        0           +4.3    n/a              n/a    n/a
+:doc:`closure`              wigtown_lsu   late change, trial     +11.4        0           +4.3    n/a              n/a    n/a
+:doc:`closure`              lsu_slice     sign-off, 65c4d0b      +34.4        0           +9.3    none             0      5,230
+:doc:`closure`              wigtown_lsu   sign-off, 65c4d0b      +13.0        0           +4.3    n/a              0      10,029
+:doc:`closure`              wigtown_lsu   late change, 65c4d0b   +11.4        0           +4.3    n/a              0      10,055
+:doc:`closure`              lsu_slice     release, 65c4d0b       +34.4        0           +9.3    none             0      5,230
 ==========================  ============  =====================  ===========  ==========  ======  ===============  =====  ==========
 
 Synthesis slack is the synthesis report's, with wires estimated by fan-out and
