@@ -1103,13 +1103,13 @@ Late change
 The late change starts from the base revision's routed top
 (``eco/wigtown_lsu_eco.tcl``, run by ``make eco-top``). It moves the 540
 ``ret_out`` pins into the corridor and their port buffers toward it, copies
-the far cells of the late operand paths to their clock gate enables, routes
-again the nets that these changes touch, and repairs the routed timing with
-every clock cell and register held. The routing repair's rounds lead any
-other net out of the corridor. Every other cell keeps its place unless
-legalization moves it beside a changed one. On the clean run of commit
-2f37e8d that added 23 cells and moved 661 (540 of them return buffers) of
-66,825, 1.02% against the 5% allowed.
+the logic of the late operand paths to the operand clock gate enables,
+routes again the nets that these changes touch, and repairs the routed
+timing with every clock cell and register held. The routing repair's rounds
+lead any other net out of the corridor. Every other cell keeps its place
+unless legalization moves it beside a changed one. On the clean run of
+commit 65c4d0b that added 26 cells, moved 614 (540 of them return buffers)
+and removed 6 of 70,360, 0.91% against the 5% allowed.
 
 The layout scripts build the corridor from the corridor's wire count and track
 share (``CORRIDOR_WIRES`` and ``CORRIDOR_TRACK_SHARE``), not from the hand
@@ -1126,9 +1126,9 @@ item                        late change
                             bottom, spread over the M6 tracks of the band
                             less 0.5 um at each end (756 tracks, 71%)
 port buffers                each moved toward the foot of the M7 band, beside
-                            the return register (5.37 um mean and 9.94 um at
+                            the return register (5.57 um mean and 12.42 um at
                             most after legalization, clean run of commit
-                            2f37e8d), and sized to ``BUFx6f``
+                            65c4d0b), and sized to ``BUFx6f``
 blockages                   taken out of the database, since a blockage cannot
                             admit some nets only; the corridor check then shows
                             that only return outputs use the corridor

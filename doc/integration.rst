@@ -180,10 +180,10 @@ every output. Hold is checked with no delay outside the block. Chain 19 of the
 scan ports belongs to the ring domain and takes its budget from ``ring_clk``.
 
 The return outputs leave the block slowly. With 4 fF on each pin, the
-transition at a ``ret_out`` pin reaches 555 ps at SS on the base revision
-(47 of 540 pins over 320 ps, median 188 ps) and 482 ps on the late change
-(30 over, median 166 ps), by ``make eco-timing-base`` and ``make
-eco-timing`` on the clean run of commit 2f37e8d. Sign-off limits slew at
+transition at a ``ret_out`` pin reaches 537 ps at SS on the base revision
+(75 of 540 pins over 320 ps, median 207 ps) and 472 ps on the late change
+(55 over, median 171 ps), by ``make eco-timing-base`` and ``make
+eco-timing`` on the clean run of commit 65c4d0b. Sign-off limits slew at
 cell pins, not at the block's output pins, so these stand as figures.
 Time the neighbour's input with this transition, or buffer it at the
 edge.
@@ -213,10 +213,10 @@ If the chip's bumps stand elsewhere, give their grid before the top's grid
 is drawn again. From the feed points to any cell the block keeps its static
 IR drop within 3% of the supply, 2% in the top and 1% in each partition.
 The drop up to the feed points is the chip's. On the base revision's layout
-(the clean run of commit 2f37e8d) sign-off read 1.72% on VDD and 1.58% on
-VSS in the top, and 0.31% and 0.59% in the partition's own run, so 2.03% and
-2.17% at most from a bump to a partition's cell; on the late change's
-layout 1.73% and 1.57% in the top, 2.04% and 2.16% with the partition.
+(the clean run of commit 65c4d0b) sign-off read 1.66% on VDD and 1.71% on
+VSS in the top, and 0.31% and 0.59% in the partition's own run, so 1.97% and
+2.30% at most from a bump to a partition's cell; the late change's layout
+reads the same to 0.01%.
 The analysis takes each SRAM's Liberty power plus 4 mW for each 64x256,
 3 mW for each 64x64 and 1 mW for the 64x21, with the activity of the
 workload run.
@@ -290,9 +290,9 @@ The late change keeps these frozen:
   on the leaf it had
 * the partitions and their pins, and every top pin other than ``ret_out``
 * all but 5% of the top's instances and 3% of each partition's (on the
-  clean run of commit 2f37e8d, 23 cells added and 661 moved at the top,
-  1.02%, 540 of them the return bus's port buffers, and none in any
-  partition)
+  clean run of commit 65c4d0b, 26 cells added, 614 moved and 6 removed at
+  the top, 0.91%, 540 of the moved the return bus's port buffers, and none
+  in any partition)
 
 It is signed off again with the same limits and the 50% budgets. ``make
 eco-top`` builds it from the base revision's routed database into
