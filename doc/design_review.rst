@@ -114,9 +114,11 @@ in :doc:`spec`.
        each partition's clock pin (``flow/wigtown_lsu/partition_clock.tcl``)
        brought it to 22.24 ps at SS and 27.27 ps at FF on the clean run of
        commit 68c0aeb, where flat timing passes (setup +10.4 ps, hold
-       +28.3 ps at SS; hold +9.8 ps at FF), and 24.92 ps at SS and 19.52
+       +28.3 ps at SS; hold +9.8 ps at FF), 24.92 ps at SS and 19.52
        ps at FF on the clean run of commit 2f37e8d (setup +8.5 ps, hold
-       +28.3 ps at SS; hold +9.8 ps at FF)
+       +28.3 ps at SS; hold +9.8 ps at FF), and 41.18 ps at SS and 20.56
+       ps at FF on the clean run of commit 65c4d0b (setup +7.0 ps, hold
+       +20.5 ps at SS; hold +4.8 ps at FF)
    * - second review 1
      - A one-beat store to a line, then a load of that line in the next
        cycle. The load met the line before any sector was written, and an
@@ -185,6 +187,7 @@ in :doc:`spec`.
        and M9 pairs every 6 um) routes with no router violation and drops
        1.65% (VDD) and 1.56% (VSS) on the layout of commit a913fee, 1.69%
        and 1.45% on the clean run of commit 68c0aeb, 1.72% and 1.58% on
-       the clean run of commit 2f37e8d.
+       the clean run of commit 2f37e8d, and 1.66% and 1.71% on that of
+       commit 65c4d0b.
      - the M7 tally in ``doc/floorplan.rst``,
        ``scripts/check_floorplan.tcl``, the top's global route
