@@ -85,6 +85,8 @@ run                         level         stage reached          WNS, ps      TN
 :doc:`closure`              wigtown_lsu   sign-off, 65c4d0b      +13.0        0           +4.3    n/a              0      10,029
 :doc:`closure`              wigtown_lsu   late change, 65c4d0b   +11.4        0           +4.3    n/a              0      10,055
 :doc:`closure`              lsu_slice     release, 65c4d0b       +34.4        0           +9.3    none             0      5,230
+:doc:`closure`              wigtown_lsu   release, 65c4d0b       +13.0        0           +4.3    n/a              0      10,029
+:doc:`closure`              wigtown_lsu   release ECO, 65c4d0b   +11.4        0           +4.3    n/a              0      10,055
 ==========================  ============  =====================  ===========  ==========  ======  ===============  =====  ==========
 
 Synthesis slack is the synthesis report's, with wires estimated by fan-out and
